@@ -1,0 +1,281 @@
+..
+   ------------------------------------------------------------------
+   interface.rst
+   PRESTATYN-RANSAC ports, registers and reset behaviour
+   ------------------------------------------------------------------
+
+========================================
+PRESTATYN-RANSAC interface specification
+========================================
+
+1 Ports
+=======
+
+The block has the ports below. Delays are the budgets outside the block,
+counted from the mean clock arrival at the block's registers. Input minimum
+delays and output minimum delays are 0 ps.
+
+.. table:: Ports
+
+   ==============  =====  =====  ======  ============  ===========================================
+   Port            Dir    Width  Edge    Timing        Function
+   ==============  =====  =====  ======  ============  ===========================================
+   clk             in     1      west    1.111 ns      core clock, at the middle of the edge
+   rst_n           in     1      west    async         core reset, active low
+   pclk            in     1      west    5.0 ns        APB clock, asynchronous to clk
+   presetn         in     1      west    async         APB reset, active low
+   corr_valid      in     1      north   450 ps, clk   correspondence beat valid
+   corr_ready      out    1      north   450 ps, clk   correspondence beat accepted
+   corr_data       in     80     north   450 ps, clk   correspondence bit stream
+   corr_last       in     1      north   450 ps, clk   last beat of a problem
+   pose_valid      out    1      south   500 ps, clk   pose beat valid
+   pose_ready      in     1      south   500 ps, clk   pose beat accepted
+   pose_data       out    64     south   500 ps, clk   pose beat
+   pose_last       out    1      south   500 ps, clk   fourth beat of a pose
+   apb_psel        in     1      west    2.5 ns, pclk  APB select
+   apb_penable     in     1      west    2.5 ns, pclk  APB enable
+   apb_pwrite      in     1      west    2.5 ns, pclk  APB write
+   apb_paddr       in     12     west    2.5 ns, pclk  APB byte address
+   apb_pwdata      in     32     west    2.5 ns, pclk  APB write data
+   apb_pstrb       in     4      west    2.5 ns, pclk  APB write strobes
+   apb_prdata      out    32     west    2.5 ns, pclk  APB read data
+   apb_pready      out    1      west    2.5 ns, pclk  APB ready
+   apb_pslverr     out    1      west    2.5 ns, pclk  APB error
+   irq             out    1      west    550 ps, clk   interrupt, active high, level
+   test_mode       in     1      west    static        1 in scan test
+   scan_en         in     1      west    10 ns, clk    scan shift enable
+   scan_in         in     12     west    10 ns, clk    scan chain inputs
+   scan_out        out    12     west    10 ns, clk    scan chain outputs
+   ==============  =====  =====  ======  ============  ===========================================
+
+``test_mode`` must be 0 in functional operation. ``scan_en`` must be 0
+whenever ``test_mode`` is 0.
+
+2 Correspondence input
+======================
+
+2.1 Handshake
+-------------
+
+A beat is transferred on a rising edge of ``clk`` at which ``corr_valid`` and
+``corr_ready`` are both 1. ``corr_data`` and ``corr_last`` must be stable while
+``corr_valid`` is 1 and the beat has not been accepted. The block may hold
+``corr_ready`` low for any number of cycles. The sender may insert any number
+of idle cycles between beats.
+
+2.2 Record packing
+------------------
+
+Records are packed least significant bit first into a continuous bit stream.
+Bit k of the stream is bit (k mod 80) of beat floor(k / 80), counted from the
+first beat of the problem, and record j occupies stream bits 96j to 96j + 95.
+Five records therefore take six beats. ``corr_last`` marks the last beat of a
+problem. The bits after the last whole record are padding and are ignored. N,
+the number of records of the problem, is the number of whole records received.
+
+.. table:: Problem sizes and beats
+
+   ==========  =======  ==================================
+   Records N   Beats    Note
+   ==========  =======  ==================================
+   0           1        one beat holds no whole record
+   1           2
+   5           6
+   1,023       1,228
+   1,024       1,229
+   1,025       1,230    record 1,024 discarded, truncated
+   ==========  =======  ==================================
+
+The number of beats for N records is ceil(96 N / 80), at least 1. A problem
+with more than 1,024 records keeps the first 1,024 and sets the status bit
+``truncated``.
+
+2.3 Record fields
+-----------------
+
+A record holds, from bit 0: x, y and z (signed 16-bit map coordinates relative
+to the local anchor, in map units), u and v (signed 16-bit normalized image
+coordinates in Q2.13, so 8,192 is 1.0) and a 16-bit feature ID. The bearing
+of a record is the direction (u, v, 1) in the camera frame.
+
+2.4 Buffering
+-------------
+
+The block holds two problems: one being solved and one being loaded. While
+both buffers hold problems that are not finished, ``corr_ready`` is 0. A
+buffer is freed when its pose has been handed to the pose output, so a stalled
+pose output eventually stops the correspondence input.
+
+3 Pose output
+=============
+
+3.1 Handshake
+-------------
+
+A beat is transferred on a rising edge of ``clk`` at which ``pose_valid`` and
+``pose_ready`` are both 1. While ``pose_valid`` is 1 the beat is held until
+accepted. Every problem, including an empty or failed one, gives exactly one
+pose of four beats, in the order the problems arrived.
+
+3.2 Beats
+---------
+
+Each pose is four 64-bit beats, and ``pose_last`` is 1 on the fourth. FP32
+values are IEEE binary32 and are always finite.
+
+.. table:: Pose beats
+
+   ====  ===========================  =================================================
+   Beat  pose_data[31:0]              pose_data[63:32]
+   ====  ===========================  =================================================
+   0     qw                           qx
+   1     qy                           qz
+   2     tx                           ty
+   3     tz                           [47:32] inlier count, [63:48] status
+   ====  ===========================  =================================================
+
+The quaternion (qw, qx, qy, qz) is a unit quaternion with qw >= 0 in the
+Hamilton convention. With R = R(q), a map point p maps to the camera frame as
+R p + t. The translation is in map units. The inlier count is the number of
+inliers of the winning hypothesis among all N records.
+
+The status word is given below.
+
+.. table:: Status word
+
+   ======  ===================  ====================================================================
+   Bit     Name                 Meaning
+   ======  ===================  ====================================================================
+   0       refined              three Gauss-Newton iterations completed
+   1       no_hypothesis        every hypothesis was invalid; the pose and count are zero
+   2       too_few              fewer than four records; the pose and count are zero
+   3       truncated            more than 1,024 records were received
+   4       refine_stopped       refinement stopped early; the last good pose is sent
+   5       list_truncated       more than 256 inliers; only the first 256 were listed and used
+   7:6     reserved             zero
+   15:8    problem number       counts problems from 0 after the core reset, modulo 256
+   ======  ===================  ====================================================================
+
+4 Registers
+===========
+
+4.1 Access
+----------
+
+The registers are reached through a 32-bit APB slave on ``pclk``. Every
+register is 32 bits wide and word aligned. An access to an address that is not
+listed, or not word aligned, completes with ``apb_pslverr`` = 1; a read then
+returns zero and a write has no effect. Writes honour ``apb_pstrb``. Each
+access is carried across to the core clock, so it takes several ``pclk``
+cycles. While the core is in reset every access completes with
+``apb_pslverr`` = 1.
+
+4.2 Register map
+----------------
+
+The registers are listed below.
+
+.. table:: Register map
+
+   ==========  ============  ======  ===========  =================================================
+   Address     Name          Access  Reset        Fields
+   ==========  ============  ======  ===========  =================================================
+   0x000       ID            RO      0x52414E53   block identification
+   0x004       VERSION       RO      0x00010040   [7:0] NUM_HYP, [31:8] version 0x000100
+   0x008       THRESH        RW      0x00000029   [15:0] inlier threshold, unsigned Q0.16
+   0x00C       ZMIN          RW      0x00000010   [17:0] minimum camera-frame depth, map units
+   0x010       SEED          RW      0x1ACE2023   [31:0] sampler seed
+   0x014       STATUS        RO      0x00000000   [0] busy, [1] buffer 0 full, [2] buffer 1 full,
+                                                  [15:8] problems done, [31:16] last status word
+   0x018       IRQ_STATUS    W1C     0x00000000   [0] pose sent
+   0x01C       IRQ_ENABLE    RW      0x00000000   [0] pose sent
+   0x020       LIST0_INFO    RO      0x00000000   [31] valid, [23:16] problem number,
+                                                  [10:0] total inliers
+   0x024       LIST1_INFO    RO      0x00000000   as LIST0_INFO, for list 1
+   0x400       LIST0         RO      none         inlier list 0, entry k at 0x400 + 4k
+   0x800       LIST1         RO      none         inlier list 1, entry k at 0x800 + 4k
+   ==========  ============  ======  ===========  =================================================
+
+THRESH, ZMIN and SEED are captured when a problem starts, so a write takes
+effect at the next problem and never changes a problem in flight. A ZMIN
+below 1 is read as 1.
+
+``irq`` is 1 while any bit of IRQ_STATUS and IRQ_ENABLE are both 1. Writing 1
+to IRQ_STATUS[0] clears it; a pose sent in the same cycle sets it again.
+
+An inlier-list entry holds the correspondence index in [9:0] and the feature
+ID in [25:10]; bits [31:26] are zero. Entries at and above the listed count
+(the smaller of the total and 256) hold stale data.
+
+4.3 Inlier lists
+----------------
+
+Problem number p writes list p mod 2. The valid flag of a list is cleared when
+the inlier pass of a problem starts writing it and set, with that problem's
+number and total, when the pass ends. Software reads a list, then reads its
+INFO register again: the list is consistent if the valid flag is 1 and the
+problem number is unchanged.
+
+5 Requests that meet
+====================
+
+The outcome where two requests meet on one resource is given below.
+
+.. table:: Requests that meet
+
+   ==============================================  ============================================================
+   Case                                            Outcome
+   ==============================================  ============================================================
+   APB write to THRESH, ZMIN or SEED while a       the problem in flight keeps its captured values; the next
+   problem runs                                    problem uses the new value
+   APB write of 1 to IRQ_STATUS in the cycle a     the bit stays 1 (set wins)
+   pose is sent
+   APB read of a list while the inlier pass        the read returns the word before or after the write, and
+   writes the same list                            the list's valid flag reads 0; the order is free
+   APB read of the other list                      returns that list's entries, unaffected
+   both buffers full                               corr_ready is 0 until the older problem's pose has been
+                                                   handed to the pose output
+   pose output stalled while the next problem      the next problem waits with its pose in the sequencer; the
+   finishes                                        buffer it uses stays held
+   scoring and solver read the same buffer         scoring has priority; the solver waits
+   ==============================================  ============================================================
+
+6 Resets
+========
+
+6.1 Minimum length
+------------------
+
+Each reset must be held low for at least 16 ``pclk`` cycles (80 ns), alone or
+together. This is the slowest handshake that a reset must clear: the register
+crossing needs the core reset to be seen by the ``pclk`` side through its
+synchronizer and by the ``clk`` side, and the longest such wait is below 8
+``pclk`` cycles.
+
+6.2 Core reset alone
+--------------------
+
+While ``rst_n`` is low, ``corr_ready`` and ``pose_valid`` are 0 from the
+assertion on, with no further beat accepted or offered. The problem being
+loaded, the problem being solved and the pose being sent are abandoned, and
+the problem number restarts at 0. APB accesses complete with
+``apb_pslverr`` = 1, except that an access already accepted by the core side
+before the reset may complete normally. The feature matcher and the
+sensor-fusion input are expected to be reset with ``rst_n`` and to restart at
+a problem and pose boundary. The register values return to their reset values.
+
+6.3 APB reset alone
+-------------------
+
+While ``presetn`` is low, ``apb_pready`` is 0. An access in progress is
+abandoned: a write may or may not take effect. The core keeps running and its
+registers keep their values.
+
+6.4 After a reset
+-----------------
+
+The first beat offered in the first cycle after the core reset ends is
+accepted no later than the synchronizer delay of two ``clk`` cycles. An APB
+access in the first ``pclk`` cycle after either reset ends completes normally,
+except that an access within three ``pclk`` cycles of the end of a core reset
+may still complete with ``apb_pslverr`` = 1.

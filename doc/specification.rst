@@ -1,0 +1,298 @@
+..
+   ------------------------------------------------------------------
+   specification.rst
+   PRESTATYN-RANSAC block specification
+   ------------------------------------------------------------------
+
+=====================================
+PRESTATYN-RANSAC block specification
+=====================================
+
+1 Design
+========
+
+PRESTATYN-RANSAC computes the absolute pose of a headset camera from up to
+1,024 2D-3D correspondences. It relocalizes the camera against the local map
+and has one instance in the SoC. It is one flat ASAP7 block, ``prestatyn_ransac``,
+clocked at 900 MHz, with 20 SRAM macros and about 50,000 standard cells.
+
+A problem arrives on the north edge from the feature matcher and is written
+into one of two correspondence buffers. While it is solved, the next problem
+loads into the other buffer. The sampler draws quadruples of correspondences,
+and the FP32 solver turns each quadruple into one pose hypothesis: it solves
+P3P from the first three and keeps the root that best fits the fourth. The
+scoring pipeline and the ranking network then halve the batch in every round
+until one hypothesis is left. The inlier pass lists the winner's inliers, the
+solver refines the pose with three Gauss-Newton iterations, and the result
+leaves on the south edge to the sensor-fusion block as four 64-bit beats.
+
+The ports, registers and reset rules are given in the PRESTATYN-RANSAC
+interface specification. This document gives the internal organization, the
+derived sizes and the implementation plan.
+
+2 Clocks, modes and resets
+==========================
+
+The block has two clocks and two modes. The names below are used unchanged in
+the RTL, the constraints, the flow and the sign-off configuration.
+
+.. table:: Clocks
+
+   ========  ======  ===================================  =========================================
+   Clock     Port    Period                               Use
+   ========  ======  ===================================  =========================================
+   clk       clk     1.111 ns (func), 10 ns (shift)       every core register and all 20 SRAMs
+   pclk      pclk    5.0 ns                               APB side of the register crossing
+   ========  ======  ===================================  =========================================
+
+Mode ``func`` times both clocks at their functional periods. Mode ``shift``
+times scan shift at 100 MHz. With ``test_mode`` = 1 a test clock mux feeds
+``clk`` to the APB-side registers, so every scan chain shifts on one clock
+and needs no lockup latch.
+
+Both resets are asynchronous and active low. ``rst_n`` resets the ``clk``
+domain and ``presetn`` the ``pclk`` domain. Each passes a two-flop reset
+synchronizer in its own domain that asserts asynchronously and releases on the
+clock. These four flops are the only registers with an asynchronous clear and
+the only ones left out of scan. Every other register uses the synchronized
+reset synchronously, because no ASAP7 scan flop has an asynchronous reset. In
+test mode the synchronizers are bypassed so that the resets stay controllable.
+
+Every clock gate is forced open while its domain's reset is asserted, so that
+gated registers see the clock edges that reset them.
+
+3 Units and data flow
+=====================
+
+Each unit is one module in its own file. SRAMs, clock gates, the clock mux and
+synchronizers sit behind wrappers. The units are listed below in data-flow
+order.
+
+.. table:: Units
+
+   =====================  ==================================================================
+   Module                 Function
+   =====================  ==================================================================
+   prestatyn_ransac       integration, reset synchronizers, test clock mux, clock gates
+   ransac_cdc             APB slave on pclk and the request/acknowledge crossing to clk
+   ransac_csr             configuration, status, interrupt, inlier-list window
+   ransac_load            80-to-96-bit gearbox, buffer fill, problem hand-over
+   ransac_corr_store      8 banks, buffer select, read arbitration, read pipeline
+   ransac_ctrl            problem sequencer
+   ransac_sampler         LFSR draws of four distinct indices below N
+   ransac_solver          sequencer, sequence ROM, scratch register file, format converters
+   ransac_fma             pipelined FP32 fused multiply-add with reciprocal and inverse square root seeds
+   ransac_hyp_store       the two hypothesis macros and their port muxes
+   ransac_score           one pose against one correspondence per cycle, fixed point
+   ransac_rank            NUM_HYP score keys in flops, folded bitonic sort, round control
+   ransac_inlier          winner against all N correspondences, inlier list writes
+   ransac_list_store      the two inlier-list macros and their port muxes
+   ransac_pose_out        four-beat valid/ready output
+   =====================  ==================================================================
+
+3.1 Correspondence record
+-------------------------
+
+A correspondence record is 96 bits. The requirements call it an 80-bit
+record but list 96 bits of fields, and the port is 80 bits wide. Every field
+and the port width are kept: records are packed into a continuous bit stream,
+five records in six beats, as the interface specification defines.
+
+.. table:: Correspondence record
+
+   =======  ==========  =====================================================================
+   Bits     Field       Format
+   =======  ==========  =====================================================================
+   15:0     x           signed 16-bit map coordinate relative to the local anchor, 1 LSB = 1 map unit
+   31:16    y           as x
+   47:32    z           as x
+   63:48    u           signed 16-bit normalized image coordinate, Q2.13
+   79:64    v           as u
+   95:80    id          16-bit feature ID, not interpreted
+   =======  ==========  =====================================================================
+
+A problem holds 0 to 1,024 records. The load unit keeps the first 1,024 and
+discards the rest up to ``corr_last``, and the status then flags the
+truncation. A problem of fewer than four records is not solved: its pose is
+all zero with the status ``too_few``.
+
+3.2 Hypothesis record
+---------------------
+
+The solver writes one 256-bit record per hypothesis. A camera centre near a
+corner of the map-point range gives a translation beyond 16 bits (for example
+(30000, 30000, 0) under a 45 degree rotation about z gives t = (0, -42426, 0)),
+so the translation and the camera-frame coordinates in the scoring pipeline
+are carried at 18 bits. Their magnitude is bounded by twice the largest map
+point, 2 x sqrt(3) x 32768 = 113,510, below 2^17.
+
+.. table:: Hypothesis record
+
+   ========  =============  ======================================================
+   Bits      Field          Format
+   ========  =============  ======================================================
+   143:0     r00 ... r22    nine signed 16-bit Q1.14 values, row major, r00 at 15:0
+   197:144   tx, ty, tz     three signed 18-bit values in map units, tx at 161:144
+   237:198   s0 ... s3      the four sample indices, 10 bits each, s0 at 207:198
+   253:238   residual       error of the fourth correspondence, unsigned Q0.16, saturated
+   254       reserved       zero
+   255       valid          one when the hypothesis is usable
+   ========  =============  ======================================================
+
+The pose maps a map point into the camera frame as p' = R p + t. The output
+pose uses the same convention.
+
+3.3 Preemptive scoring and ranking
+----------------------------------
+
+A score key is {alive, valid, count[7:0], ~h}, and the network keeps the
+larger keys. Ties in the count therefore go to the lower hypothesis index, an
+invalid hypothesis sorts below every valid one, and an eliminated slot
+(alive = 0) sorts last.
+
+Round r scores every survivor on correspondences (32r + j) mod N for j = 0 to
+31 and adds its inliers to the count. The network then sorts all keys and the
+lower half is marked eliminated. After log2(NUM_HYP) rounds the key at
+position 0 is the winner. The order in which the survivors of one round are
+scored does not change any count, so it is free. Keys are distinct while
+alive, so the sorted order is unique.
+
+The ranking network sorts with one pass per cycle: a perfect shuffle of all
+keys followed by one column of NUM_HYP/2 compare-exchange elements. A full
+bitonic sort of 2^k keys in this folded form takes k^2 passes, 36 for 64 keys.
+
+3.4 Inlier pass and refinement
+------------------------------
+
+The winner is tested against all N correspondences in index order. The first
+256 inliers are listed for refinement, and the full count is reported. The
+two inlier lists alternate by the parity of the problem number, so the
+finished problem's list stays readable over APB while the next problem runs.
+
+If the winner is invalid, the inlier pass and refinement are skipped and the
+pose is all zero with the status ``no_hypothesis``. If fewer than four inliers
+are listed, a Cholesky pivot falls below its threshold, or any intermediate
+value is not finite, refinement stops and the last good pose is sent with the
+status ``refine_stopped``. No output carries a NaN or an infinity.
+
+A point at or behind the camera is never an inlier: the scoring test, the
+root selection and the refinement all require the camera-frame depth to be at
+least ``ZMIN`` (at least 1 map unit).
+
+4 Memories
+==========
+
+All 20 macros are the kit's fakeram views. Their clock and all pins lie on
+one vertical edge on M4. The organization is given below.
+
+.. table:: Memories
+
+   =================  =================================  ==========================================================
+   Store              Macros                             Organization
+   =================  =================================  ==========================================================
+   Correspondences    8 x fakeram_256x64,                two buffers of four banks; a bank is one 256x64 (x, y, z,
+                      8 x fakeram7_256x32                id) and one 256x32 (u, v); record i is in bank i[1:0] at
+                                                         word i[9:2]
+   Hypotheses         2 x fakeram7_64x256                128 records, record h in macro h[0] at word h[6:1], sized
+                                                         for the largest accepted batch
+   Inlier lists       2 x fakeram7_256x32                one list per problem in alternation; an entry is the
+                                                         feature ID and the 10-bit index
+   =================  =================================  ==========================================================
+
+Each correspondence buffer has one reader at a time. The scoring pipeline has
+priority over the solver, and the load unit writes only the other buffer. In
+normal operation the two readers never meet, because the phases of a problem
+run one after another.
+
+The macro area is 8 x 702.2 + 10 x 351.1 + 2 x 1,556.1 = 12,241 um2. The
+kit's 64x256 view ships no simulation model, and the kit's models of the other
+two combine a write with the old word by OR. The testbench uses the project's
+own models of all three (tb/models), which write the word and read X after a
+cycle without a read. Timing and power of the macros come from the kit's
+abstract views, so every figure that rests on them is an estimate.
+
+5 Throughput
+============
+
+The requirement is at most 90,000 + 1,000 x NUM_HYP cycles per 1,024-record
+problem, and at most 154,000. The limit is therefore 122,000 cycles at
+NUM_HYP = 32, 154,000 at 64 and 154,000 at 128. The figure is measured between
+successive pose outputs in a sustained run with the output always ready.
+
+.. table:: Cycle budget at NUM_HYP = 64
+
+   ================================================  ==============
+   Phase                                             Budget
+   ================================================  ==============
+   Hypotheses, 64 x 1,000                            64,000
+   Scoring rounds, 32 x (2 x 64 - 2), 6 x 36 passes  4,248
+   Inlier pass                                       1,100
+   Gauss-Newton, 3 x 256 x 90, solves and updates    70,000
+   Hand-over and output                              2,000
+   Total                                             141,348
+   ================================================  ==============
+
+The measured figures replace this budget in section 5.1 once the solver
+programs are compiled.
+
+6 Floorplan
+===========
+
+The outline is a 4:1 strip with its long edges against the feature matcher
+(north) and the sensor-fusion block (south). The east edge has no pins. The
+main clock enters at the middle of the west edge. Regions run from west to
+east in data-flow order.
+
+.. table:: Floorplan regions
+
+   ===================  =================================================================
+   Region               Contents
+   ===================  =================================================================
+   West edge band       clock entry, test clock mux, reset synchronizers, APB crossing
+                        and registers, scan ports, irq
+   West macros          hypothesis store and inlier lists, flush with the north and south
+                        edges, pins facing east
+   Solver               FMA, register file, sequence ROM, sampler; pose pins on the south
+                        edge below it
+   Ranking              the ranking network in one compact region
+   Scoring and load     scoring datapath beside the east banks; load unit under the corr_*
+                        pins on the north edge
+   East macros          16 correspondence macros in two rows flush with the north and south
+                        edges, one buffer per row
+   ===================  =================================================================
+
+The outline is fixed at RTL freeze from the measured standard-cell area at 52%
+utilization, rounded up to the row and track grid. The 64x256 macros are
+46.8 um tall, so two of them stacked need a core at least 93.6 um tall.
+
+7 Clock tree
+============
+
+``clk`` enters at the middle of the west edge. A trunk carries it to the
+centre of the strip, where it splits into a balanced binary trunk that reaches
+eight taps along the centre line at equal wire length and buffer count. Each
+tap drives a local tree for its stretch of the strip. A trunk driven from one
+end would differ by about 120 ps between its first and last taps, over the
+80 ps skew limit. The SRAM clock pins hang on the register tree at the tap
+that serves their address and read-data registers, with a lead of 20 to 30 ps
+on the latest of those registers. The targets are at most 300 ps of insertion
+delay and 60 ps of skew, against limits of 350 ps and 80 ps.
+
+8 Power grid
+============
+
+M1 and M2 carry the rails. Signals route on M1 to M7, and M8 and M9 carry
+power only. Straps run on M5 over the rows and across each macro's M4 supply
+pins, and on M8 and M9 over the whole core, with the block's supply pins on M9.
+The east end draws 32 mW of the assumed 43 mW of SRAM power in about a quarter
+of the core, so its straps are denser. The target is 2% static drop against
+the 3% limit.
+
+9 Test
+======
+
+Scan replaces every register except the four reset synchronizer flops and
+forms 12 chains, balanced within 10%, stitched by placement. Clock gates are
+the kit's ICG cells with their test enable tied to ``scan_en``. The solver,
+scoring pipeline, ranking network and load unit each have a clock gate enabled
+by their own activity or by their domain's reset.
