@@ -176,13 +176,14 @@ class Block:
     # --------------------------------------------------------------
     # Exact evaluation
     # --------------------------------------------------------------
-    def evaluate(self, fields, state):
+    def evaluate(self, fields, state, trace=None):
         """Run the block on raw record fields and FP32 state bits.
 
         fields maps a record slot to its raw signed fields (x, y, z, u, v),
         and the key "hyp" to the raw hypothesis fields (r00 ... tz). state
         maps names to FP32 bit patterns. State writes take effect at the
         block end, so every state read sees the value before the block.
+        A dict passed as trace receives every SSA value.
         """
         values = {}
         new_state = dict(state)
@@ -226,6 +227,8 @@ class Block:
                 outputs[attrs["name"]] = values[srcs[0]]
             else:
                 raise ValueError(f"{self.name}: unknown operation {opname}")
+        if trace is not None:
+            trace.update(values)
         return new_state, outputs
 
     # --------------------------------------------------------------
