@@ -87,9 +87,7 @@ module ransac_ctrl
   output logic [7:0]             list1_problem,
   output logic [COUNT_BITS-1:0]  list0_total,
   output logic [COUNT_BITS-1:0]  list1_total,
-  output logic [8:0]             list0_listed,
-  output logic [8:0]             list1_listed,
-  output logic                   active
+  output logic [1:0]             buf_full
 );
 
   typedef enum logic [3:0] {
@@ -286,19 +284,15 @@ module ransac_ctrl
     if (!rst_n) begin
       list0_problem <= '0;
       list0_total   <= '0;
-      list0_listed  <= '0;
       list1_problem <= '0;
       list1_total   <= '0;
-      list1_listed  <= '0;
     end else if (state == S_INLIER && inlier_done) begin
       if (list) begin
         list1_problem <= problem;
         list1_total   <= inlier_total;
-        list1_listed  <= inlier_listed;
       end else begin
         list0_problem <= problem;
         list0_total   <= inlier_total;
-        list0_listed  <= inlier_listed;
       end
     end
   end
@@ -312,6 +306,9 @@ module ransac_ctrl
   assign cmd_list       = list;
   assign inlier_list    = list;
   assign busy           = (state != S_IDLE);
-  assign active         = (state != S_IDLE) || prob_valid;
+
+  // a buffer is full from its last beat until its pose is handed over
+  assign buf_full[0] = (prob_valid && !prob_buf) || (busy && !score_buf);
+  assign buf_full[1] = (prob_valid && prob_buf) || (busy && score_buf);
 
 endmodule
