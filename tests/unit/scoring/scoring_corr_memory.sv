@@ -1,0 +1,39 @@
+// ------------------------------------------------------------------
+// scoring_corr_memory.sv
+// Correspondence store port A model for the scoring benches
+// ------------------------------------------------------------------
+
+module scoring_corr_memory #(
+  parameter int LATENCY = 4
+) (
+  input  logic        clk,
+  input  logic        a_req,
+  input  logic        a_buf,
+  input  logic [9:0]  a_index,
+  output logic        a_rvalid,
+  output logic [95:0] a_record
+);
+
+  logic [95:0] mem [2048];
+  logic        valid_pipe [LATENCY];
+  logic [95:0] data_pipe [LATENCY];
+
+  initial begin
+    for (int k = 0; k < LATENCY; k++) begin
+      valid_pipe[k] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    valid_pipe[0] <= a_req;
+    data_pipe[0]  <= a_req ? mem[{a_buf, a_index}] : 'x;
+    for (int k = 1; k < LATENCY; k++) begin
+      valid_pipe[k] <= valid_pipe[k-1];
+      data_pipe[k]  <= data_pipe[k-1];
+    end
+  end
+
+  assign a_rvalid = valid_pipe[LATENCY-1];
+  assign a_record = valid_pipe[LATENCY-1] ? data_pipe[LATENCY-1] : 'x;
+
+endmodule

@@ -1,0 +1,39 @@
+// ------------------------------------------------------------------
+// scoring_hyp_memory.sv
+// Hypothesis store read port 0 model for the scoring benches
+// ------------------------------------------------------------------
+
+module scoring_hyp_memory #(
+  parameter int LATENCY  = 4,
+  parameter int HYP_BITS = 6
+) (
+  input  logic                clk,
+  input  logic                re,
+  input  logic [HYP_BITS-1:0] raddr,
+  output logic                rvalid,
+  output logic [255:0]        rdata
+);
+
+  logic [255:0] mem [1 << HYP_BITS];
+  logic         valid_pipe [LATENCY];
+  logic [255:0] data_pipe [LATENCY];
+
+  initial begin
+    for (int k = 0; k < LATENCY; k++) begin
+      valid_pipe[k] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    valid_pipe[0] <= re;
+    data_pipe[0]  <= re ? mem[raddr] : 'x;
+    for (int k = 1; k < LATENCY; k++) begin
+      valid_pipe[k] <= valid_pipe[k-1];
+      data_pipe[k]  <= data_pipe[k-1];
+    end
+  end
+
+  assign rvalid = valid_pipe[LATENCY-1];
+  assign rdata  = valid_pipe[LATENCY-1] ? data_pipe[LATENCY-1] : 'x;
+
+endmodule
