@@ -1,0 +1,1180 @@
+// ------------------------------------------------------------------
+// prestatyn_ransac_tb.sv
+// Self-checking top-level testbench
+// ------------------------------------------------------------------
+
+module prestatyn_ransac_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ------------------------------------------------------------------
+  // Case files and register map
+  // ------------------------------------------------------------------
+
+  localparam int          CASE_WORDS  = 1536;
+  localparam int          CASE_SLOTS  = 8;
+  localparam int          HEADER_WORD = 0;
+  localparam int          CONFIG_WORD = 1;
+  localparam int          RESULT_WORD = 2;
+  localparam int          POSE_WORD   = 4;
+  localparam int          LIST_WORD   = 8;
+  localparam int          BEAT_WORD   = 264;
+  localparam logic [15:0] CASE_MAGIC  = 16'hCA5E;
+
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_VERSION    = 12'h004;
+  localparam logic [11:0] ADDR_THRESH     = 12'h008;
+  localparam logic [11:0] ADDR_ZMIN       = 12'h00C;
+  localparam logic [11:0] ADDR_SEED       = 12'h010;
+  localparam logic [11:0] ADDR_STATUS     = 12'h014;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h018;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h01C;
+  localparam logic [11:0] ADDR_LIST0_INFO = 12'h020;
+  localparam logic [11:0] ADDR_LIST1_INFO = 12'h024;
+  localparam logic [11:0] ADDR_LIST0      = 12'h400;
+  localparam logic [11:0] ADDR_LIST1      = 12'h800;
+
+  localparam logic [31:0] ID_VALUE     = 32'h52414E53;
+  localparam logic [31:0] THRESH_RESET = 32'h00000029;
+  localparam logic [31:0] ZMIN_RESET   = 32'h00000010;
+  localparam logic [31:0] SEED_RESET   = 32'h1ACE2023;
+  localparam logic [31:0] THRESH_MASK  = 32'h0000FFFF;
+  localparam logic [31:0] ZMIN_MASK    = 32'h0003FFFF;
+  localparam logic [31:0] SEED_MASK    = 32'hFFFFFFFF;
+  localparam logic [31:0] ENABLE_MASK  = 32'h00000001;
+
+  // timing rules
+  localparam real         RESET_NS          = 80.0;
+  localparam real         PCLK_NS           = 5.0;
+  localparam int          FIRST_BEAT_EDGES  = 3;
+  localparam int          CORE_RELEASE_PCLK = 3;
+  localparam int          IRQ_DELAY_CYCLES  = 16;
+  localparam longint      WATCHDOG_CYCLES   = 600000;
+  localparam longint      RUN_LIMIT_CYCLES  = 8000000;
+  localparam int          ERROR_LIMIT       = 20;
+
+  // ------------------------------------------------------------------
+  // Clocks, resets and the design
+  // ------------------------------------------------------------------
+
+  real         period_ns = 1.111;
+  real         pclk_phase_ns;
+  logic        clk       = 1'b0;
+  logic        pclk      = 1'b0;
+  logic        rst_n     = 1'b0;
+  logic        presetn   = 1'b0;
+
+  logic        corr_valid = 1'b0;
+  logic        corr_last  = 1'b0;
+  logic [79:0] corr_data  = '0;
+  logic        corr_ready;
+  logic        pose_valid;
+  logic        pose_last;
+  logic [63:0] pose_data;
+  logic        pose_ready = 1'b0;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [3:0]  apb_pstrb;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        irq;
+  logic [11:0] scan_out;
+
+  prestatyn_ransac dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .corr_valid  (corr_valid),
+    .corr_last   (corr_last),
+    .corr_data   (corr_data),
+    .corr_ready  (corr_ready),
+    .pose_valid  (pose_valid),
+    .pose_last   (pose_last),
+    .pose_data   (pose_data),
+    .pose_ready  (pose_ready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .irq         (irq),
+    .test_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (12'h000),
+    .scan_out    (scan_out)
+  );
+
+  ransac_tb_apb apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .pstrb   (apb_pstrb),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // ------------------------------------------------------------------
+  // Bench state
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    int slot;
+    int number;
+  } problem_t;
+
+  logic [127:0] case_words [CASE_SLOTS * CASE_WORDS];
+  string        case_name  [CASE_SLOTS];
+
+  problem_t     pending[$];
+  longint       pose_cycles[$];
+  longint       cycle            = 0;
+  longint       last_progress    = 0;
+  int           errors           = 0;
+  int           checks           = 0;
+  int           seed             = 1;
+  string        test_name;
+
+  int           problem_counter  = 0;
+  int           poses_done       = 0;
+  logic [15:0]  last_status      = '0;
+  int           reset_epoch      = 0;
+  real          core_release_ns  = 0.0;
+  real          apb_release_ns   = 0.0;
+  bit           source_busy      = 1'b0;
+  int           beat0_edges      = 0;
+  longint       beats_accepted   = 0;
+
+  // pose sink
+  int           ready_percent    = 100;
+  int           hold_beat        = -1;
+  int           sink_beat        = 0;
+  logic         offered          = 1'b0;
+  logic [63:0]  offered_data;
+  logic         offered_last;
+  longint       last_sent_cycle  = 0;
+
+  // register shadow
+  logic [31:0]  shadow_thresh;
+  logic [31:0]  shadow_zmin;
+  logic [31:0]  shadow_seed;
+  logic [31:0]  shadow_enable;
+  logic         shadow_irq;
+  problem_t     list_owner [2];
+  bit           list_owned [2];
+
+  // ------------------------------------------------------------------
+  // Reporting
+  // ------------------------------------------------------------------
+
+  task automatic finish_bench();
+    if (errors == 0 && checks > 0) begin
+      $display("RESULT test=%s seed=%0d checks=%0d cycles=%0d", test_name, seed, checks, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("RESULT test=%s seed=%0d checks=%0d errors=%0d cycles=%0d", test_name, seed, checks, errors, cycle);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d time %0t: %s", cycle, $realtime, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    checks++;
+    if (!condition) begin
+      fail(message);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Case access
+  // ------------------------------------------------------------------
+
+  function automatic logic [127:0] word(int slot, int index);
+    return case_words[slot * CASE_WORDS + index];
+  endfunction
+
+  function automatic int case_beats(int slot);
+    return int'(word(slot, HEADER_WORD)[15:0]);
+  endfunction
+
+  function automatic logic [15:0] case_status(int slot);
+    return word(slot, RESULT_WORD)[15:0];
+  endfunction
+
+  function automatic int case_total(int slot);
+    return int'(word(slot, RESULT_WORD)[47:32]);
+  endfunction
+
+  function automatic int case_listed(int slot);
+    return int'(word(slot, RESULT_WORD)[63:48]);
+  endfunction
+
+  function automatic bit case_has_list(int slot);
+    return word(slot, RESULT_WORD)[64];
+  endfunction
+
+  function automatic logic [31:0] case_entry(int slot, int index);
+    return word(slot, LIST_WORD + index)[31:0];
+  endfunction
+
+  function automatic logic [63:0] expected_beat(problem_t problem, int beat);
+    logic [63:0] value;
+    value = word(problem.slot, POSE_WORD + beat)[63:0];
+    if (beat == 3) begin
+      value[63:56] = problem.number[7:0];
+    end
+    return value;
+  endfunction
+
+  function automatic logic [15:0] expected_status(problem_t problem);
+    return {problem.number[7:0], case_status(problem.slot)[7:0]};
+  endfunction
+
+  task automatic load_case(input int slot, input string name);
+    logic [127:0] header;
+    case_words[slot * CASE_WORDS + HEADER_WORD] = '0;
+    $readmemh({"tests/cases/", name, ".hex"}, case_words, slot * CASE_WORDS);
+    header = word(slot, HEADER_WORD);
+    case_name[slot] = name;
+    if (header[127:112] != CASE_MAGIC) begin
+      fail($sformatf("case %s is missing or has no header", name));
+      finish_bench();
+    end
+    if (int'(header[111:104]) != ransac_pkg::NUM_HYP) begin
+      fail($sformatf("case %s was made for NUM_HYP %0d, the design has %0d", name,
+                     header[111:104], ransac_pkg::NUM_HYP));
+      finish_bench();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Clocks, cycle count and watchdog
+  // ------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle - last_progress > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: no progress for %0d cycles, %0d poses pending", WATCHDOG_CYCLES,
+                     pending.size()));
+      finish_bench();
+    end
+    if (cycle > RUN_LIMIT_CYCLES) begin
+      fail("run exceeded its cycle limit");
+      finish_bench();
+    end
+  end
+
+  function automatic void progress();
+    last_progress = cycle;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reset monitors
+  // ------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      check(corr_ready == 1'b0, "corr_ready high during core reset");
+      check(pose_valid == 1'b0, "pose_valid high during core reset");
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      check(apb_pready == 1'b0, "apb_pready high during APB reset");
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Pose sink
+  // ------------------------------------------------------------------
+
+  function automatic void accept_pose_beat(logic [63:0] data, logic last);
+    problem_t    problem;
+    logic [63:0] expected;
+    if (pending.size() == 0) begin
+      fail($sformatf("pose beat %h with no problem pending", data));
+      return;
+    end
+    problem  = pending[0];
+    expected = expected_beat(problem, sink_beat);
+    check(data == expected, $sformatf("case %s problem %0d beat %0d: got %h, expected %h",
+                                      case_name[problem.slot], problem.number, sink_beat, data, expected));
+    check(last == (sink_beat == 3), $sformatf("pose_last %0d on beat %0d", last, sink_beat));
+    progress();
+    if (sink_beat == 3) begin
+      void'(pending.pop_front());
+      pose_cycles.push_back(cycle);
+      last_sent_cycle = cycle;
+      poses_done++;
+      last_status = data[63:48];
+      shadow_irq = 1'b1;
+      if (case_has_list(problem.slot)) begin
+        list_owner[problem.number % 2] = problem;
+        list_owned[problem.number % 2] = 1'b1;
+      end
+      sink_beat = 0;
+    end else begin
+      sink_beat++;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (offered) begin
+        check(pose_valid == 1'b1, "pose_valid dropped before the beat was accepted");
+        check(pose_data == offered_data && pose_last == offered_last,
+              "pose beat changed before it was accepted");
+      end
+      if (pose_valid && pose_ready) begin
+        accept_pose_beat(pose_data, pose_last);
+      end
+      offered      = pose_valid && !pose_ready;
+      offered_data = pose_data;
+      offered_last = pose_last;
+    end else begin
+      offered = 1'b0;
+    end
+
+    if (hold_beat >= 0 && sink_beat == hold_beat) begin
+      pose_ready <= 1'b0;
+    end else begin
+      pose_ready <= ($urandom_range(99) < ready_percent);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+
+  function automatic void clear_core_state();
+    reset_epoch++;
+    pending.delete();
+    problem_counter = 0;
+    poses_done      = 0;
+    last_status     = '0;
+    sink_beat       = 0;
+    offered         = 1'b0;
+    shadow_thresh   = THRESH_RESET;
+    shadow_zmin     = ZMIN_RESET;
+    shadow_seed     = SEED_RESET;
+    shadow_enable   = '0;
+    shadow_irq      = 1'b0;
+    list_owned[0]   = 1'b0;
+    list_owned[1]   = 1'b0;
+    progress();
+  endfunction
+
+  // Resets are asserted asynchronously, at the caller's time. The matcher is
+  // reset with the core, so the correspondence source drops its beat.
+  task automatic core_reset();
+    rst_n      = 1'b0;
+    corr_valid = 1'b0;
+    corr_last  = 1'b0;
+    clear_core_state();
+    #(RESET_NS);
+    rst_n           = 1'b1;
+    core_release_ns = $realtime;
+    progress();
+  endtask
+
+  task automatic apb_reset();
+    presetn = 1'b0;
+    #(RESET_NS);
+    presetn        = 1'b1;
+    apb_release_ns = $realtime;
+    progress();
+  endtask
+
+  task automatic both_resets();
+    presetn    = 1'b0;
+    rst_n      = 1'b0;
+    corr_valid = 1'b0;
+    corr_last  = 1'b0;
+    clear_core_state();
+    #(RESET_NS);
+    presetn         = 1'b1;
+    rst_n           = 1'b1;
+    core_release_ns = $realtime;
+    apb_release_ns  = $realtime;
+    progress();
+  endtask
+
+  task automatic random_delay(input real span_ns);
+    #(span_ns * real'($urandom_range(999)) / 1000.0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Correspondence source
+  // ------------------------------------------------------------------
+
+  // Sends one problem. With reset_after >= 0 the core reset is asserted
+  // at a random point of the cycle after that beat is accepted.
+  task automatic send_problem(input int slot, input int gap_percent, input int reset_after,
+                              output bit completed);
+    int           beats;
+    int           epoch;
+    int           edges;
+    logic [127:0] beat;
+    completed   = 1'b0;
+    beats       = case_beats(slot);
+    epoch       = reset_epoch;
+    source_busy = 1'b1;
+    for (int index = 0; index < beats; index++) begin
+      beat = word(slot, BEAT_WORD + index);
+      while (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
+        corr_valid <= 1'b0;
+        @(posedge clk);
+      end
+      if (epoch != reset_epoch) begin
+        break;
+      end
+      corr_valid <= 1'b1;
+      corr_data  <= beat[79:0];
+      corr_last  <= beat[80];
+      edges = 0;
+      forever begin
+        @(posedge clk);
+        edges++;
+        if (epoch != reset_epoch || (corr_ready && rst_n)) begin
+          break;
+        end
+      end
+      if (epoch != reset_epoch) begin
+        break;
+      end
+      if (index == 0) begin
+        beat0_edges = edges;
+      end
+      beats_accepted++;
+      progress();
+      if (index == beats - 1) begin
+        pending.push_back('{slot: slot, number: problem_counter});
+        problem_counter = (problem_counter + 1) % 256;
+        completed = 1'b1;
+      end
+      if (index == reset_after) begin
+        random_delay(period_ns);
+        core_reset();
+        break;
+      end
+    end
+    if (epoch == reset_epoch) begin
+      corr_valid <= 1'b0;
+      corr_last  <= 1'b0;
+      corr_data  <= {16'($urandom), $urandom, $urandom};
+    end
+    if (reset_after >= 0) begin
+      completed = 1'b0;
+    end
+    source_busy = 1'b0;
+  endtask
+
+  task automatic send(input int slot, input int gap_percent = 0);
+    bit completed;
+    send_problem(slot, gap_percent, -1, completed);
+    check(completed, $sformatf("case %s was not sent", case_name[slot]));
+  endtask
+
+  task automatic wait_idle();
+    while (pending.size() != 0 || source_busy || sink_beat != 0) begin
+      @(posedge clk);
+    end
+    repeat (IRQ_DELAY_CYCLES) @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register access
+  // ------------------------------------------------------------------
+
+  task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                            input logic [3:0] strb, output logic [31:0] rdata, output logic err,
+                            output bit done);
+    bit timed_out;
+    apb.access(write, addr, wdata, strb, rdata, err, done, timed_out);
+    check(!timed_out, $sformatf("APB access to %h got no apb_pready", addr));
+    if (done) begin
+      progress();
+    end
+  endtask
+
+  task automatic read_reg(input logic [11:0] addr, output logic [31:0] data);
+    logic err;
+    bit   done;
+    apb_access(1'b0, addr, '0, 4'h0, data, err, done);
+    check(done && !err, $sformatf("read of %h failed (pslverr %0d)", addr, err));
+  endtask
+
+  task automatic write_reg(input logic [11:0] addr, input logic [31:0] data,
+                           input logic [3:0] strb = 4'hF);
+    logic [31:0] rdata;
+    logic        err;
+    bit          done;
+    apb_access(1'b1, addr, data, strb, rdata, err, done);
+    check(done && !err, $sformatf("write of %h failed (pslverr %0d)", addr, err));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] addr, input logic [31:0] expected,
+                            input logic [31:0] mask = '1);
+    logic [31:0] data;
+    read_reg(addr, data);
+    check((data & mask) == (expected & mask),
+          $sformatf("register %h reads %h, expected %h (mask %h)", addr, data, expected, mask));
+  endtask
+
+  task automatic expect_error(input logic write, input logic [11:0] addr);
+    logic [31:0] data;
+    logic        err;
+    bit          done;
+    apb_access(write, addr, $urandom, 4'hF, data, err, done);
+    check(done && err, $sformatf("access to %h (write %0d) gave no pslverr", addr, write));
+    if (!write) begin
+      check(data == 32'h0, $sformatf("erroneous read of %h returned %h", addr, data));
+    end
+  endtask
+
+  task automatic configure(input int slot);
+    logic [127:0] config_word;
+    config_word = word(slot, CONFIG_WORD);
+    if (config_word[31:0] != shadow_thresh || config_word[63:32] != shadow_zmin ||
+        config_word[95:64] != shadow_seed) begin
+      wait_idle();
+      write_reg(ADDR_THRESH, config_word[31:0]);
+      write_reg(ADDR_ZMIN, config_word[63:32]);
+      write_reg(ADDR_SEED, config_word[95:64]);
+      shadow_thresh = config_word[31:0];
+      shadow_zmin   = config_word[63:32];
+      shadow_seed   = config_word[95:64];
+    end
+  endtask
+
+  task automatic expect_reset_values();
+    expect_reg(ADDR_THRESH, THRESH_RESET);
+    expect_reg(ADDR_ZMIN, ZMIN_RESET);
+    expect_reg(ADDR_SEED, SEED_RESET);
+    expect_reg(ADDR_STATUS, 32'h0);
+    expect_reg(ADDR_IRQ_STATUS, 32'h0);
+    expect_reg(ADDR_IRQ_ENABLE, 32'h0);
+    expect_reg(ADDR_LIST0_INFO, 32'h0);
+    expect_reg(ADDR_LIST1_INFO, 32'h0);
+  endtask
+
+  // Reads one list and its INFO word before and after. With other >= 0 the
+  // list may be overwritten by that slot's problem while it is read, so each
+  // entry is either word.
+  task automatic check_list(input problem_t problem, input int other = -1);
+    logic [11:0] info_addr;
+    logic [11:0] base;
+    logic [31:0] info;
+    logic [31:0] entry;
+    logic [31:0] expected_info;
+    int          listed;
+    int          list;
+    list          = problem.number % 2;
+    info_addr     = list == 0 ? ADDR_LIST0_INFO : ADDR_LIST1_INFO;
+    base          = list == 0 ? ADDR_LIST0 : ADDR_LIST1;
+    listed        = case_listed(problem.slot);
+    expected_info = {1'b1, 7'b0, problem.number[7:0], 5'b0, case_total(problem.slot)[10:0]};
+    if (other < 0) begin
+      expect_reg(info_addr, expected_info);
+    end
+    for (int index = 0; index < listed; index++) begin
+      read_reg(base + 12'(4 * index), entry);
+      if (other >= 0 && index < case_listed(other)) begin
+        check(entry == case_entry(problem.slot, index) || entry == case_entry(other, index),
+              $sformatf("list %0d entry %0d reads %h, expected %h or %h", list, index, entry,
+                        case_entry(problem.slot, index), case_entry(other, index)));
+      end else begin
+        check(entry == case_entry(problem.slot, index),
+              $sformatf("list %0d entry %0d of case %s reads %h, expected %h", list, index,
+                        case_name[problem.slot], entry, case_entry(problem.slot, index)));
+      end
+    end
+    if (other < 0) begin
+      expect_reg(info_addr, expected_info);
+    end
+  endtask
+
+  // Checks the state of an idle core: status, interrupt, both lists.
+  task automatic check_idle();
+    logic [31:0] status;
+    wait_idle();
+    read_reg(ADDR_STATUS, status);
+    check(status == {last_status, 8'(poses_done), 8'h00},
+          $sformatf("idle STATUS reads %h, expected %h", status, {last_status, 8'(poses_done), 8'h00}));
+    expect_reg(ADDR_IRQ_STATUS, {31'b0, shadow_irq});
+    check(irq == (shadow_irq & shadow_enable[0]), $sformatf("irq is %0d when idle", irq));
+    for (int list = 0; list < 2; list++) begin
+      if (list_owned[list]) begin
+        check_list(list_owner[list]);
+      end
+    end
+  endtask
+
+  // An access in the first pclk cycle after a core reset, repeated until
+  // the core side answers. Errors are allowed only within the stated window.
+  task automatic access_after_core_reset();
+    logic [31:0] data;
+    logic        err;
+    bit          done;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      apb_access(1'b0, ADDR_THRESH, '0, 4'h0, data, err, done);
+      check(done, "access after core reset was not completed");
+      if (!err) begin
+        check(data == THRESH_RESET, $sformatf("THRESH reads %h after core reset", data));
+        return;
+      end
+      check(apb.start_ns - core_release_ns < (CORE_RELEASE_PCLK + 1) * PCLK_NS,
+            $sformatf("pslverr on an access %0.1f ns after the core reset ended",
+                      apb.start_ns - core_release_ns));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------
+
+  task automatic test_workload();
+    longint interval;
+    longint largest;
+    for (int slot = 0; slot < 4; slot++) begin
+      load_case(slot, $sformatf("workload_%0d", slot));
+    end
+    ready_percent = 100;
+    for (int slot = 0; slot < 4; slot++) begin
+      send(slot);
+    end
+    wait_idle();
+    largest = 0;
+    for (int index = 1; index < pose_cycles.size(); index++) begin
+      interval = pose_cycles[index] - pose_cycles[index - 1];
+      $display("INFO pose %0d after %0d cycles", index, interval);
+      if (interval > largest) begin
+        largest = interval;
+      end
+    end
+    check(pose_cycles.size() == 4, "workload did not give four poses");
+    if (pose_cycles.size() > 0) begin
+      $display("INFO first pose at cycle %0d", pose_cycles[0]);
+    end
+    $display("FIGURE cycles_per_problem %0d", largest);
+    check_idle();
+  endtask
+
+  task automatic test_reset_core();
+    bit completed;
+    int beats;
+    load_case(0, "small_8");
+    load_case(1, "small_16");
+    beats = case_beats(0);
+
+    // core reset after each beat of a problem
+    for (int index = 0; index < beats; index++) begin
+      fork
+        begin
+          send_problem(0, 0, index, completed);
+          send(1);
+        end
+        begin
+          wait (rst_n == 1'b0);
+          wait (rst_n == 1'b1);
+          access_after_core_reset();
+        end
+      join
+      check(beat0_edges <= FIRST_BEAT_EDGES,
+            $sformatf("first beat after reset accepted after %0d edges", beat0_edges));
+      $display("INFO reset after beat %0d: first beat accepted on edge %0d", index, beat0_edges);
+      wait_cycles($urandom_range(40, 400));
+      random_delay(period_ns);
+      core_reset();
+    end
+    expect_reset_values();
+
+    // core reset on each beat of a pose
+    for (int beat = 0; beat < 4; beat++) begin
+      hold_beat = beat;
+      send(1);
+      while (!(pose_valid && sink_beat == beat)) begin
+        @(posedge clk);
+      end
+      wait_cycles($urandom_range(0, 3));
+      random_delay(period_ns);
+      fork
+        core_reset();
+        begin
+          wait (rst_n == 1'b1);
+          access_after_core_reset();
+        end
+      join
+      hold_beat = -1;
+    end
+
+    // the next problem is solved
+    send(0);
+    check_idle();
+    send(1, 30);
+    check_idle();
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    logic        err;
+    bit          done;
+    int          length;
+    logic [31:0] written;
+    load_case(0, "small_16");
+    load_case(1, "small_8");
+    fork
+      begin
+        send(0);
+        send(1);
+      end
+    join_none
+
+    // transfer length in pclk cycles
+    read_reg(ADDR_ID, data);
+    length = int'(apb.cycle - apb.start_cycle);
+    $display("INFO APB read takes %0d pclk cycles", length);
+
+    for (int phase = 0; phase <= length + 3; phase++) begin
+      written = {31'b0, phase[0]};
+      fork
+        apb_access(phase[1], phase[1] ? ADDR_IRQ_ENABLE : ADDR_SEED, written, 4'hF, data, err, done);
+        begin
+          repeat (phase) @(posedge pclk);
+          random_delay(PCLK_NS);
+          apb_reset();
+        end
+      join
+      if (done && phase[1]) begin
+        shadow_enable = written;
+      end else if (done) begin
+        check(!err && data == shadow_seed, $sformatf("SEED read %h before APB reset", data));
+      end
+
+      // access in the first cycle after release
+      apb_access(1'b0, ADDR_IRQ_ENABLE, '0, 4'h0, data, err, done);
+      check(done && !err, "access after APB reset failed");
+      check(data == shadow_enable || (phase[1] && data == written),
+            $sformatf("IRQ_ENABLE reads %h after APB reset in phase %0d", data, phase));
+      shadow_enable = data;
+      expect_reg(ADDR_SEED, shadow_seed);
+      expect_reg(ADDR_THRESH, shadow_thresh);
+    end
+
+    // the core kept running
+    check_idle();
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] data;
+    logic        err;
+    bit          done;
+    bit          completed;
+    int          length;
+    load_case(0, "small_16");
+    load_case(1, "small_8");
+
+    read_reg(ADDR_ID, data);
+    length = int'(apb.cycle - apb.start_cycle);
+
+    // core reset in each cycle of a transfer
+    for (int phase = 0; phase <= length + 3; phase++) begin
+      fork
+        apb_access(1'b0, ADDR_ID, '0, 4'h0, data, err, done);
+        begin
+          repeat (phase) @(posedge pclk);
+          random_delay(PCLK_NS);
+          core_reset();
+        end
+      join
+      check(done, "access during core reset was not completed");
+      check(err || data == ID_VALUE, $sformatf("ID reads %h across a core reset", data));
+      access_after_core_reset();
+    end
+
+    // access inside a core reset
+    fork
+      core_reset();
+      begin
+        repeat (6) @(posedge pclk);
+        apb_access(1'b0, ADDR_ID, '0, 4'h0, data, err, done);
+        check(done && err, "access inside core reset gave no pslverr");
+        apb_access(1'b1, ADDR_THRESH, 32'h1234, 4'hF, data, err, done);
+        check(done && err, "write inside core reset gave no pslverr");
+      end
+    join
+    access_after_core_reset();
+
+    // both resets on a problem beat and an APB transfer
+    fork
+      send_problem(0, 0, -1, completed);
+      begin
+        wait_cycles($urandom_range(2, case_beats(0) - 2));
+        random_delay(period_ns);
+        fork
+          apb_access(1'b1, ADDR_IRQ_ENABLE, 32'h1, 4'hF, data, err, done);
+          begin
+            repeat ($urandom_range(0, 3)) @(posedge pclk);
+            random_delay(PCLK_NS);
+            both_resets();
+          end
+        join
+      end
+    join
+    check(!completed, "problem completed across both resets");
+    fork
+      send(1);
+      begin
+        @(negedge pclk);
+        apb_access(1'b0, ADDR_ZMIN, '0, 4'h0, data, err, done);
+        check(done, "access after both resets was not completed");
+        check(err || data == ZMIN_RESET, $sformatf("ZMIN reads %h after both resets", data));
+      end
+    join
+    check(beat0_edges <= FIRST_BEAT_EDGES,
+          $sformatf("first beat after both resets accepted after %0d edges", beat0_edges));
+    check_idle();
+    expect_reg(ADDR_IRQ_ENABLE, 32'h0);
+
+    // both resets on a pose beat
+    hold_beat = 2;
+    send(0);
+    while (!(pose_valid && sink_beat == 2)) begin
+      @(posedge clk);
+    end
+    random_delay(period_ns);
+    both_resets();
+    hold_beat = -1;
+    access_after_core_reset();
+    expect_reset_values();
+    send(0, 20);
+    check_idle();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [11:0] rw_addr [4];
+    logic [31:0] rw_mask [4];
+    logic [31:0] rw_reset [4];
+    logic [11:0] ro_addr [5];
+    logic [31:0] ro_value [5];
+    longint      sent;
+    load_case(0, "small_8");
+    load_case(1, "config");
+
+    rw_addr  = '{ADDR_THRESH, ADDR_ZMIN, ADDR_SEED, ADDR_IRQ_ENABLE};
+    rw_mask  = '{THRESH_MASK, ZMIN_MASK, SEED_MASK, ENABLE_MASK};
+    rw_reset = '{THRESH_RESET, ZMIN_RESET, SEED_RESET, 32'h0};
+    ro_addr  = '{ADDR_ID, ADDR_VERSION, ADDR_STATUS, ADDR_LIST0_INFO, ADDR_LIST1_INFO};
+    ro_value = '{ID_VALUE, {24'h000100, 8'(ransac_pkg::NUM_HYP)}, 32'h0, 32'h0, 32'h0};
+
+    // reset values
+    for (int index = 0; index < 5; index++) begin
+      expect_reg(ro_addr[index], ro_value[index]);
+    end
+    expect_reset_values();
+
+    // read-write registers, whole words and single bytes
+    for (int index = 0; index < 4; index++) begin
+      write_reg(rw_addr[index], 32'hFFFFFFFF);
+      expect_reg(rw_addr[index], rw_mask[index]);
+      value = $urandom;
+      write_reg(rw_addr[index], value);
+      expect_reg(rw_addr[index], value & rw_mask[index]);
+      for (int lane = 0; lane < 4; lane++) begin
+        data = $urandom;
+        write_reg(rw_addr[index], data, 4'(1 << lane));
+        value[8 * lane +: 8] = data[8 * lane +: 8];
+        expect_reg(rw_addr[index], value & rw_mask[index]);
+      end
+      write_reg(rw_addr[index], rw_reset[index]);
+      expect_reg(rw_addr[index], rw_reset[index]);
+    end
+
+    // read-only registers ignore writes
+    for (int index = 0; index < 5; index++) begin
+      logic err;
+      bit   done;
+      apb_access(1'b1, ro_addr[index], $urandom, 4'hF, data, err, done);
+      check(done, "write to a read-only register was not completed");
+      expect_reg(ro_addr[index], ro_value[index]);
+    end
+    expect_reset_values();
+
+    // unmapped and unaligned addresses
+    foreach (rw_addr[index]) begin
+      expect_error(1'b0, rw_addr[index] + 12'h1);
+      expect_error(1'b1, rw_addr[index] + 12'h2);
+    end
+    expect_error(1'b0, 12'h028);
+    expect_error(1'b1, 12'h028);
+    expect_error(1'b0, 12'h3FC);
+    expect_error(1'b1, 12'h100);
+    expect_error(1'b0, 12'hC00);
+    expect_error(1'b1, 12'hFFC);
+    expect_error(1'b0, 12'h803);
+    expect_reset_values();
+
+    // interrupt enabled
+    write_reg(ADDR_IRQ_ENABLE, 32'h1);
+    shadow_enable = 32'h1;
+    check(irq == 1'b0, "irq high before any pose");
+    send(0);
+    while (pending.size() != 0) begin
+      @(posedge clk);
+      check(irq == 1'b0, "irq high before the pose was sent");
+    end
+    sent = cycle;
+    while (!irq && cycle - sent < longint'(IRQ_DELAY_CYCLES)) begin
+      @(posedge clk);
+    end
+    check(irq == 1'b1, "irq not raised after the pose was sent");
+    $display("INFO irq raised %0d cycles after the last pose beat", cycle - sent);
+    expect_reg(ADDR_IRQ_STATUS, 32'h1);
+    write_reg(ADDR_IRQ_STATUS, 32'hFFFFFFFE);
+    expect_reg(ADDR_IRQ_STATUS, 32'h1);
+    check(irq == 1'b1, "irq dropped on a write of zero");
+    write_reg(ADDR_IRQ_STATUS, 32'h1);
+    shadow_irq = 1'b0;
+    expect_reg(ADDR_IRQ_STATUS, 32'h0);
+    wait_cycles(IRQ_DELAY_CYCLES);
+    check(irq == 1'b0, "irq still high after IRQ_STATUS was cleared");
+    check_idle();
+
+    // interrupt masked
+    write_reg(ADDR_IRQ_ENABLE, 32'h0);
+    shadow_enable = 32'h0;
+    send(0);
+    check_idle();
+    check(irq == 1'b0, "irq high while disabled");
+    write_reg(ADDR_IRQ_ENABLE, 32'h1);
+    shadow_enable = 32'h1;
+    wait_cycles(IRQ_DELAY_CYCLES);
+    check(irq == 1'b1, "irq low after enabling a pending event");
+    write_reg(ADDR_IRQ_STATUS, 32'h1);
+    shadow_irq = 1'b0;
+    wait_cycles(IRQ_DELAY_CYCLES);
+    check(irq == 1'b0, "irq high after clearing");
+
+    // configuration captured at problem start
+    configure(1);
+    fork
+      send(1);
+      begin
+        wait (pending.size() != 0);
+        wait_cycles(200);
+        write_reg(ADDR_THRESH, 32'h0);
+        write_reg(ADDR_SEED, 32'h0);
+        write_reg(ADDR_ZMIN, 32'h3FFFF);
+        shadow_thresh = 32'h0;
+        shadow_seed   = 32'h0;
+        shadow_zmin   = 32'h3FFFF;
+      end
+    join
+    check_idle();
+    configure(0);
+    send(0);
+    check_idle();
+
+    // accesses during a core reset
+    fork
+      core_reset();
+      begin
+        repeat (5) @(posedge pclk);
+        expect_error(1'b0, ADDR_ID);
+        expect_error(1'b1, ADDR_IRQ_ENABLE);
+      end
+    join
+    access_after_core_reset();
+    expect_reset_values();
+    check(irq == 1'b0, "irq high after core reset");
+  endtask
+
+  task automatic test_backpressure();
+    string  names [6];
+    longint slowest;
+    longint accepted;
+    bit     completed;
+    names = '{"small_8", "formats_last_3", "small_16", "small_32", "formats_last_1", "small_64"};
+    foreach (names[slot]) begin
+      load_case(slot, names[slot]);
+    end
+
+    // random gaps and random ready
+    ready_percent = 40;
+    for (int slot = 0; slot < 6; slot++) begin
+      send(slot, 40);
+    end
+    check_idle();
+
+    // stalled output: three problems are taken, the fourth waits
+    slowest = 0;
+    for (int index = 1; index < pose_cycles.size(); index++) begin
+      if (pose_cycles[index] - pose_cycles[index - 1] > slowest) begin
+        slowest = pose_cycles[index] - pose_cycles[index - 1];
+      end
+    end
+    ready_percent = 0;
+    send(0, 10);
+    send(2, 10);
+    send(0, 10);
+    accepted = beats_accepted;
+    fork
+      send_problem(2, 0, -1, completed);
+      begin
+        wait_cycles(int'(3 * slowest));
+        progress();
+        check(beats_accepted == accepted, $sformatf("%0d beats of a fourth problem taken while the output was stalled",
+                                                    beats_accepted - accepted));
+        ready_percent = 60;
+      end
+    join
+    check(completed, "the fourth problem was not taken after the stall");
+    check_idle();
+  endtask
+
+  task automatic run_cases(input string names [$], input int gap_percent);
+    foreach (names[index]) begin
+      load_case(index % CASE_SLOTS, names[index]);
+      configure(index % CASE_SLOTS);
+      send(index % CASE_SLOTS, gap_percent);
+      check_idle();
+    end
+  endtask
+
+  task automatic test_lists();
+    problem_t    first;
+    problem_t    second;
+    logic [31:0] info;
+    bit          cleared;
+    load_case(0, "small_32");
+    load_case(1, "small_64");
+    load_case(2, "small_16");
+
+    send(0);
+    check_idle();
+    first = list_owner[0];
+    check(list_owned[0], "first problem wrote no list");
+
+    // first list read while the second problem runs and writes the other
+    send(1);
+    while (pending.size() != 0) begin
+      check_list(first);
+    end
+    check_idle();
+    second = list_owner[1];
+
+    // the second list read while the third problem overwrites the first
+    cleared = 1'b0;
+    send(2);
+    while (pending.size() != 0) begin
+      check_list(second);
+      read_reg(ADDR_LIST0_INFO, info);
+      if (!info[31]) begin
+        cleared = 1'b1;
+      end else if (info[23:16] == 8'(first.number)) begin
+        check(!cleared, "list 0 valid again with the old problem number");
+      end else begin
+        check(info[23:16] == 8'(second.number + 1),
+              $sformatf("list 0 INFO %h names a problem that did not write it", info));
+      end
+    end
+    check_idle();
+
+    // a list read while the next problem of its parity writes it
+    second = list_owner[1];
+    send(0);
+    while (pending.size() != 0) begin
+      check_list(second, 0);
+    end
+    check_idle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sequence
+  // ------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    pclk_phase_ns = PCLK_NS * real'($urandom_range(999)) / 1000.0;
+    $display("INFO test %s seed %0d clk %0.3f ns pclk %0.1f ns phase %0.3f ns", test_name, seed,
+             period_ns, PCLK_NS, pclk_phase_ns);
+    clear_core_state();
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(pclk_phase_ns);
+        forever #(PCLK_NS / 2.0) pclk = ~pclk;
+      end
+    join_none
+
+    // both resets from the random start state, released apart
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #(RESET_NS);
+    random_delay(PCLK_NS);
+    presetn = 1'b1;
+    random_delay(PCLK_NS);
+    rst_n = 1'b1;
+    core_release_ns = $realtime;
+    wait_cycles(8);
+    progress();
+
+    case (test_name)
+      "workload":     test_workload();
+      "reset_core":   test_reset_core();
+      "reset_apb":    test_reset_apb();
+      "reset_both":   test_reset_both();
+      "registers":    test_registers();
+      "backpressure": test_backpressure();
+      "geometry":     run_cases('{"geometry_translation", "geometry_depth", "geometry_corners"}, 0);
+      "formats":      run_cases('{"formats_last_1", "formats_last_2", "formats_last_3", "formats_last_4",
+                                  "formats_last_5", "formats_last_6", "formats_1023", "formats_1025"}, 20);
+      "ranking":      run_cases('{"ranking_ties", "ranking_invalid"}, 0);
+      "degenerate":   run_cases('{"degenerate_collinear", "degenerate_duplicate", "degenerate_two",
+                                  "degenerate_centre"}, 0);
+      "lists":        test_lists();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    check(pending.size() == 0, "poses still pending at the end");
+    finish_bench();
+  end
+
+endmodule
