@@ -12,7 +12,7 @@ candidates scored on the fourth record. The refinement blocks run
 Gauss-Newton on the normalized image residual with a left perturbation
 (rotation first, then translation) and a Cholesky solve.
 """
-from model.solver.builder import Block
+from model.solver.builder import Block, from_float
 
 # ------------------------------------------------------------------
 # Program constants
@@ -339,3 +339,276 @@ def p3p(b):
 
 def build_p3p():
     return p3p(Block("p3p")).prune()
+
+
+# ------------------------------------------------------------------
+# Refinement state
+# ------------------------------------------------------------------
+def pose_names(prefix="pose_"):
+    return tuple(prefix + name for name in POSE)
+
+
+def rotation_matrix(values):
+    return [values[0:3], values[3:6], values[6:9]]
+
+
+def orthonormal_rows(b, rotation):
+    """Gram-Schmidt on the first two rows, third row as their cross product."""
+    rows = rotation_matrix(rotation)
+    first = [b.mul(x, rsqrt(b, dot(b, rows[0], rows[0]))) for x in rows[0]]
+    projection = b.neg(dot(b, first, rows[1]))
+    second = [b.fma(projection, first[i], rows[1][i]) for i in range(3)]
+    second = [b.mul(x, rsqrt(b, dot(b, second, second))) for x in second]
+    return first + second + cross(b, first, second)
+
+
+def gn_init(b):
+    rotation = orthonormal_rows(b, [b.field_hyp(name) for name in ROTATION])
+    translation = [b.field_hyp(name) for name in TRANSLATION]
+    for name, value in zip(pose_names(), rotation + translation):
+        b.set_state(name, value)
+    b.set_state("stop", b.const(0.0))
+    return b
+
+
+def gn_clear(b):
+    zero = b.const(0.0)
+    for name in NORMAL + GRADIENT:
+        b.set_state(name, zero)
+    return b
+
+
+# ------------------------------------------------------------------
+# Normal equations of one inlier
+# ------------------------------------------------------------------
+def gn_accum(b):
+    zero = b.const(0.0)
+    one = b.const(1.0)
+    pose = [b.state(name) for name in pose_names()]
+    rotation = rotation_matrix(pose[:9])
+    point = [b.field(0, n) for n in "xyz"]
+    u, v = b.field(0, "u"), b.field(0, "v")
+
+    # camera point, depth kept above Z_MIN
+    camera = [b.fma(rotation[i][0], point[0],
+                    b.fma(rotation[i][1], point[1], b.fma(rotation[i][2], point[2], pose[9 + i])))
+              for i in range(3)]
+    in_front = [b.const(Z_MIN), camera[2]]
+    depth = gate(b, *in_front, camera[2], one)
+    inverse_z = recip(b, depth)
+    x = b.mul(camera[0], inverse_z)
+    y = b.mul(camera[1], inverse_z)
+    residual_x = b.sub(x, u)
+    residual_y = b.sub(y, v)
+
+    # Jacobian rows, rotation then translation
+    xy = b.mul(x, y)
+    row_x = [b.neg(xy), b.fma(x, x, one), b.neg(y), inverse_z, zero,
+             b.neg(b.mul(x, inverse_z))]
+    row_y = [b.neg(b.fma(y, y, one)), xy, x, zero, inverse_z,
+             b.neg(b.mul(y, inverse_z))]
+
+    # A point at or behind the camera contributes nothing: its left factors
+    # are selected to zero, so the fma below adds +0.
+    weighted_x = [value if value == zero else gate(b, *in_front, value, zero) for value in row_x]
+    weighted_y = [value if value == zero else gate(b, *in_front, value, zero) for value in row_y]
+
+    # accumulate J^T J and J^T r
+    index = 0
+    for i in range(6):
+        for j in range(i, 6):
+            total = b.state(NORMAL[index])
+            if row_x[i] != zero and row_x[j] != zero:
+                total = b.fma(weighted_x[i], row_x[j], total)
+            if row_y[i] != zero and row_y[j] != zero:
+                total = b.fma(weighted_y[i], row_y[j], total)
+            b.set_state(NORMAL[index], total)
+            index += 1
+    for i in range(6):
+        total = b.state(GRADIENT[i])
+        if row_x[i] != zero:
+            total = b.fma(weighted_x[i], residual_x, total)
+        if row_y[i] != zero:
+            total = b.fma(weighted_y[i], residual_y, total)
+        b.set_state(GRADIENT[i], total)
+    return b
+
+
+# ------------------------------------------------------------------
+# Cholesky solve and pose update
+# ------------------------------------------------------------------
+def gn_solve(b):
+    zero = b.const(0.0)
+    one = b.const(1.0)
+    half = b.const(0.5)
+    normal = {}
+    index = 0
+    for i in range(6):
+        for j in range(i, 6):
+            normal[i, j] = normal[j, i] = b.state(NORMAL[index])
+            index += 1
+    gradient = [b.state(name) for name in GRADIENT]
+    pose = [b.state(name) for name in pose_names()]
+    stop = b.state("stop")
+
+    # factor H = L L^T, keeping 1 / L_jj
+    lower = {}
+    inverse_pivot = []
+    good = one
+    for j in range(6):
+        pivot = normal[j, j]
+        for k in range(j):
+            pivot = b.fma(b.neg(lower[j, k]), lower[j, k], pivot)
+        bound = b.fma(normal[j, j], b.const(PIVOT_RATIO), b.const(PIVOT_FLOOR))
+        good = gate(b, bound, pivot, good, zero)
+        inverse_pivot.append(rsqrt(b, floor_tiny(b, pivot)))
+        for i in range(j + 1, 6):
+            total = normal[i, j]
+            for k in range(j):
+                total = b.fma(b.neg(lower[i, k]), lower[j, k], total)
+            lower[i, j] = b.mul(total, inverse_pivot[j])
+
+    # forward and back substitution for H delta = -g
+    forward = []
+    for i in range(6):
+        total = b.neg(gradient[i])
+        for k in range(i):
+            total = b.fma(b.neg(lower[i, k]), forward[k], total)
+        forward.append(b.mul(total, inverse_pivot[i]))
+    delta = [None] * 6
+    for i in range(5, -1, -1):
+        total = forward[i]
+        for k in range(i + 1, 6):
+            total = b.fma(b.neg(lower[k, i]), delta[k], total)
+        delta[i] = b.mul(total, inverse_pivot[i])
+
+    # second-order exponential of the rotation step
+    wx, wy, wz = delta[0:3]
+    hx, hy, hz = b.mul(wx, half), b.mul(wy, half), b.mul(wz, half)
+    step = [
+        [b.fma(b.neg(hy), wy, b.fma(b.neg(hz), wz, one)), b.fma(hx, wy, b.neg(wz)), b.fma(hx, wz, wy)],
+        [b.fma(hx, wy, wz), b.fma(b.neg(hx), wx, b.fma(b.neg(hz), wz, one)), b.fma(hy, wz, b.neg(wx))],
+        [b.fma(hx, wz, b.neg(wy)), b.fma(hy, wz, wx), b.fma(b.neg(hx), wx, b.fma(b.neg(hy), wy, one))],
+    ]
+    rotation = rotation_matrix(pose[:9])
+    turned = []
+    for i in range(3):
+        for j in range(3):
+            turned.append(b.fma(step[i][0], rotation[0][j],
+                                b.fma(step[i][1], rotation[1][j], b.mul(step[i][2], rotation[2][j]))))
+    translation = [b.fma(step[i][0], pose[9],
+                         b.fma(step[i][1], pose[10], b.fma(step[i][2], pose[11], delta[3 + i])))
+                   for i in range(3)]
+    updated = orthonormal_rows(b, turned) + translation
+
+    # keep the last good pose
+    for value in updated:
+        good = b.select_finite(value, good, zero)
+    good = gate(b, stop, half, good, zero)
+    for name, old, new in zip(pose_names(), pose, updated):
+        b.set_state(name, gate(b, half, good, new, old))
+    b.set_state("stop", gate(b, half, good, zero, one))
+    return b
+
+
+# ------------------------------------------------------------------
+# Pose output
+# ------------------------------------------------------------------
+def gn_finish(b):
+    zero = b.const(0.0)
+    one = b.const(1.0)
+    half = b.const(0.5)
+    pose = [b.state(name) for name in pose_names()]
+    r = rotation_matrix(pose[:9])
+    stop = b.state("stop")
+
+    # Shepperd: the largest of 4 q_k^2 sets the divisor
+    r00, r11, r22 = r[0][0], r[1][1], r[2][2]
+    trace_w = b.add(b.add(one, r00), b.add(r11, r22))
+    trace_x = b.add(b.add(one, r00), b.neg(b.add(r11, r22)))
+    trace_y = b.sub(b.add(one, r11), b.add(r00, r22))
+    trace_z = b.sub(b.add(one, r22), b.add(r00, r11))
+    a = b.sub(r[2][1], r[1][2])
+    c = b.sub(r[0][2], r[2][0])
+    d = b.sub(r[1][0], r[0][1])
+    e = b.add(r[0][1], r[1][0])
+    f = b.add(r[0][2], r[2][0])
+    g = b.add(r[1][2], r[2][1])
+    cases = [(trace_w, (trace_w, a, c, d)),
+             (trace_x, (a, trace_x, e, f)),
+             (trace_y, (c, e, trace_y, g)),
+             (trace_z, (d, f, g, trace_z))]
+
+    def pick(first, second):
+        size = b.select_lt(first[0], second[0], second[0], first[0])
+        vector = tuple(b.select_lt(first[0], second[0], s, t)
+                       for s, t in zip(second[1], first[1]))
+        return size, vector
+
+    largest, numerator = pick(pick(cases[0], cases[1]), pick(cases[2], cases[3]))
+    scale = b.mul(rsqrt(b, floor_tiny(b, largest)), half)
+    quaternion = [b.mul(x, scale) for x in numerator]
+
+    # unit length, qw >= 0
+    length = rsqrt(b, floor_tiny(b, b.fma(quaternion[0], quaternion[0],
+                                          dot(b, quaternion[1:], quaternion[1:]))))
+    quaternion = [b.mul(x, length) for x in quaternion]
+    quaternion = [b.select_lt(quaternion[0], zero, b.neg(x), x) for x in quaternion]
+
+    values = quaternion + pose[9:12]
+    finite = one
+    for value in values:
+        finite = b.select_finite(value, finite, zero)
+    for name, value in zip(("qw", "qx", "qy", "qz", "tx", "ty", "tz"), values):
+        b.out_fp(name, gate(b, half, finite, value, zero))
+    stopped = gate(b, half, finite, stop, one)
+    b.out_flag("refined", gate(b, stopped, half, one, zero))
+    b.out_flag("refine_stopped", stopped)
+    return b
+
+
+# ------------------------------------------------------------------
+# Block table and the refinement sequence
+# ------------------------------------------------------------------
+BUILDERS = {
+    "p3p": p3p,
+    "gn_init": gn_init,
+    "gn_clear": gn_clear,
+    "gn_accum": gn_accum,
+    "gn_solve": gn_solve,
+    "gn_finish": gn_finish,
+}
+
+ITERATIONS = 3
+MIN_REFINE_INLIERS = 4
+
+
+def build(name):
+    return BUILDERS[name](Block(name)).prune()
+
+
+def build_all():
+    return {name: build(name) for name in BUILDERS}
+
+
+def refine(blocks, hypothesis, records):
+    """Refinement as the controller runs it.
+
+    hypothesis holds the raw record fields r00 ... tz, records the raw
+    fields of the listed inliers. Returns the gn_finish outputs and the
+    number of iterations that ran.
+    """
+    state, _ = blocks["gn_init"].evaluate({"hyp": hypothesis}, {})
+    if len(records) < MIN_REFINE_INLIERS:
+        state["stop"] = from_float(1.0)
+    iterations = 0
+    for _ in range(ITERATIONS):
+        if state["stop"] & 0x7FFFFFFF:
+            break
+        state, _ = blocks["gn_clear"].evaluate({}, state)
+        for record in records:
+            state, _ = blocks["gn_accum"].evaluate({0: record}, state)
+        state, _ = blocks["gn_solve"].evaluate({}, state)
+        iterations += 1
+    _, outputs = blocks["gn_finish"].evaluate({}, state)
+    return outputs, iterations
