@@ -1,0 +1,29 @@
+// ------------------------------------------------------------------
+// ransac_reset_sync.sv
+// Reset synchronizer, asynchronous assert, clocked release
+// ------------------------------------------------------------------
+
+module ransac_reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic test_mode,
+  output logic rst_n
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      first_stage  <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage  <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // test mode takes the pin directly so scan keeps control of the reset
+  assign rst_n = test_mode ? arst_n : second_stage;
+
+endmodule

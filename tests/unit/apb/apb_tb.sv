@@ -1,0 +1,700 @@
+// ------------------------------------------------------------------
+// apb_tb.sv
+// Register crossing testbench against the register model
+// ------------------------------------------------------------------
+
+`timescale 1ps / 1ps
+
+module apb_tb;
+
+  // ------------------------------------------------------------------
+  // random numbers and settings
+  // ------------------------------------------------------------------
+
+  int unsigned state = 32'h1234_5678;
+  int unsigned seed;
+  int          errors = 0;
+  int          checks = 0;
+  string       script_file;
+  string       lists_file;
+  int          script_length;
+  int          sweep_points;
+  int          pclk_half;
+  int          pclk_offset;
+  int          long_stall_percent = 0;
+
+  function automatic int unsigned random32();
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  task automatic check(input bit condition, input string message);
+    checks = checks + 1;
+    if (!condition) begin
+      errors = errors + 1;
+      $error("%0t ps: %s", $time, message);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // clocks
+  // ------------------------------------------------------------------
+
+  logic clk  = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    state = seed * 32'h9E37_79B9 + 32'h2545_F491;
+    void'(random32());
+    pclk_half   = 2500 + random_range(-7, 7);
+    pclk_offset = random_range(0, 4999);
+  end
+
+  always begin
+    #556 clk = 1'b1;
+    #555 clk = 1'b0;
+  end
+
+  initial begin
+    #1;
+    #(pclk_offset);
+    forever begin
+      #(pclk_half) pclk = 1'b1;
+      #(pclk_half) pclk = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // design
+  // ------------------------------------------------------------------
+
+  logic         rst_pin_n   = 1'b0;
+  logic         presetn_pin = 1'b0;
+  logic         core_rst_n;
+  logic         apb_rst_n;
+  logic         apb_clock;
+
+  logic         psel    = 1'b0;
+  logic         penable = 1'b0;
+  logic         pwrite  = 1'b0;
+  logic [11:0]  paddr   = '0;
+  logic [31:0]  pwdata  = '0;
+  logic [3:0]   pstrb   = '0;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+
+  logic         req_valid;
+  logic         req_write;
+  logic [11:0]  req_addr;
+  logic [31:0]  req_wdata;
+  logic [3:0]   req_strb;
+  logic         resp_valid;
+  logic [31:0]  resp_rdata;
+  logic         resp_err;
+
+  logic [15:0]  cfg_thresh;
+  logic [17:0]  cfg_zmin;
+  logic [31:0]  cfg_seed;
+  logic         busy          = 1'b0;
+  logic [1:0]   buf_full      = '0;
+  logic [15:0]  last_status   = '0;
+  logic         pose_sent     = 1'b0;
+  logic [1:0]   list_valid    = '0;
+  logic [7:0]   list0_problem = '0;
+  logic [7:0]   list1_problem = '0;
+  logic [10:0]  list0_total   = '0;
+  logic [10:0]  list1_total   = '0;
+  logic         list_re;
+  logic         list_sel;
+  logic [7:0]   list_raddr;
+  logic         list_rvalid;
+  logic [31:0]  list_rdata;
+  logic         irq;
+
+  ransac_clock_mux u_clock_mux (
+    .pclk      (pclk),
+    .clk       (clk),
+    .test_mode (1'b0),
+    .clk_out   (apb_clock)
+  );
+
+  ransac_reset_sync u_core_reset (
+    .clk       (clk),
+    .arst_n    (rst_pin_n),
+    .test_mode (1'b0),
+    .rst_n     (core_rst_n)
+  );
+
+  ransac_reset_sync u_apb_reset (
+    .clk       (apb_clock),
+    .arst_n    (presetn_pin),
+    .test_mode (1'b0),
+    .rst_n     (apb_rst_n)
+  );
+
+  ransac_cdc u_cdc (
+    .pclk        (apb_clock),
+    .presetn     (apb_rst_n),
+    .apb_psel    (psel),
+    .apb_penable (penable),
+    .apb_pwrite  (pwrite),
+    .apb_paddr   (paddr),
+    .apb_pwdata  (pwdata),
+    .apb_pstrb   (pstrb),
+    .apb_prdata  (prdata),
+    .apb_pready  (pready),
+    .apb_pslverr (pslverr),
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .req_valid   (req_valid),
+    .req_write   (req_write),
+    .req_addr    (req_addr),
+    .req_wdata   (req_wdata),
+    .req_strb    (req_strb),
+    .resp_valid  (resp_valid),
+    .resp_rdata  (resp_rdata),
+    .resp_err    (resp_err)
+  );
+
+  ransac_csr u_csr (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .req_valid     (req_valid),
+    .req_write     (req_write),
+    .req_addr      (req_addr),
+    .req_wdata     (req_wdata),
+    .req_strb      (req_strb),
+    .resp_valid    (resp_valid),
+    .resp_rdata    (resp_rdata),
+    .resp_err      (resp_err),
+    .cfg_thresh    (cfg_thresh),
+    .cfg_zmin      (cfg_zmin),
+    .cfg_seed      (cfg_seed),
+    .busy          (busy),
+    .buf_full      (buf_full),
+    .last_status   (last_status),
+    .pose_sent     (pose_sent),
+    .list_valid    (list_valid),
+    .list0_problem (list0_problem),
+    .list1_problem (list1_problem),
+    .list0_total   (list0_total),
+    .list1_total   (list1_total),
+    .list_re       (list_re),
+    .list_sel      (list_sel),
+    .list_raddr    (list_raddr),
+    .list_rvalid   (list_rvalid),
+    .list_rdata    (list_rdata),
+    .irq           (irq)
+  );
+
+  // ------------------------------------------------------------------
+  // inlier list store, read port 1
+  // ------------------------------------------------------------------
+
+  logic [31:0] list_memory [0:511];
+  logic        list_busy = 1'b0;
+  int          list_wait = 0;
+  logic [8:0]  list_index;
+
+  // Most reads return after a few cycles. Some stall for hundreds of cycles,
+  // as a read of the list that the inlier pass is writing can.
+  always @(posedge clk) begin
+    list_rvalid <= 1'b0;
+    if (!core_rst_n) begin
+      list_busy <= 1'b0;
+    end else if (list_re) begin
+      check(!list_busy, "list read issued while one is outstanding");
+      list_busy  <= 1'b1;
+      list_index <= {list_sel, list_raddr};
+      if (random_range(1, 100) <= long_stall_percent) begin
+        list_wait <= random_range(100, 400);
+      end else begin
+        list_wait <= random_range(0, 4);
+      end
+    end else if (list_busy && list_wait == 0) begin
+      list_rvalid <= 1'b1;
+      list_rdata  <= list_memory[list_index];
+      list_busy   <= 1'b0;
+    end else if (list_busy) begin
+      list_wait <= list_wait - 1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // protocol monitors
+  // ------------------------------------------------------------------
+
+  int outstanding = 0;
+
+  // one response for every request, none without one
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      outstanding <= 0;
+    end else begin
+      if (req_valid) begin
+        check(outstanding == 0, "request to the registers while one is outstanding");
+      end
+      if (resp_valid) begin
+        check(outstanding == 1 || req_valid, "response without a request");
+      end
+      outstanding <= outstanding + int'(req_valid) - int'(resp_valid);
+    end
+  end
+
+  // four-phase order and held command on the pclk side
+  logic         request_before = 1'b0;
+  logic [48:0]  command_before;
+
+  always @(posedge apb_clock) begin
+    if (u_cdc.request && !request_before) begin
+      check(!u_cdc.acknowledge_seen, "request raised before the acknowledge fell");
+    end
+    if (u_cdc.request && request_before) begin
+      check(command_before == {u_cdc.command_write, u_cdc.command_addr, u_cdc.command_wdata, u_cdc.command_strb},
+            "command changed while the request was up");
+    end
+    request_before <= u_cdc.request;
+    command_before <= {u_cdc.command_write, u_cdc.command_addr, u_cdc.command_wdata, u_cdc.command_strb};
+  end
+
+  // no transfer completes while the APB side is in reset
+  always @(negedge presetn_pin) begin
+    #10;
+    check(!pready, "apb_pready high just after presetn fell");
+  end
+
+  always @(posedge apb_clock) begin
+    if (!presetn_pin) begin
+      check(!pready, "apb_pready high while presetn is low");
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // APB master
+  // ------------------------------------------------------------------
+
+  bit apb_reset_seen = 1'b0;
+
+  always @(negedge presetn_pin) begin
+    apb_reset_seen = 1'b1;
+  end
+
+  // Called and left 100 ps after a rising pclk edge. The transfer completes at
+  // the rising edge after a cycle with pready, unless presetn fell in between.
+  // With abandon set, a transfer hit by presetn is dropped as a master in
+  // reset would drop it.
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            input logic [3:0] strb, input int gap, input bit abandon,
+                            output logic [31:0] rdata, output bit err, output int cycles,
+                            output bit abandoned);
+    bit ready_seen;
+    abandoned = 1'b0;
+    repeat (gap) begin
+      psel    = 1'b0;
+      penable = 1'b0;
+      @(posedge pclk);
+      #100;
+    end
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = addr;
+    pwdata  = wdata;
+    pstrb   = write ? strb : 4'd0;
+    cycles  = 1;
+    @(posedge pclk);
+    #100;
+    penable = 1'b1;
+    forever begin
+      apb_reset_seen = 1'b0;
+      @(negedge pclk);
+      ready_seen = pready;
+      rdata      = prdata;
+      err        = pslverr;
+      cycles     = cycles + 1;
+      @(posedge pclk);
+      #100;
+      if (abandon && (apb_reset_seen || !presetn_pin)) begin
+        abandoned = 1'b1;
+        break;
+      end
+      if (ready_seen && !apb_reset_seen) begin
+        break;
+      end
+      if (cycles > 20000) begin
+        check(1'b0, $sformatf("APB access to 0x%03h never completed", addr));
+        break;
+      end
+    end
+    psel    = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets
+  // ------------------------------------------------------------------
+
+  localparam int RESET_PS = 80000;
+
+  // state encodings of the crossing
+  localparam int P_IDLE = 0;
+  localparam int P_PEND = 1;
+  localparam int C_IDLE = 0;
+  localparam int C_ACK  = 2;
+
+  // Both handshakes must have cleared before a reset of the minimum length
+  // ends. After an APB reset the core side may still wait for the response
+  // of a withdrawn request, with no acknowledge.
+  task automatic check_cleared(input bit core, input bit apb);
+    check(!u_cdc.request, "request still up at the end of the reset");
+    check(!u_cdc.request_seen, "synchronized request still up at the end of the reset");
+    check(!u_cdc.acknowledge, "acknowledge still up at the end of the reset");
+    check(!u_cdc.acknowledge_seen, "synchronized acknowledge still up at the end of the reset");
+    if (core) begin
+      check(u_cdc.core_state == C_IDLE, "core side not idle at the end of the core reset");
+      check(!u_cdc.core_up, "pclk side does not see the core reset");
+      check(u_cdc.apb_state == P_IDLE || u_cdc.apb_state == P_PEND,
+            "APB side still waits for a response at the end of the core reset");
+    end
+    if (apb) begin
+      check(u_cdc.apb_state == P_IDLE, "APB side not idle at the end of the APB reset");
+      check(u_cdc.core_state != C_ACK, "core side acknowledges a withdrawn request");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // model script
+  // ------------------------------------------------------------------
+
+  localparam int OP_READ       = 0;
+  localparam int OP_WRITE      = 1;
+  localparam int OP_INPUTS     = 2;
+  localparam int OP_SENT       = 3;
+  localparam int OP_CORE_RESET = 4;
+  localparam int OP_APB_RESET  = 5;
+
+  logic [191:0] script [0:8191];
+
+  int register_min = 1000000;
+  int register_max = 0;
+  int list_min     = 1000000;
+  int list_max     = 0;
+  int back_to_back = 0;
+
+  // the core sends poses only after its own reset has ended
+  task automatic pulse_sent();
+    wait (core_rst_n === 1'b1);
+    @(negedge clk);
+    pose_sent = 1'b1;
+    @(negedge clk);
+    pose_sent = 1'b0;
+  endtask
+
+  task automatic core_reset(input int length);
+    @(posedge pclk);
+    #(random_range(0, 4999));
+    rst_pin_n = 1'b0;
+    #(length);
+    check_cleared(1'b1, 1'b0);
+    rst_pin_n = 1'b1;
+    @(posedge pclk);
+    #100;
+  endtask
+
+  task automatic apb_reset(input int length);
+    @(posedge pclk);
+    #(random_range(0, 4999));
+    presetn_pin = 1'b0;
+    #(length);
+    check_cleared(1'b0, 1'b1);
+    presetn_pin = 1'b1;
+    @(posedge pclk);
+    #100;
+  endtask
+
+  task automatic run_script();
+    logic [191:0] line;
+    int           op;
+    logic [11:0]  addr;
+    logic [31:0]  wdata;
+    logic [3:0]   strb;
+    logic [31:0]  expect_rdata;
+    bit           expect_err;
+    bit           expect_irq;
+    logic [31:0]  rdata;
+    bit           err;
+    int           cycles;
+    bit           abandoned;
+    int           gap;
+
+    for (int step = 0; step < script_length; step++) begin
+      line         = script[step];
+      op           = int'(line[191:188]);
+      addr         = line[187:176];
+      wdata        = line[175:144];
+      strb         = line[143:140];
+      expect_rdata = line[139:108];
+      expect_err   = line[107];
+      expect_irq   = line[106];
+      gap          = (random_range(0, 1) == 0) ? 0 : random_range(1, 3);
+      case (op)
+        OP_READ: begin
+          apb_access(1'b0, addr, 32'd0, 4'd0, gap, 1'b0, rdata, err, cycles, abandoned);
+          check(rdata === expect_rdata && err == expect_err,
+                $sformatf("step %0d: read 0x%03h gave %08h err %0d, expected %08h err %0d",
+                          step, addr, rdata, err, expect_rdata, expect_err));
+          if (!expect_err && addr == 12'h008) begin
+            check(cfg_thresh == rdata[15:0], "cfg_thresh differs from THRESH");
+          end
+          if (!expect_err && addr == 12'h00C) begin
+            check(cfg_zmin == rdata[17:0], "cfg_zmin differs from ZMIN");
+          end
+          if (!expect_err && addr == 12'h010) begin
+            check(cfg_seed == rdata, "cfg_seed differs from SEED");
+          end
+        end
+        OP_WRITE: begin
+          apb_access(1'b1, addr, wdata, strb, gap, 1'b0, rdata, err, cycles, abandoned);
+          check(err == expect_err,
+                $sformatf("step %0d: write 0x%03h gave err %0d, expected %0d", step, addr, err, expect_err));
+        end
+        OP_INPUTS: begin
+          @(negedge clk);
+          busy          = line[0];
+          buf_full      = line[2:1];
+          last_status   = line[18:3];
+          list_valid    = line[20:19];
+          list0_problem = line[28:21];
+          list1_problem = line[36:29];
+          list0_total   = line[47:37];
+          list1_total   = line[58:48];
+          cycles        = 0;
+        end
+        OP_SENT: begin
+          pulse_sent();
+          repeat (2) @(posedge clk);
+          cycles = 0;
+        end
+        OP_CORE_RESET: begin
+          core_reset(RESET_PS + random_range(0, 20000));
+          cycles = 0;
+        end
+        default: begin
+          apb_reset(RESET_PS + random_range(0, 20000));
+          cycles = 0;
+        end
+      endcase
+      check(irq == expect_irq, $sformatf("step %0d: irq %0d, expected %0d", step, irq, expect_irq));
+      if ((op == OP_READ || op == OP_WRITE) && !expect_err && addr < 12'h400 && long_stall_percent == 0) begin
+        register_min = (cycles < register_min) ? cycles : register_min;
+        register_max = (cycles > register_max) ? cycles : register_max;
+        if (gap == 0) begin
+          back_to_back = back_to_back + 1;
+        end
+      end
+      if (op == OP_READ && !expect_err && addr >= 12'h400 && long_stall_percent == 0) begin
+        list_min = (cycles < list_min) ? cycles : list_min;
+        list_max = (cycles > list_max) ? cycles : list_max;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // reset sweeps
+  // ------------------------------------------------------------------
+
+  localparam logic [11:0] A_SEED  = 12'h010;
+  localparam logic [31:0] SEED_RESET = 32'h1ACE_2023;
+
+  int sweep_errors;
+  int sweep_normal;
+
+  // One access per point, with the reset asserted a little later at each
+  // point so that it meets every phase of the handshake. The access right
+  // after the reset starts in the first pclk cycle after the release.
+  task automatic sweep(input bit core, input bit apb, input int points);
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] after;
+    bit          err;
+    int          cycles;
+    bit          abandoned;
+    bit          finished;
+    bit          write;
+    bit          list;
+    bit          abandon;
+    int          delay;
+    int          skew;
+    int          release_skew;
+    bit          finished_before;
+
+    sweep_errors = 0;
+    sweep_normal = 0;
+    for (int point = 0; point < points; point++) begin
+      value = random32();
+      apb_access(1'b1, A_SEED, value, 4'hF, 0, 1'b0, rdata, err, cycles, abandoned);
+      check(!err, "sweep: setting SEED failed");
+      write    = point % 3 == 1;
+      list     = point % 3 == 2;
+      abandon  = apb && (core || point % 2 == 0);
+      delay    = (point * 40000) / points + random_range(0, 200);
+      skew     = (core && apb) ? random_range(-3000, 3000) : 0;
+      release_skew = (core && apb) ? random_range(-3000, 3000) : 0;
+      finished = 1'b0;
+      finished_before = 1'b0;
+      fork
+        begin
+          if (list) begin
+            apb_access(1'b0, 12'h400 + 12'(4 * random_range(0, 255)), 32'd0, 4'd0, 0, abandon,
+                       rdata, err, cycles, abandoned);
+          end else if (write) begin
+            apb_access(1'b1, A_SEED, ~value, 4'hF, 0, abandon, rdata, err, cycles, abandoned);
+          end else begin
+            apb_access(1'b0, A_SEED, 32'd0, 4'd0, 0, abandon, rdata, err, cycles, abandoned);
+          end
+          finished = 1'b1;
+        end
+        begin
+          #(delay);
+          if (core && skew >= 0) begin
+            rst_pin_n = 1'b0;
+          end
+          if (apb && skew < 0) begin
+            presetn_pin = 1'b0;
+          end
+          #(skew < 0 ? -skew : skew);
+          rst_pin_n   = core ? 1'b0 : rst_pin_n;
+          presetn_pin = apb ? 1'b0 : presetn_pin;
+          #(RESET_PS);
+          check_cleared(core, apb);
+          if (core && !apb) begin
+            check(finished, "sweep: access still pending at the end of the core reset");
+          end
+          if (release_skew >= 0) begin
+            rst_pin_n = 1'b1;
+          end else begin
+            presetn_pin = 1'b1;
+          end
+          #(release_skew < 0 ? -release_skew : release_skew);
+          finished_before = finished;
+          rst_pin_n   = 1'b1;
+          presetn_pin = 1'b1;
+        end
+      join
+
+      // outcome of the access that met the reset
+      if (abandoned) begin
+        sweep_errors = sweep_errors + 1;
+      end else if (finished_before && err) begin
+        check(core, "sweep: error response without a core reset");
+        check(rdata == 32'd0, "sweep: error response with read data");
+        sweep_errors = sweep_errors + 1;
+      end else begin
+        check(!err, $sformatf("sweep %0d: access held over the reset failed", point));
+        sweep_normal = sweep_normal + 1;
+        if (!write && !list) begin
+          check(rdata == value, $sformatf("sweep %0d: read SEED gave %08h, expected %08h", point, rdata, value));
+        end
+      end
+
+      // the first access after the release, unless the held one was it
+      if (finished_before || abandoned) begin
+        if (finished_before) begin
+          @(posedge pclk);
+          #100;
+        end
+        apb_access(1'b0, A_SEED, 32'd0, 4'd0, 0, 1'b0, after, err, cycles, abandoned);
+        check(!err, $sformatf("sweep %0d: first access after the reset failed", point));
+        if (core) begin
+          check(after == SEED_RESET, $sformatf("sweep %0d: SEED %08h after a core reset", point, after));
+        end else if (write) begin
+          check(after == value || after == ~value, $sformatf("sweep %0d: SEED %08h after an APB reset", point, after));
+        end else begin
+          check(after == value, $sformatf("sweep %0d: SEED %08h after an APB reset", point, after));
+        end
+      end
+    end
+    $display("sweep core %0d apb %0d: %0d points, %0d normal, %0d failed or abandoned",
+             core, apb, points, sweep_normal, sweep_errors);
+    check(sweep_normal > 0 && sweep_errors > 0, "sweep did not reach both outcomes");
+  endtask
+
+  // ------------------------------------------------------------------
+  // sequence
+  // ------------------------------------------------------------------
+
+  initial begin
+    logic [31:0] rdata;
+    bit          err;
+    int          cycles;
+    bit          abandoned;
+
+    if (!$value$plusargs("script=%s", script_file) || !$value$plusargs("lists=%s", lists_file)
+        || !$value$plusargs("steps=%d", script_length)) begin
+      $fatal(1, "missing +script, +lists or +steps");
+    end
+    if (!$value$plusargs("sweep=%d", sweep_points)) begin
+      sweep_points = 120;
+    end
+    $readmemh(script_file, script);
+    $readmemh(lists_file, list_memory);
+    $display("seed %0d: pclk half period %0d ps, offset %0d ps", seed, pclk_half, pclk_offset);
+
+    // both resets from the start, released apart
+    #(RESET_PS);
+    rst_pin_n = 1'b1;
+    #(random_range(0, 7000));
+    presetn_pin = 1'b1;
+    @(posedge pclk);
+    #100;
+
+    run_script();
+    $display("script: %0d steps, register access %0d..%0d pclk cycles, list read %0d..%0d, %0d back to back",
+             script_length, register_min, register_max, list_min, list_max, back_to_back);
+
+    sweep(1'b1, 1'b0, sweep_points);
+    sweep(1'b0, 1'b1, sweep_points);
+    sweep(1'b1, 1'b1, sweep_points);
+
+    // presetn while a list read stalls, then the script again
+    long_stall_percent = 30;
+    sweep(1'b0, 1'b1, sweep_points / 2);
+    busy          = 1'b0;
+    buf_full      = '0;
+    last_status   = '0;
+    list_valid    = '0;
+    list0_problem = '0;
+    list1_problem = '0;
+    list0_total   = '0;
+    list1_total   = '0;
+    core_reset(RESET_PS);
+    run_script();
+
+    $display("%0d checks, %0d errors", checks, errors);
+    if (errors == 0) begin
+      $display("APB PASS");
+    end else begin
+      $display("APB FAIL");
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(64'd400_000_000);
+    $error("watchdog: the run did not finish");
+    $display("APB FAIL");
+    $finish;
+  end
+
+endmodule
