@@ -19,6 +19,7 @@ from model.solver.builder import Block, from_float
 # ------------------------------------------------------------------
 Z_MIN = 1.0                 # map units; a depth at or below it is rejected
 COLLINEAR_SIN2 = 1.0e-4     # squared sine of the smallest accepted sample angle
+COPLANAR_RAYS = 1.0e-6      # smallest accepted volume of the three unit bearings
 CUBIC_STEPS = 6
 NO_FIT = 1.0e30             # error of a rejected candidate
 TINY = 2.0 ** -100          # floor under square-root operands
@@ -134,7 +135,12 @@ def cubic_root(b, k2, k1, k0):
     return root
 
 
-def p3p(b):
+def p3p(b, candidates=None):
+    """P3P on record slots 0 to 2, root chosen on slot 3.
+
+    A list passed as candidates receives (error, depths, fourth point) of
+    each of the four candidates, for inspection.
+    """
     zero = b.const(0.0)
     one = b.const(1.0)
     two = b.const(2.0)
@@ -155,6 +161,13 @@ def p3p(b):
 
     c12, c13, c23 = cosine(0, 1), cosine(0, 2), cosine(1, 2)
 
+    # Bearings in one plane through the camera (equal bearings among them)
+    # leave the sample without a usable solution.
+    rays = [[image[s][0], image[s][1], one] for s in range(3)]
+    volume = b.mul(dot(b, rays[0], cross(b, rays[1], rays[2])),
+                   b.mul(norm[0], b.mul(norm[1], norm[2])))
+    rays_ok = gate(b, b.const(COPLANAR_RAYS), b.abs(volume), one, zero)
+
     # map-point geometry
     d12 = sub3(b, point[0], point[1])
     d13 = sub3(b, point[0], point[2])
@@ -165,7 +178,7 @@ def p3p(b):
 
     # collinear or repeated points
     collinear_bound = b.fma(b.mul(a12, b.const(COLLINEAR_SIN2)), a13, b.const(0.5))
-    spread_ok = gate(b, collinear_bound, normal_sq, one, zero)
+    spread_ok = gate(b, collinear_bound, normal_sq, rays_ok, zero)
 
     # Scale the squared distances near 1 to keep the conic products in
     # range. Any scale s works because the depths grow by 1/sqrt(s).
@@ -305,6 +318,8 @@ def p3p(b):
             error = gate(b, zero, den, error, no_fit)
             error = b.select_lt(qdisc, zero, no_fit, error)
 
+            if candidates is not None:
+                candidates.append((error, depths, fourth))
             best_depths = [b.select_lt(error, best_error, depths[i], best_depths[i])
                            for i in range(3)]
             best_error = b.select_lt(error, best_error, error, best_error)
@@ -328,11 +343,15 @@ def p3p(b):
     for value in rotation + translation + [best_error]:
         valid = b.select_finite(value, valid, zero)
 
-    for name, value in zip(ROTATION, rotation):
+    # an invalid hypothesis is written as zero
+    half = b.const(0.5)
+    fields = [gate(b, half, valid, value, zero) for value in rotation + translation]
+    for name, value in zip(ROTATION, fields[:9]):
         b.out_fixed(name, value, frac=14, width=16)
-    for name, value in zip(TRANSLATION, translation):
+    for name, value in zip(TRANSLATION, fields[9:]):
         b.out_fixed(name, value, frac=0, width=18)
-    b.out_fixed("residual", best_error, frac=16, width=16, signed=False)
+    b.out_fixed("residual", gate(b, half, valid, best_error, no_fit), frac=16, width=16,
+                signed=False)
     b.out_flag("valid", valid)
     return b
 
