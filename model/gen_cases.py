@@ -1,0 +1,309 @@
+# ------------------------------------------------------------------
+# gen_cases.py
+# Testbench problems and expected outputs
+# ------------------------------------------------------------------
+"""Writes tests/cases/NAME.hex for the top-level testbench.
+
+Each file is read with $readmemh into 128-bit words:
+
+    word 0        [127:112] 0xCA5E, [111:104] NUM_HYP, [79:64] N, [15:0] beats
+    word 1        [31:0] THRESH, [63:32] ZMIN, [95:64] SEED
+    word 2        [15:0] status with problem number 0, [31:16] inlier count,
+                  [47:32] list total, [63:48] listed, [64] list written
+    words 4..7    the four pose beats, problem number 0
+    words 8..263  inlier list entries, zero beyond the listed count
+    words 264..   the beats, {corr_last, corr_data[79:0]}
+
+Every expected value comes from model/ransac.py. Each case is also checked
+for the property it was made to show, so that a change of a unit model
+that removes the property stops the generator.
+"""
+
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+import numpy as np
+
+from model import load, rank, ransac, scenes
+from model.solver.builder import to_float
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+MAGIC = 0xCA5E
+LIST_WORD = 8
+BEAT_WORD = 264
+CASE_WORDS = 1536
+
+NOISE = 2.0e-4
+
+
+# ------------------------------------------------------------------
+# Records of the scenes
+# ------------------------------------------------------------------
+def scene_records(scene):
+    return [scene.record(index) for index in range(len(scene))]
+
+
+def pose_error(result, scene):
+    """Rotation angle in radians and translation distance against the scene."""
+    values = {name: to_float(result.pose[name]) for name in ransac.POSE_FIELDS}
+    w, x, y, z = (values[name] for name in ("qw", "qx", "qy", "qz"))
+    rotation = np.array([
+        [1 - 2 * (y * y + z * z), 2 * (x * y - w * z), 2 * (x * z + w * y)],
+        [2 * (x * y + w * z), 1 - 2 * (x * x + z * z), 2 * (y * z - w * x)],
+        [2 * (x * z - w * y), 2 * (y * z + w * x), 1 - 2 * (x * x + y * y)]])
+    turn = rotation @ scene.rotation.T
+    angle = math.acos(max(-1.0, min(1.0, (np.trace(turn) - 1.0) / 2.0)))
+    translation = np.array([values["tx"], values["ty"], values["tz"]])
+    return angle, float(np.linalg.norm(translation - scene.translation))
+
+
+def record_behind(scene, rng, ident):
+    """A record whose map point lies behind the scene's camera."""
+    while True:
+        camera = np.array([rng.uniform(-3000, 3000), rng.uniform(-3000, 3000), -rng.uniform(2000, 9000)])
+        point = [int(value) for value in np.rint(scene.rotation.T @ (camera - scene.translation))]
+        if all(abs(value) <= 32767 for value in point):
+            u, v = (int(value) for value in rng.integers(-3000, 3000, size=2))
+            return load.pack_record(*point, u, v, ident)
+
+
+def corner_rotation():
+    """Camera at the (-, -, -) corner looking at the centre of the range."""
+    axis = np.ones(3) / math.sqrt(3.0)
+    side = np.cross([0.0, 0.0, 1.0], axis)
+    side /= np.linalg.norm(side)
+    return np.array([side, np.cross(axis, side), axis])
+
+
+# ------------------------------------------------------------------
+# Case table
+# ------------------------------------------------------------------
+class Case:
+    def __init__(self, name, records, beats=None, thresh=ransac.THRESH_RESET, zmin=ransac.ZMIN_RESET,
+                 seed=ransac.SEED_RESET, scene=None, accuracy=None, expect=None):
+        self.name = name
+        self.records = records
+        self.beats = beats
+        self.thresh = thresh
+        self.zmin = zmin
+        self.seed = seed
+        self.scene = scene
+        self.accuracy = accuracy
+        self.expect = expect
+
+
+def accurate(case, result, angle_limit=0.01, distance_share=0.02):
+    angle, distance = pose_error(result, case.scene)
+    depths = [case.scene.camera(index)[2] for index in range(len(case.scene))]
+    limit = distance_share * (np.linalg.norm(case.scene.translation) + float(np.median(depths)))
+    assert result.status & ransac.ST_REFINED, f"{case.name}: status {result.status:#06x}"
+    assert angle < angle_limit and distance < limit, f"{case.name}: error {angle:.4f} rad, {distance:.1f}"
+
+
+def solved_scene(name, seed, count, outliers=0.25, **options):
+    scene = scenes.make_scene(seed, count=count, outlier_share=outliers, noise=NOISE, **options)
+    return Case(name, scene_records(scene), scene=scene, accuracy=accurate)
+
+
+def workload_cases():
+    return [solved_scene(f"workload_{index}", 100 + index, 1024, outliers=0.3) for index in range(4)]
+
+
+def small_cases():
+    cases = [solved_scene(f"small_{count}", 200 + count, count) for count in (8, 16, 32, 64)]
+    config = solved_scene("config", 232, 32)
+    config.thresh, config.zmin, config.seed = 0x0050, 0x00400, 0x00C0FFEE
+    return cases + [config]
+
+
+def format_cases():
+    generator = random.Random(5)
+    scene = scenes.make_scene(300, count=5, noise=NOISE)
+    records = scene_records(scene)
+    cases = []
+    for beats in range(1, 7):
+        count = load.records_in(beats)
+        cases.append(Case(f"formats_last_{beats}", records[:count], beats=beats))
+
+    def sized(name, count):
+        big = scenes.make_scene(301 + count, count=count, outlier_share=0.3, noise=NOISE)
+        case = Case(name, scene_records(big), scene=big, accuracy=accurate)
+        return case
+
+    cases.append(sized("formats_1023", 1023))
+    cases.append(sized("formats_1025", 1025))
+    for case in cases:
+        case.padding = generator.getrandbits(80)
+
+    def too_few(case, result):
+        assert result.status == ransac.ST_TOO_FEW and result.beats[:3] == [0, 0, 0], case.name
+
+    for case in cases[:4]:
+        case.expect = too_few
+    return cases
+
+
+def geometry_cases():
+    turned_z = scenes.rotation_about([0, 0, 1], 45.0)
+    translation = scenes.make_scene(400, count=48, outlier_share=0.2, noise=NOISE, rotation=turned_z,
+                                    centre=(30000.0, 30000.0, 0.0), depth=(1500.0, 2500.0),
+                                    field_of_view=0.3)
+    turned_y = scenes.rotation_about([0, 1, 0], -45.0)
+    depth = scenes.make_scene(401, count=48, outlier_share=0.2, noise=NOISE, rotation=turned_y,
+                              centre=(0.0, 0.0, 0.0), depth=(36000.0, 44000.0), field_of_view=0.1)
+    corners = scenes.make_scene(402, count=48, outlier_share=0.2, noise=NOISE, rotation=corner_rotation(),
+                                centre=(-31000.0, -31000.0, -31000.0), depth=(2000.0, 20000.0))
+
+    def wide_translation(case, result):
+        accurate(case, result)
+        assert max(abs(value) for value in case.scene.translation) > 32767, case.name
+
+    def deep_points(case, result):
+        accurate(case, result)
+        depths = [case.scene.camera(index)[2] for index in range(len(case.scene))]
+        assert max(depths) > 32767, case.name
+
+    return [
+        Case("geometry_translation", scene_records(translation), scene=translation, expect=wide_translation),
+        Case("geometry_depth", scene_records(depth), scene=depth, expect=deep_points),
+        Case("geometry_corners", scene_records(corners), scene=corners, expect=wide_translation),
+    ]
+
+
+def ranking_cases():
+    exact = scenes.make_scene(500, count=32, noise=0.0)
+
+    def ties(case, result):
+        final = [rank.key_fields(key, ransac.NUM_HYP.bit_length() - 1) for key in result.history[-1]]
+        assert final[0]["hyp"] == result.winner
+        assert final[0]["count"] == final[1]["count"] and final[0]["hyp"] < final[1]["hyp"], case.name
+        accurate(case, result)
+
+    rng = np.random.default_rng(501)
+    mixed = scenes.make_scene(501, count=40, noise=NOISE)
+    records = scene_records(mixed) + [record_behind(mixed, rng, 0x8000 + k) for k in range(24)]
+    order = rng.permutation(len(records))
+    records = [records[index] for index in order]
+
+    def invalid_lose(case, result):
+        valid = [bool(word >> 255) for word in result.hypotheses]
+        assert result.winner_valid and not all(valid), case.name
+        assert any(not flag for flag in valid[:result.winner]), case.name
+
+    return [
+        Case("ranking_ties", scene_records(exact), scene=exact, expect=ties),
+        Case("ranking_invalid", records, expect=invalid_lose),
+    ]
+
+
+def degenerate_cases():
+    collinear = scenes.collinear_scene(600, count=16)
+    base = scenes.make_scene(601, count=2, noise=0.0)
+    doubled = [base.record(index % 2) for index in range(8)]
+
+    def no_hypothesis(case, result):
+        assert result.status == ransac.ST_NO_HYPOTHESIS and result.beats[:3] == [0, 0, 0], case.name
+
+    cases = [
+        Case("degenerate_collinear", scene_records(collinear), expect=no_hypothesis),
+        Case("degenerate_duplicate", doubled, expect=no_hypothesis),
+    ]
+
+    # a winner with two inliers: a tight threshold leaves only its own samples
+    def two_inliers(case, result):
+        assert result.total == 2 and result.status & ransac.ST_REFINE_STOPPED, case.name
+
+    for seed in range(700, 800):
+        scene = scenes.make_scene(seed, count=16, outlier_share=0.5, noise=1.0e-3)
+        trial = ransac.solve_records(scene_records(scene), thresh=0x0002)
+        if trial.total == 2:
+            cases.append(Case("degenerate_two", scene_records(scene), thresh=0x0002, expect=two_inliers))
+            break
+    else:
+        raise SystemExit("no scene gives a winner with two inliers")
+
+    # a map point at the camera centre
+    centre = (1200.0, -2100.0, 700.0)
+    scene = scenes.make_scene(602, count=24, outlier_share=0.2, noise=NOISE, centre=centre)
+    records = scene_records(scene)
+    records[5] = load.pack_record(1200, -2100, 700, 0, 0, 0x0505)
+    cases.append(Case("degenerate_centre", records, scene=scene, accuracy=accurate))
+    return cases
+
+
+GROUPS = {
+    "workload": workload_cases,
+    "small": small_cases,
+    "formats": format_cases,
+    "geometry": geometry_cases,
+    "ranking": ranking_cases,
+    "degenerate": degenerate_cases,
+}
+
+
+# ------------------------------------------------------------------
+# Output
+# ------------------------------------------------------------------
+def finite_pose(result):
+    for name in ransac.POSE_FIELDS:
+        if (result.pose[name] >> 23) & 0xFF == 0xFF:
+            return False
+    return True
+
+
+def case_words(case, result, beats):
+    words = [0] * (BEAT_WORD + len(beats))
+    words[0] = (MAGIC << 112) | (ransac.NUM_HYP << 104) | (result.count << 64) | len(beats)
+    words[1] = case.thresh | (case.zmin << 32) | (case.seed << 64)
+    words[2] = (result.status | (min(result.inliers, 0xFFFF) << 16) | (result.total << 32)
+                | (result.listed << 48) | (int(result.list_written) << 64))
+    for index, beat in enumerate(result.beats):
+        words[4 + index] = beat
+    for index, entry in enumerate(result.entries):
+        words[LIST_WORD + index] = entry
+    for index, beat in enumerate(beats):
+        words[BEAT_WORD + index] = beat | (int(index == len(beats) - 1) << 80)
+    assert len(words) <= CASE_WORDS
+    return words
+
+
+def write_case(case):
+    beats = load.records_to_beats(case.records, beats=case.beats, padding=getattr(case, "padding", 0))
+    result = ransac.solve(beats, thresh=case.thresh, zmin=case.zmin, seed=case.seed)
+    assert finite_pose(result), f"{case.name}: pose not finite"
+    assert result.status & 0xFF00 == 0
+    if case.accuracy:
+        case.accuracy(case, result)
+    if case.expect:
+        case.expect(case, result)
+    lines = [
+        "// ------------------------------------------------------------------",
+        f"// {case.name}.hex",
+        "// Test problem and expected pose, from model/gen_cases.py",
+        "// ------------------------------------------------------------------",
+    ]
+    lines += [f"{value:032x}" for value in case_words(case, result, beats)]
+    (CASES / f"{case.name}.hex").write_text("\n".join(lines) + "\n")
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases")
+    parser.add_argument("groups", nargs="*", default=list(GROUPS), choices=list(GROUPS))
+    arguments = parser.parse_args()
+    CASES.mkdir(parents=True, exist_ok=True)
+    for group in arguments.groups:
+        for case in GROUPS[group]():
+            result = write_case(case)
+            print(f"{case.name:24s} N {result.count:5d}  status {result.status:04x}  winner {result.winner:3d}  "
+                  f"inliers {result.total:4d}  listed {result.listed:3d}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
