@@ -294,10 +294,13 @@ def write_case(case):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases")
-    parser.add_argument("groups", nargs="*", default=list(GROUPS), choices=list(GROUPS))
+    parser.add_argument("groups", nargs="*", help=f"some of {', '.join(GROUPS)}; default all")
     arguments = parser.parse_args()
+    unknown = set(arguments.groups) - set(GROUPS)
+    if unknown:
+        parser.error(f"unknown groups {sorted(unknown)}")
     CASES.mkdir(parents=True, exist_ok=True)
-    for group in arguments.groups:
+    for group in arguments.groups or GROUPS:
         for case in GROUPS[group]():
             result = write_case(case)
             print(f"{case.name:24s} N {result.count:5d}  status {result.status:04x}  winner {result.winner:3d}  "
