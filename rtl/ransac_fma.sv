@@ -18,7 +18,7 @@ module ransac_fma (
   localparam logic [31:0] QNAN = 32'h7FC0_0000;
 
   // ================================================================
-  // Stage 1: decode, partial products, exponent and alignment amount
+  // Stage 1: decode and special operands
   // ================================================================
 
   // operand fields
@@ -87,101 +87,115 @@ module ransac_fma (
     end
   end
 
-  // seeds
-  logic [7:0]  rcp_index;
-  logic [7:0]  rsq_index;
-  logic [9:0]  rcp_fraction;
-  logic [9:0]  rsq_fraction;
-  logic [7:0]  rcp_exponent;
-  logic [7:0]  rsq_exponent;
-  logic [31:0] rcp_value;
-  logic [31:0] rsq_value;
+  // stage 1 register
+  logic        s1_valid;
+  logic [1:0]  s1_op;
+  logic [23:0] s1_multiplicand;
+  logic [23:0] s1_multiplier;
+  logic [23:0] s1_addend;
+  logic [7:0]  s1_a_exponent;
+  logic [7:0]  s1_b_exponent;
+  logic [7:0]  s1_c_exponent;
+  logic        s1_a_sign;
+  logic        s1_a_zero;
+  logic        s1_a_inf;
+  logic        s1_a_nan;
+  logic        s1_product_zero;
+  logic        s1_subtract;
+  logic        s1_sign;
+  logic        s1_special;
+  logic [31:0] s1_special_value;
 
-  assign rcp_index = in_a[22:15];
-  assign rsq_index = {~a_exponent[0], in_a[22:16]};
-
-  ransac_seed_tables u_seed_tables (
-    .rcp_index    (rcp_index),
-    .rsq_index    (rsq_index),
-    .rcp_fraction (rcp_fraction),
-    .rsq_fraction (rsq_fraction)
-  );
-
-  assign rcp_exponent = 8'd253 - a_exponent;
-  assign rsq_exponent = 8'((9'd380 - {1'b0, a_exponent}) >> 1);
-
-  always_comb begin
-    if (a_nan) begin
-      rcp_value = QNAN;
-    end else if (a_zero) begin
-      rcp_value = {a_sign, 8'hFF, 23'd0};
-    end else if (a_inf || a_exponent >= 8'd253) begin
-      rcp_value = 32'd0;
-    end else begin
-      rcp_value = {a_sign, rcp_exponent, rcp_fraction, 13'd0};
+  always_ff @(posedge clk) begin
+    if (en) begin
+      s1_valid         <= in_valid;
+      s1_op            <= in_op;
+      s1_multiplicand  <= a_significand;
+      s1_multiplier    <= b_significand;
+      s1_addend        <= c_significand;
+      s1_a_exponent    <= a_exponent;
+      s1_b_exponent    <= b_exponent;
+      s1_c_exponent    <= c_exponent;
+      s1_a_sign        <= a_sign;
+      s1_a_zero        <= a_zero;
+      s1_a_inf         <= a_inf;
+      s1_a_nan         <= a_nan;
+      s1_product_zero  <= a_zero | b_zero;
+      s1_subtract      <= product_sign ^ c_sign;
+      s1_sign          <= product_sign;
+      s1_special       <= fma_special;
+      s1_special_value <= fma_special_value;
     end
   end
 
-  always_comb begin
-    if (a_nan) begin
-      rsq_value = QNAN;
-    end else if (a_zero) begin
-      rsq_value = {1'b0, 8'hFF, 23'd0};
-    end else if (a_sign) begin
-      rsq_value = QNAN;
-    end else if (a_inf) begin
-      rsq_value = 32'd0;
-    end else begin
-      rsq_value = {1'b0, rsq_exponent, rsq_fraction, 13'd0};
+  // ================================================================
+  // Stage 2: product tree, addend alignment and seeds
+  // ================================================================
+
+  // Carry-save product: 24 rows reduced by seven levels of 3:2 counters.
+  // Every row stays below 2^48 because all rows are non-negative and sum
+  // to the product, so the carries shifted out of bit 47 are always zero.
+  function automatic logic [95:0] product_tree(input logic [23:0] multiplicand,
+                                               input logic [23:0] multiplier);
+    logic [47:0] rows [24];
+    logic [47:0] first;
+    logic [47:0] second;
+    logic [47:0] third;
+    int          count;
+    int          next;
+    int          rest;
+    for (int row = 0; row < 24; row++) begin
+      rows[row] = multiplier[row] ? (48'(multiplicand) << row) : 48'd0;
     end
-  end
+    count = 24;
+    for (int level = 0; level < 7; level++) begin
+      next = 0;
+      for (int group = 0; group < 8; group++) begin
+        if (3 * group + 2 < count) begin
+          first      = rows[3 * group];
+          second     = rows[3 * group + 1];
+          third      = rows[3 * group + 2];
+          rows[next] = first ^ second ^ third;
+          rows[next + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+          next += 2;
+        end
+      end
+      rest = (count / 3) * 3;
+      for (int row = 0; row < 2; row++) begin
+        if (rest + row < count) begin
+          rows[next] = rows[rest + row];
+          next += 1;
+        end
+      end
+      count = next;
+    end
+    return {rows[1], rows[0]};
+  endfunction
 
-  // result override
-  logic        override;
-  logic [31:0] override_value;
+  logic [47:0] product_sum;
+  logic [47:0] product_carry;
 
-  always_comb begin
-    case (in_op)
-      2'd1:    override_value = rcp_value;
-      2'd2:    override_value = rsq_value;
-      default: override_value = fma_special_value;
-    endcase
-  end
-
-  assign override = (in_op == 2'd1) | (in_op == 2'd2) | fma_special;
-
-  // partial products, three 24x8 slices of the 24x24 product
-  logic [31:0] partial0;
-  logic [31:0] partial1;
-  logic [31:0] partial2;
-
-  assign partial0 = a_significand * b_significand[7:0];
-  assign partial1 = a_significand * b_significand[15:8];
-  assign partial2 = a_significand * b_significand[23:16];
+  assign {product_carry, product_sum} = product_tree(s1_multiplicand, s1_multiplier);
 
   // Bit 46 of the product frame has weight 2^(frame_exponent - 127). When
   // the addend is more than 27 places above the product the frame follows
   // the addend instead, and the product is left unshifted below it: it then
   // stays under a quarter ulp of the addend, so the rounded result is the
   // same.
-  logic               product_zero;
   logic signed [10:0] product_exponent;
-  logic signed [10:0] exponent_gap;
   logic signed [10:0] shift_wide;
   logic signed [10:0] frame_exponent;
   logic        [6:0]  align_shift;
 
-  assign product_zero     = a_zero | b_zero;
-  assign product_exponent = $signed({3'd0, a_exponent}) + $signed({3'd0, b_exponent}) - 11'sd127;
-  assign exponent_gap     = $signed({3'd0, c_exponent}) - product_exponent;
-  assign shift_wide       = 11'sd27 - exponent_gap;
+  assign product_exponent = $signed({3'd0, s1_a_exponent}) + $signed({3'd0, s1_b_exponent}) - 11'sd127;
+  assign shift_wide       = product_exponent - $signed({3'd0, s1_c_exponent}) + 11'sd27;
 
   always_comb begin
-    if (product_zero) begin
-      frame_exponent = $signed({3'd0, c_exponent});
+    if (s1_product_zero) begin
+      frame_exponent = $signed({3'd0, s1_c_exponent});
       align_shift    = 7'd27;
     end else if (shift_wide < 0) begin
-      frame_exponent = $signed({3'd0, c_exponent}) - 11'sd27;
+      frame_exponent = $signed({3'd0, s1_c_exponent}) - 11'sd27;
       align_shift    = 7'd0;
     end else if (shift_wide > 11'sd127) begin
       frame_exponent = product_exponent;
@@ -198,64 +212,88 @@ module ransac_fma (
   always_comb begin
     c_trailing = 5'd0;
     for (int i = 22; i >= 0; i--) begin
-      if (c_significand[i]) begin
+      if (s1_addend[i]) begin
         c_trailing = 5'(i);
       end
     end
-    if (c_significand[22:0] == 23'd0) begin
+    if (s1_addend[22:0] == 23'd0) begin
       c_trailing = 5'd23;
     end
   end
 
-  // stage 1 register
-  logic               s1_valid;
-  logic        [31:0] s1_partial0;
-  logic        [31:0] s1_partial1;
-  logic        [31:0] s1_partial2;
-  logic        [23:0] s1_addend;
-  logic        [6:0]  s1_shift;
-  logic        [4:0]  s1_trailing;
-  logic signed [10:0] s1_exponent;
-  logic               s1_subtract;
-  logic               s1_sign;
-  logic               s1_override;
-  logic        [31:0] s1_override_value;
-
-  always_ff @(posedge clk) begin
-    if (en) begin
-      s1_valid          <= in_valid;
-      s1_partial0       <= partial0;
-      s1_partial1       <= partial1;
-      s1_partial2       <= partial2;
-      s1_addend         <= c_significand;
-      s1_shift          <= align_shift;
-      s1_trailing       <= c_trailing;
-      s1_exponent       <= frame_exponent;
-      s1_subtract       <= product_sign ^ c_sign;
-      s1_sign           <= product_sign;
-      s1_override       <= override;
-      s1_override_value <= override_value;
-    end
-  end
-
-  // ================================================================
-  // Stage 2: product sum and addend alignment
-  // ================================================================
-
-  logic [47:0] product;
   logic [73:0] aligned;
   logic        addend_sticky;
 
-  assign product = {16'd0, s1_partial0}
-                 + {8'd0, s1_partial1, 8'd0}
-                 + {s1_partial2, 16'd0};
+  assign aligned       = {s1_addend, 50'd0} >> align_shift;
+  assign addend_sticky = s1_addend[23] && (align_shift > 7'd50 + {2'd0, c_trailing});
 
-  assign aligned       = {s1_addend, 50'd0} >> s1_shift;
-  assign addend_sticky = (s1_addend[23]) && (s1_shift > 7'd50 + {2'd0, s1_trailing});
+  // seeds
+  logic [7:0]  rcp_index;
+  logic [7:0]  rsq_index;
+  logic [9:0]  rcp_fraction;
+  logic [9:0]  rsq_fraction;
+  logic [7:0]  rcp_exponent;
+  logic [7:0]  rsq_exponent;
+  logic [31:0] rcp_value;
+  logic [31:0] rsq_value;
+
+  assign rcp_index = s1_multiplicand[22:15];
+  assign rsq_index = {~s1_a_exponent[0], s1_multiplicand[22:16]};
+
+  ransac_seed_tables u_seed_tables (
+    .rcp_index    (rcp_index),
+    .rsq_index    (rsq_index),
+    .rcp_fraction (rcp_fraction),
+    .rsq_fraction (rsq_fraction)
+  );
+
+  assign rcp_exponent = 8'd253 - s1_a_exponent;
+  assign rsq_exponent = 8'((9'd380 - {1'b0, s1_a_exponent}) >> 1);
+
+  always_comb begin
+    if (s1_a_nan) begin
+      rcp_value = QNAN;
+    end else if (s1_a_zero) begin
+      rcp_value = {s1_a_sign, 8'hFF, 23'd0};
+    end else if (s1_a_inf || s1_a_exponent >= 8'd253) begin
+      rcp_value = 32'd0;
+    end else begin
+      rcp_value = {s1_a_sign, rcp_exponent, rcp_fraction, 13'd0};
+    end
+  end
+
+  always_comb begin
+    if (s1_a_nan) begin
+      rsq_value = QNAN;
+    end else if (s1_a_zero) begin
+      rsq_value = {1'b0, 8'hFF, 23'd0};
+    end else if (s1_a_sign) begin
+      rsq_value = QNAN;
+    end else if (s1_a_inf) begin
+      rsq_value = 32'd0;
+    end else begin
+      rsq_value = {1'b0, rsq_exponent, rsq_fraction, 13'd0};
+    end
+  end
+
+  // result override
+  logic        override;
+  logic [31:0] override_value;
+
+  always_comb begin
+    case (s1_op)
+      2'd1:    override_value = rcp_value;
+      2'd2:    override_value = rsq_value;
+      default: override_value = s1_special_value;
+    endcase
+  end
+
+  assign override = (s1_op == 2'd1) | (s1_op == 2'd2) | s1_special;
 
   // stage 2 register
   logic               s2_valid;
-  logic        [47:0] s2_product;
+  logic        [47:0] s2_product_sum;
+  logic        [47:0] s2_product_carry;
   logic        [73:0] s2_aligned;
   logic               s2_sticky;
   logic signed [10:0] s2_exponent;
@@ -267,14 +305,15 @@ module ransac_fma (
   always_ff @(posedge clk) begin
     if (en) begin
       s2_valid          <= s1_valid;
-      s2_product        <= product;
+      s2_product_sum    <= product_sum;
+      s2_product_carry  <= product_carry;
       s2_aligned        <= aligned;
       s2_sticky         <= addend_sticky;
-      s2_exponent       <= s1_exponent;
+      s2_exponent       <= frame_exponent;
       s2_subtract       <= s1_subtract;
       s2_sign           <= s1_sign;
-      s2_override       <= s1_override;
-      s2_override_value <= s1_override_value;
+      s2_override       <= override;
+      s2_override_value <= override_value;
     end
   end
 
@@ -283,13 +322,14 @@ module ransac_fma (
   // ================================================================
 
   // Bit 0 stands for every addend bit shifted out below the frame.
-  logic [76:0] sum_x;
-  logic [76:0] sum_y;
+  logic [76:0] addend_term;
   logic [76:0] sum;
 
-  assign sum_x = {28'd0, s2_product, 1'b0};
-  assign sum_y = {2'd0, s2_aligned, s2_sticky} ^ {77{s2_subtract}};
-  assign sum   = sum_x + sum_y + {76'd0, s2_subtract};
+  assign addend_term = {2'd0, s2_aligned, s2_sticky} ^ {77{s2_subtract}};
+  assign sum = {28'd0, s2_product_sum, 1'b0}
+             + {28'd0, s2_product_carry, 1'b0}
+             + addend_term
+             + {76'd0, s2_subtract};
 
   // stage 3 register
   logic               s3_valid;
