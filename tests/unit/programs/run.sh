@@ -1,0 +1,15 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# run.sh
+# Run the solver program unit tests
+# ------------------------------------------------------------------
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+cd "$root"
+
+python3 -m unittest -v \
+  tests.unit.programs.test_builder \
+  tests.unit.programs.test_p3p \
+  tests.unit.programs.test_refine
