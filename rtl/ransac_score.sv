@@ -53,6 +53,22 @@ module ransac_score
   localparam int TAG_BITS  = $clog2(TAG_DEPTH);
 
   // ------------------------------------------------------------------
+  // Problem settings
+  // ------------------------------------------------------------------
+  // The settings are stable for a whole problem and come from the
+  // sequencer at the far end of the block, so they are copied here first.
+  logic [COUNT_BITS-1:0]   count;
+  logic [15:0]             thresh;
+  logic [17:0]             zmin_floor;
+
+  always_ff @(posedge clk) begin
+    count      <= score_count;
+    thresh     <= score_thresh;
+    zmin_floor <= (score_zmin == '0) ? 18'd1 : score_zmin;
+    a_buf      <= score_buf;
+  end
+
+  // ------------------------------------------------------------------
   // Command slot and pose prefetch
   // ------------------------------------------------------------------
   logic                    slot_busy;
@@ -141,13 +157,13 @@ module ransac_score
   logic                    issue_last;
   logic [INDEX_BITS-1:0]   wrap_index;
 
-  assign slot_length = slot_round ? COUNT_BITS'(ROUND_LENGTH) : score_count;
+  assign slot_length = slot_round ? COUNT_BITS'(ROUND_LENGTH) : count;
   assign stream_go   = slot_cmd && slot_pose && !req_run;
   assign issue       = stream_go || req_run;
   assign issue_first = stream_go;
   assign issue_index = stream_go ? slot_first : req_index;
   assign issue_last  = stream_go ? (slot_length == COUNT_BITS'(1)) : (req_left == COUNT_BITS'(1));
-  assign wrap_index  = (COUNT_BITS'(issue_index) + 1'b1 == score_count) ? '0 : issue_index + 1'b1;
+  assign wrap_index  = (COUNT_BITS'(issue_index) + 1'b1 == count) ? '0 : issue_index + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -167,7 +183,6 @@ module ransac_score
       req_index <= wrap_index;
       req_left  <= (stream_go ? slot_length : req_left) - 1'b1;
     end
-    a_buf <= score_buf;
   end
 
   // ------------------------------------------------------------------
@@ -331,16 +346,13 @@ module ransac_score
   logic signed [33:0]      s4_vz;
   logic [32:0]             s4_tz;
   logic                    s4_deep;
-  logic [17:0]             zmin_floor;
-
-  assign zmin_floor = (score_zmin == '0) ? 18'd1 : score_zmin;
 
   always_ff @(posedge clk) begin
     s4_x     <= s3_camera[0];
     s4_y     <= s3_camera[1];
     s4_uz    <= s3_u * s3_camera[2];
     s4_vz    <= s3_v * s3_camera[2];
-    s4_tz    <= score_thresh * s3_camera[2][16:0];
+    s4_tz    <= thresh * s3_camera[2][16:0];
     s4_deep  <= $signed({s3_camera[2][17], s3_camera[2]}) >= $signed({1'b0, zmin_floor});
     s4_last  <= s3_last;
     s4_index <= s3_index;
