@@ -2,17 +2,14 @@
 # programs.py
 # Solver blocks for P3P, Gauss-Newton refinement and output
 # ------------------------------------------------------------------
-"""Solver programs built as straight-line blocks.
+"""p3p follows Lambda Twist, with selects in place of its branches.
 
-p3p follows Lambda Twist (Persson and Nordberg, "Lambda Twist: An Accurate
-Fast Robust Perspective Three Point (P3P) Solver", ECCV 2018) without
-branches: one root of the cubic by Newton steps from a bracketing start, the
-two lines of the degenerate conic from homogeneous eigenvectors, and all four
-candidates scored on the fourth record. The refinement blocks run
-Gauss-Newton on the normalized image residual with a left perturbation
-(rotation first, then translation) and a Cholesky solve.
+M. Persson and K. Nordberg, "Lambda Twist: An Accurate Fast Robust
+Perspective Three Point (P3P) Solver", ECCV 2018.
 """
-from model.solver.builder import Block, from_float
+import re
+
+from model.solver.builder import Block
 
 # ------------------------------------------------------------------
 # Program constants
@@ -356,10 +353,6 @@ def p3p(b, candidates=None):
     return b
 
 
-def build_p3p():
-    return p3p(Block("p3p")).prune()
-
-
 # ------------------------------------------------------------------
 # Refinement state
 # ------------------------------------------------------------------
@@ -390,6 +383,11 @@ def gn_init(b):
     return b
 
 
+def gn_guard(b):
+    b.set_state("stop", b.const(1.0))
+    return b
+
+
 def gn_clear(b):
     zero = b.const(0.0)
     for name in NORMAL + GRADIENT:
@@ -412,8 +410,8 @@ def gn_accum(b):
     camera = [b.fma(rotation[i][0], point[0],
                     b.fma(rotation[i][1], point[1], b.fma(rotation[i][2], point[2], pose[9 + i])))
               for i in range(3)]
-    in_front = [b.const(Z_MIN), camera[2]]
-    depth = gate(b, *in_front, camera[2], one)
+    z_min = b.const(Z_MIN)
+    depth = gate(b, z_min, camera[2], camera[2], one)
     inverse_z = recip(b, depth)
     x = b.mul(camera[0], inverse_z)
     y = b.mul(camera[1], inverse_z)
@@ -429,8 +427,10 @@ def gn_accum(b):
 
     # A point at or behind the camera contributes nothing: its left factors
     # are selected to zero, so the fma below adds +0.
-    weighted_x = [value if value == zero else gate(b, *in_front, value, zero) for value in row_x]
-    weighted_y = [value if value == zero else gate(b, *in_front, value, zero) for value in row_y]
+    weighted_x = [value if value == zero else gate(b, z_min, camera[2], value, zero)
+                  for value in row_x]
+    weighted_y = [value if value == zero else gate(b, z_min, camera[2], value, zero)
+                  for value in row_y]
 
     # accumulate J^T J and J^T r
     index = 0
@@ -592,6 +592,7 @@ def gn_finish(b):
 BUILDERS = {
     "p3p": p3p,
     "gn_init": gn_init,
+    "gn_guard": gn_guard,
     "gn_clear": gn_clear,
     "gn_accum": gn_accum,
     "gn_solve": gn_solve,
@@ -619,7 +620,7 @@ def refine(blocks, hypothesis, records):
     """
     state, _ = blocks["gn_init"].evaluate({"hyp": hypothesis}, {})
     if len(records) < MIN_REFINE_INLIERS:
-        state["stop"] = from_float(1.0)
+        state, _ = blocks["gn_guard"].evaluate({}, state)
     iterations = 0
     for _ in range(ITERATIONS):
         if state["stop"] & 0x7FFFFFFF:
@@ -631,3 +632,30 @@ def refine(blocks, hypothesis, records):
         iterations += 1
     _, outputs = blocks["gn_finish"].evaluate({}, state)
     return outputs, iterations
+
+
+# ------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------
+def fma_latency(package="rtl/ransac_pkg.sv"):
+    with open(package) as source:
+        match = re.search(r"FMA_LATENCY\s*=\s*(\d+)", source.read())
+    if match is None:
+        raise ValueError(f"{package}: FMA_LATENCY not found")
+    return int(match.group(1))
+
+
+def main():
+    latency = fma_latency()
+    print(f"{'block':<10} {'fma unit':>8} {'select':>7} {'sign':>5} {'path':>5} {'cycles':>7}")
+    for name, block in build_all().items():
+        counts = block.counts()
+        sign = counts.get("neg", 0) + counts.get("abs", 0)
+        path = block.critical_path()
+        cycles = block.critical_path(fma_cycles=latency, side_cycles=1)
+        print(f"{name:<10} {counts['fma_unit']:>8} {counts['select']:>7} {sign:>5} "
+              f"{path:>5.0f} {cycles:>7.0f}")
+
+
+if __name__ == "__main__":
+    main()

@@ -141,6 +141,24 @@ class RejectedSampleTest(unittest.TestCase):
             fields[slot]["u"], fields[slot]["v"] = fields[0]["u"], fields[0]["v"]
         self.assert_rejected(fields)
 
+    def test_no_real_root(self):
+        # bearings of one scene on the map points of another
+        empty = 0
+        for seed in range(40):
+            points = scenes.make_scene(seed, count=4)
+            bearings = scenes.make_scene(seed + 777, count=4)
+            fields = {slot: points.fields(slot) for slot in range(4)}
+            for slot in range(4):
+                fields[slot]["u"] = bearings.fields(slot)["u"]
+                fields[slot]["v"] = bearings.fields(slot)["v"]
+            live = [error for error, _ in candidate_values(fields) if error < NO_FIT]
+            outputs, _, _, trace = solve(None, fields=fields)
+            self.assertTrue(all_finite(sink_values("p3p", trace)))
+            if not live:
+                empty += 1
+                self.assertEqual(outputs["valid"], 0)
+        self.assertGreater(empty, 0)
+
     def test_fourth_point_behind_camera(self):
         rejected = 0
         for seed in range(12):
