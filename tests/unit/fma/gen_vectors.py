@@ -94,6 +94,62 @@ def half_ulp(rng):
     return 0, a, rng.choice([fp32.ONE, 0xBF800000]), c
 
 
+def odd_significand(rng, bits):
+    return (1 << (bits - 1)) | (rng.getrandbits(bits - 2) << 1) | 1
+
+
+def tie_break(rng):
+    """Products of exactly 25 significant bits, which are rounding ties, with a
+    far smaller addend that breaks the tie through the frame or the sticky bit."""
+    a_sig = odd_significand(rng, 13)
+    b_sig = odd_significand(rng, 13)
+    a = fp32.pack(rng.getrandbits(1), rng.randint(90, 164), (a_sig - (1 << 12)) << 11)
+    b = fp32.pack(rng.getrandbits(1), rng.randint(90, 164), (b_sig - (1 << 12)) << 11)
+    exponent = fp32.exponent_of(a) + fp32.exponent_of(b) - 127 + rng.randint(-60, -20)
+    choice = rng.random()
+    if choice < 0.1 or exponent < 1:
+        return 0, a, b, rng.choice([0, 0x80000000])
+    if choice < 0.4:
+        return 0, a, b, fp32.pack(rng.getrandbits(1), exponent, 0)
+    return 0, a, b, fp32.pack(rng.getrandbits(1), exponent, rng.getrandbits(23))
+
+
+def frame_floor(rng):
+    """An exact rounding tie T = P + c, where c is a power of two at the lowest
+    bits of the product frame. P = a * b is found by solving T = c (mod a)."""
+    for _ in range(50):
+        a_sig = rng.randrange((1 << 23) + 1, 1 << 24, 2)
+        place = rng.choice([22, 23])
+        low = rng.randint(0, 3)
+        step = rng.choice([1, -1])
+        residue = (step * (1 << low) * pow(2, -place, a_sig)) % a_sig
+        odd = residue + a_sig * rng.randint(0, 4)
+        if odd % 2 == 0:
+            odd += a_sig
+        if not (1 << 24) <= odd < (1 << 25):
+            continue
+        product = (odd << place) - step * (1 << low)
+        b_sig = product // a_sig
+        if product % a_sig or not (1 << 23) <= b_sig < (1 << 24):
+            continue
+        a_exp = rng.randint(100, 150)
+        b_exp = rng.randint(100, 150)
+        sign = rng.getrandbits(1)
+        a = fp32.pack(sign, a_exp, a_sig - (1 << 23))
+        b = fp32.pack(0, b_exp, b_sig - (1 << 23))
+        c = fp32.pack(sign if step > 0 else sign ^ 1, a_exp + b_exp - 173 + low, 0)
+        return 0, a, b, c
+    return mixed(rng)
+
+
+def far_above(rng):
+    a = normal(rng, 60, 194)
+    b = normal(rng, 60, 194)
+    exponent = fp32.exponent_of(a) + fp32.exponent_of(b) - 127 + rng.randint(20, 40)
+    c = fp32.pack(rng.getrandbits(1), max(1, min(254, exponent)), rng.choice([0, rng.getrandbits(23)]))
+    return 0, a, b, c
+
+
 def overflow(rng):
     a = normal(rng)
     target = rng.randint(250, 262)
@@ -139,12 +195,15 @@ def op_three(rng):
 
 
 FAMILIES = [
-    (random_bits, 0.12),
-    (mixed, 0.14),
+    (random_bits, 0.10),
+    (mixed, 0.13),
     (cancellation, 0.14),
     (exact_cancel, 0.02),
-    (near_tie, 0.14),
-    (half_ulp, 0.08),
+    (near_tie, 0.12),
+    (half_ulp, 0.06),
+    (tie_break, 0.06),
+    (frame_floor, 0.02),
+    (far_above, 0.03),
     (overflow, 0.07),
     (underflow, 0.07),
     (specials, 0.05),
