@@ -17,7 +17,7 @@ from model.solver.builder import Block
 Z_MIN = 1.0                 # map units; a depth at or below it is rejected
 COLLINEAR_SIN2 = 1.0e-4     # squared sine of the smallest accepted sample angle
 COPLANAR_RAYS = 1.0e-6      # smallest accepted volume of the three unit bearings
-CUBIC_STEPS = 6
+CUBIC_STEPS = 5
 NO_FIT = 1.0e30             # error of a rejected candidate
 TINY = 2.0 ** -100          # floor under square-root operands
 PIVOT_RATIO = 1.0e-5        # Cholesky pivot against its own diagonal
@@ -420,17 +420,24 @@ def gn_accum(b):
 
     # Jacobian rows, rotation then translation
     xy = b.mul(x, y)
-    row_x = [b.neg(xy), b.fma(x, x, one), b.neg(y), inverse_z, zero,
-             b.neg(b.mul(x, inverse_z))]
-    row_y = [b.neg(b.fma(y, y, one)), xy, x, zero, inverse_z,
-             b.neg(b.mul(y, inverse_z))]
+    size_x = [xy, b.fma(x, x, one), y, inverse_z, zero, b.mul(x, inverse_z)]
+    size_y = [b.fma(y, y, one), xy, x, zero, inverse_z, b.mul(y, inverse_z)]
+    negative_x = (True, False, True, False, False, True)
+    negative_y = (True, False, False, False, False, True)
 
     # A point at or behind the camera contributes nothing: its left factors
-    # are selected to zero, so the fma below adds +0.
-    weighted_x = [value if value == zero else gate(b, z_min, camera[2], value, zero)
-                  for value in row_x]
-    weighted_y = [value if value == zero else gate(b, z_min, camera[2], value, zero)
-                  for value in row_y]
+    # are selected to zero, so the fma below adds +0. The sign is applied
+    # after the select to keep it foldable into the fma.
+    def signed(values, negative):
+        return [b.neg(value) if flip else value for value, flip in zip(values, negative)]
+
+    def weighted(values, negative):
+        kept = [value if value == zero else gate(b, z_min, camera[2], value, zero)
+                for value in values]
+        return signed(kept, negative)
+
+    row_x, row_y = signed(size_x, negative_x), signed(size_y, negative_y)
+    weighted_x, weighted_y = weighted(size_x, negative_x), weighted(size_y, negative_y)
 
     # accumulate J^T J and J^T r
     index = 0
@@ -571,8 +578,8 @@ def gn_finish(b):
     # unit length, qw >= 0
     length = rsqrt(b, floor_tiny(b, b.fma(quaternion[0], quaternion[0],
                                           dot(b, quaternion[1:], quaternion[1:]))))
+    length = b.select_lt(quaternion[0], zero, b.mul(length, b.const(-1.0)), length)
     quaternion = [b.mul(x, length) for x in quaternion]
-    quaternion = [b.select_lt(quaternion[0], zero, b.neg(x), x) for x in quaternion]
 
     values = quaternion + pose[9:12]
     finite = one
