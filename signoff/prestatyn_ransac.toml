@@ -1,0 +1,59 @@
+# ------------------------------------------------------------------
+# prestatyn_ransac.toml
+# Sign-off configuration of the flat block
+# ------------------------------------------------------------------
+
+include = "signoff/prestatyn_ransac.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/asap7/prestatyn_ransac/base/1_2_yosys.v"
+def   = "build/flow/results/asap7/prestatyn_ransac/base/6_final.def"
+gds   = "build/flow/results/asap7/prestatyn_ransac/base/6_final.gds"
+
+# ------------------------------------------------------------------
+# modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+# macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# ------------------------------------------------------------------
+# scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after synthesis; test_mode selects the test clock and reset bypass"
+
+# ------------------------------------------------------------------
+# power
+# ------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+mode     = "func"
