@@ -109,7 +109,7 @@ def make_scene(seed, count=64, outlier_share=0.0, noise=0.0, rotation=None,
     image = []
     for p in points:
         c = rotation @ p + translation
-        image.append(c[:2] / c[2] + rng.normal(scale=noise, size=2) * (noise > 0))
+        image.append(c[:2] / c[2] + rng.normal(scale=noise, size=2))
     image = quantize_image(image)
 
     inlier = np.ones(count, dtype=bool)
@@ -132,7 +132,7 @@ def scene_from_points(rotation, translation, points, noise=0.0, seed=0):
     for p in points:
         c = rotation @ p + translation
         if c[2] > 0:
-            image.append(c[:2] / c[2] + rng.normal(scale=noise, size=2) * (noise > 0))
+            image.append(c[:2] / c[2] + rng.normal(scale=noise, size=2))
         else:
             image.append(np.zeros(2))
     count = len(points)

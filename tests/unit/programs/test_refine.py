@@ -9,7 +9,7 @@ import numpy as np
 from model import fp32, scenes
 from model.solver import programs
 from model.solver.builder import from_float, to_float
-from tests.unit.programs.common import block, hypothesis_fields, matrix_of, refine, rms
+from tests.unit.programs.common import block, blocks, hypothesis_fields, matrix_of, refine, rms
 
 NOISE = 1e-3                # bearing sigma, normalized image units
 
@@ -43,6 +43,24 @@ class RefinementTest(unittest.TestCase):
             self.assertLess(after, 0.2 * before)
             self.assertLess(after, 1.01 * truth)
             self.assertLess(np.abs(matrix_of(quaternion) - scene.rotation).max(), 1e-3)
+
+    def test_refines_a_p3p_hypothesis(self):
+        scene = scenes.make_scene(9, count=100, noise=NOISE, outlier_share=0.3)
+        _, outputs = block("p3p").evaluate({slot: scene.fields(i) for slot, i in
+                                            enumerate(np.flatnonzero(scene.inlier)[:4])}, {})
+        self.assertEqual(outputs["valid"], 1)
+        hypothesis = {name: outputs[name] for name in programs.POSE}
+        listed = [scene.fields(i) for i in np.flatnonzero(scene.inlier)]
+        refined, iterations = programs.refine(blocks(), hypothesis, listed)
+        self.assertEqual((refined["refined"], iterations), (1, 3))
+        quaternion = np.array([to_float(refined[n]) for n in ("qw", "qx", "qy", "qz")])
+        position = np.array([to_float(refined[n]) for n in ("tx", "ty", "tz")])
+        start = rms(scene.image_error(np.array([outputs[n] for n in programs.ROTATION]).reshape(3, 3) / 16384,
+                                      [outputs[n] for n in programs.TRANSLATION], np.flatnonzero(scene.inlier)))
+        after = rms(scene.image_error(matrix_of(quaternion), position, np.flatnonzero(scene.inlier)))
+        truth = rms(scene.image_error(scene.rotation, scene.translation, np.flatnonzero(scene.inlier)))
+        self.assertLess(after, start)
+        self.assertLess(after, 1.01 * truth)
 
     def test_inliers_on_one_line_stop(self):
         for seed in range(3):
