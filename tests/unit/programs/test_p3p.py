@@ -196,6 +196,19 @@ class RejectedSampleTest(unittest.TestCase):
             self.assertTrue(all_finite(sink_values("p3p", trace)))
 
 
+class RandomRecordTest(unittest.TestCase):
+
+    def test_sinks_stay_finite(self):
+        rng = np.random.default_rng(5)
+        for _ in range(200):
+            fields = {slot: {n: int(rng.integers(-32768, 32768)) for n in "xyzuv"}
+                      for slot in range(4)}
+            outputs, _, _, trace = solve(None, fields=fields)
+            self.assertTrue(all_finite(sink_values("p3p", trace)))
+            if outputs["valid"] == 0:
+                self.assertTrue(all(outputs[n] == 0 for n in programs.POSE))
+
+
 class LargeGeometryTest(unittest.TestCase):
 
     def test_translation_beyond_16_bits(self):

@@ -126,6 +126,20 @@ class RefinementTest(unittest.TestCase):
         self.assertNotEqual(moved["h00"], state["h00"])
 
 
+class RandomRecordTest(unittest.TestCase):
+
+    def test_accumulators_stay_finite(self):
+        rng = np.random.default_rng(6)
+        for _ in range(150):
+            pose = list(scenes.random_rotation(rng).ravel()) + list(rng.uniform(-1e5, 1e5, 3))
+            state = {n: from_float(float(v)) for n, v in zip(programs.pose_names(), pose)}
+            state.update({n: 0 for n in programs.NORMAL + programs.GRADIENT})
+            record = {n: int(rng.integers(-32768, 32768)) for n in "xyzuv"}
+            state, _ = block("gn_accum").evaluate({0: record}, state)
+            for name in programs.NORMAL + programs.GRADIENT:
+                self.assertTrue(fp32.is_finite(state[name]), name)
+
+
 class LargeGeometryTest(unittest.TestCase):
 
     def test_translation_beyond_16_bits(self):
