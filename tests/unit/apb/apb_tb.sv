@@ -251,20 +251,25 @@ module apb_tb;
     end
   end
 
-  // four-phase order and held command on the pclk side
-  logic         request_before = 1'b0;
+  // Four-phase order and held command on the pclk side, sampled mid-cycle:
+  // a request that rose at an edge must have seen the acknowledge low in the
+  // cycle before it.
+  logic         request_before     = 1'b0;
+  logic         acknowledge_before = 1'b0;
   logic [48:0]  command_before;
+  logic [48:0]  command_now;
 
-  always @(posedge apb_clock) begin
+  always @(negedge apb_clock) begin
+    command_now = {u_cdc.command_write, u_cdc.command_addr, u_cdc.command_wdata, u_cdc.command_strb};
     if (u_cdc.request && !request_before) begin
-      check(!u_cdc.acknowledge_seen, "request raised before the acknowledge fell");
+      check(!acknowledge_before, "request raised before the acknowledge fell");
     end
     if (u_cdc.request && request_before) begin
-      check(command_before == {u_cdc.command_write, u_cdc.command_addr, u_cdc.command_wdata, u_cdc.command_strb},
-            "command changed while the request was up");
+      check(command_now == command_before, "command changed while the request was up");
     end
-    request_before <= u_cdc.request;
-    command_before <= {u_cdc.command_write, u_cdc.command_addr, u_cdc.command_wdata, u_cdc.command_strb};
+    request_before     = u_cdc.request;
+    acknowledge_before = u_cdc.acknowledge_seen;
+    command_before     = command_now;
   end
 
   // no transfer completes while the APB side is in reset
@@ -400,11 +405,31 @@ module apb_tb;
     pose_sent = 1'b0;
   endtask
 
+  int reset_error_max = 0;
+
+  // An access made while the core is in reset must fail, well before the
+  // reset of minimum length ends.
   task automatic core_reset(input int length);
+    logic [31:0] rdata;
+    bit          err;
+    int          cycles;
+    bit          abandoned;
+    longint      start;
+
     @(posedge pclk);
     #(random_range(0, 4999));
     rst_pin_n = 1'b0;
-    #(length);
+    start     = $time;
+    #(random_range(0, 20000));
+    @(posedge pclk);
+    #100;
+    apb_access(1'b0, 12'h000, 32'd0, 4'd0, 0, 1'b0, rdata, err, cycles, abandoned);
+    check(err && rdata == 32'd0, "access during the core reset did not fail");
+    reset_error_max = (cycles > reset_error_max) ? cycles : reset_error_max;
+    check($time - start < longint'(length), "access during the core reset outlasted the reset");
+    if ($time - start < longint'(length)) begin
+      #(longint'(length) - ($time - start));
+    end
     check_cleared(1'b1, 1'b0);
     rst_pin_n = 1'b1;
     @(posedge pclk);
@@ -680,6 +705,8 @@ module apb_tb;
     core_reset(RESET_PS);
     run_script();
 
+    $display("access during a core reset: failed after at most %0d pclk cycles", reset_error_max);
+    check(reset_error_max > 0 && reset_error_max <= 8, "access during a core reset took more than 8 pclk cycles");
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
       $display("APB PASS");

@@ -62,28 +62,29 @@ run_wrappers() {
 # planted faults
 # ------------------------------------------------------------------
 
-# name|file|pattern|replacement
+# name@file@pattern@replacement, patterns as basic regular expressions
 mutants=(
-  "thresh_reset|ransac_csr|16'h0029;|16'h0028;"
-  "w1c_ignores_data|ransac_csr|req_strb\[0\] \&\& req_wdata\[0\]|req_strb[0]"
-  "unaligned_accepted|ransac_csr|mapped      = aligned \&\& |mapped      = "
-  "list_select|ransac_csr|list_sel   <= req_addr\[11\]|list_sel   <= req_addr[10]"
-  "irq_ignores_enable|ransac_csr|irq_status_next \& irq_enable_next|irq_status_next"
-  "strobes_ignored|ransac_csr|assign mask        = .*|assign mask        = '1;"
-  "no_reset_wait|ransac_cdc|3'd4;|3'd0;"
-  "pready_ungated|ransac_cdc|ready \& presetn;|ready;"
-  "no_acknowledge_wait|ransac_cdc|core_up \&\& !acknowledge_seen;|core_up;"
-  "stale_acknowledge|ransac_cdc|resp_valid \&\& request_seen \&\& !withdrawn|resp_valid"
-  "reset_ignored_in_wait|ransac_cdc|if (!core_up) begin|if (1'b0) begin"
-  "sync_assert|ransac_reset_sync|posedge clk or negedge arst_n|posedge clk"
-  "gate_closed_in_reset|ransac_clock_gate|en \| ~rst_n|en"
-  "mux_select|ransac_clock_mux|\.B2 (test_mode)|.B2 (function_mode)"
+  "thresh_reset@ransac_csr@16'h0029;@16'h0028;"
+  "w1c_ignores_data@ransac_csr@req_strb\[0\] \&\& req_wdata\[0\]@req_strb[0]"
+  "unaligned_accepted@ransac_csr@mapped      = aligned \&\& @mapped      = "
+  "list_select@ransac_csr@list_sel   <= req_addr\[11\]@list_sel   <= req_addr[10]"
+  "irq_ignores_enable@ransac_csr@irq_status_next \& irq_enable_next@irq_status_next"
+  "strobes_ignored@ransac_csr@assign mask        = .*@assign mask        = '1;"
+  "no_reset_wait@ransac_cdc@3'd4;@3'd0;"
+  "pready_ungated@ransac_cdc@ready \& presetn;@ready;"
+  "no_acknowledge_wait@ransac_cdc@core_up \&\& !acknowledge_seen;@core_up;"
+  "stale_acknowledge@ransac_cdc@resp_valid \&\& request_seen \&\& !withdrawn@resp_valid"
+  "reset_ignored_in_wait@ransac_cdc@^          if (!core_up) begin@          if (1'b0) begin"
+  "reset_ignored_in_pend@ransac_cdc@end else if (!core_up) begin@end else if (1'b0) begin"
+  "sync_assert@ransac_reset_sync@posedge clk or negedge arst_n@posedge clk"
+  "gate_closed_in_reset@ransac_clock_gate@en | ~rst_n@en"
+  "mux_select@ransac_clock_mux@\.B2 (test_mode)@.B2 (function_mode)"
 )
 
 one_mutant() {
   local spec=$1
   local name file pattern replacement
-  IFS='|' read -r name file pattern replacement <<< "$spec"
+  IFS='@' read -r name file pattern replacement <<< "$spec"
   local dir=$out/mutant_$name
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
@@ -121,7 +122,7 @@ if [[ ${1:-} == one-mutant ]]; then
 fi
 
 if [[ ${1:-} == mutants ]]; then
-    results=$(printf '%s\n' "${mutants[@]}" | xargs -P 4 -I{} "$0" one-mutant {})
+    results=$(printf '%s\0' "${mutants[@]}" | xargs -0 -P 4 -I{} "$0" one-mutant {})
   echo "$results"
 
   # a wrong expected value in the model script
@@ -154,7 +155,7 @@ echo "wrappers: $line"
 if [[ $line == "WRAPPERS PASS" ]]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 for seed in $seeds; do
   line=$(run_apb "$out/main" "$seed")
-  echo "apb seed $seed: $(grep -E '^(seed|script|sweep)' "$out/main/run_apb_$seed.log" | tr '\n' ';') $line"
+  echo "apb seed $seed: $(grep -E '^(seed|script|sweep|access)' "$out/main/run_apb_$seed.log" | tr '\n' ';') $line"
   if [[ $line == "APB PASS" ]]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 done
 echo "$passed passed, $failed failed"
