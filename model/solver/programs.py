@@ -34,20 +34,22 @@ GRADIENT = tuple(f"g{i}" for i in range(6))
 # Arithmetic helpers
 # ------------------------------------------------------------------
 def recip(b, x, steps=2):
+    """1/x from the seed; two steps are one third-order correction."""
     s = b.rcp_seed(x)
-    for _ in range(steps):
-        e = b.fma(b.neg(x), s, b.const(1.0))
-        s = b.fma(s, e, s)
-    return s
+    e = b.fma(b.neg(x), s, b.const(1.0))
+    if steps >= 2:
+        return b.fma(s, b.fma(e, e, e), s)
+    return b.fma(s, e, s)
 
 
 def rsqrt(b, x, steps=2):
+    """1/sqrt(x) from the seed; two steps are one third-order correction."""
     y = b.rsq_seed(x)
-    half_x = b.mul(x, b.const(0.5))
-    for _ in range(steps):
-        r = b.fma(b.neg(half_x), b.mul(y, y), b.const(0.5))
-        y = b.fma(y, r, y)
-    return y
+    e = b.fma(b.neg(x), b.mul(y, y), b.const(1.0))
+    if steps >= 2:
+        series = b.fma(e, b.const(0.375), b.const(0.5))
+        return b.fma(b.mul(y, e), series, y)
+    return b.fma(b.mul(y, e), b.const(0.5), y)
 
 
 def floor_tiny(b, x):

@@ -55,6 +55,27 @@ def candidate_values(fields):
     return [(to_float(trace[error]), to_float(trace[fourth[2]])) for error, _, fourth in candidates]
 
 
+class HelperTest(unittest.TestCase):
+
+    def test_reciprocal_and_inverse_square_root(self):
+        b = Block("helpers")
+        x = b.state("x")
+        b.out_fp("recip", programs.recip(b, x))
+        b.out_fp("rsqrt", programs.rsqrt(b, x))
+        b.out_fp("recip_short", programs.recip(b, x, 1))
+        b.out_fp("rsqrt_short", programs.rsqrt(b, x, 1))
+        rng = np.random.default_rng(3)
+        for _ in range(3000):
+            bits = from_float(float(np.ldexp(rng.uniform(1, 2), rng.integers(-60, 60))))
+            value = to_float(bits)
+            _, out = b.evaluate({}, {"x": bits})
+            for name, exact, bound in (("recip", 1 / value, 2.0 ** -23),
+                                       ("rsqrt", value ** -0.5, 2.0 ** -23),
+                                       ("recip_short", 1 / value, 2.0 ** -16),
+                                       ("rsqrt_short", value ** -0.5, 2.0 ** -16)):
+                self.assertLess(abs(to_float(out[name]) / exact - 1), bound, name)
+
+
 class CleanQuadrupleTest(unittest.TestCase):
 
     def test_recovers_pose(self):
