@@ -6,10 +6,10 @@ import unittest
 
 import numpy as np
 
-from model import fp32, scenes
+from model import scenes
 from model.solver import programs
 from model.solver.builder import Block, from_float, to_float
-from tests.unit.programs.common import all_finite, block, sink_values, solve
+from tests.unit.programs.common import all_finite, sink_values, solve
 from tests.unit.programs.float_block import FloatBlock
 
 # Quantized bearings (Q2.13) limit a clean quadruple, not the arithmetic.
