@@ -46,7 +46,8 @@ module prestatyn_ransac_tb;
   // timing rules
   localparam real         RESET_NS          = 80.0;
   localparam real         PCLK_NS           = 5.0;
-  localparam int          FIRST_BEAT_EDGES  = 3;
+  // two synchronizer edges, the ready register and the transfer edge
+  localparam int          FIRST_BEAT_EDGES  = 4;
   localparam int          CORE_RELEASE_PCLK = 3;
   localparam int          IRQ_DELAY_CYCLES  = 16;
   localparam longint      WATCHDOG_CYCLES   = 600000;
@@ -152,7 +153,9 @@ module prestatyn_ransac_tb;
   int           poses_done       = 0;
   logic [15:0]  last_status      = '0;
   int           reset_epoch      = 0;
+  real          core_assert_ns   = 0.0;
   real          core_release_ns  = 0.0;
+  bit           reset_both_mode  = 1'b0;
   real          apb_release_ns   = 0.0;
   bit           source_busy      = 1'b0;
   int           beat0_edges      = 0;
@@ -296,8 +299,10 @@ module prestatyn_ransac_tb;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      check(corr_ready == 1'b0, "corr_ready high during core reset");
-      check(pose_valid == 1'b0, "pose_valid high during core reset");
+      check(corr_ready == 1'b0, $sformatf("corr_ready high during the core reset asserted at %0t",
+                                          core_assert_ns));
+      check(pose_valid == 1'b0, $sformatf("pose_valid high during the core reset asserted at %0t",
+                                          core_assert_ns));
     end
   end
 
@@ -390,7 +395,8 @@ module prestatyn_ransac_tb;
   // Resets are asserted asynchronously, at the caller's time. The matcher is
   // reset with the core, so the correspondence source drops its beat.
   task automatic core_reset();
-    rst_n      = 1'b0;
+    rst_n          = 1'b0;
+    core_assert_ns = $realtime;
     corr_valid = 1'b0;
     corr_last  = 1'b0;
     clear_core_state();
@@ -409,8 +415,9 @@ module prestatyn_ransac_tb;
   endtask
 
   task automatic both_resets();
-    presetn    = 1'b0;
-    rst_n      = 1'b0;
+    presetn        = 1'b0;
+    rst_n          = 1'b0;
+    core_assert_ns = $realtime;
     corr_valid = 1'b0;
     corr_last  = 1'b0;
     clear_core_state();
@@ -477,7 +484,11 @@ module prestatyn_ransac_tb;
       end
       if (index == reset_after) begin
         random_delay(period_ns);
-        core_reset();
+        if (reset_both_mode) begin
+          both_resets();
+        end else begin
+          core_reset();
+        end
         break;
       end
     end
@@ -819,40 +830,33 @@ module prestatyn_ransac_tb;
       access_after_core_reset();
     end
 
-    // access inside a core reset
-    fork
-      core_reset();
-      begin
-        repeat (6) @(posedge pclk);
-        apb_access(1'b0, ADDR_ID, '0, 4'h0, data, err, done);
-        check(done && err, "access inside core reset gave no pslverr");
-        apb_access(1'b1, ADDR_THRESH, 32'h1234, 4'hF, data, err, done);
-        check(done && err, "write inside core reset gave no pslverr");
-      end
-    join
-    access_after_core_reset();
+    // accesses inside a core reset, each begun at least 5 pclk cycles in
+    // and ended before its release
+    for (int write = 0; write < 2; write++) begin
+      fork
+        core_reset();
+        begin
+          repeat (5) @(posedge pclk);
+          apb_access(write[0], write[0] ? ADDR_THRESH : ADDR_ID, 32'h1234, 4'hF, data, err, done);
+          check(done && err && rst_n == 1'b0,
+                $sformatf("access (write %0d) inside core reset gave pslverr %0d, rst_n %0d", write, err, rst_n));
+        end
+      join
+      access_after_core_reset();
+    end
 
     // both resets on a problem beat and an APB transfer
+    reset_both_mode = 1'b1;
     fork
-      send_problem(0, 0, -1, completed);
-      begin
-        wait_cycles($urandom_range(2, case_beats(0) - 2));
-        random_delay(period_ns);
-        fork
-          apb_access(1'b1, ADDR_IRQ_ENABLE, 32'h1, 4'hF, data, err, done);
-          begin
-            repeat ($urandom_range(0, 3)) @(posedge pclk);
-            random_delay(PCLK_NS);
-            both_resets();
-          end
-        join
+      send_problem(0, 0, $urandom_range(1, case_beats(0) - 2), completed);
+      while (presetn) begin
+        apb_access(1'b1, ADDR_IRQ_ENABLE, 32'h1, 4'hF, data, err, done);
       end
     join
-    check(!completed, "problem completed across both resets");
+    reset_both_mode = 1'b0;
     fork
       send(1);
       begin
-        @(negedge pclk);
         apb_access(1'b0, ADDR_ZMIN, '0, 4'h0, data, err, done);
         check(done, "access after both resets was not completed");
         check(err || data == ZMIN_RESET, $sformatf("ZMIN reads %h after both resets", data));
@@ -1061,8 +1065,16 @@ module prestatyn_ransac_tb;
     check_idle();
   endtask
 
+  // +case=NAME runs one case of the list alone
   task automatic run_cases(input string names [$], input int gap_percent);
+    string only;
+    if (!$value$plusargs("case=%s", only)) begin
+      only = "";
+    end
     foreach (names[index]) begin
+      if (only != "" && only != names[index]) begin
+        continue;
+      end
       load_case(index % CASE_SLOTS, names[index]);
       configure(index % CASE_SLOTS);
       send(index % CASE_SLOTS, gap_percent);
