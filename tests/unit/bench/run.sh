@@ -9,35 +9,24 @@ cd "$(dirname "$0")/../../.."
 build=build/bench
 mkdir -p "$build/log"
 
-# design files, package first
-rtl=(rtl/ransac_pkg.sv rtl/gen/*.sv)
-for file in rtl/*.sv; do
-  [ "$file" != rtl/ransac_pkg.sv ] && rtl+=("$file")
-done
-
-# runs, as listed for sign-off
-runs=(
-  "+test=workload +seed=1"
-  "+test=reset_core +seed=2"
-  "+test=reset_core +seed=12"
-  "+test=reset_apb +seed=3"
-  "+test=reset_both +seed=4"
-  "+test=registers +seed=5"
-  "+test=backpressure +seed=6"
-  "+test=geometry +seed=7"
-  "+test=formats +seed=8"
-  "+test=ranking +seed=9"
-  "+test=degenerate +seed=10"
-  "+test=lists +seed=11"
-)
+# design and bench files and the runs, as sign-off reads them
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
+# kit cells that the RTL instantiates
+cells=()
+for group in AO INVBUF SEQ; do
+  cells+=(-v "$(ls "$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_${group}_RVT_TT_*.v)")
+done
+
 # build
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module prestatyn_ransac_tb -Mdir "$build/obj" -o prestatyn_ransac_tb \
-    "${rtl[@]}" -f tb/bench.f > "$build/build.log" 2>&1; then
+    "${rtl[@]}" "${cells[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "bench build failed"
   exit 1
