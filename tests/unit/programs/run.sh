@@ -12,4 +12,5 @@ cd "$root"
 python3 -m unittest -v \
   tests.unit.programs.test_builder \
   tests.unit.programs.test_p3p \
-  tests.unit.programs.test_refine
+  tests.unit.programs.test_refine \
+  tests.unit.programs.test_scenes
