@@ -84,7 +84,7 @@ module ransac_corr_store (
   // bank 4*buf + index[1:0], word index[9:2]
   logic [7:0]  bank_read;
   logic [7:0]  bank_read_q;
-  logic [95:0] bank_data [8];
+  logic [95:0] bank_rdata [8];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -104,6 +104,8 @@ module ransac_corr_store (
     logic [7:0]  word;
     logic [63:0] point_rdata;
     logic [31:0] bearing_rdata;
+
+    assign bank_rdata[bank] = {point_rdata[63:48], bearing_rdata, point_rdata[47:0]};
 
     assign write_hit = wr_en && wr_buf == BUF_ID && wr_index[1:0] == BANK_ID;
     assign a_hit = a_stage[0] && a_buf_q == BUF_ID && a_index_q[1:0] == BANK_ID;
@@ -140,10 +142,29 @@ module ransac_corr_store (
       .rdata (bearing_rdata)
     );
 
-    // bank register beside the macros
+  end
+
+  // ================================================================
+  // Buffer registers
+  // ================================================================
+
+  // Each buffer is read by one port at most, so one register per buffer
+  // takes the bank that was read, in the cycle its data is out.
+  logic [95:0] buffer_data [2];
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+    logic [95:0] selected;
+
+    always_comb begin
+      selected = '0;
+      for (int bank = 0; bank < 4; bank++)
+        if (bank_read_q[4*buffer + bank])
+          selected = selected | bank_rdata[4*buffer + bank];
+    end
+
     always_ff @(posedge clk) begin
-      if (bank_read_q[bank])
-        bank_data[bank] <= {point_rdata[63:48], bearing_rdata, point_rdata[47:0]};
+      if (|bank_read_q[4*buffer +: 4])
+        buffer_data[buffer] <= selected;
     end
   end
 
@@ -151,24 +172,24 @@ module ransac_corr_store (
   // Port registers
   // ================================================================
 
-  logic [2:0]  a_bank_q;
-  logic [2:0]  a_bank_qq;
-  logic [2:0]  b_bank_q;
-  logic [2:0]  b_bank_qq;
+  logic        a_buf_qq;
+  logic        a_buf_qqq;
+  logic        b_buf_qq;
+  logic        b_buf_qqq;
   logic [95:0] b_record_q;
 
   always_ff @(posedge clk) begin
-    a_bank_q  <= {a_buf_q, a_index_q[1:0]};
-    a_bank_qq <= a_bank_q;
-    b_bank_q  <= {b_buf_q, b_index_q[1:0]};
-    b_bank_qq <= b_bank_q;
+    a_buf_qq  <= a_buf_q;
+    a_buf_qqq <= a_buf_qq;
+    b_buf_qq  <= b_buf_q;
+    b_buf_qqq <= b_buf_qq;
   end
 
   always_ff @(posedge clk) begin
     if (a_stage[2])
-      a_record <= bank_data[a_bank_qq];
+      a_record <= buffer_data[a_buf_qqq];
     if (b_stage[2])
-      b_record_q <= bank_data[b_bank_qq];
+      b_record_q <= buffer_data[b_buf_qqq];
     if (b_stage[3])
       b_record <= b_record_q;
   end

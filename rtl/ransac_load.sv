@@ -53,10 +53,13 @@ module ransac_load (
   logic          take_buf;
   logic          take_buf_next;
   logic          beat_valid;
+  logic          beat_copy;
   logic          beat_last;
   logic          beat_buf;
   logic [79:0]   beat_data;
   logic          problem_done;
+  logic          done;
+  logic          done_buf;
 
   assign accept = corr_valid && ready_q;
 
@@ -66,7 +69,7 @@ module ransac_load (
       state_next[buffer] = state[buffer];
       if (accept && !in_problem && fill_buf == 1'(buffer) && state[buffer] == FREE)
         state_next[buffer] = FILLING;
-      if (problem_done && beat_buf == 1'(buffer) && state[buffer] == FILLING)
+      if (done && done_buf == 1'(buffer) && state[buffer] == FILLING)
         state_next[buffer] = FULL;
       if (prob_take && take_buf == 1'(buffer) && state[buffer] == FULL)
         state_next[buffer] = BUSY;
@@ -88,6 +91,7 @@ module ransac_load (
       fill_buf   <= 1'b0;
       take_buf   <= 1'b0;
       beat_valid <= 1'b0;
+      beat_copy  <= 1'b0;
     end else begin
       state      <= state_next;
       ready_q    <= in_problem_next || state_next[fill_buf_next] == FREE;
@@ -95,6 +99,7 @@ module ransac_load (
       fill_buf   <= fill_buf_next;
       take_buf   <= take_buf_next;
       beat_valid <= accept;
+      beat_copy  <= accept;
     end
   end
 
@@ -102,22 +107,22 @@ module ransac_load (
   // at once rather than on the next edge.
   assign corr_ready = ready_q && rst_n;
 
-  // input register
+  // The input register loads every cycle and beat_valid says whether it
+  // holds an accepted beat, which keeps corr_valid off 82 enables.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      beat_data <= corr_data;
-      beat_last <= corr_last;
-      beat_buf  <= fill_buf;
-    end
+    beat_data <= corr_data;
+    beat_last <= corr_last;
+    beat_buf  <= fill_buf;
   end
 
   // ================================================================
   // Gearbox
   // ================================================================
 
-  // The beat is joined to 16 * phase leftover bits, phase 0 to 5. Phase
-  // 0 only stores the beat and every other phase emits one record.
-  logic [2:0]  phase;
+  // The beat is joined to 16 * p leftover bits, for phase p of 0 to 5,
+  // held one-hot in phase[p]. Phase 0 only stores the beat and every
+  // other phase emits one record.
+  logic [5:0]  phase;
   logic [79:0] leftover;
   logic [79:0] leftover_next;
   logic [95:0] record;
@@ -131,34 +136,30 @@ module ransac_load (
   always_comb begin
     record        = '0;
     leftover_next = '0;
-    case (phase)
-      3'd5: begin
-        record               = {beat_data[15:0], leftover[79:0]};
-        leftover_next[63:0]  = beat_data[79:16];
-      end
-      3'd4: begin
-        record               = {beat_data[31:0], leftover[63:0]};
-        leftover_next[47:0]  = beat_data[79:32];
-      end
-      3'd3: begin
-        record               = {beat_data[47:0], leftover[47:0]};
-        leftover_next[31:0]  = beat_data[79:48];
-      end
-      3'd2: begin
-        record               = {beat_data[63:0], leftover[31:0]};
-        leftover_next[15:0]  = beat_data[79:64];
-      end
-      3'd1: begin
-        record               = {beat_data[79:0], leftover[15:0]};
-      end
-      default: begin
-        leftover_next        = beat_data;
-      end
-    endcase
+    if (phase[5]) begin
+      record              |= {beat_data[15:0], leftover[79:0]};
+      leftover_next[63:0] |= beat_data[79:16];
+    end
+    if (phase[4]) begin
+      record              |= {beat_data[31:0], leftover[63:0]};
+      leftover_next[47:0] |= beat_data[79:32];
+    end
+    if (phase[3]) begin
+      record              |= {beat_data[47:0], leftover[47:0]};
+      leftover_next[31:0] |= beat_data[79:48];
+    end
+    if (phase[2]) begin
+      record              |= {beat_data[63:0], leftover[31:0]};
+      leftover_next[15:0] |= beat_data[79:64];
+    end
+    if (phase[1])
+      record              |= {beat_data[79:0], leftover[15:0]};
+    if (phase[0])
+      leftover_next       |= beat_data;
   end
 
   // records past the 1,024th are dropped
-  assign emit            = beat_valid && phase != 3'd0;
+  assign emit            = beat_valid && !phase[0];
   assign keep            = emit && !count[10];
   assign problem_done    = beat_valid && beat_last;
   assign final_count     = count + 11'(keep);
@@ -166,48 +167,69 @@ module ransac_load (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase     <= 3'd0;
+      phase     <= 6'b000001;
       count     <= '0;
       truncated <= 1'b0;
       wr_en     <= 1'b0;
     end else begin
       wr_en <= keep;
       if (problem_done) begin
-        phase     <= 3'd0;
+        phase     <= 6'b000001;
         count     <= '0;
         truncated <= 1'b0;
       end else if (beat_valid) begin
-        phase     <= (phase == 3'd0) ? 3'd5 : phase - 3'd1;
+        phase     <= {phase[0], phase[5:1]};
         count     <= final_count;
         truncated <= final_truncated;
       end
     end
   end
 
+  // The write registers load every cycle too, because the store reads
+  // them only with wr_en.
+  // beat_copy is beat_valid again, to take the 80 leftover enables off
+  // the count path
   always_ff @(posedge clk) begin
-    if (beat_valid)
+    if (beat_copy)
       leftover <= leftover_next;
-    if (keep) begin
-      wr_buf    <= beat_buf;
-      wr_index  <= count[9:0];
-      wr_record <= record;
-    end
+    wr_buf    <= beat_buf;
+    wr_index  <= count[9:0];
+    wr_record <= record;
   end
 
   // ================================================================
   // Hand-over
   // ================================================================
 
+  // The totals of a finished problem are registered before they reach
+  // the buffer, to keep the count adder off the hand-over muxes.
+  logic [10:0] done_count;
+  logic        done_trunc;
   logic [10:0] buffer_count [2];
   logic        buffer_trunc [2];
   logic [10:0] buffer_count_next [2];
   logic        buffer_trunc_next [2];
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      done <= 1'b0;
+    else
+      done <= problem_done;
+  end
+
+  always_ff @(posedge clk) begin
+    if (problem_done) begin
+      done_buf   <= beat_buf;
+      done_count <= final_count;
+      done_trunc <= final_truncated;
+    end
+  end
+
   always_comb begin
     for (int buffer = 0; buffer < 2; buffer++) begin
-      if (problem_done && beat_buf == 1'(buffer)) begin
-        buffer_count_next[buffer] = final_count;
-        buffer_trunc_next[buffer] = final_truncated;
+      if (done && done_buf == 1'(buffer)) begin
+        buffer_count_next[buffer] = done_count;
+        buffer_trunc_next[buffer] = done_trunc;
       end else begin
         buffer_count_next[buffer] = buffer_count[buffer];
         buffer_trunc_next[buffer] = buffer_trunc[buffer];
@@ -230,6 +252,6 @@ module ransac_load (
       prob_valid <= state_next[take_buf_next] == FULL;
   end
 
-  assign active = beat_valid || wr_en;
+  assign active = beat_valid || wr_en || done;
 
 endmodule
