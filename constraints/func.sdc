@@ -103,6 +103,9 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # rst_n and presetn are asynchronous and reach only the clear pins of the
 # reset synchronizers in this mode. Their delay is bounded like a
-# crossing, and removal is left to the synchronizers' release.
-set_max_delay 1100 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# crossing, and removal is left to the synchronizers' release. The bound
+# names the clear pins, because a synthesis timer that does not carry
+# test_mode through the bypass mux would see paths to the ports as well.
+set reset_in [get_ports {rst_n presetn}]
+set_max_delay 1100 -ignore_clock_latency -from $reset_in -to [all_registers -async_pins]
+set_false_path -hold -from $reset_in -to [all_registers -async_pins]
