@@ -1,0 +1,78 @@
+# ------------------------------------------------------------------
+# config.mk
+# ORFS settings of the flat block
+# ------------------------------------------------------------------
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow
+
+# ================================================================
+# Design
+# ================================================================
+
+export DESIGN_NAME         = prestatyn_ransac
+export DESIGN_NICKNAME     = prestatyn_ransac
+export PLATFORM            = asap7
+
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/prestatyn_ransac.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
+
+# ================================================================
+# Libraries and corners
+# ================================================================
+
+# LVT first: its cells give the taps, ties, fill and hold buffers.
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CORNER              = WC
+export CORNERS             = slow fast
+
+SRAM_MASTERS               = fakeram_256x64 fakeram7_256x32 fakeram7_64x256
+export ADDITIONAL_LEFS     = $(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS     = $(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets this list with '=', so only an override holds. Scan
+# flops come from the swap and clock gates from the RTL; DFFHQx4 has no
+# scan twin.
+override DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQ*
+export DONT_USE_CELLS
+
+# ================================================================
+# Floorplan
+# ================================================================
+
+# outline from the synthesized area, written by flow/outline.py
+include $(FLOW_BUILD)/outline.mk
+
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export TAPCELL_TCL         = $(PROJECT_ROOT)/flow/tapcell.tcl
+export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan.tcl
+
+# ================================================================
+# Placement
+# ================================================================
+
+export PLACE_DENSITY                 = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan.tcl
+export PRE_IO_PLACEMENT_TCL          = $(PROJECT_ROOT)/flow/pins.tcl
+export PLACE_PINS_ARGS               = -exclude right:*
+
+# ================================================================
+# Repair
+# ================================================================
+
+export POST_RESIZE_TCL     = $(PROJECT_ROOT)/flow/repair.tcl
+export TNS_END_PERCENT     = 100
+export SETUP_SLACK_MARGIN  = 0
+export HOLD_SLACK_MARGIN   = 20
+export SKIP_LAST_GASP      = 0
