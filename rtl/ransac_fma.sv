@@ -405,15 +405,16 @@ module ransac_fma (
   // Stage 5: normalize
   // ================================================================
 
-  logic        [75:0] normalized;
+  // the leading one is dropped from the normalized magnitude
+  logic        [74:0] normalized;
   logic signed [10:0] result_exponent;
 
-  assign normalized      = s4_magnitude << s4_leading;
+  assign normalized      = 75'(s4_magnitude << s4_leading);
   assign result_exponent = s4_exponent + 11'sd28 - $signed({4'd0, s4_leading});
 
   // stage 5 register
   logic               s5_valid;
-  logic        [23:0] s5_mantissa;
+  logic        [22:0] s5_fraction;
   logic               s5_guard;
   logic               s5_sticky;
   logic signed [10:0] s5_exponent;
@@ -425,7 +426,7 @@ module ransac_fma (
   always_ff @(posedge clk) begin
     if (en) begin
       s5_valid          <= s4_valid;
-      s5_mantissa       <= normalized[75:52];
+      s5_fraction       <= normalized[74:52];
       s5_guard          <= normalized[51];
       s5_sticky         <= |normalized[50:0];
       s5_exponent       <= result_exponent;
@@ -441,13 +442,14 @@ module ransac_fma (
   // ================================================================
 
   logic               round_up;
-  logic        [24:0] rounded;
+  logic               round_carry;
+  logic        [22:0] rounded;
   logic signed [10:0] final_exponent;
   logic        [31:0] result;
 
-  assign round_up       = s5_guard & (s5_sticky | s5_mantissa[0]);
-  assign rounded        = {1'b0, s5_mantissa} + {24'd0, round_up};
-  assign final_exponent = s5_exponent + $signed({10'd0, rounded[24]});
+  assign round_up               = s5_guard & (s5_sticky | s5_fraction[0]);
+  assign {round_carry, rounded} = {1'b0, s5_fraction} + {23'd0, round_up};
+  assign final_exponent         = s5_exponent + $signed({10'd0, round_carry});
 
   always_comb begin
     if (s5_override) begin
@@ -457,7 +459,7 @@ module ransac_fma (
     end else if (final_exponent >= 11'sd255) begin
       result = {s5_sign, 8'hFF, 23'd0};
     end else begin
-      result = {s5_sign, final_exponent[7:0], rounded[22:0]};
+      result = {s5_sign, final_exponent[7:0], rounded};
     end
   end
 

@@ -22,7 +22,7 @@ python3 -m model.gen_seed_tables --check
 python3 tests/unit/fma/gen_vectors.py --seed "$seed" --count "$count" --output "$work/vectors.hex"
 
 # build
-verilator --binary --timing -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+verilator --binary --timing -Wall -Wno-UNUSEDPARAM \
   --timescale 1ns/1ps --top-module tb_fma --Mdir "$work/obj" --build-jobs 4 -o tb_fma \
   rtl/ransac_pkg.sv rtl/gen/ransac_seed_tables.sv rtl/ransac_fma.sv tests/unit/fma/tb_fma.sv \
   > "$work/build.log" 2>&1 || { tail -40 "$work/build.log"; exit 1; }

@@ -53,7 +53,7 @@ module tb_fma;
   int          filled;
   int          drain;
   bit          exhausted;
-  logic [3:0]  next_op;
+  logic [1:0]  next_op;
   logic [31:0] next_a;
   logic [31:0] next_b;
   logic [31:0] next_c;
@@ -177,7 +177,7 @@ module tb_fma;
       end else if (read_vector()) begin
         read_count++;
         in_valid      = 1'b1;
-        in_op         = next_op[1:0];
+        in_op         = next_op;
         in_a          = next_a;
         in_b          = next_b;
         in_c          = next_c;
