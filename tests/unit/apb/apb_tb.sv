@@ -77,8 +77,8 @@ module apb_tb;
   // design
   // ------------------------------------------------------------------
 
-  logic         rst_pin_n   = 1'b0;
-  logic         presetn_pin = 1'b0;
+  logic         rst_pin_n   = 1'b1;
+  logic         presetn_pin = 1'b1;
   logic         core_rst_n;
   logic         apb_rst_n;
   logic         apb_clock;
@@ -675,7 +675,11 @@ module apb_tb;
     $readmemh(lists_file, list_memory);
     $display("seed %0d: pclk half period %0d ps, offset %0d ps", seed, pclk_half, pclk_offset);
 
-    // both resets from the start, released apart
+    // Both resets from the start, released apart. The pins fall at 1 ps, so
+    // that the synchronizers see an edge and clear before any clock edge.
+    #1;
+    rst_pin_n   = 1'b0;
+    presetn_pin = 1'b0;
     #(RESET_PS);
     rst_pin_n = 1'b1;
     #(random_range(0, 7000));
