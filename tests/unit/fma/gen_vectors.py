@@ -166,6 +166,18 @@ def underflow(rng):
     return 0, a, b, c
 
 
+def underflow_edge(rng):
+    """Products just below 2^-126, some of which round up to it."""
+    a_sig = rng.randint(1 << 23, (1 << 24) - 1)
+    b_sig = max(1 << 23, min((1 << 24) - 1, (1 << 47) // a_sig + rng.randint(-2, 1)))
+    a_exp = rng.randint(1, 125)
+    b_exp = 127 - a_exp + rng.choice([0, 0, 0, 1, -1])
+    a = fp32.pack(rng.getrandbits(1), a_exp, a_sig - (1 << 23))
+    b = fp32.pack(rng.getrandbits(1), max(1, b_exp), b_sig - (1 << 23))
+    c = rng.choice([0, 0, 0, 0x00800000, 0x80800000, fp32.pack(rng.getrandbits(1), rng.randint(1, 3), rng.getrandbits(23))])
+    return 0, a, b, c
+
+
 def specials(rng):
     values = [rng.choice(SPECIAL_OPERANDS) if rng.random() < 0.7 else operand(rng) for _ in range(3)]
     return 0, values[0], values[1], values[2]
@@ -205,7 +217,8 @@ FAMILIES = [
     (frame_floor, 0.02),
     (far_above, 0.03),
     (overflow, 0.07),
-    (underflow, 0.07),
+    (underflow, 0.06),
+    (underflow_edge, 0.02),
     (specials, 0.05),
     (zero_terms, 0.05),
     (seeds, 0.10),
