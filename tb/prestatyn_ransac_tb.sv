@@ -148,6 +148,7 @@ module prestatyn_ransac_tb;
   int           checks           = 0;
   int           seed             = 1;
   string        test_name;
+  bit           finished         = 1'b0;
 
   int           problem_counter  = 0;
   int           poses_done       = 0;
@@ -183,7 +184,13 @@ module prestatyn_ransac_tb;
   // Reporting
   // ------------------------------------------------------------------
 
+  // The process stops here, because $finish ends the run only after the
+  // current time step and other lines would print after the verdict.
   task automatic finish_bench();
+    if (finished) begin
+      wait (1'b0);
+    end
+    finished = 1'b1;
     if (errors == 0 && checks > 0) begin
       $display("RESULT test=%s seed=%0d checks=%0d cycles=%0d", test_name, seed, checks, cycle);
       $display("BENCH PASS");
@@ -192,12 +199,14 @@ module prestatyn_ransac_tb;
       $display("BENCH FAIL");
     end
     $finish;
+    wait (1'b0);
   endtask
 
   function automatic void fail(string message);
     errors++;
     $display("ERROR cycle %0d time %0t: %s", cycle, $realtime, message);
-    if (errors >= ERROR_LIMIT) begin
+    if (errors >= ERROR_LIMIT && !finished) begin
+      finished = 1'b1;
       $display("BENCH FAIL after %0d errors", errors);
       $finish;
     end
