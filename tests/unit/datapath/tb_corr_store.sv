@@ -129,6 +129,11 @@ module tb_corr_store;
   int a_rate = 50;
   int b_rate = 50;
 
+  // -2 draws the buffer anew for every request
+  function automatic int pick(input int setting);
+    return setting == -2 ? int'($urandom_range(0, 1)) : setting;
+  endfunction
+
   task automatic random_record(output logic [95:0] value);
     value = {$urandom(), $urandom(), $urandom()};
   endtask
@@ -152,9 +157,9 @@ module tb_corr_store;
       @(posedge clk);
       #1;
       a_req = 1'b0;
-      if (rst_n && a_buffer >= 0 && $urandom_range(0, 99) < a_rate) begin
+      if (rst_n && a_buffer != -1 && $urandom_range(0, 99) < a_rate) begin
         a_req   = 1'b1;
-        a_buf   = 1'(a_buffer);
+        a_buf   = 1'(pick(a_buffer));
         a_index = 10'($urandom);
       end
     end
@@ -168,9 +173,9 @@ module tb_corr_store;
       #1;
       if (!b_req || granted) begin
         b_req = 1'b0;
-        if (rst_n && b_buffer >= 0 && $urandom_range(0, 99) < b_rate) begin
+        if (rst_n && b_buffer != -1 && $urandom_range(0, 99) < b_rate) begin
           b_req   = 1'b1;
-          b_buf   = 1'(b_buffer);
+          b_buf   = 1'(pick(b_buffer));
           b_index = 10'($urandom);
         end
       end
@@ -203,8 +208,8 @@ module tb_corr_store;
     fill(0);
     fill(1);
 
-    for (int phase = 0; phase < 24; phase++) begin
-      case (phase % 4)
+    for (int phase = 0; phase < 30; phase++) begin
+      case (phase % 5)
         0: begin  // load fills 1 while both readers share 0
           write_buffer = 1;
           a_buffer     = 0;
@@ -220,10 +225,15 @@ module tb_corr_store;
           a_buffer     = phase % 8 == 2 ? 0 : 1;
           b_buffer     = phase % 8 == 2 ? 1 : 0;
         end
-        default: begin  // load fills 1, solver alone on 0
+        3: begin  // load fills 1, solver alone on 0
           write_buffer = 1;
           a_buffer     = -1;
           b_buffer     = 0;
+        end
+        default: begin  // no load, both readers change buffers freely
+          write_buffer = -1;
+          a_buffer     = -2;
+          b_buffer     = -2;
         end
       endcase
       a_rate = $urandom_range(10, 100);

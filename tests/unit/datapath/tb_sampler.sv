@@ -50,6 +50,10 @@ module tb_sampler;
     int longest_wait;
     int fast_cycles;
     int fast_quads;
+    int paused;
+    int previous_pause;
+    int paused_takes;
+    int ready_after_pause;
 
     $readmemh("vectors/sampler_cases.hex", cases);
     $readmemh("vectors/sampler_quads.hex", quads);
@@ -58,16 +62,21 @@ module tb_sampler;
     repeat (4) @(posedge clk);
     #1;
     rst_n = 1'b1;
-    repeat (3) @(posedge clk);
-    #1;
-    checks++;
-    if (quad_valid)
-      fail("quad_valid before the first start");
+    for (int idle = 0; idle < 50; idle++) begin
+      @(posedge clk);
+      #1;
+      checks++;
+      if (quad_valid)
+        fail("quad_valid before the first start");
+    end
 
     next_quad    = 0;
     longest_wait = 0;
     fast_cycles  = 0;
     fast_quads   = 0;
+    paused_takes = 0;
+    paused       = 0;
+    ready_after_pause = 0;
     for (int index = 0; index < int'(sizes[0]); index++) begin
       int number;
       seed   = cases[index][63:32];
@@ -81,12 +90,14 @@ module tb_sampler;
       count = 'x;
 
       for (int taken = 0; taken < number; taken++) begin
-        // odd cases take at once, even ones after a random pause
-        if (index % 2 == 0)
-          repeat ($urandom_range(0, 30)) begin
-            @(posedge clk);
-            #1;
-          end
+        // Odd cases take at once. Even ones pause before every other take,
+        // and the take after a pause must find the next quadruple ready.
+        previous_pause = paused;
+        paused = (index % 2 == 0 && taken % 2 == 0) ? $urandom_range(0, 30) : 0;
+        repeat (paused) begin
+          @(posedge clk);
+          #1;
+        end
         waited = 0;
         while (!quad_valid) begin
           @(posedge clk);
@@ -99,6 +110,13 @@ module tb_sampler;
         end
         if (taken > 0 && waited > longest_wait)
           longest_wait = waited;
+
+        // with few duplicates the quadruple behind a held one is complete
+        if (taken > 0 && previous_pause >= 20 && cases[index][26:16] >= 37) begin
+          paused_takes++;
+          if (waited == 0)
+            ready_after_pause++;
+        end
 
         checks++;
         if (quad !== quads[next_quad + taken])
@@ -124,8 +142,14 @@ module tb_sampler;
 
     if (next_quad != int'(sizes[1]))
       fail("vector sizes disagree");
-    $display("tb_sampler: %0d cases, %0d quads, %0.2f cycles per quad when taken at once, longest wait %0d, %0d checks, %0d errors",
-             sizes[0], next_quad, real'(fast_cycles) / real'(fast_quads), longest_wait, checks, errors);
+    checks++;
+    if (longest_wait > 40)
+      fail($sformatf("a quadruple took %0d cycles", longest_wait));
+    checks++;
+    if (paused_takes == 0 || ready_after_pause * 10 < paused_takes * 8)
+      fail($sformatf("only %0d of %0d quadruples ready after a pause", ready_after_pause, paused_takes));
+    $display("tb_sampler: %0d cases, %0d quads, %0.2f cycles per quad when taken at once, longest wait %0d, %0d of %0d ready after a pause, %0d checks, %0d errors",
+             sizes[0], next_quad, real'(fast_cycles) / real'(fast_quads), longest_wait, ready_after_pause, paused_takes, checks, errors);
     if (errors == 0)
       $display("PASS tb_sampler");
     else
