@@ -481,7 +481,9 @@ class BlockCompiler:
                 for key in {r.key for r in node.srcs if r.kind == "val"}:
                     lazy_open[self.producer[key].index] = True
         busy = set()
-        writes = set()
+        # A block may start right after one whose last FMA results are still in
+        # flight, so its own first results wait until those have landed.
+        writes = set(range(WRITE_FMA + 1))
         done = 0
         slot = 0
         live = 0
@@ -810,7 +812,7 @@ class Program:
         if blocks is None:
             blocks = programs.build_all()
         self.source = dict(blocks)
-        self.source["gn_guard"] = guard_block()
+        self.source.setdefault("gn_guard", guard_block())
         self.consts = ConstTable()
         self.consts.index(0)
         self.consts.index(ONE)
@@ -874,6 +876,7 @@ class Program:
         return compiled
 
     def _tails(self):
+        """Cycles a block must wait for its predecessor; the sequencer has none to give."""
         for name, block in self.compiled.items():
             tail = 0
             for successor in SUCCESSORS[name]:
@@ -882,6 +885,8 @@ class Program:
                     if register in touches:
                         tail = max(tail, cycle - touches[register])
             block.tail = tail
+            if tail:
+                raise CompileError(f"{name} needs {tail} cycles before its successor")
 
     def _layout(self):
         self.rom = []

@@ -50,16 +50,16 @@ package ransac_solver_map_pkg;
   localparam int B_GN_FINISH        = 7;
 
   localparam logic [PC_BITS-1:0] BLOCK_ENTRY [NUM_BLOCKS] = '{
-    12'd0, 12'd1055, 12'd1276, 12'd1277, 12'd1304, 12'd1665, 12'd1806, 12'd2754
+    12'd0, 12'd1041, 12'd1241, 12'd1249, 12'd1283, 12'd1642, 12'd1782, 12'd2623
   };
   localparam logic [PC_BITS-1:0] BLOCK_LAST [NUM_BLOCKS] = '{
-    12'd1054, 12'd1275, 12'd1276, 12'd1303, 12'd1664, 12'd1805, 12'd2753, 12'd2996
+    12'd1040, 12'd1240, 12'd1248, 12'd1282, 12'd1641, 12'd1781, 12'd2622, 12'd2842
   };
   localparam logic [PC_BITS-1:0] BLOCK_TAIL [NUM_BLOCKS] = '{
     12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0
   };
   localparam logic [PC_BITS-1:0] BLOCK_RELEASE [NUM_BLOCKS] = '{
-    12'd772, 12'd0, 12'd0, 12'd0, 12'd1601, 12'd1672, 12'd0, 12'd0
+    12'd759, 12'd0, 12'd0, 12'd0, 12'd1578, 12'd1656, 12'd0, 12'd0
   };
   localparam logic [NUM_BLOCKS-1:0] BLOCK_BARREL       = 8'b00000001;
   localparam logic [NUM_BLOCKS-1:0] BLOCK_FIELDS       = 8'b00110001;
@@ -97,22 +97,23 @@ package ransac_solver_map_pkg;
     case (index)
       6'd0: solver_const = 32'h00000000;
       6'd1: solver_const = 32'h3f800000;
-      6'd2: solver_const = 32'h3f000000;
-      6'd3: solver_const = 32'h358637bd;
-      6'd4: solver_const = 32'h38d1b717;
-      6'd5: solver_const = 32'hbf800000;
-      6'd6: solver_const = 32'h40000000;
-      6'd7: solver_const = 32'hc0000000;
-      6'd8: solver_const = 32'hc0400000;
-      6'd9: solver_const = 32'h0d800000;
-      6'd10: solver_const = 32'hbeaaaaab;
-      6'd11: solver_const = 32'h3eaaaaab;
-      6'd12: solver_const = 32'h40400000;
-      6'd13: solver_const = 32'hc0800000;
-      6'd14: solver_const = 32'h40800000;
-      6'd15: solver_const = 32'h7149f2ca;
-      6'd16: solver_const = 32'h3727c5ac;
-      6'd17: solver_const = 32'h0da24260;
+      6'd2: solver_const = 32'h3ec00000;
+      6'd3: solver_const = 32'h3f000000;
+      6'd4: solver_const = 32'h358637bd;
+      6'd5: solver_const = 32'h38d1b717;
+      6'd6: solver_const = 32'hbf800000;
+      6'd7: solver_const = 32'h40000000;
+      6'd8: solver_const = 32'hc0000000;
+      6'd9: solver_const = 32'hc0400000;
+      6'd10: solver_const = 32'h0d800000;
+      6'd11: solver_const = 32'hbeaaaaab;
+      6'd12: solver_const = 32'h3eaaaaab;
+      6'd13: solver_const = 32'h40400000;
+      6'd14: solver_const = 32'hc0800000;
+      6'd15: solver_const = 32'h40800000;
+      6'd16: solver_const = 32'h7149f2ca;
+      6'd17: solver_const = 32'h3727c5ac;
+      6'd18: solver_const = 32'h0da24260;
       default: solver_const = 32'h00000000;
     endcase
   endfunction

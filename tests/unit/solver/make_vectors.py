@@ -1,0 +1,117 @@
+# ------------------------------------------------------------------
+# make_vectors.py
+# Solver bench vectors and expected cycles from the model
+# ------------------------------------------------------------------
+import argparse
+import random
+import sys
+from pathlib import Path
+
+from model.solver import machine, programs
+from model.solver.compile import Program
+from model import scenes
+
+
+def quad_of(indices):
+    value = 0
+    for slot, index in enumerate(indices):
+        value |= index << (10 * slot)
+    return value
+
+
+def draw(rng, count):
+    indices = []
+    while len(indices) < 4:
+        index = rng.randrange(count)
+        if index not in indices:
+            indices.append(index)
+    return quad_of(indices)
+
+
+def write_hex(path, values, width):
+    digits = (width + 3) // 4
+    path.write_text("".join(f"{v:0{digits}x}\n" for v in values) or f"{0:0{digits}x}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--hypotheses", type=int, default=8)
+    parser.add_argument("--listed", type=int, default=9)
+    parser.add_argument("--refine", type=int, default=0)
+    args = parser.parse_args()
+    folder = Path(args.folder)
+    folder.mkdir(parents=True, exist_ok=True)
+
+    rng = random.Random(args.seed)
+    scene = scenes.make_scene(args.seed, count=64, outlier_share=0.2, noise=2e-4)
+    records = {}
+    for index in range(1024):
+        fields = scene.fields(index % len(scene))
+        fields["id"] = index
+        records[index] = machine.pack_record(fields)
+    quads = [draw(rng, len(scene)) for _ in range(args.hypotheses)]
+    inlier_list = [i | (i << 10) for i in range(len(scene)) if scene.inlier[i]][:256]
+    listed = min(args.listed, len(inlier_list))
+
+    commands = [("hyp", h) for h in range(args.hypotheses)]
+    if args.refine:
+        commands.append(("refine", args.refine - 1, listed, 0))
+
+    blocks = programs.build_all()
+    program = Program(blocks)
+    model = machine.Machine(program)
+    env = machine.Environment(records, quads, commands, inlier_list=inlier_list)
+    cycles = model.run(env)
+
+    # the model against the block IR
+    failures = 0
+    for (cycle, address, data), quad in zip(env.writes, quads):
+        expected = machine.expected_hypothesis(blocks, records, quad)
+        if data != expected:
+            print(f"model mismatch on hypothesis {address}: {data:064x} against {expected:064x}")
+            failures += 1
+    if len(env.writes) != args.hypotheses:
+        print(f"model wrote {len(env.writes)} of {args.hypotheses} hypotheses")
+        failures += 1
+    if args.refine:
+        hyp_word = env.hyps[args.refine - 1]
+        expected = machine.expected_refine(blocks, hyp_word, records, inlier_list, listed)
+        if env.result is None or env.result[1] != expected:
+            print(f"model refine mismatch: {env.result} against {expected}")
+            failures += 1
+
+    write_hex(folder / "records.hex", [records[i] for i in range(1024)], 96)
+    write_hex(folder / "quads.hex", quads, 40)
+    codes = []
+    for command in commands:
+        if command[0] == "hyp":
+            codes.append(command[1] << 12)
+        else:
+            codes.append((1 << 18) | (command[1] << 12) | (command[2] << 3) | (command[3] << 2))
+    write_hex(folder / "commands.hex", codes, 20)
+    write_hex(folder / "inliers.hex", inlier_list + [0] * (256 - len(inlier_list)), 32)
+    write_hex(folder / "writes.hex", [(c << 264) | (a << 256) | d for c, a, d in env.writes], 296)
+    write_hex(folder / "dones.hex", env.dones, 32)
+    result = 0
+    if env.result is not None:
+        cycle, values = env.result
+        result = cycle
+        for name in ("qw", "qx", "qy", "qz", "tx", "ty", "tz"):
+            result = (result << 32) | values[name]
+        result = (result << 5) | values["flags"]
+    write_hex(folder / "result.hex", [result], 261)
+    write_hex(folder / "counts.hex", [len(commands), len(quads), len(env.writes), len(env.dones)], 32)
+
+    pairs = [w[0] for w in env.writes]
+    print(f"model: {cycles} cycles, {len(env.writes)} hypotheses, "
+          f"{sum(1 for w in env.writes if w[2] >> 255)} valid, result at "
+          f"{env.result[0] if env.result else '-'}")
+    if len(pairs) >= 4:
+        print(f"cycles per hypothesis in steady state: {(pairs[-1] - pairs[1]) / (len(pairs) - 2):.1f}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
