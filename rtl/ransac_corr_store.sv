@@ -29,7 +29,8 @@ module ransac_corr_store (
   output logic [95:0] b_record
 );
 
-  // request, macro, bank register, port register (and one wire stage for B)
+  // request register, macro, buffer register, port register, and for B
+  // one more stage on the way west
   localparam int CORR_RD_LAT_A = 4;
   localparam int CORR_RD_LAT_B = 5;
 

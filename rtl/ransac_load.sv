@@ -186,9 +186,8 @@ module ransac_load (
   end
 
   // The write registers load every cycle too, because the store reads
-  // them only with wr_en.
-  // beat_copy is beat_valid again, to take the 80 leftover enables off
-  // the count path
+  // them only with wr_en. The leftover enable is beat_copy, a second
+  // beat_valid, to keep its 80 loads off the count path.
   always_ff @(posedge clk) begin
     if (beat_copy)
       leftover <= leftover_next;

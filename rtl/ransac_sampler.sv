@@ -18,12 +18,12 @@ module ransac_sampler (
   localparam logic [31:0] ZERO_SEED_STATE = 32'h6D2B_79F5;
   localparam int          STEPS_PER_DRAW  = 16;
 
-  function automatic logic [12:0] multiple(input logic [10:0] count, input logic [12:0] triple,
+  function automatic logic [12:0] multiple(input logic [10:0] base, input logic [12:0] triple,
                                            input logic [1:0] digit);
     case (digit)
       2'd0:    return 13'h0;
-      2'd1:    return 13'(count);
-      2'd2:    return {1'b0, count, 1'b0};
+      2'd1:    return 13'(base);
+      2'd2:    return {1'b0, base, 1'b0};
       default: return triple;
     endcase
   endfunction
