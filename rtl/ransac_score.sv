@@ -220,6 +220,13 @@ module ransac_score
 
   assign {tag_first, tag_last, tag_index} = tag_mem[tag_rptr];
 
+  // A store read latency above TAG_DEPTH - 1 would overrun the tags.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(issue && !a_rvalid && tag_fill == (TAG_BITS+1)'(TAG_DEPTH)));
+    end
+  end
+
   // ------------------------------------------------------------------
   // Stage 0: record capture, rotation load
   // ------------------------------------------------------------------

@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------
 """Writes $readmemh vectors for the three scoring testbenches.
 
-    python3 tests/unit/scoring/gen_vectors.py OUT_DIR [--seed N]
+    python3 tests/unit/scoring/gen_vectors.py OUT_DIR [--seed N] [--num-hyp 32|64|128]
 """
 
 import argparse
@@ -441,7 +441,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--num-hyp", type=int, default=64, choices=(32, 64, 128))
     args = parser.parse_args()
+    global NUM_HYP, HYP_BITS
+    NUM_HYP = args.num_hyp
+    HYP_BITS = NUM_HYP.bit_length() - 1
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     rng = random.Random(args.seed)

@@ -30,16 +30,31 @@ fi
 build() {
   local name=$1 top=$2 rtl=$3
   shift 3
-  local files=("$rtl/ransac_pkg.sv" "$rtl/ransac_score.sv" "$rtl/ransac_rank.sv" "$rtl/ransac_inlier.sv"
-               "$bench/scoring_corr_memory.sv" "$bench/scoring_hyp_memory.sv" "$bench/$top.sv")
-  verilator --binary --timing -j $threads -Wno-fatal -Wno-WIDTH -I"$rtl" --top-module "$top" \
-    -GVECTORS="\"$out/vectors\"" "$@" -Mdir "$out/$name" "${files[@]}" > "$out/$name.build.log" 2>&1
+  local files=("$rtl/ransac_pkg.sv" "$rtl/ransac_score.sv" "$rtl/ransac_rank.sv" "$rtl/ransac_inlier.sv")
+  # the stores and their macro models come from the repository as they are
+  if [ "$top" = tb_scoring_stores ]; then
+    files+=(rtl/ransac_corr_store.sv rtl/ransac_hyp_store.sv rtl/ransac_list_store.sv
+            rtl/ransac_sram_256x64.sv rtl/ransac_sram_256x32.sv rtl/ransac_sram_64x256.sv
+            tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x256.sv)
+  else
+    files+=("$bench/scoring_corr_memory.sv" "$bench/scoring_hyp_memory.sv")
+  fi
+  files+=("$bench/$top.sv")
+  local vectors=(-GVECTORS="\"$out/vectors\"")
+  for option in "$@"; do
+    case $option in -GVECTORS=*) vectors=() ;; esac
+  done
+  verilator --binary --timing -j $threads -Wno-fatal -Wno-WIDTH --x-assign unique --x-initial unique \
+    -I"$rtl" --top-module "$top" \
+    "${vectors[@]}" "$@" -Mdir "$out/$name" "${files[@]}" > "$out/$name.build.log" 2>&1
 }
 
 # run one bench; its last TEST line decides
 run() {
   local name=$1 top=$2
-  if ! "$out/$name/V$top" +verilator+error+limit+1000 > "$out/$name.log" 2>&1; then
+  # registers without a reset start random
+  if ! "$out/$name/V$top" +verilator+rand+reset+2 +verilator+seed+"${SEED:-1}" +verilator+error+limit+100000 \
+       > "$out/$name.log" 2>&1; then
     echo "FAIL"
     return
   fi
@@ -65,17 +80,30 @@ bench_line() {
 # Benches on the RTL
 # ------------------------------------------------------------------
 benches=(
-  "score_4_4 tb_score -GHYP_LATENCY=4 -GCORR_LATENCY=4"
-  "score_2_2 tb_score -GHYP_LATENCY=2 -GCORR_LATENCY=2"
-  "score_7_7 tb_score -GHYP_LATENCY=7 -GCORR_LATENCY=7"
-  "rank      tb_rank"
-  "system    tb_scoring"
+  "score_4_4 tb_score          rtl -GHYP_LATENCY=4 -GCORR_LATENCY=4"
+  "score_2_2 tb_score          rtl -GHYP_LATENCY=2 -GCORR_LATENCY=2"
+  "score_7_7 tb_score          rtl -GHYP_LATENCY=7 -GCORR_LATENCY=7"
+  "rank      tb_rank           rtl"
+  "system    tb_scoring        rtl"
+  "stores    tb_scoring_stores rtl"
 )
 
+# the other batch sizes run on a copy of the package
+for size in 32 128; do
+  copy="$out/size_$size"
+  mkdir -p "$copy"
+  cp rtl/ransac_pkg.sv rtl/ransac_score.sv rtl/ransac_rank.sv rtl/ransac_inlier.sv "$copy/"
+  python3 $bench/plant_fault.py "$copy/ransac_pkg.sv" "NUM_HYP  = 64;" "NUM_HYP  = $size;"
+  python3 $bench/gen_vectors.py "$out/vectors_$size" --seed "${SEED:-1}" --num-hyp $size > "$out/vectors_$size.log" 2>&1
+  benches+=("score_$size tb_score $copy -GVECTORS=\"$out/vectors_$size\"")
+  benches+=("rank_$size tb_rank $copy -GVECTORS=\"$out/vectors_$size\"")
+  benches+=("system_$size tb_scoring $copy -GVECTORS=\"$out/vectors_$size\"")
+done
+
 for entry in "${benches[@]}"; do
-  read -r name top options <<< "$entry"
+  read -r name top rtl options <<< "$entry"
   # shellcheck disable=SC2086
-  verdict=$(bench_line "$name" "$top" rtl $options)
+  verdict=$(bench_line "$name" "$top" "$rtl" $options)
   grep -h '^FIGURE' "$out/$name.log" 2>/dev/null | sed "s/^/$name: /"
   echo "$name: $verdict"
   if [ "$verdict" = PASS ]; then
@@ -86,25 +114,31 @@ for entry in "${benches[@]}"; do
 done
 
 # ------------------------------------------------------------------
-# Planted faults: name, file, bench ## original text ## faulty text
+# Planted faults: name, file, bench ## original ## faulty ## message
 # ------------------------------------------------------------------
+# A fault counts as caught only when its bench fails with the message of
+# the check that it aims at.
 faults=(
-  "round     ransac_score.sv  tb_score   ## 14'h2000 ## 14'h0000"
-  "bound     ransac_score.sv  tb_score   ## {6'b0, s4_tz[32:3]} ## {5'b0, s4_tz[32:2]}"
-  "saturate  ransac_score.sv  tb_score   ## s2_sum[i][34:31] != {4{s2_sum[i][34]}} ## 1'b0"
-  "zmin      ransac_score.sv  tb_score   ## ? 18'd1 : score_zmin ## ? 18'd0 : score_zmin"
-  "rotation  ransac_score.sv  tb_score   ## if (a_rvalid && tag_first) begin ## if (pose_taken) begin"
-  "bubble    ransac_score.sv  tb_score   ## slot_pose && !req_run; ## slot_pose && !req_run && !a_req;"
-  "tie       ransac_rank.sv   tb_rank    ## 8'd0, ~HYP_BITS'(p)} ## 8'd0, HYP_BITS'(p)}"
-  "cut       ransac_rank.sv   tb_rank    ## (HYP_BITS+1)'(p) >= (survivors >> 1) ## (HYP_BITS+1)'(p) > (survivors >> 1)"
-  "snoop     ransac_rank.sv   tb_rank    ## hyp_valid[hyp_waddr] <= hyp_wvalid; ## hyp_valid[hyp_waddr] <= 1'b1;"
-  "shuffle   ransac_rank.sv   tb_rank    ## (i >> (HYP_BITS - 1))) & (NUM_HYP - 1) ## (i >> (HYP_BITS - 2))) & (NUM_HYP - 1)"
-  "base      ransac_rank.sv   tb_rank    ## if (base >= score_count) begin ## if (base > score_count) begin"
-  "gate_rank ransac_rank.sv   tb_scoring ## rounds_start || hyp_we; ## rounds_start;"
-  "gate_pass ransac_inlier.sv tb_scoring ## list_we || inlier_start; ## list_we;"
-  "limit     ransac_inlier.sv tb_scoring ## 9'(LIST_ENTRIES) ## 9'(LIST_ENTRIES - 1)"
-  "entry     ransac_inlier.sv tb_scoring ## {6'b0, res_id, res_index} ## {6'b0, res_index, res_id}"
-  "total     ransac_inlier.sv tb_scoring ## inlier_total <= inlier_total + 1'b1; ## inlier_total <= inlier_total + 11'(!list_full);"
+  "round     ransac_score.sv  tb_score   ## 14'h2000 ## 14'h0000 ## got last"
+  "bound     ransac_score.sv  tb_score   ## {6'b0, s4_tz[32:3]} ## {5'b0, s4_tz[32:2]} ## got last"
+  "saturate  ransac_score.sv  tb_score   ## s2_sum[i][34:31] != {4{s2_sum[i][34]}} ## 1'b0 ## got last"
+  "zmin      ransac_score.sv  tb_score   ## ? 18'd1 : score_zmin ## ? 18'd0 : score_zmin ## got last"
+  "rotation  ransac_score.sv  tb_score   ## if (a_rvalid && tag_first) begin ## if (pose_taken) begin ## got last"
+  "bubble    ransac_score.sv  tb_score   ## slot_pose && !req_run; ## slot_pose && !req_run && !a_req; ## request group"
+  "early     ransac_score.sv  tb_score   ## res_valid <= s4_valid; ## res_valid <= s3_valid; ## latency"
+  "length    ransac_score.sv  tb_score   ## COUNT_BITS'(ROUND_LENGTH) : count ## COUNT_BITS'(ROUND_LENGTH - 1) : count ## results, want"
+  "tie       ransac_rank.sv   tb_rank    ## 8'd0, ~HYP_BITS'(p)} ## 8'd0, HYP_BITS'(p)} ## first"
+  "cut       ransac_rank.sv   tb_rank    ## (HYP_BITS+1)'(p) >= (survivors >> 1) ## (HYP_BITS+1)'(p) > (survivors >> 1) ## key"
+  "snoop     ransac_rank.sv   tb_rank    ## hyp_valid[hyp_waddr] <= hyp_wvalid; ## hyp_valid[hyp_waddr] <= 1'b1; ## winner"
+  "shuffle   ransac_rank.sv   tb_rank    ## (i >> (HYP_BITS - 1))) & (NUM_HYP - 1) ## (i >> (HYP_BITS - 2))) & (NUM_HYP - 1) ## key"
+  "base      ransac_rank.sv   tb_rank    ## if (base >= score_count) begin ## if (base > score_count) begin ## first"
+  "idle      ransac_rank.sv   tb_rank    ## assign active = (state != R_IDLE) ## assign active = 1'b1 ## still active"
+  "gate_rank ransac_rank.sv   tb_scoring ## rounds_start || hyp_we; ## rounds_start; ## winner"
+  "gate_pass ransac_inlier.sv tb_scoring ## list_we || inlier_start; ## list_we; ## watchdog"
+  "limit     ransac_inlier.sv tb_scoring ## 9'(LIST_ENTRIES) ## 9'(LIST_ENTRIES - 1) ## listed"
+  "entry     ransac_inlier.sv tb_scoring ## {6'b0, res_id, res_index} ## {6'b0, res_index, res_id} ## entry"
+  "total     ransac_inlier.sv tb_scoring ## inlier_total <= inlier_total + 1'b1; ## inlier_total <= inlier_total + 11'(!list_full); ## total"
+  "busy      ransac_inlier.sv tb_scoring ## assign active = running ## assign active = 1'b1 ## still active"
 )
 
 if [ "${1:-}" = "--planted" ]; then
@@ -113,33 +147,28 @@ if [ "${1:-}" = "--planted" ]; then
     read -r fault file top <<< "$head"
     rest=${entry#* ## }
     original=${rest%% ## *}
-    faulty=${rest#* ## }
+    rest=${rest#* ## }
+    faulty=${rest%% ## *}
+    message=${rest#* ## }
     copy="$out/planted/$fault"
     rm -rf "$copy"
     mkdir -p "$copy"
     cp rtl/ransac_pkg.sv rtl/ransac_score.sv rtl/ransac_rank.sv rtl/ransac_inlier.sv "$copy/"
-    python3 - "$copy/$file" "$original" "$faulty" <<'EOF'
-import sys
-path, original, faulty = sys.argv[1], sys.argv[2], sys.argv[3]
-text = open(path).read()
-if text.count(original) != 1:
-    sys.exit(f"planted fault: '{original}' found {text.count(original)} times in {path}")
-open(path, "w").write(text.replace(original, faulty))
-EOF
-    if [ $? -ne 0 ]; then
+    if ! python3 $bench/plant_fault.py "$copy/$file" "$original" "$faulty"; then
       echo "planted $fault: NOT APPLIED"
       failed=$((failed + 1))
       continue
     fi
     verdict=$(bench_line "planted_$fault" "$top" "$copy")
+    seen=$(grep -m1 -E "(Error|Fatal).*$message" "$out/planted_$fault.log" | cut -c1-120)
     if [ "$verdict" = "BUILD FAIL" ]; then
       echo "planted $fault: BUILD FAIL"
       failed=$((failed + 1))
-    elif [ "$verdict" = PASS ]; then
-      echo "planted $fault: MISSED by $top"
+    elif [ "$verdict" = PASS ] || [ -z "$seen" ]; then
+      echo "planted $fault: MISSED by $top (no '$message' error)"
       failed=$((failed + 1))
     else
-      echo "planted $fault: caught by $top ($(grep -m1 -E 'Error|FAIL' "$out/planted_$fault.log" | cut -c1-110))"
+      echo "planted $fault: caught by $top: $seen"
       passed=$((passed + 1))
     fi
   done

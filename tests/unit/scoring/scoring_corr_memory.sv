@@ -7,6 +7,7 @@ module scoring_corr_memory #(
   parameter int LATENCY = 4
 ) (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        a_req,
   input  logic        a_buf,
   input  logic [9:0]  a_index,
@@ -18,18 +19,20 @@ module scoring_corr_memory #(
   logic        valid_pipe [LATENCY];
   logic [95:0] data_pipe [LATENCY];
 
-  initial begin
+  always_ff @(posedge clk) begin
     for (int k = 0; k < LATENCY; k++) begin
-      valid_pipe[k] = 1'b0;
+      if (!rst_n) begin
+        valid_pipe[k] <= 1'b0;
+      end else begin
+        valid_pipe[k] <= (k == 0) ? a_req : valid_pipe[k-1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    valid_pipe[0] <= a_req;
-    data_pipe[0]  <= a_req ? mem[{a_buf, a_index}] : 'x;
+    data_pipe[0] <= a_req ? mem[{a_buf, a_index}] : 'x;
     for (int k = 1; k < LATENCY; k++) begin
-      valid_pipe[k] <= valid_pipe[k-1];
-      data_pipe[k]  <= data_pipe[k-1];
+      data_pipe[k] <= data_pipe[k-1];
     end
   end
 

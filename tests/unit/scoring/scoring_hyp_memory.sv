@@ -8,6 +8,7 @@ module scoring_hyp_memory #(
   parameter int HYP_BITS = 6
 ) (
   input  logic                clk,
+  input  logic                rst_n,
   input  logic                re,
   input  logic [HYP_BITS-1:0] raddr,
   output logic                rvalid,
@@ -18,18 +19,20 @@ module scoring_hyp_memory #(
   logic         valid_pipe [LATENCY];
   logic [255:0] data_pipe [LATENCY];
 
-  initial begin
+  always_ff @(posedge clk) begin
     for (int k = 0; k < LATENCY; k++) begin
-      valid_pipe[k] = 1'b0;
+      if (!rst_n) begin
+        valid_pipe[k] <= 1'b0;
+      end else begin
+        valid_pipe[k] <= (k == 0) ? re : valid_pipe[k-1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    valid_pipe[0] <= re;
-    data_pipe[0]  <= re ? mem[raddr] : 'x;
+    data_pipe[0] <= re ? mem[raddr] : 'x;
     for (int k = 1; k < LATENCY; k++) begin
-      valid_pipe[k] <= valid_pipe[k-1];
-      data_pipe[k]  <= data_pipe[k-1];
+      data_pipe[k] <= data_pipe[k-1];
     end
   end
 

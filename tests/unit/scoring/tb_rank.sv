@@ -172,7 +172,7 @@ module tb_rank;
     hyp_wvalid   = 1'b0;
     score_count  = 11'd1024;
     problem      = 0;
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
     rst_n = 1'b1;
 
     for (int q = 0; q < problems; q++) begin

@@ -13,6 +13,9 @@ module tb_score;
   localparam int MAX_COMMANDS = 1024;
   localparam int MAX_RESULTS  = 65536;
 
+  // record capture, five arithmetic stages and the result register
+  localparam int PIPE_DEPTH   = 6;
+
   logic clk = 1'b0;
   logic rst_n;
 
@@ -52,6 +55,7 @@ module tb_score;
 
   scoring_hyp_memory #(.LATENCY(HYP_LATENCY), .HYP_BITS(HYP_BITS)) u_hyp (
     .clk    (clk),
+    .rst_n  (rst_n),
     .re     (hyp_re),
     .raddr  (hyp_raddr),
     .rvalid (hyp_rvalid),
@@ -60,6 +64,7 @@ module tb_score;
 
   scoring_corr_memory #(.LATENCY(CORR_LATENCY)) u_corr (
     .clk      (clk),
+    .rst_n    (rst_n),
     .a_req    (a_req),
     .a_buf    (a_buf),
     .a_index  (a_index),
@@ -123,8 +128,8 @@ module tb_score;
       if (latency < 0) begin
         latency = int'(took);
       end
-      assert (took == longint'(latency)) else begin
-        $error("result %0d: latency %0d, earlier %0d", checked, took, latency);
+      assert (took == longint'(CORR_LATENCY + PIPE_DEPTH)) else begin
+        $error("result %0d: latency %0d, want %0d", checked, took, CORR_LATENCY + PIPE_DEPTH);
         errors++;
       end
       assert (checked < result_count) else $fatal(1, "more results than expected");
@@ -196,7 +201,7 @@ module tb_score;
     group_first      = -1;
     group_requests   = 0;
     gaps             = 0;
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
     rst_n = 1'b1;
     @(posedge clk);
 
@@ -212,13 +217,13 @@ module tb_score;
       @(negedge clk);
       if (word[88]) begin
         inlier_cmd_valid = 1'b1;
-        inlier_cmd_hyp   = word[85:80];
+        inlier_cmd_hyp   = word[80 +: HYP_BITS];
         while (!inlier_cmd_ready) @(negedge clk);
         @(negedge clk);
         inlier_cmd_valid = 1'b0;
       end else begin
         round_cmd_valid = 1'b1;
-        round_cmd_hyp   = word[85:80];
+        round_cmd_hyp   = word[80 +: HYP_BITS];
         round_cmd_first = word[73:64];
         while (!round_cmd_ready) @(negedge clk);
         @(negedge clk);

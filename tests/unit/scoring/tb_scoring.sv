@@ -169,6 +169,7 @@ module tb_scoring;
   // ------------------------------------------------------------------
   scoring_hyp_memory #(.LATENCY(4), .HYP_BITS(HYP_BITS)) u_hyp (
     .clk    (clk),
+    .rst_n  (rst_n),
     .re     (hyp_re),
     .raddr  (hyp_raddr),
     .rvalid (hyp_rvalid),
@@ -177,6 +178,7 @@ module tb_scoring;
 
   scoring_corr_memory #(.LATENCY(4)) u_corr (
     .clk      (clk),
+    .rst_n    (rst_n),
     .a_req    (a_req),
     .a_buf    (a_buf),
     .a_index  (a_index),
