@@ -47,8 +47,8 @@ set_case_analysis 1 [get_ports test_mode]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
-set_load 5  [get_ports {corr_ready pose_valid pose_last pose_data[*]}]
-set_load 10 [get_ports {irq apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
+# The tester loads every output alike in this mode.
+set_load 10 [all_outputs]
 
 # ================================================================
 # Tester interface
