@@ -26,7 +26,7 @@ PIN_LAYERS = {"M4", "M5"}
 SUPPLY_LAYERS = {"M8", "M9"}
 SUPPLY_PIN_LAYER = "M9"
 MACRO_COUNTS = {"fakeram_256x64": 8, "fakeram7_256x32": 10, "fakeram7_64x256": 2}
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_(R|L|SL)$")
+PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)\w*_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDFH")
 SEQUENTIAL = re.compile(r"^(DFF|DHL|DLL|SDF|ICG)")
 

@@ -13,4 +13,9 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x256} {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -width 3000 $::env(IMAGE_PNG)
+# cells, macros and pins, without the supply straps over them
+set hidden {}
+foreach layer {M1 M2 M5 M8 M9} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width 3000 {*}$hidden $::env(IMAGE_PNG)
