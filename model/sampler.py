@@ -2,7 +2,7 @@
 # sampler.py
 # Draw sequence of the quadruple sampler
 # ------------------------------------------------------------------
-"""Quadruple sampler, bit for bit as rtl/ransac_sampler.sv.
+"""Quadruple sampler, bit for bit as the RTL draws it.
 
 The state is a 32-bit Galois LFSR that shifts right and, when the bit
 shifted out is 1, XORs in MASK (the primitive polynomial
