@@ -2,8 +2,8 @@
   "top": "prestatyn_ransac",
   "files": [
     "rtl/ransac_pkg.sv",
-    "rtl/gen/ransac_seed_tables.sv",
     "rtl/gen/ransac_solver_map_pkg.sv",
+    "rtl/gen/ransac_seed_tables.sv",
     "rtl/gen/ransac_solver_rom.sv",
     "rtl/prestatyn_ransac.sv",
     "rtl/ransac_cdc.sv",
@@ -22,6 +22,12 @@
     "rtl/ransac_reset_sync.sv",
     "rtl/ransac_sampler.sv",
     "rtl/ransac_score.sv",
+    "rtl/ransac_solver.sv",
+    "rtl/ransac_solver_fetch.sv",
+    "rtl/ransac_solver_hypwr.sv",
+    "rtl/ransac_solver_regfile.sv",
+    "rtl/ransac_solver_seq.sv",
+    "rtl/ransac_solver_side.sv",
     "rtl/ransac_sram_256x32.sv",
     "rtl/ransac_sram_256x64.sv",
     "rtl/ransac_sram_64x256.sv",
