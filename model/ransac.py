@@ -176,6 +176,48 @@ def solve_records(records, padding=0, beats=None, **options):
 
 
 # ------------------------------------------------------------------
+# Cycle estimate
+# ------------------------------------------------------------------
+def cycle_limit(num_hyp):
+    """Cycles allowed per 1,024-record problem."""
+    return min(154000, 90000 + 1000 * num_hyp)
+
+
+def cycle_estimate(num_hyp=NUM_HYP, scene_seed=100, count=1024):
+    """Cycles of one problem by phase.
+
+    The solver phases come from the cycle-accurate solver model running
+    the batch and the refinement of a synthetic scene. Scoring takes one
+    cycle per survivor and record, a sort takes k*k passes of one cycle
+    for 2^k keys, and the inlier pass one cycle per record. The sequencer's
+    hand-over and the pose output are not included.
+    """
+    from model import scenes
+    from model.solver import machine
+    from model.solver.compile import Program
+
+    scene = scenes.make_scene(scene_seed, count=count, outlier_share=0.3, noise=2.0e-4)
+    records = [scene.record(index) for index in range(count)]
+    result = solve_records(records, num_hyp=num_hyp)
+    commands = [("hyp", h) for h in range(num_hyp)] + [("refine", result.winner, result.listed, 0)]
+    environment = machine.Environment({index: word for index, word in enumerate(records)},
+                                      [sampler.pack_quad(quad) for quad in result.quads], commands,
+                                      inlier_list=result.entries)
+    solver = machine.Machine(Program(blocks()))
+    total = solver.run(environment, limit=4000000)
+    bits = num_hyp.bit_length() - 1
+    phases = {
+        "hypotheses": environment.dones[num_hyp - 1],
+        "refinement": total - environment.dones[num_hyp - 1],
+        "scoring": rank.ROUND_LENGTH * (2 * num_hyp - 2),
+        "sorting": bits * bits * bits,
+        "inlier pass": count,
+    }
+    phases["total"] = sum(phases.values())
+    return phases
+
+
+# ------------------------------------------------------------------
 # Command line
 # ------------------------------------------------------------------
 def main():
@@ -185,7 +227,15 @@ def main():
     parser.add_argument("--seed", type=int, default=1, help="scene seed")
     parser.add_argument("--count", type=int, default=64)
     parser.add_argument("--outliers", type=float, default=0.25)
+    parser.add_argument("--estimate", action="store_true", help="cycle estimate at NUM_HYP 32, 64 and 128")
     arguments = parser.parse_args()
+
+    if arguments.estimate:
+        for num_hyp in (32, 64, 128):
+            phases = cycle_estimate(num_hyp)
+            detail = "  ".join(f"{name} {value:,}" for name, value in phases.items())
+            print(f"NUM_HYP {num_hyp:3d}  {detail}  limit {cycle_limit(num_hyp):,}")
+        return
 
     scene = scenes.make_scene(arguments.seed, count=arguments.count, outlier_share=arguments.outliers,
                               noise=2e-4)

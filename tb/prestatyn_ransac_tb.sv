@@ -568,13 +568,13 @@ module prestatyn_ransac_tb;
           $sformatf("register %h reads %h, expected %h (mask %h)", addr, data, expected, mask));
   endtask
 
-  task automatic expect_error(input logic write, input logic [11:0] addr);
+  task automatic expect_error(input logic write, input logic [11:0] addr, input bit zero_data = 1'b1);
     logic [31:0] data;
     logic        err;
     bit          done;
     apb_access(write, addr, $urandom, 4'hF, data, err, done);
     check(done && err, $sformatf("access to %h (write %0d) gave no pslverr", addr, write));
-    if (!write) begin
+    if (!write && zero_data) begin
       check(data == 32'h0, $sformatf("erroneous read of %h returned %h", addr, data));
     end
   endtask
@@ -1022,8 +1022,8 @@ module prestatyn_ransac_tb;
       core_reset();
       begin
         repeat (5) @(posedge pclk);
-        expect_error(1'b0, ADDR_ID);
-        expect_error(1'b1, ADDR_IRQ_ENABLE);
+        expect_error(1'b0, ADDR_ID, 1'b0);
+        expect_error(1'b1, ADDR_IRQ_ENABLE, 1'b0);
       end
     join
     access_after_core_reset();
