@@ -272,10 +272,17 @@ module apb_tb;
     command_before     = command_now;
   end
 
-  // no transfer completes while the APB side is in reset
+  // both synchronizers assert at once, and no transfer completes while the
+  // APB side is in reset
   always @(negedge presetn_pin) begin
     #10;
+    check(!apb_rst_n, "APB reset not asserted just after presetn fell");
     check(!pready, "apb_pready high just after presetn fell");
+  end
+
+  always @(negedge rst_pin_n) begin
+    #10;
+    check(!core_rst_n, "core reset not asserted just after rst_n fell");
   end
 
   always @(posedge apb_clock) begin
