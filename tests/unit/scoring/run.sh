@@ -3,9 +3,11 @@
 # run.sh
 # Build and run the scoring testbenches
 # ------------------------------------------------------------------
-# usage: tests/unit/scoring/run.sh [--planted]
+# usage: tests/unit/scoring/run.sh [--planted | --netlists DIR]
 # --planted also runs every bench on copies of the RTL with one planted
 # fault each, and fails unless every fault is caught.
+# --netlists also runs the pipeline and the rounds benches on the
+# synthesized ransac_score.v, ransac_rank.v and ransac_inlier.v in DIR.
 
 set -uo pipefail
 
@@ -170,6 +172,47 @@ if [ "${1:-}" = "--planted" ]; then
     else
       echo "planted $fault: caught by $top: $seen"
       passed=$((passed + 1))
+    fi
+  done
+fi
+
+# ------------------------------------------------------------------
+# Synthesized netlists with the kit's cell models
+# ------------------------------------------------------------------
+# The kit has RVT models only, and its flop tables do not build here: the
+# LVT and SLVT twins are renamed copies, and the flops come from its
+# behavioural dff.v.
+if [ "${1:-}" = "--netlists" ]; then
+  netlists=$2
+  cells="$out/cells"
+  models=$FLOW_HOME/platforms/asap7/verilog/stdcell
+  rm -rf "$cells"
+  mkdir -p "$cells"
+  for model in "$models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_*.v "$models/dff.v"; do
+    name=$(basename "$model" .v)
+    for vt in R L SL; do
+      sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$model" > "$cells/${name}_$vt.v"
+    done
+  done
+  for entry in "gate_score tb_score ransac_score" "gate_system tb_scoring ransac_score ransac_rank ransac_inlier"; do
+    read -r name top units <<< "$entry"
+    files=(rtl/ransac_pkg.sv)
+    for unit in $units; do
+      files+=("$netlists/$unit.v")
+    done
+    files+=("$cells"/*.v "$bench/scoring_corr_memory.sv" "$bench/scoring_hyp_memory.sv" "$bench/$top.sv")
+    if verilator --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+         -Irtl --top-module "$top" -GVECTORS="\"$out/vectors\"" -Mdir "$out/$name" "${files[@]}" \
+         > "$out/$name.build.log" 2>&1; then
+      verdict=$(run "$name" "$top")
+    else
+      verdict="BUILD FAIL"
+    fi
+    echo "$name: $verdict"
+    if [ "$verdict" = PASS ]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
     fi
   done
 fi
