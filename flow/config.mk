@@ -76,3 +76,11 @@ export TNS_END_PERCENT     = 100
 export SETUP_SLACK_MARGIN  = 0
 export HOLD_SLACK_MARGIN   = 20
 export SKIP_LAST_GASP      = 0
+
+# ================================================================
+# Clock tree
+# ================================================================
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL        = $(PROJECT_ROOT)/flow/post_cts.tcl
+export FLOW_SDC            = $(SDC_FILE)
