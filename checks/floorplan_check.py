@@ -515,6 +515,12 @@ def broken_copies(text):
     # Keep-outs removed.
     yield "no channel keep-outs", re.sub(r"^BLOCKAGES.*?^END BLOCKAGES\n", "", text, flags=re.M | re.S)
 
+    # A synchronizer's first stage followed by a stranger: its own second
+    # stage renamed, so the flop behind it in the chain is no longer it.
+    match = re.search(r"- (\S*%s\S*) SDFH" % FIRST_STAGE, text)
+    last = match.group(1).replace(FIRST_STAGE, LAST_STAGE)
+    yield "first stage without its pair", text.replace(last, last.replace(LAST_STAGE, "moved_stage"))
+
     # One chain cut: a scan input dropped from its net.
     match = re.search(r"\(\s*\S+\s+SI\s*\)", section(text, "NETS"))
     start = text.index("NETS") + match.start()
