@@ -179,6 +179,111 @@ A point at or behind the camera is never an inlier: the scoring test, the
 root selection and the refinement all require the camera-frame depth to be at
 least ``ZMIN`` (at least 1 map unit).
 
+3.5 Sampler
+-----------
+
+The sampler holds a 32-bit Galois LFSR that shifts right and, when the bit
+shifted out is 1, XORs in 0x80200003 (the primitive polynomial
+x^32 + x^22 + x^2 + x + 1). A problem start loads SEED, or 0x6D2B79F5 when
+SEED is zero. Each draw advances the state by 16 steps and takes
+r = state[15:0], and the index is (r x N) >> 16. A quadruple collects draws in
+order and drops a draw equal to one already held, until it holds four
+distinct indices s0 to s3. The next quadruple continues from the same state.
+Every problem starts again from SEED, so a problem is solved the same way
+whenever it is sent.
+
+3.6 Scoring arithmetic
+----------------------
+
+The scoring pipeline computes the camera-frame point of a record exactly and
+then applies the inlier test below. For row i,
+acc = r_i0 x + r_i1 y + r_i2 z + t_i 2^14 + 2^13 is exact in 35 signed bits,
+and the coordinate is acc >> 14 (arithmetic shift, so rounding is half up),
+saturated to 18 signed bits. With the camera point (x', y', z'), the bound
+b = (THRESH x z') >> 3 and the errors dx = x' 2^13 - u z' and
+dy = y' 2^13 - v z', a record is an inlier when z' >= max(ZMIN, 1), and the magnitudes
+of dx and dy are both at most b. A point at or behind the camera is therefore never
+an inlier.
+
+3.7 Ranking schedule
+--------------------
+
+Position p of the network holds one key. A pass moves the key at position i to
+position rotl(i), where rotl rotates the six address bits left by one, and
+then element m acts on positions 2m and 2m + 1: it passes both keys or orders
+them. The 36 passes of a sort come in six groups of six. In group s = 1 to 6,
+pass t = 1 to 6 compares when t > 6 - s and passes through otherwise. In group
+6 every element orders descending. In group s < 6 element m orders descending
+when bit ((s + t) mod 6) - 1 of m is 0, and ascending otherwise. After each
+group the keys are back in logical order. Invalid hypotheses are scored like
+valid ones, and their valid bit keeps them below every valid key. Counts
+reach at most 32 x 6 = 192, so the 8-bit count never saturates.
+
+3.8 FP32 arithmetic
+-------------------
+
+The solver computes in IEEE binary32 with the rules below, and the reference
+model implements the same rules on integers.
+
+- fma(a, b, c) = a b + c is computed exactly and rounded once, to nearest
+  with ties to even, at 24 bits with an unbounded exponent.
+- A subnormal input is read as a zero of the same sign. A result whose
+  rounded magnitude is below 2^-126 is +0, and an exact zero is +0, so -0
+  never leaves the unit.
+- A result beyond the largest finite value is an infinity. A NaN input, inf x 0
+  and inf - inf give the NaN 0x7FC00000.
+- The reciprocal and inverse-square-root seeds come from 256-entry tables of
+  10-bit fractions, with a relative error of at most 2.1e-3 and 2.2e-3. The
+  programs refine each seed with one third-order correction, which brings
+  the result within 1 ulp.
+
+The FMA has six pipeline stages: operand decode, a carry-save product tree
+with addend alignment, a 77-bit add, the leading-zero count, normalization,
+and rounding.
+
+3.9 Solver machine and programs
+-------------------------------
+
+The solver is statically scheduled. A 49-bit micro-instruction issues each
+cycle to the FMA or to one of the single-cycle units (select, move, format
+conversion). The compiler schedules every program block for the pipeline
+latencies, so there are no interlocks. Results of the FMA are written 8
+cycles after fetch, and those of the other units 2 or 3 cycles after fetch.
+The scratch register file holds 128 words of 32 bits with three read ports
+and one write port, and the sequence ROM holds 2,843 words. Sign changes and
+absolute values fold into the operand ports and cost no instruction.
+
+The programs are written as straight-line blocks, and data-dependent choices
+are selects. The blocks and their cycle counts, from the cycle model of the
+RTL, are listed below.
+
+.. table:: Solver blocks
+
+   ==========  =========================================================  ===================
+   Block       Function                                                   Cycles
+   ==========  =========================================================  ===================
+   p3p         Lambda Twist P3P on s0 to s2, every root scored on s3,     2,082 per pair,
+               two hypotheses interleaved                                 1,041 each
+   gn_init     winner's record to FP32 pose                               200
+   gn_guard    stop when fewer than four inliers are listed               1
+   gn_clear    clear the normal equations                                 34
+   gn_accum4   residual, Jacobian and 27 accumulations for four inliers   359
+   gn_accum1   the same for one remaining inlier                          140
+   gn_solve    Cholesky with pivot guard, pose update, finite check       841
+   gn_finish   rotation to unit quaternion by Shepperd's method           220
+   ==========  =========================================================  ===================
+
+P3P rejects a sample whose points are collinear or repeated, whose bearings are
+coplanar, which has no real root, or whose result is not finite, and then
+writes the hypothesis as all zero with valid = 0. Every candidate root must
+place the sample points more than 1 map unit in front of the camera. The root
+with the smallest error on s3 is kept, and the residual field holds the larger
+of its two axis errors. In refinement a point at a depth of 1 map unit or less
+adds nothing, the pivot floor is 1e-5 of its own diagonal, and the pose is
+replaced only by an update that passes every check, so the pose state is also
+the last good pose. The solver's depth gate is the fixed 1 map unit, because
+ZMIN (at least 1) already keeps nearer points off the inlier list.
+
 4 Memories
 ==========
 
@@ -202,14 +307,27 @@ one vertical edge on M4. The organization is given below.
 Each correspondence buffer has one reader at a time. The scoring pipeline has
 priority over the solver, and the load unit writes only the other buffer. In
 normal operation the two readers never meet, because the phases of a problem
-run one after another.
+run one after another. The read latencies are given below. Every read result
+comes with its own valid signal.
+
+.. table:: Read latencies
+
+   ==============================  =======================  ===================================
+   Port                            Cycles, request to data  Note
+   ==============================  =======================  ===================================
+   correspondence port A           4                        scoring and inlier pass
+   correspondence port B           5                        solver, one more stage to the west
+   hypothesis read port 0          4                        scoring
+   hypothesis read port 1          2                        solver
+   inlier list read                3                        plus one cycle per write in the way
+   ==============================  =======================  ===================================
 
 The macro area is 8 x 702.2 + 10 x 351.1 + 2 x 1,556.1 = 12,241 um2. The
 kit's 64x256 view ships no simulation model, and the kit's models of the other
 two combine a write with the old word by OR. The testbench uses the project's
-own models of all three (tb/models), which write the word and read X after a
-cycle without a read. Timing and power of the macros come from the kit's
-abstract views, so every figure that rests on them is an estimate.
+own models of all three, which write the word and read X after a cycle
+without a read. Timing and power of the macros come from the kit's abstract
+views, so every figure that rests on them is an estimate.
 
 5 Throughput
 ============

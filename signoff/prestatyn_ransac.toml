@@ -57,3 +57,32 @@ reason = "scan flops are swapped and stitched after synthesis; test_mode selects
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# ------------------------------------------------------------------
+# crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous resets, each through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.request", "u_cdc.acknowledge", "u_core_reset.second_stage"]
+reason = "four-phase request and acknowledge of the register crossing, and the core reset seen from the APB side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.command_*", "u_cdc.held_*"]
+reason = "command and response words held stable while the request or acknowledge is up"
+
+# ------------------------------------------------------------------
+# structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the APB slave captures on PSEL and always inserts a wait state, so PENABLE carries no information"
