@@ -27,8 +27,9 @@ Inlier test, with (x', y', z') = c
     error   dx = x'*2^13 - u*z'         (35-bit signed)
             dy = y'*2^13 - v*z'
     inlier  depth and |dx| <= b and |dy| <= b
-The hardware evaluates |d| <= b as (b - d >= 0) and (b + d >= 0) in 36-bit
-signed arithmetic, which is the same predicate because b >= 0.
+The hardware evaluates |d| <= b as b + u*z' >= x'*2^13 and
+b + x'*2^13 >= u*z' in 36-bit signed arithmetic, which is the same
+predicate because b >= 0.
 """
 
 S16_MIN = -(1 << 15)

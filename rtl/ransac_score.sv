@@ -351,7 +351,7 @@ module ransac_score
   logic signed [17:0]      s4_y;
   logic signed [33:0]      s4_uz;
   logic signed [33:0]      s4_vz;
-  logic [32:0]             s4_tz;
+  logic [29:0]             s4_bound;
   logic                    s4_deep;
 
   always_ff @(posedge clk) begin
@@ -359,7 +359,7 @@ module ransac_score
     s4_y     <= s3_camera[1];
     s4_uz    <= s3_u * s3_camera[2];
     s4_vz    <= s3_v * s3_camera[2];
-    s4_tz    <= thresh * s3_camera[2][16:0];
+    s4_bound <= 30'((thresh * 33'(s3_camera[2][16:0])) >> 3);
     s4_deep  <= $signed({s3_camera[2][17], s3_camera[2]}) >= $signed({1'b0, zmin_floor});
     s4_last  <= s3_last;
     s4_index <= s3_index;
@@ -372,23 +372,19 @@ module ransac_score
   logic signed [35:0]      bound;
   logic signed [35:0]      x_scaled;
   logic signed [35:0]      y_scaled;
-  logic signed [35:0]      x_above;
-  logic signed [35:0]      x_below;
-  logic signed [35:0]      y_above;
-  logic signed [35:0]      y_below;
+  logic                    x_fits;
+  logic                    y_fits;
 
-  assign bound    = $signed({6'b0, s4_tz[32:3]});
+  assign bound    = $signed({6'b0, s4_bound});
   assign x_scaled = 36'($signed({s4_x, 13'b0}));
   assign y_scaled = 36'($signed({s4_y, 13'b0}));
 
-  // |x*2^13 - u*z| <= b as two signs, with no absolute value
-  assign x_above = bound - x_scaled + 36'(s4_uz);
-  assign x_below = bound + x_scaled - 36'(s4_uz);
-  assign y_above = bound - y_scaled + 36'(s4_vz);
-  assign y_below = bound + y_scaled - 36'(s4_vz);
+  // |x*2^13 - u*z| <= b as two comparisons, with no absolute value
+  assign x_fits = (bound + 36'(s4_uz) >= x_scaled) && (bound + x_scaled >= 36'(s4_uz));
+  assign y_fits = (bound + 36'(s4_vz) >= y_scaled) && (bound + y_scaled >= 36'(s4_vz));
 
   always_ff @(posedge clk) begin
-    res_inlier <= s4_deep && !x_above[35] && !x_below[35] && !y_above[35] && !y_below[35];
+    res_inlier <= s4_deep && x_fits && y_fits;
     res_last   <= s4_last;
     res_index  <= s4_index;
     res_id     <= s4_id;
