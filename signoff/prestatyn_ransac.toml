@@ -59,6 +59,59 @@ workload = "test=workload"
 mode     = "func"
 
 # ------------------------------------------------------------------
+# port budgets the specification leaves open
+# ------------------------------------------------------------------
+
+# Scan ports in the functional mode are static; they get a fifth of the
+# functional budget of the other west-edge ports.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# In shift mode every port is timed on the 10 ns test clock with a
+# tester budget of 2 ns.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "corr_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "pose_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = "presetn"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+# ------------------------------------------------------------------
 # crossings
 # ------------------------------------------------------------------
 
