@@ -165,10 +165,13 @@ The status word is given below.
 The registers are reached through a 32-bit APB slave on ``pclk``. Every
 register is 32 bits wide and word aligned. An access to an address that is not
 listed, or not word aligned, completes with ``apb_pslverr`` = 1; a read then
-returns zero and a write has no effect. Writes honour ``apb_pstrb``. Each
-access is carried across to the core clock, so it takes several ``pclk``
-cycles. While the core is in reset every access completes with
-``apb_pslverr`` = 1.
+returns zero and a write has no effect. A write to a read-only register is
+ignored and completes without error. Writes honour ``apb_pstrb``. The slave
+samples an access when ``apb_psel`` is 1 and always inserts wait states, so
+``apb_penable`` is not used. Each access is carried across to the core clock
+and back: a register access takes 5 to 8 ``pclk`` cycles from the setup phase
+to completion, and an inlier-list read 6 to 9. While the core is in reset
+every access completes with ``apb_pslverr`` = 1, within 7 ``pclk`` cycles.
 
 4.2 Register map
 ----------------
@@ -275,7 +278,8 @@ registers keep their values.
 -----------------
 
 The first beat offered in the first cycle after the core reset ends is
-accepted no later than the synchronizer delay of two ``clk`` cycles. An APB
-access in the first ``pclk`` cycle after either reset ends completes normally,
-except that an access within three ``pclk`` cycles of the end of a core reset
-may still complete with ``apb_pslverr`` = 1.
+accepted within four ``clk`` edges, the reset synchronizer's release and the
+load unit's ready register. An APB access in the first ``pclk`` cycle after
+either reset ends completes normally: an access that starts while the
+``pclk`` side still sees the core in reset waits four cycles for the
+synchronized reset to clear before it decides.
