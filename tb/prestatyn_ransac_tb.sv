@@ -52,7 +52,6 @@ module prestatyn_ransac_tb;
   localparam int          IRQ_DELAY_CYCLES  = 16;
   localparam longint      WATCHDOG_CYCLES   = 600000;
   localparam longint      RUN_LIMIT_CYCLES  = 8000000;
-  localparam int          ERROR_LIMIT       = 20;
 
   // ------------------------------------------------------------------
   // Clocks, resets and the design
@@ -62,8 +61,8 @@ module prestatyn_ransac_tb;
   real         pclk_phase_ns;
   logic        clk       = 1'b0;
   logic        pclk      = 1'b0;
-  logic        rst_n     = 1'b0;
-  logic        presetn   = 1'b0;
+  logic        rst_n     = 1'b1;
+  logic        presetn   = 1'b1;
 
   logic        corr_valid = 1'b0;
   logic        corr_last  = 1'b0;
@@ -149,6 +148,7 @@ module prestatyn_ransac_tb;
   int           seed             = 1;
   string        test_name;
   bit           finished         = 1'b0;
+  int           error_limit      = 20;
 
   int           problem_counter  = 0;
   int           poses_done       = 0;
@@ -205,7 +205,7 @@ module prestatyn_ransac_tb;
   function automatic void fail(string message);
     errors++;
     $display("ERROR cycle %0d time %0t: %s", cycle, $realtime, message);
-    if (errors >= ERROR_LIMIT && !finished) begin
+    if (errors >= error_limit && !finished) begin
       finished = 1'b1;
       $display("BENCH FAIL after %0d errors", errors);
       $finish;
@@ -401,9 +401,12 @@ module prestatyn_ransac_tb;
     progress();
   endfunction
 
-  // Resets are asserted asynchronously, at the caller's time. The matcher is
+  // Resets fall 1 ps after the call, out of a timed wait: a reset written by
+  // a forked process in its first time step was seen not to wake the
+  // asynchronous clear of the synchronizer in the simulator. The matcher is
   // reset with the core, so the correspondence source drops its beat.
   task automatic core_reset();
+    #(0.001);
     rst_n          = 1'b0;
     core_assert_ns = $realtime;
     corr_valid = 1'b0;
@@ -416,6 +419,7 @@ module prestatyn_ransac_tb;
   endtask
 
   task automatic apb_reset();
+    #(0.001);
     presetn = 1'b0;
     #(RESET_NS);
     presetn        = 1'b1;
@@ -424,6 +428,7 @@ module prestatyn_ransac_tb;
   endtask
 
   task automatic both_resets();
+    #(0.001);
     presetn        = 1'b0;
     rst_n          = 1'b0;
     core_assert_ns = $realtime;
@@ -748,6 +753,7 @@ module prestatyn_ransac_tb;
       fork
         core_reset();
         begin
+          wait (rst_n == 1'b0);
           wait (rst_n == 1'b1);
           access_after_core_reset();
         end
@@ -1152,6 +1158,7 @@ module prestatyn_ransac_tb;
     end
     void'($urandom(seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("error_limit=%d", error_limit));
     pclk_phase_ns = PCLK_NS * real'($urandom_range(999)) / 1000.0;
     $display("INFO test %s seed %0d clk %0.3f ns pclk %0.1f ns phase %0.3f ns", test_name, seed,
              period_ns, PCLK_NS, pclk_phase_ns);
@@ -1165,7 +1172,10 @@ module prestatyn_ransac_tb;
       end
     join_none
 
-    // both resets from the random start state, released apart
+    // Both resets from the random start state, released apart. They fall
+    // just after time zero, because an asynchronous clear in simulation acts
+    // on the falling edge and a level held from time zero has none.
+    #(0.01);
     rst_n   = 1'b0;
     presetn = 1'b0;
     #(RESET_NS);
