@@ -1,0 +1,67 @@
+# ------------------------------------------------------------------
+# Makefile
+# Build, test and sign-off entry points
+# ------------------------------------------------------------------
+
+SHELL      := /bin/bash
+PYTHON     ?= python3
+SIGNOFF    ?= signoff
+CONFIG     := signoff/prestatyn_ransac.toml
+SO_BUILD   := build/signoff
+
+.DEFAULT_GOAL := test
+
+include flow/Makefile.inc
+
+.PHONY: test unit bench generated cases rom seeds ci ci-flow signoff
+
+# ================================================================
+# Tests
+# ================================================================
+
+# The README's test command: unit benches, then the top-level bench
+# through the sign-off command.
+test: unit bench
+
+unit:
+	set -e; for script in tests/unit/fma/run.sh tests/unit/programs/run.sh tests/unit/scoring/run.sh \
+	    tests/unit/datapath/run.sh tests/unit/apb/run.sh tests/unit/solver/run.sh; do \
+	  echo "== $$script"; bash $$script; done
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SO_BUILD)/bench
+
+# ================================================================
+# Generated files
+# ================================================================
+
+# Each generator rewrites its committed output; 'generated' fails when a
+# committed file differs from what its generator gives now.
+seeds:
+	$(PYTHON) -m model.gen_seed_tables
+
+rom:
+	$(PYTHON) -m model.gen_solver_rom
+
+cases:
+	$(PYTHON) -m model.gen_cases
+
+generated: seeds rom cases
+	git diff --exit-code -- rtl/gen tests/cases
+
+# ================================================================
+# Continuous integration
+# ================================================================
+
+# Flow through global placement, the netlist proof, the early sign-off
+# run and the floorplan and scan targets.
+ci-flow: place eqcheck early
+
+ci: generated test ci-flow
+
+# ================================================================
+# Sign-off
+# ================================================================
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out $(SO_BUILD)/prestatyn_ransac
