@@ -48,7 +48,11 @@ module prestatyn_ransac_tb;
   localparam real         PCLK_NS           = 5.0;
   // two synchronizer edges, the ready register and the transfer edge
   localparam int          FIRST_BEAT_EDGES  = 4;
-  localparam int          CORE_RELEASE_PCLK = 3;
+  localparam int          REG_CYCLES_MIN    = 5;
+  localparam int          REG_CYCLES_MAX    = 8;
+  localparam int          LIST_CYCLES_MIN   = 6;
+  localparam int          LIST_CYCLES_MAX   = 9;
+  localparam int          RESET_ERROR_CYCLES = 7;
   localparam int          IRQ_DELAY_CYCLES  = 16;
   localparam longint      WATCHDOG_CYCLES   = 600000;
   localparam longint      RUN_LIMIT_CYCLES  = 8000000;
@@ -579,6 +583,10 @@ module prestatyn_ransac_tb;
     bit          done;
     apb_access(write, addr, $urandom, 4'hF, data, err, done);
     check(done && err, $sformatf("access to %h (write %0d) gave no pslverr", addr, write));
+    if (!rst_n) begin
+      check(access_cycles() <= RESET_ERROR_CYCLES,
+            $sformatf("pslverr in core reset after %0d pclk cycles", access_cycles()));
+    end
     if (!write && zero_data) begin
       check(data == 32'h0, $sformatf("erroneous read of %h returned %h", addr, data));
     end
@@ -662,24 +670,21 @@ module prestatyn_ransac_tb;
     end
   endtask
 
-  // An access in the first pclk cycle after a core reset, repeated until
-  // the core side answers. Errors are allowed only within the stated window.
+  // An access in the first pclk cycle after a core reset completes normally
   task automatic access_after_core_reset();
     logic [31:0] data;
     logic        err;
     bit          done;
-    for (int attempt = 0; attempt < 8; attempt++) begin
-      apb_access(1'b0, ADDR_THRESH, '0, 4'h0, data, err, done);
-      check(done, "access after core reset was not completed");
-      if (!err) begin
-        check(data == THRESH_RESET, $sformatf("THRESH reads %h after core reset", data));
-        return;
-      end
-      check(apb.start_ns - core_release_ns < (CORE_RELEASE_PCLK + 1) * PCLK_NS,
-            $sformatf("pslverr on an access %0.1f ns after the core reset ended",
-                      apb.start_ns - core_release_ns));
-    end
+    apb_access(1'b0, ADDR_THRESH, '0, 4'h0, data, err, done);
+    check(done && !err, $sformatf("access %0.1f ns after the core reset ended failed (pslverr %0d)",
+                                  apb.start_ns - core_release_ns, err));
+    check(data == THRESH_RESET, $sformatf("THRESH reads %h after core reset", data));
   endtask
+
+  // pclk cycles from the setup phase to completion of the last access
+  function automatic int access_cycles();
+    return int'((apb.end_ns - apb.start_ns) / PCLK_NS + 0.5);
+  endfunction
 
   // ------------------------------------------------------------------
   // Tests
@@ -785,7 +790,7 @@ module prestatyn_ransac_tb;
 
     // transfer length in pclk cycles
     read_reg(ADDR_ID, data);
-    length = int'(apb.cycle - apb.start_cycle);
+    length = access_cycles();
     $display("INFO APB read takes %0d pclk cycles", length);
 
     for (int phase = 0; phase <= length + 3; phase++) begin
@@ -828,7 +833,7 @@ module prestatyn_ransac_tb;
     load_case(1, "small_8");
 
     read_reg(ADDR_ID, data);
-    length = int'(apb.cycle - apb.start_cycle);
+    length = access_cycles();
 
     // core reset in each cycle of a transfer
     for (int phase = 0; phase <= length + 3; phase++) begin
@@ -921,6 +926,19 @@ module prestatyn_ransac_tb;
     end
     expect_reset_values();
 
+    // access times
+    for (int index = 0; index < 16; index++) begin
+      read_reg(ro_addr[index % 5], data);
+      check(access_cycles() >= REG_CYCLES_MIN && access_cycles() <= REG_CYCLES_MAX,
+            $sformatf("register read took %0d pclk cycles", access_cycles()));
+      read_reg(ADDR_LIST0 + 12'(4 * index), data);
+      check(access_cycles() >= LIST_CYCLES_MIN && access_cycles() <= LIST_CYCLES_MAX,
+            $sformatf("list read took %0d pclk cycles", access_cycles()));
+      write_reg(ADDR_IRQ_ENABLE, 32'h0);
+      check(access_cycles() >= REG_CYCLES_MIN && access_cycles() <= REG_CYCLES_MAX,
+            $sformatf("register write took %0d pclk cycles", access_cycles()));
+    end
+
     // read-write registers, whole words and single bytes
     for (int index = 0; index < 4; index++) begin
       write_reg(rw_addr[index], 32'hFFFFFFFF);
@@ -943,7 +961,7 @@ module prestatyn_ransac_tb;
       logic err;
       bit   done;
       apb_access(1'b1, ro_addr[index], $urandom, 4'hF, data, err, done);
-      check(done, "write to a read-only register was not completed");
+      check(done && !err, $sformatf("write to read-only %h gave pslverr %0d", ro_addr[index], err));
       expect_reg(ro_addr[index], ro_value[index]);
     end
     expect_reset_values();

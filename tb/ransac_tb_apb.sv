@@ -26,6 +26,7 @@ module ransac_tb_apb (
   logic        busy       = 1'b0;
   int unsigned start_cycle;
   real         start_ns;
+  real         end_ns;
   int unsigned cycle      = 0;
 
   always @(posedge pclk) begin
@@ -73,6 +74,7 @@ module ransac_tb_apb (
           break;
         end
         if (pready) begin
+          end_ns = $realtime;
           rdata = prdata;
           err   = pslverr;
           done  = 1'b1;
