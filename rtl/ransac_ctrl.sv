@@ -109,6 +109,7 @@ module ransac_ctrl
   logic                    list;
   logic [COUNT_BITS-1:0]   total;
   logic [7:0]              flags;
+  logic                    take;
 
   localparam logic [HYP_BITS:0] ALL_HYP = (HYP_BITS+1)'(NUM_HYP);
 
@@ -148,7 +149,7 @@ module ransac_ctrl
 
       case (state)
         S_IDLE: begin
-          if (prob_valid && !prob_take) begin
+          if (take) begin
             prob_take <= 1'b1;
             state     <= S_START;
           end
@@ -245,9 +246,11 @@ module ransac_ctrl
     end
   end
 
-  // problem capture
+  // problem capture, on the edge that leaves S_IDLE
+  assign take = (state == S_IDLE) && prob_valid && !prob_take;
+
   always_ff @(posedge clk) begin
-    if (prob_take) begin
+    if (take) begin
       score_buf    <= prob_buf;
       score_count  <= prob_count;
       trunc        <= prob_trunc;
