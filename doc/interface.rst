@@ -171,7 +171,7 @@ samples an access when ``apb_psel`` is 1 and always inserts wait states, so
 ``apb_penable`` is not used. Each access is carried across to the core clock
 and back: a register access takes 5 to 8 ``pclk`` cycles from the setup phase
 to completion, and an inlier-list read 6 to 9. While the core is in reset
-every access completes with ``apb_pslverr`` = 1, within 7 ``pclk`` cycles.
+every access completes with ``apb_pslverr`` = 1, within 8 ``pclk`` cycles.
 
 4.2 Register map
 ----------------

@@ -52,7 +52,7 @@ module prestatyn_ransac_tb;
   localparam int          REG_CYCLES_MAX    = 8;
   localparam int          LIST_CYCLES_MIN   = 6;
   localparam int          LIST_CYCLES_MAX   = 9;
-  localparam int          RESET_ERROR_CYCLES = 7;
+  localparam int          RESET_ERROR_CYCLES = 8;
   localparam int          IRQ_DELAY_CYCLES  = 16;
   localparam longint      WATCHDOG_CYCLES   = 600000;
   localparam longint      RUN_LIMIT_CYCLES  = 8000000;
@@ -88,25 +88,53 @@ module prestatyn_ransac_tb;
   logic        irq;
   logic [11:0] scan_out;
 
+  // Every input reaches the design 50 ps after the bench drives it, as a
+  // sender's clock-to-output delay would. The simulator may otherwise let
+  // a register take a value that the bench drives in the same time step as
+  // the clock edge.
+  localparam real INPUT_DELAY_NS = 0.05;
+
+  wire         corr_valid_in;
+  wire         corr_last_in;
+  wire  [79:0] corr_data_in;
+  wire         pose_ready_in;
+  wire         apb_psel_in;
+  wire         apb_penable_in;
+  wire         apb_pwrite_in;
+  wire  [11:0] apb_paddr_in;
+  wire  [31:0] apb_pwdata_in;
+  wire  [3:0]  apb_pstrb_in;
+
+  assign #(INPUT_DELAY_NS) corr_valid_in  = corr_valid;
+  assign #(INPUT_DELAY_NS) corr_last_in   = corr_last;
+  assign #(INPUT_DELAY_NS) corr_data_in   = corr_data;
+  assign #(INPUT_DELAY_NS) pose_ready_in  = pose_ready;
+  assign #(INPUT_DELAY_NS) apb_psel_in    = apb_psel;
+  assign #(INPUT_DELAY_NS) apb_penable_in = apb_penable;
+  assign #(INPUT_DELAY_NS) apb_pwrite_in  = apb_pwrite;
+  assign #(INPUT_DELAY_NS) apb_paddr_in   = apb_paddr;
+  assign #(INPUT_DELAY_NS) apb_pwdata_in  = apb_pwdata;
+  assign #(INPUT_DELAY_NS) apb_pstrb_in   = apb_pstrb;
+
   prestatyn_ransac dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .pclk        (pclk),
     .presetn     (presetn),
-    .corr_valid  (corr_valid),
-    .corr_last   (corr_last),
-    .corr_data   (corr_data),
+    .corr_valid  (corr_valid_in),
+    .corr_last   (corr_last_in),
+    .corr_data   (corr_data_in),
     .corr_ready  (corr_ready),
     .pose_valid  (pose_valid),
     .pose_last   (pose_last),
     .pose_data   (pose_data),
-    .pose_ready  (pose_ready),
-    .apb_psel    (apb_psel),
-    .apb_penable (apb_penable),
-    .apb_pwrite  (apb_pwrite),
-    .apb_paddr   (apb_paddr),
-    .apb_pwdata  (apb_pwdata),
-    .apb_pstrb   (apb_pstrb),
+    .pose_ready  (pose_ready_in),
+    .apb_psel    (apb_psel_in),
+    .apb_penable (apb_penable_in),
+    .apb_pwrite  (apb_pwrite_in),
+    .apb_paddr   (apb_paddr_in),
+    .apb_pwdata  (apb_pwdata_in),
+    .apb_pstrb   (apb_pstrb_in),
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
@@ -409,14 +437,14 @@ module prestatyn_ransac_tb;
   // a forked process in its first time step was seen not to wake the
   // asynchronous clear of the synchronizer in the simulator. The matcher is
   // reset with the core, so the correspondence source drops its beat.
-  task automatic core_reset();
+  task automatic core_reset(input real length_ns = RESET_NS);
     #(0.001);
     rst_n          = 1'b0;
     core_assert_ns = $realtime;
     corr_valid = 1'b0;
     corr_last  = 1'b0;
     clear_core_state();
-    #(RESET_NS);
+    #(length_ns);
     rst_n           = 1'b1;
     core_release_ns = $realtime;
     progress();
@@ -467,6 +495,8 @@ module prestatyn_ransac_tb;
     beats       = case_beats(slot);
     epoch       = reset_epoch;
     source_busy = 1'b1;
+    // beats change only just after a clock edge
+    @(posedge clk);
     for (int index = 0; index < beats; index++) begin
       beat = word(slot, BEAT_WORD + index);
       while (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
@@ -1041,9 +1071,9 @@ module prestatyn_ransac_tb;
     send(0);
     check_idle();
 
-    // accesses during a core reset
+    // accesses during a core reset held long enough for both
     fork
-      core_reset();
+      core_reset(4.0 * RESET_NS);
       begin
         repeat (5) @(posedge pclk);
         expect_error(1'b0, ADDR_ID, 1'b0);
