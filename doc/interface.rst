@@ -184,7 +184,7 @@ The registers are listed below.
    Address     Name          Access  Reset        Fields
    ==========  ============  ======  ===========  =================================================
    0x000       ID            RO      0x52414E53   block identification
-   0x004       VERSION       RO      0x00010040   [7:0] NUM_HYP, [31:8] version 0x000100
+   0x004       VERSION       RO      0x00010020   [7:0] NUM_HYP, [31:8] version 0x000100
    0x008       THRESH        RW      0x00000029   [15:0] inlier threshold, unsigned Q0.16
    0x00C       ZMIN          RW      0x00000010   [17:0] minimum camera-frame depth, map units
    0x010       SEED          RW      0x1ACE2023   [31:0] sampler seed

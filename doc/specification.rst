@@ -145,8 +145,8 @@ pose uses the same convention.
 3.3 Preemptive scoring and ranking
 ----------------------------------
 
-A score key is {alive, valid, count[7:0], ~h}, and the network keeps the
-larger keys. Ties in the count therefore go to the lower hypothesis index, an
+A score key is {alive, valid, count[7:0], ~h}, 15 bits at NUM_HYP = 32,
+and the network keeps the larger keys. Ties in the count therefore go to the lower hypothesis index, an
 invalid hypothesis sorts below every valid one, and an eliminated slot
 (alive = 0) sorts last.
 
@@ -159,7 +159,7 @@ alive, so the sorted order is unique.
 
 The ranking network sorts with one pass per cycle: a perfect shuffle of all
 keys followed by one column of NUM_HYP/2 compare-exchange elements. A full
-bitonic sort of 2^k keys in this folded form takes k^2 passes, 36 for 64 keys.
+bitonic sort of 2^k keys in this folded form takes k^2 passes, 25 for 32 keys.
 
 3.4 Inlier pass and refinement
 ------------------------------
@@ -175,9 +175,10 @@ are listed, a Cholesky pivot falls below its threshold, or any intermediate
 value is not finite, refinement stops and the last good pose is sent with the
 status ``refine_stopped``. No output carries a NaN or an infinity.
 
-A point at or behind the camera is never an inlier: the scoring test, the
-root selection and the refinement all require the camera-frame depth to be at
-least ``ZMIN`` (at least 1 map unit).
+A point at or behind the camera is never an inlier. The scoring test and the
+inlier pass require a camera-frame depth of at least ``ZMIN`` (at least 1 map
+unit), and the root selection and the refinement require a depth above 1 map
+unit.
 
 3.5 Sampler
 -----------
@@ -203,21 +204,26 @@ saturated to 18 signed bits. With the camera point (x', y', z'), the bound
 b = (THRESH x z') >> 3 and the errors dx = x' 2^13 - u z' and
 dy = y' 2^13 - v z', a record is an inlier when z' >= max(ZMIN, 1), and the magnitudes
 of dx and dy are both at most b. A point at or behind the camera is therefore never
-an inlier.
+an inlier. From a read request on correspondence port A the result leaves the
+pipeline 10 cycles later, and the survivor's count is written 12 cycles after
+the request, within the 14 of the requirements. The next survivor's
+hypothesis is read while the current one streams, so a change of survivor
+costs no cycle.
 
 3.7 Ranking schedule
 --------------------
 
-Position p of the network holds one key. A pass moves the key at position i to
-position rotl(i), where rotl rotates the six address bits left by one, and
-then element m acts on positions 2m and 2m + 1: it passes both keys or orders
-them. The 36 passes of a sort come in six groups of six. In group s = 1 to 6,
-pass t = 1 to 6 compares when t > 6 - s and passes through otherwise. In group
-6 every element orders descending. In group s < 6 element m orders descending
-when bit ((s + t) mod 6) - 1 of m is 0, and ascending otherwise. After each
-group the keys are back in logical order. Invalid hypotheses are scored like
-valid ones, and their valid bit keeps them below every valid key. Counts
-reach at most 32 x 6 = 192, so the 8-bit count never saturates.
+Position p of the network holds one key, and k = log2(NUM_HYP), 5 at
+NUM_HYP = 32. A pass moves the key at position i to position rotl(i), where
+rotl rotates the k address bits left by one, and then element m acts on
+positions 2m and 2m + 1: it passes both keys or orders them. The k^2 passes of
+a sort come in k groups of k. In group s = 1 to k, pass t = 1 to k compares
+when t > k - s and passes through otherwise. In group k every element orders
+descending. In group s < k element m orders descending when bit
+((s + t) mod k) - 1 of m is 0, and ascending otherwise. After each group the
+keys are back in logical order. Invalid hypotheses are scored like valid
+ones, and their valid bit keeps them below every valid key. Counts reach at
+most 32 x k, 160 at NUM_HYP = 32, so the 8-bit count never saturates.
 
 3.8 FP32 arithmetic
 -------------------
@@ -329,29 +335,55 @@ own models of all three, which write the word and read X after a cycle
 without a read. Timing and power of the macros come from the kit's abstract
 views, so every figure that rests on them is an estimate.
 
-5 Throughput
-============
+5 Throughput and batch size
+===========================
 
 The requirement is at most 90,000 + 1,000 x NUM_HYP cycles per 1,024-record
 problem, and at most 154,000. The limit is therefore 122,000 cycles at
-NUM_HYP = 32, 154,000 at 64 and 154,000 at 128. The figure is measured between
+NUM_HYP = 32 and 154,000 at 64 and at 128. The figure is measured between
 successive pose outputs in a sustained run with the output always ready.
 
-.. table:: Cycle budget at NUM_HYP = 64
+NUM_HYP is a power of two from 32 to 128. The throughput target decides
+first: among the sizes that meet it, the one whose first synthesis comes
+nearest 50,000 cells is chosen. The figures are given below. The cycle
+estimates come from the reference model, which takes the solver's cycles from
+the cycle model of its RTL, and the cell counts from synthesis of the full RTL
+at the slow corner.
+
+.. table:: Batch size
+
+   =======  =========  ===============  ========  ===============  =====================
+   NUM_HYP  Limit      Model estimate   Measured  Cells            Result
+   =======  =========  ===============  ========  ===============  =====================
+   32       122,000    108,491          108,623   62,015           chosen
+   64       154,000    143,942          144,094   66,206           meets, more cells
+   128      154,000    214,789          none      not synthesized  misses the limit
+   =======  =========  ===============  ========  ===============  =====================
+
+NUM_HYP is 32. The measured figures are the testbench's sustained run at each
+size. Both sizes that meet the limit are well above 50,000 cells, because the
+solver alone takes about 37,500 cells with its FMA: its 128-word register file
+with three read ports and its 2,843-word sequence ROM are what the compiled
+programs need. The ranking network and the rounds are the only parts that
+scale with NUM_HYP. Function is the same at every size.
+
+The phases at NUM_HYP = 32 take the cycles below, from the cycle model and
+the unit benches.
+
+.. table:: Cycles per 1,024-record problem at NUM_HYP = 32
 
    ================================================  ==============
-   Phase                                             Budget
+   Phase                                             Cycles
    ================================================  ==============
-   Hypotheses, 64 x 1,000                            64,000
-   Scoring rounds, 32 x (2 x 64 - 2), 6 x 36 passes  4,248
-   Inlier pass                                       1,100
-   Gauss-Newton, 3 x 256 x 90, solves and updates    70,000
-   Hand-over and output                              2,000
-   Total                                             141,348
+   Hypotheses, 32 x 1,041                            33,312
+   Scoring rounds and 5 sorts of 25 passes           2,209
+   Inlier pass                                       1,041
+   Refinement, 256 inliers, three iterations         72,017
+   Hand-over and sequencing, the remainder           4
+   Total                                             108,623 measured
    ================================================  ==============
 
-The measured figures replace this budget in section 5.1 once the solver
-programs are compiled.
+The margin against the 122,000-cycle limit is 11%.
 
 6 Floorplan
 ===========

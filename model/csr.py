@@ -20,9 +20,11 @@ every step.
 
 import argparse
 import random
+import re
 from pathlib import Path
 
-NUM_HYP = 64
+NUM_HYP = int(re.search(r"localparam\s+int\s+NUM_HYP\s*=\s*(\d+)\s*;",
+                        (Path(__file__).resolve().parent.parent / "rtl" / "ransac_pkg.sv").read_text()).group(1))
 LIST_ENTRIES = 256
 
 # addresses

@@ -6,7 +6,7 @@
 package ransac_pkg;
 
   // batch size
-  localparam int NUM_HYP  = 64;
+  localparam int NUM_HYP  = 32;
   localparam int HYP_BITS = $clog2(NUM_HYP);
 
   // problem size

@@ -139,3 +139,13 @@ reason = "command and response words held stable while the request or acknowledg
 what   = "unread_input"
 names  = ["apb_penable"]
 reason = "the APB slave captures on PSEL and always inserts a wait state, so PENABLE carries no information"
+
+# ------------------------------------------------------------------
+# goals
+# ------------------------------------------------------------------
+
+# The requirement is 90,000 + 1,000 cycles per hypothesis, at most
+# 154,000: 122,000 at NUM_HYP = 32.
+[[goal]]
+figure = "bench_cycles_per_problem"
+max    = 122000

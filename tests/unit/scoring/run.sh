@@ -91,11 +91,11 @@ benches=(
 )
 
 # the other batch sizes run on a copy of the package
-for size in 32 128; do
+for size in 64 128; do
   copy="$out/size_$size"
   mkdir -p "$copy"
   cp rtl/ransac_pkg.sv rtl/ransac_score.sv rtl/ransac_rank.sv rtl/ransac_inlier.sv "$copy/"
-  python3 $bench/plant_fault.py "$copy/ransac_pkg.sv" "NUM_HYP  = 64;" "NUM_HYP  = $size;"
+  python3 $bench/plant_fault.py "$copy/ransac_pkg.sv" "NUM_HYP  = 32;" "NUM_HYP  = $size;"
   python3 $bench/gen_vectors.py "$out/vectors_$size" --seed "${SEED:-1}" --num-hyp $size > "$out/vectors_$size.log" 2>&1
   benches+=("score_$size tb_score $copy -GVECTORS=\"$out/vectors_$size\"")
   benches+=("rank_$size tb_rank $copy -GVECTORS=\"$out/vectors_$size\"")
