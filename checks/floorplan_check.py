@@ -16,6 +16,9 @@ UTILIZATION_RANGE = (50.0, 60.0)
 NARROW_UM = 14.0
 CLOCK_WINDOW_UM = 2.0
 EDGE_REACH_UM = 0.5
+# Macros snap onto the M4 track grid, which can leave a north-edge macro
+# up to one track pitch short of the core edge.
+FLUSH_UM = 0.048
 CHAINS = 12
 CHAIN_SPREAD = 0.10
 UNSCANNED = 4
@@ -248,13 +251,18 @@ def check(design, settings, masters, outline):
         fail("macros %s, not %s" % (counts, MACRO_COUNTS))
     boxes = {name: box_of(item, masters, dbu) for name, item in macros.items()}
     middle = (core_x0 + core_x1) / 2
+    flush = FLUSH_UM * dbu
+
+    def near(a, b):
+        return abs(a - b) <= flush
+
     west_end = core_x0
     east_start = core_x1
     for name, item in macros.items():
         box = boxes[name]
         if item["status"] != "FIXED":
             fail("macro %s is not fixed" % name)
-        if box[1] != core_y0 and box[3] != core_y1:
+        if not near(box[1], core_y0) and not near(box[3], core_y1):
             fail("macro %s is flush with neither the north nor the south edge" % name)
         if box[0] < core_x0 or box[2] > core_x1:
             fail("macro %s leaves the core" % name)
@@ -284,7 +292,7 @@ def check(design, settings, masters, outline):
                     facing = (other, gap)
             if facing is None:
                 fail("east macro %s shares its pin channel with no partner" % name)
-    if not any(box[2] == core_x1 for box in boxes.values()):
+    if not any(near(box[2], core_x1) for box in boxes.values()):
         fail("no macro is flush with the east edge")
     figures["west_macros_end_um"] = "%.2f" % (west_end / dbu)
     figures["east_macros_start_um"] = "%.2f" % (east_start / dbu)
@@ -293,7 +301,7 @@ def check(design, settings, masters, outline):
     for name, item in macros.items():
         bank = re.search(r"g_bank\\?\[(\d+)\\?\]", name)
         if bank and item["master"] in ("fakeram_256x64", "fakeram7_256x32"):
-            north = boxes[name][3] == core_y1
+            north = near(boxes[name][3], core_y1)
             if north != (int(bank.group(1)) < 4):
                 fail("bank %s of %s is in the wrong row" % (bank.group(1), name))
 

@@ -81,11 +81,29 @@ if {[llength $points] != 8 || [dict size $pairs] != 8 || [llength $lists] != 2 |
   error "floorplan: found [llength $points] 256x64, [dict size $pairs] bank pairs, [llength $lists] lists and [llength $hyps] 64x256 macros"
 }
 
-proc place_macro {inst orient x y} {
-  $inst setOrient $orient
-  $inst setLocation $x $y
+# The macro pins must lie on their layer's tracks, or the router finds no
+# access to them, so place_macro snaps each macro onto the track grid. A
+# macro that the snap pushes past the core edge goes one pitch back in.
+proc put_macro {inst orient x y} {
+  global core_x0 core_y0 core_x1 core_y1 dbu
+  set pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch]}]
+  set name [$inst getName]
+  foreach step {0 -1 1} {
+    $inst setPlacementStatus PLACED
+    set location [list [expr {$x / double($dbu)}] [expr {($y + $step * $pitch) / double($dbu)}]]
+    if {[catch {place_macro -macro_name $name -orientation $orient -location $location}]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] >= $core_y0 && [$box yMax] <= $core_y1 && [$box xMin] >= $core_x0 && [$box xMax] <= $core_x1} {
+      break
+    }
+  }
+  if {[$box yMin] < $core_y0 || [$box yMax] > $core_y1 || [$box xMin] < $core_x0 || [$box xMax] > $core_x1} {
+    error "floorplan: $name leaves the core once on the track grid"
+  }
   $inst setPlacementStatus FIRM
-  utl::info FLW 901 "placed [$inst getName] ([[$inst getMaster] getName]) $orient at [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]"
+  utl::info FLW 901 "placed $name ([[$inst getMaster] getName]) $orient at [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]"
 }
 
 proc width_of {inst} {
@@ -108,20 +126,20 @@ set list_h [height_of [lindex $lists 0]]
 set west_x [expr {$core_x0 + [um $west_band]}]
 
 if {$core_h >= [um $stack_least]} {
-  place_macro [lindex $hyps 0] MY $west_x [expr {$core_y1 - $hyp_h}]
-  place_macro [lindex $hyps 1] MY $west_x $core_y0
+  put_macro [lindex $hyps 0] MY $west_x [expr {$core_y1 - $hyp_h}]
+  put_macro [lindex $hyps 1] MY $west_x $core_y0
   set list_x [expr {$west_x + $hyp_w + [um $hyp_channel]}]
-  place_macro [lindex $lists 0] MY $list_x [expr {$core_y1 - $list_h}]
-  place_macro [lindex $lists 1] MY $list_x $core_y0
+  put_macro [lindex $lists 0] MY $list_x [expr {$core_y1 - $list_h}]
+  put_macro [lindex $lists 1] MY $list_x $core_y0
   set west_end [expr {$list_x + $list_w}]
 } else {
   # The strip is too low for two stacked 64x256 macros, so they sit side by
   # side on the north edge with the lists below them on the south edge.
   set second_x [expr {$west_x + $hyp_w + [um $hyp_channel]}]
-  place_macro [lindex $hyps 0] MY $west_x [expr {$core_y1 - $hyp_h}]
-  place_macro [lindex $hyps 1] MY $second_x [expr {$core_y1 - $hyp_h}]
-  place_macro [lindex $lists 0] MY $west_x $core_y0
-  place_macro [lindex $lists 1] MY [expr {$west_x + $list_w + [um $list_channel]}] $core_y0
+  put_macro [lindex $hyps 0] MY $west_x [expr {$core_y1 - $hyp_h}]
+  put_macro [lindex $hyps 1] MY $second_x [expr {$core_y1 - $hyp_h}]
+  put_macro [lindex $lists 0] MY $west_x $core_y0
+  put_macro [lindex $lists 1] MY [expr {$west_x + $list_w + [um $list_channel]}] $core_y0
   set west_end [expr {$second_x + $hyp_w}]
 }
 
@@ -146,8 +164,8 @@ foreach bank [lsort -integer [dict keys $pairs]] {
   } else {
     set y $core_y0
   }
-  place_macro $point MY $x $y
-  place_macro $narrow R0 [expr {$x + $point_w + [um $pair_channel]}] $y
+  put_macro $point MY $x $y
+  put_macro $narrow R0 [expr {$x + $point_w + [um $pair_channel]}] $y
 }
 
 set ::floorplan_west_end  [expr {$west_end / double($dbu)}]
