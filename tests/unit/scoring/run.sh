@@ -21,7 +21,9 @@ failed=0
 
 # vectors from the models
 mkdir -p "$out"
-if ! python3 $bench/gen_vectors.py "$out/vectors" --seed "${SEED:-1}" > "$out/vectors.log" 2>&1; then
+# the base runs take the package's batch size
+base_size=$(sed -n 's/.*localparam int NUM_HYP *= *\([0-9]*\);.*/\1/p' rtl/ransac_pkg.sv)
+if ! python3 $bench/gen_vectors.py "$out/vectors" --seed "${SEED:-1}" --num-hyp "$base_size" > "$out/vectors.log" 2>&1; then
   cat "$out/vectors.log"
   echo "vectors: FAIL"
   echo "0 passed, 1 failed"
