@@ -81,6 +81,21 @@ export SKIP_LAST_GASP      = 0
 # Clock tree
 # ================================================================
 
+# One balanced tree of LVT buffers from the west port. The SRAM clock
+# pins join it afterwards, and the layout tool's own skew bound comes
+# from tools/tools.mk.
+export PRE_CTS_TCL         = $(PROJECT_ROOT)/flow/cts.tcl
+CTS_BUFFERS                = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                             BUFx16f_ASAP7_75t_L
+export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_L \
+                             -buf_list {$(CTS_BUFFERS)} $(CTS_TOOL_ARGS)
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(PROJECT_ROOT)/flow/post_cts.tcl
 export FLOW_SDC            = $(SDC_FILE)
+
+# ================================================================
+# Routing and final report
+# ================================================================
+
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final.tcl

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # image.tcl
-# Placement picture from DEF
+# Layout picture from DEF
 # ------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)
@@ -13,9 +13,16 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x256} {
 }
 read_def $::env(IMAGE_DEF)
 
-# cells, macros and pins, without the supply straps over them
+# The placement picture drops the layers of the supply straps. The routed
+# one keeps every layer and drops the supply nets instead.
 set hidden {}
-foreach layer {M1 M2 M5 M8 M9} {
-  lappend hidden -display_option [list Layers/$layer false]
+if {[info exists ::env(IMAGE_SUPPLIES)] && $::env(IMAGE_SUPPLIES) eq "hide"} {
+  foreach group {Nets/Power Nets/Ground} {
+    lappend hidden -display_option [list $group false]
+  }
+} else {
+  foreach layer {M1 M2 M5 M8 M9} {
+    lappend hidden -display_option [list Layers/$layer false]
+  }
 }
 save_image -width 3000 {*}$hidden $::env(IMAGE_PNG)

@@ -1,7 +1,187 @@
 # ------------------------------------------------------------------
 # post_cts.tcl
-# Constraints again on the built tree, then repair
+# SRAM clocks, constraints on the built tree, repair
 # ------------------------------------------------------------------
+
+# The stage sources this file inside a procedure.
+global sram_clock_pins sram_base_ps sram_ps_per_um sram_reach_um
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ================================================================
+# SRAM clocks on the register tree
+# ================================================================
+
+# Each SRAM clock pin, held back from the tree builder, is hung on the
+# built tree through two buffers: one beside the tree net that drives the
+# long wire, one beside the pin, whose 25 fF input would make the long
+# wire slow. The tree net is picked for a lead of 25 ps on the latest
+# interface register, and each pick is measured and corrected.
+set sram_lead_ps    25.0
+set sram_far_cell   BUFx12f_ASAP7_75t_L
+set sram_near_cell  BUFx4f_ASAP7_75t_L
+set sram_base_ps    45.0
+set sram_ps_per_um  0.4
+set sram_reach_um   200.0
+set sram_tries      6
+
+proc sram_interface_clock_pins {inst_name} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "clk"} {
+      continue
+    }
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      set name [get_full_name $start]
+      if {[string match */CLK $name]} {
+        lappend pins $name
+      }
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"] {
+    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+      set name [get_full_name $end]
+      if {[string first / $name] >= 0} {
+        lappend pins "[string range $name 0 [string last / $name]]CLK"
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc sram_late_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc sram_iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc sram_distance_um {x0 y0 x1 y1} {
+  return [expr {(abs($x0 - $x1) + abs($y0 - $y1)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc sram_estimate {candidate x y offset} {
+  lassign $candidate net arrival net_x net_y
+  return [expr {$arrival + $::sram_base_ps + $::sram_ps_per_um * [sram_distance_um $net_x $net_y $x $y] + $offset}]
+}
+
+proc sram_pick {candidates target x y offset tried} {
+  set best {}
+  set best_cost 1e9
+  foreach candidate $candidates {
+    lassign $candidate net arrival net_x net_y
+    set distance [sram_distance_um $net_x $net_y $x $y]
+    if {$distance > $::sram_reach_um || [lsearch -exact $tried $net] >= 0} {
+      continue
+    }
+    set cost [expr {abs([sram_estimate $candidate $x $y $offset] - $target) + 0.05 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+proc sram_hang {far candidate} {
+  lassign $candidate net arrival net_x net_y
+  set input [$far findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  $far setLocation $net_x $net_y
+  estimate_parasitics -placement
+}
+
+proc sram_new_buffer {block master name x y input output} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  if {$input ne {}} {
+    [$inst findITerm A] connect $input
+  }
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+set block [ord::get_db_block]
+
+# Nets of the ungated tree: the port net and every net behind buffers
+# only. Clock gates and the test clock mux end the walk.
+set tree_nets {}
+set frontier [list [[$block findBTerm clk] getNet]]
+while {$frontier ne {}} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  lappend tree_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend frontier [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set candidates {}
+foreach net $tree_nets {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    lappend candidates [list $net [sram_late_arrival $driver_name] {*}[sram_iterm_xy $driver]]
+  }
+}
+
+set far_master  [[ord::get_db] findMaster $sram_far_cell]
+set near_master [[ord::get_db] findMaster $sram_near_cell]
+foreach entry $sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [sram_iterm_xy $iterm] x y
+  set interface [sram_interface_clock_pins $inst_name]
+  set target [expr {[tcl::mathfunc::max {*}[lmap pin $interface {sram_late_arrival $pin}]] - $sram_lead_ps}]
+
+  set name "[string map {. _ [ _ ] _ \\ {}} $inst_name]_clock"
+  set pin_net [odb::dbNet_create $block ${name}_pin]
+  set link_net [odb::dbNet_create $block ${name}_link]
+  $pin_net setSigType CLOCK
+  $link_net setSigType CLOCK
+  $iterm connect $pin_net
+  set near [sram_new_buffer $block $near_master ${name}_near $x $y $link_net $pin_net]
+  set far  [sram_new_buffer $block $far_master ${name}_far $x $y {} $link_net]
+
+  set candidate [sram_pick $candidates $target $x $y 0 {}]
+  set tried {}
+  set best $candidate
+  set best_error 1e9
+  for {set try 0} {$try < $sram_tries && $candidate ne {}} {incr try} {
+    sram_hang $far $candidate
+    lappend tried [lindex $candidate 0]
+    set arrival [sram_late_arrival $inst_name/$pin_name]
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $candidate
+    }
+    if {$error < 5} {
+      break
+    }
+    set offset [expr {$arrival - [sram_estimate $candidate $x $y 0]}]
+    set candidate [sram_pick $candidates $target $x $y $offset $tried]
+  }
+  sram_hang $far $best
+  set_dont_touch [list [$near getName] [$far getName]]
+  utl::info FLW 931 [format "%s clock %.1f ps, aim %.1f ps" $inst_name [sram_late_arrival $inst_name/$pin_name] $target]
+}
+
+global_connect
+detailed_placement
+
+# ================================================================
+# Constraints on the built tree
+# ================================================================
 
 # Port budgets count from the registers' mean clock arrival, which exists
 # only once the tree is built, so the SDC is read again before the
@@ -10,6 +190,10 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ================================================================
+# Repair
+# ================================================================
 
 repair_timing_helper
 detailed_placement
