@@ -83,7 +83,7 @@ export SKIP_LAST_GASP      = 0
 
 # One balanced tree of LVT buffers from the west port. The SRAM clock
 # pins join it afterwards, and the layout tool's own skew bound comes
-# from tools/tools.mk.
+# from tools/layout.mk.
 export PRE_CTS_TCL         = $(PROJECT_ROOT)/flow/cts.tcl
 CTS_BUFFERS                = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
                              BUFx16f_ASAP7_75t_L
