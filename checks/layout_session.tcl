@@ -81,7 +81,11 @@ proc late_arrival {pin_name} {
 # A broken copy of the design for the self-test: one SRAM or register
 # clock pin moves onto the port net, ahead of the whole tree.
 proc break_clock_pin {inst_name pin_name} {
-  set iterm [[$::block findInst $inst_name] findITerm $pin_name]
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  set iterm [$inst findITerm $pin_name]
   $iterm disconnect
   $iterm connect [[$::block findBTerm clk] getNet]
   puts "selftest: $inst_name/$pin_name moved onto the port net"
