@@ -12,6 +12,7 @@ SO_BUILD   := build/signoff
 .DEFAULT_GOAL := test
 
 include flow/Makefile.inc
+include tools/xcheck.mk
 
 .PHONY: test unit bench generated cases rom seeds ci ci-flow signoff
 
