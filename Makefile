@@ -13,6 +13,7 @@ SO_BUILD   := build/signoff
 
 include flow/Makefile.inc
 include tools/xcheck.mk
+include tools/scan.mk
 
 .PHONY: test unit bench generated cases rom seeds ci ci-flow signoff
 
