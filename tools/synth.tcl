@@ -67,7 +67,9 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # Synthesis
 # ================================================================
 
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as it is.
+file delete -force $reports/stages
+synthesize -effort medium -stages $reports/stages
 write_netlist $netlist
 
 report_results
