@@ -24,3 +24,9 @@ SYNTH_LEAK_PRICE ?= 0.04
 # writes a database that OpenROAD can't read: stages hand over DEF.
 LAYOUT_EXE ?= /usr/local/bin/laypnr
 LAYOUT_RUN  = $(LAYOUT_EXE) -exit -no_init -threads $(FLOW_THREADS)
+
+# ================================================================
+# Equivalence
+# ================================================================
+
+include $(CURDIR)/tools/eqcheck.mk
