@@ -81,13 +81,14 @@ export SKIP_LAST_GASP      = 0
 # Clock tree
 # ================================================================
 
-# One balanced tree of LVT buffers from the west port. The SRAM clock
-# pins join it afterwards, and the layout tool's own skew bound comes
-# from tools/layout.mk.
+# One balanced tree from the west port. The SRAM clock pins join it
+# afterwards, and the layout tool's own skew bound comes from
+# tools/layout.mk. SLVT buffers: with LVT the routed tree reached 355 ps
+# at the slow corner, over the 350 ps limit.
 export PRE_CTS_TCL         = $(PROJECT_ROOT)/flow/cts.tcl
-CTS_BUFFERS                = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-                             BUFx16f_ASAP7_75t_L
-export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_L \
+CTS_BUFFERS                = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+                             BUFx16f_ASAP7_75t_SL
+export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_SL \
                              -buf_list {$(CTS_BUFFERS)} $(CTS_TOOL_ARGS)
 
 export SKIP_CTS_REPAIR_TIMING = 1

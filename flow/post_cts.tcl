@@ -19,8 +19,8 @@ estimate_parasitics -placement
 # wire slow. The tree net is picked for a lead of 25 ps on the latest
 # interface register, and each pick is measured and corrected.
 set sram_lead_ps    25.0
-set sram_far_cell   BUFx12f_ASAP7_75t_L
-set sram_near_cell  BUFx4f_ASAP7_75t_L
+set sram_far_cell   BUFx12f_ASAP7_75t_SL
+set sram_near_cell  BUFx4f_ASAP7_75t_SL
 set sram_base_ps    45.0
 set sram_ps_per_um  0.4
 set sram_reach_um   200.0
