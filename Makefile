@@ -65,5 +65,9 @@ ci: generated test ci-flow
 # Sign-off
 # ================================================================
 
-signoff:
+# The sign-off command first, then the project's own checks of what it
+# does not measure: reset states, scan chains, clock windows and the
+# floorplan targets.
+signoff: final
 	$(SIGNOFF) run $(CONFIG) --out $(SO_BUILD)/prestatyn_ransac
+	$(MAKE) --no-print-directory xcheck scan-check clock-check floorplan-check
