@@ -23,7 +23,23 @@ module ransac_reset_sync (
     end
   end
 
-  // test mode takes the pin directly so scan keeps control of the reset
-  assign rst_n = test_mode ? arst_n : second_stage;
+  // Test mode takes the pin directly so scan keeps control of the reset.
+  // The select is built from kit cells: as plain logic, synthesis merged
+  // the pin into the functional path, since the second stage is low
+  // whenever the pin is, and the raw reset then reached every register.
+  logic function_mode;
+
+  INVx1_ASAP7_75t_R u_select (
+    .A (test_mode),
+    .Y (function_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (arst_n),
+    .A2 (test_mode),
+    .B1 (second_stage),
+    .B2 (function_mode),
+    .Y  (rst_n)
+  );
 
 endmodule

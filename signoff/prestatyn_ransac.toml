@@ -55,7 +55,7 @@ reason = "scan flops are swapped and stitched after synthesis; test_mode selects
 # ------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1,verilator+seed+1,verilator+rand+reset+2"
 mode     = "func"
 
 # ------------------------------------------------------------------
@@ -120,6 +120,14 @@ scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "asynchronous resets, each through its own two-flop reset synchronizer"
+
+# In test mode the synchronizers are bypassed, so the tester drives each
+# register's reset from the pin, as scan needs.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers; the tester holds the resets static while it shifts and captures"
 
 [[crossing]]
 scheme = "synchroniser"
