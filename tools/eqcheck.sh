@@ -66,8 +66,8 @@ done
   > "$work/in/ref.log" 2>&1 || { tail -20 "$work/in/ref.log"; fail "reference not written"; }
 
 # A read past the end of a vector is x in the reference, and the proof
-# fails unless that x may take any value (golden_x: dont_care). Such reads
-# are listed with each run, since the proof says nothing about them.
+# ends with no answer unless that x may take any value (golden_x: dont_care).
+# Such reads are listed with each run, since the proof says nothing of them.
 grep '^warning .*pass the end' "$work/in/ref.findings" || true
 
 [[ -f $EQ_STAGES/hints.lec ]] || fail "synthesis stages $EQ_STAGES are missing"
@@ -79,8 +79,9 @@ cp -r "$EQ_STAGES" "$work/in/stages"
 
 # The placed netlist is proved against the synthesized one register by
 # register, and that against the RTL with the stages of synthesis as
-# hints. The hints lead only to the synthesized netlist: a single job from
-# the RTL to the placed netlist found no relation between the registers.
+# hints. A single job from the RTL to the placed netlist passes too, but
+# on a layout fault it searched for 15 minutes and ended with no answer,
+# where the paired job refutes the fault in seconds and names the cell.
 cat > "$work/rtl.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
