@@ -196,6 +196,62 @@ estimate_parasitics -placement
 # ================================================================
 
 repair_timing_helper
+
+# ================================================================
+# Test paths
+# ================================================================
+
+# The functional constraints hold test_mode and scan_en constant and take
+# the resets as asynchronous, so nothing above sees the slew on those nets
+# or the shift mode's hold and removal from scan_en, rst_n and presetn.
+# One pass with test_mode at 1 and those inputs timed on clk repairs them,
+# and its cells are kept from later repair, which can't see why they are
+# there. The functional constraints are then read again.
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] 1
+}
+
+set test_inputs [get_ports {scan_en rst_n presetn}]
+unset_case_analysis [get_ports {test_mode scan_en}]
+unset_path_exceptions -hold -from $reset_in -to [all_registers -async_pins]
+repair_design
+set_case_analysis 1 [get_ports test_mode]
+set_input_delay {*}$clk_ref -min 0 $test_inputs
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# every input port meets a buffer first
+foreach port [get_ports -filter "direction == input"] {
+  set net [[ord::get_db_block] findNet [get_full_name $port]]
+  if {$net eq "NULL" || [get_full_name $port] in {clk pclk}} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
+  }
+}
+
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend kept [$inst getName]
+  }
+}
+utl::info FLW 941 "[llength $kept] cells for the test paths and port buffers kept from later repair"
+if {$kept ne {}} {
+  set_dont_touch [get_cells $kept]
+}
+
+unset_case_analysis [get_ports test_mode]
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
