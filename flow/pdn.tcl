@@ -56,8 +56,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # Above M6 the default via arrays break the kit's cut spacing, so the
 # stacks get the cut pitches that pass: 0.34 by 0.08 up through V6 to
-# M8, and 0.114 between M8 and M9.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# M8, and 0.114 between M8 and M9. Six rows keep the M6 and M7 pads of
+# the stack 0.45 um tall, under the deck's 0.64 um (M6.W.2); a full
+# M8 strap's width made them 1.57 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ================================================================
