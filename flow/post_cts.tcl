@@ -136,6 +136,7 @@ foreach net $tree_nets {
 
 set far_master  [[ord::get_db] findMaster $sram_far_cell]
 set near_master [[ord::get_db] findMaster $sram_near_cell]
+set sram_jobs {}
 foreach entry $sram_clock_pins {
   lassign $entry inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -151,7 +152,20 @@ foreach entry $sram_clock_pins {
   $iterm connect $pin_net
   set near [sram_new_buffer $block $near_master ${name}_near $x $y $link_net $pin_net]
   set far  [sram_new_buffer $block $far_master ${name}_far $x $y {} $link_net]
+  sram_hang $far [sram_pick $candidates $target $x $y 0 {}]
+  lappend sram_jobs [list $inst_name $pin_name $near $far $target]
+}
 
+# A pin in a channel closed to cells leaves its buffer the nearest free
+# row, up to 45 um away, so the buffers beside the pins are legalized
+# before the picks are measured.
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+foreach job $sram_jobs {
+  lassign $job inst_name pin_name near far target
+  lassign [sram_iterm_xy [$near findITerm A]] x y
   set candidate [sram_pick $candidates $target $x $y 0 {}]
   set tried {}
   set best $candidate
@@ -215,7 +229,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set test_inputs [get_ports {scan_en rst_n presetn}]
 unset_case_analysis [get_ports {test_mode scan_en}]
 unset_path_exceptions -hold -from $reset_in -to [all_registers -async_pins]
-repair_design
+repair_design -slew_margin 25
 set_case_analysis 1 [get_ports test_mode]
 set_input_delay {*}$clk_ref -min 0 $test_inputs
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
