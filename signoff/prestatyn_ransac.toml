@@ -7,10 +7,14 @@ include = "signoff/prestatyn_ransac.limits.toml"
 design  = "design.json"
 patience = 3
 
+# the flow's build folder; another one is given with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/prestatyn_ransac/base/1_2_yosys.v"
-def   = "build/flow/results/asap7/prestatyn_ransac/base/6_final.def"
-gds   = "build/flow/results/asap7/prestatyn_ransac/base/6_final.gds"
+synth = "$flow/results/asap7/prestatyn_ransac/base/1_2_yosys.v"
+def   = "$flow/results/asap7/prestatyn_ransac/base/6_final.def"
+gds   = "$flow/results/asap7/prestatyn_ransac/base/6_final.gds"
 
 # ------------------------------------------------------------------
 # modes
