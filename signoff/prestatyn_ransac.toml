@@ -144,6 +144,18 @@ from   = ["u_cdc.command_*", "u_cdc.held_*"]
 reason = "command and response words held stable while the request or acknowledge is up"
 
 # ------------------------------------------------------------------
+# registers that synthesis simplified from reachable states
+# ------------------------------------------------------------------
+
+# A truncation flag is set only once the record count has reached 1,024,
+# and synthesis uses that to simplify the flags' next state. From a start
+# state that reset never reaches (flag set, count below 1,024) the netlist
+# and the RTL differ; the equivalence proof from reset shows them equal.
+[[retimed]]
+registers = ["u_load.buffer_trunc*", "u_load.prob_trunc"]
+reason    = "synthesis simplifies the truncation flags with the reachable states of the record count"
+
+# ------------------------------------------------------------------
 # structure
 # ------------------------------------------------------------------
 
