@@ -43,8 +43,10 @@ export DONT_USE_CELLS
 # Floorplan
 # ================================================================
 
-# outline from the synthesized area, written by flow/outline.py
-include $(FLOW_BUILD)/outline.mk
+# Outline fixed at RTL freeze from flow/outline.py on the frozen netlist:
+# 61,964 cells, 12,241.3 um2 of macros, 51.8% of a 410.40 x 102.60 um core.
+export DIE_AREA  = 0 0 414.720 106.920
+export CORE_AREA = 2.160 2.160 412.560 104.760
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export MACRO_PLACE_HALO    = 2 2
