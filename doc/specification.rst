@@ -408,41 +408,80 @@ east in data-flow order.
    Scoring and load     scoring datapath beside the east banks; load unit under the corr_*
                         pins on the north edge
    East macros          16 correspondence macros in two rows flush with the north and south
-                        edges, one buffer per row
+                        edges, buffer 0 on the north row and buffer 1 on the south row
    ===================  =================================================================
 
-The outline is fixed at RTL freeze from the measured standard-cell area at 52%
-utilization, rounded up to the row and track grid. The 64x256 macros are
-46.8 um tall, so two of them stacked need a core at least 93.6 um tall.
+In each east bank the 256x64 macro faces east and the 256x32 macro faces
+west, so the two share one 6.48 um pin channel. Channels narrower than 14 um
+get a placement blockage and no rows, since such rows get no tap cells.
+
+The outline was fixed at RTL freeze from the synthesized area of the frozen
+netlist, with every flop counted at the size of its scan twin, at 52%
+utilization, and rounded to the row and track grid. The figures are given
+below.
+
+.. table:: Outline at RTL freeze
+
+   ===============================  ==========================
+   Item                             Value
+   ===============================  ==========================
+   synthesized cells                61,964
+   cell area, scan flops included   9,557.0 um2 (8,718.5 + 838.5)
+   macro area                       12,241.3 um2
+   core                             410.40 x 102.60 um
+   die                              414.72 x 106.92 um
+   utilization of the sized core    51.8%
+   ===============================  ==========================
 
 7 Clock tree
 ============
 
-``clk`` enters at the middle of the west edge. A trunk carries it to the
-centre of the strip, where it splits into a balanced binary trunk that reaches
-eight taps along the centre line at equal wire length and buffer count. Each
-tap drives a local tree for its stretch of the strip. A trunk driven from one
-end would differ by about 120 ps between its first and last taps, over the
-80 ps skew limit. The SRAM clock pins hang on the register tree at the tap
-that serves their address and read-data registers, with a lead of 20 to 30 ps
-on the latest of those registers. The targets are at most 300 ps of insertion
-delay and 60 ps of skew, against limits of 350 ps and 80 ps.
+``clk`` enters at the middle of the west edge. The plan's designed trunk, a
+balanced binary trunk from the strip's centre to eight taps, was built and
+dropped: the four clock gates each drive one large subtree (the solver's gate
+alone drives 6,740 registers, 254 to 261 ps below the gate, against 86 to
+105 ps under a tap), the trunk took about 250 ps to reach its taps, and hold
+repair then needed 14,218 buffers. The tree is the tree builder's, bounded to
+40 ps of skew, with SLVT buffers. In LVT it reached 355 ps of insertion and
+85 ps of skew at the slow corner, over both limits.
+
+The tree builder puts SRAM clock pins on a branch of their own, which clocked
+the west SRAMs up to 200 ps ahead of their registers and the far east banks up
+to 152 ps behind. The SRAM clock pins are therefore taken off the clock net
+before the tree is built and hung on the register tree afterwards, each
+through two buffers that aim at a lead of 25 ps on the SRAM's latest
+interface register. ``pclk`` reaches the APB registers through the test
+clock mux in the west band.
 
 8 Power grid
 ============
 
-M1 and M2 carry the rails. Signals route on M1 to M7, and M8 and M9 carry
-power only. Straps run on M5 over the rows and across each macro's M4 supply
-pins, and on M8 and M9 over the whole core, with the block's supply pins on M9.
-The east end draws 32 mW of the assumed 43 mW of SRAM power in about a quarter
-of the core, so its straps are denser. The target is 2% static drop against
-the 3% limit.
+M1 and M2 carry the rails. Signals route on M2 to M7, and M8 and M9 carry
+power only. Straps run on M5 at a 5.4 um pitch over the rows and across each
+macro's M4 supply pins, on M8 at a 10.8 um pitch and on M9 at 21.6 um over the
+whole core, with the block's supply pins on M9. The east end draws 32 mW of
+the assumed 43 mW of SRAM power in about a quarter of the core, so a second
+set of M9 straps halves the pitch over the east banks. The via stacks from M5
+to M8 are limited to six rows, so that their M6 and M7 pads stay within the
+kit's 0.64 um width rule.
 
 9 Test
 ======
 
 Scan replaces every register except the four reset synchronizer flops and
-forms 12 chains, balanced within 10%, stitched by placement. Clock gates are
-the kit's ICG cells with their test enable tied to ``scan_en``. The solver,
-scoring pipeline, ranking network and load unit each have a clock gate enabled
-by their own activity or by their domain's reset.
+forms 12 chains of 958 to 959 flops, stitched by placement, with
+``scan_in`` and ``scan_out`` on the west edge. No chain ends on a
+synchronizer's first stage, which is always followed by its own second stage.
+Clock gates are the kit's ICG cells with their test enable tied to
+``scan_en``. The solver, scoring pipeline, ranking network and load unit each
+have a clock gate enabled by their own activity, by the requests that wake
+them, and by their domain's reset. In test mode the reset synchronizers are
+bypassed through a select built from kit cells, so that synthesis cannot merge
+the reset pin into the functional reset path.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit 3f06f3a, which fixes the outline in the flow
+settings; the RTL itself last changed at commit 2c98423. After freeze every RTL change needs a reason from a report, a review or a
+failing test, named in its commit message.
