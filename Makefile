@@ -31,7 +31,7 @@ unit:
 	  echo "== $$script"; bash $$script; done
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(SO_BUILD)/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SO_BUILD)/bench
 
 # ================================================================
 # Generated files

@@ -16,7 +16,8 @@ lead of about 25 ps on the SRAM's latest interface register. With LVT
 buffers the routed tree reached 355 ps of insertion and 85 ps of skew at the
 slow corner; in SLVT it came to 290 ps and 63 ps (188 ps and 46 ps at the
 fast corner). The designed trunk of the plan, a balanced binary trunk from
-the strip's centre to eight taps, was tried and not completed.
+the strip's centre to its taps, was built to seven taps and dropped, as the
+specification's section on the clock tree explains.
 
 .. code-block:: text
 
