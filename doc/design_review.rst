@@ -42,10 +42,11 @@ result where it has run.
    |      | lower-index rule.                        |          |                                      | and invalid hypotheses with    |
    |      |                                          |          |                                      | high counts.                   |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
-   | R5   | A clock gate closed at power-up keeps    | high     | Every clock gate is open while its   | Every bench run starts from a  |
-   |      | its registers unknown through the whole  |          | domain is in reset.                  | random state with all four     |
-   |      | reset.                                   |          |                                      | gates; the four-state and      |
-   |      |                                          |          |                                      | gate-level runs are open.      |
+   | R5   | A clock gate closed at power-up keeps    | high     | Every clock gate is open while its   | Four-state reset check passes  |
+   |      | its registers unknown through the whole  |          | domain is in reset.                  | (it fails on an unreset        |
+   |      | reset.                                   |          |                                      | register); sign-off gatesim    |
+   |      |                                          |          |                                      | passes from three random       |
+   |      |                                          |          |                                      | starts and all ones (r05).     |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
    | R6   | corr_last on beats 1 to 4 gives N below  | high     | A problem of fewer than four records | Bench run formats passes.      |
    |      | 4, and the sampler never finds four      |          | returns a zero pose with too_few.    |                                |
@@ -63,25 +64,28 @@ result where it has run.
    |      | to three edges into a reset.             |          | pose_valid and apb_pready are gated  | reset_both pass.               |
    |      |                                          |          | by the synchronized reset.           |                                |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
-   | R9   | A clock trunk driven from one end        | high     | A balanced binary trunk runs from    | Clock skew and insertion       |
-   |      | differs by about 120 ps between its      |          | the strip's centre to eight taps.    | script at both corners, after  |
-   |      | first and last taps.                     |          |                                      | routing.                       |
+   | R9   | A clock trunk driven from one end        | high     | A balanced binary trunk runs from    | The designed trunk was built   |
+   |      | differs by about 120 ps between its      |          | the strip's centre to eight taps.    | and dropped; the tree check    |
+   |      | first and last taps.                     |          |                                      | passes at both corners: 291.3  |
+   |      |                                          |          |                                      | ps insertion, 72.7 ps skew at  |
+   |      |                                          |          |                                      | SS (r05).                      |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
-   | R10  | A 50 ps SRAM clock lead plus 60 ps of    | medium   | The lead is 20 to 30 ps, and each    | Per-macro clock report at both |
-   |      | register spread puts an SRAM 110 ps from |          | SRAM's interface registers sit on    | corners, after routing.        |
-   |      | its latest interface register.           |          | the SRAM's tap.                      |                                |
+   | R10  | A 50 ps SRAM clock lead plus 60 ps of    | medium   | The lead is 20 to 30 ps, and each    | Per-macro clock check passes   |
+   |      | register spread puts an SRAM 110 ps from |          | SRAM's interface registers sit on    | at both corners; worst SRAM    |
+   |      | its latest interface register.           |          | the SRAM's tap.                      | 57.8 ps from its registers at  |
+   |      |                                          |          |                                      | SS (r05).                      |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
-   | R11  | irq timed on clk but driven from a pclk  | medium   | The interrupt status and enable are  | Sign-off port budget of irq;   |
-   |      | register leaves -30 ps before any logic. |          | held in the clk domain, and irq      | early sign-off passes the      |
-   |      |                                          |          | comes from a clk register.           | constraint.                    |
+   | R11  | irq timed on clk but driven from a pclk  | medium   | The interrupt status and enable are  | Sign-off slack and clocks      |
+   |      | register leaves -30 ps before any logic. |          | held in the clk domain, and irq      | pass, port budgets included    |
+   |      |                                          |          | comes from a clk register.           | (r05).                         |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
-   | R12  | 6,500 + 12,241 um2 on a 375 x 94 um core | low      | The outline is derived from the      | Floorplan check in CI passes.  |
-   |      | is 53.2%, not 52%.                       |          | measured area at 52% and rounded to  |                                |
-   |      |                                          |          | the row and track grid.              |                                |
+   | R12  | 6,500 + 12,241 um2 on a 375 x 94 um core | low      | The outline is derived from the      | Outline fixed at 51.8% of the  |
+   |      | is 53.2%, not 52%.                       |          | measured area at 52% and rounded to  | core; floorplan check passes   |
+   |      |                                          |          | the row and track grid.              | (r05).                         |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
-   | S1   | In test mode the APB and core registers  | high     | The shift mode times capture as      | Sign-off timing of mode shift  |
-   |      | share clk through two trees, and a       |          | well: test_mode = 1, scan_en free,   | at both corners, after         |
-   |      | capture path from the APB tree into a    |          | no crossing exceptions.              | routing.                       |
+   | S1   | In test mode the APB and core registers  | high     | The shift mode times capture as      | Sign-off slack passes in mode  |
+   |      | share clk through two trees, and a       |          | well: test_mode = 1, scan_en free,   | shift at SS, TT and FF: worst  |
+   |      | capture path from the APB tree into a    |          | no crossing exceptions.              | hold +7.0 ps (r05).            |
    |      | core synchronizer is hold-checked in no  |          |                                      |                                |
    |      | mode.                                    |          |                                      |                                |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+

@@ -1,0 +1,45 @@
+..
+   ------------------------------------------------------------------
+   README.rst
+   Table of the implementation runs
+   ------------------------------------------------------------------
+
+=====================
+PRESTATYN-RANSAC runs
+=====================
+
+Each run that decided something has a record beside this table. Slacks are
+the worst at the slow corner of the functional mode unless the column says
+otherwise, and from sign-off where the run reached it. A dash marks a figure
+the run did not reach.
+
+.. table:: Runs
+
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | Run | Commit  | NUM_HYP | Stage reached  | WNS (ps)   | TNS | Hold (ps)  | Overflow     | DRC      | Area           |
+   +=====+=========+=========+================+============+=====+============+==============+==========+================+
+   | r01 | 10b8e9e | 64      | placement      | +55.3      | 0   | -          | 0.0997       | -        | 66,206 cells   |
+   |     |         |         |                | (ideal     |     |            | (placement)  |          | synthesized    |
+   |     |         |         |                | clocks)    |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r02 | afc2941 | 32      | synthesis      | +2         | -   | -          | -            | -        | 62,015 cells   |
+   |     |         |         |                | (estimate) |     |            |              |          | synthesized    |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r03 | afc2941 | 32      | bench,         | -          | -   | -          | -            | -        | -              |
+   |     |         |         | coverage,      |            |     |            |              |          |                |
+   |     |         |         | mutants        |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r04 | 336e41e | 32      | full sign-off  | +33.4      | 0   | -43.8      | 51 edges     | 331      | 10,294 um2     |
+   |     |         |         |                |            |     | (shift     | (global      | (M6.W.2) | cells          |
+   |     |         |         |                |            |     | removal)   | route)       |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r05 | 768f0b2 | 32      | full sign-off  | +59.9      | 0   | +7.0       | 87 edges, 92 | 0        | 10,346 um2     |
+   |     |         |         |                |            |     | (shift FF) | tracks       |          | cells, 53.9%   |
+   |     |         |         |                |            |     |            | (global      |          |                |
+   |     |         |         |                |            |     |            | route); 0    |          |                |
+   |     |         |         |                |            |     |            | router       |          |                |
+   |     |         |         |                |            |     |            | violations   |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+
+The sign-off figures of r05 are recorded in ``signoff.csv`` beside this
+table, written by the sign-off command's ``--record``.
