@@ -6,7 +6,7 @@
 kind = "block"
 kit  = "asap7"
 
-# ceiling at twice the planned 50,000 cells
+# ceiling on standard cells, about 50,000 estimated
 cells = 100000
 
 [timing]
@@ -85,7 +85,13 @@ top_supply_layer = "M9"
 [power]
 macro_mw = { fakeram_256x64 = 2.5, fakeram7_256x32 = 1.5, fakeram7_64x256 = 4.0 }
 
-# sustained run, printed as 'FIGURE cycles_per_problem N'
+# sustained run, printed as 'FIGURE cycles_per_problem N':
+# 90,000 + 1,000 per hypothesis at NUM_HYP = 32
 [[goal]]
 figure = "bench_cycles_per_problem"
-max    = 154000
+max    = 122000
+
+# outline fixed at RTL freeze, 414.72 x 106.92 um die
+[[goal]]
+figure = "die_area_um2"
+max    = 44342

@@ -163,13 +163,3 @@ reason    = "synthesis simplifies the truncation flags with the reachable states
 what   = "unread_input"
 names  = ["apb_penable"]
 reason = "the APB slave captures on PSEL and always inserts a wait state, so PENABLE carries no information"
-
-# ------------------------------------------------------------------
-# goals
-# ------------------------------------------------------------------
-
-# The requirement is 90,000 + 1,000 cycles per hypothesis, at most
-# 154,000: 122,000 at NUM_HYP = 32.
-[[goal]]
-figure = "bench_cycles_per_problem"
-max    = 122000
