@@ -87,7 +87,7 @@ tools named in `tools/README.rst`.
 
 | Folder | Content |
 |---|---|
-| doc/ | specification, interface specification, review table |
+| doc/ | specification, interface specification, integration notes, review table |
 | rtl/ | SystemVerilog, one module per file; rtl/gen holds generated files |
 | model/ | bit-accurate reference model, solver compiler, case generator |
 | tb/ | top-level testbench and SRAM simulation models |
