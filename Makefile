@@ -57,7 +57,7 @@ generated: seeds rom cases
 
 # Flow through global placement, the netlist proof, the early sign-off
 # run and the floorplan and scan targets.
-ci-flow: place eqcheck early
+ci-flow: place equivalence early
 
 ci: generated test ci-flow
 
@@ -65,9 +65,12 @@ ci: generated test ci-flow
 # Sign-off
 # ================================================================
 
-# The sign-off command first, then the project's own checks of what it
-# does not measure: reset states, scan chains, clock windows and the
-# floorplan targets.
+# The layout through its ECO stage, the sign-off command, then the
+# project's own checks of what it does not measure: reset states, scan
+# chains, clock windows and the floorplan targets.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: final
-	$(SIGNOFF) run $(CONFIG) --out $(SO_BUILD)/prestatyn_ransac
+	$(SIGNOFF) run $(CONFIG) --out $(SO_BUILD)/prestatyn_ransac $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory xcheck scan-check clock-check floorplan-check

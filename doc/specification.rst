@@ -14,7 +14,10 @@ PRESTATYN-RANSAC block specification
 PRESTATYN-RANSAC computes the absolute pose of a headset camera from up to
 1,024 2D-3D correspondences. It relocalizes the camera against the local map
 and has one instance in the SoC. It is one flat ASAP7 block, ``prestatyn_ransac``,
-clocked at 900 MHz, with 20 SRAM macros and about 50,000 standard cells.
+clocked at 900 MHz, with 20 SRAM macros and 61,964 standard cells in the
+frozen netlist. The plan estimated about 50,000 cells from the data path
+before the RTL existed. The solver's register file and sequence ROM, sized
+later by the compiled programs, account for most of the difference (section 5).
 
 A problem arrives on the north edge from the feature matcher and is written
 into one of two correspondence buffers. While it is solved, the next problem
@@ -478,6 +481,21 @@ have a clock gate enabled by their own activity, by the requests that wake
 them, and by their domain's reset. In test mode the reset synchronizers are
 bypassed through a select built from kit cells, so that synthesis cannot merge
 the reset pin into the functional reset path.
+
+``scan_en`` reaches its 11,506 loads through a buffer tree built after global
+placement by recursive bisection of the loads: leaves of at most 24 loads
+within 40 um, upper levels of at most eight nodes, each level spanning at most
+twice the level below and never more than 160 um, and repeaters every 100 um
+from the port to the root. ``test_mode`` has a tree of the same kind. The tree
+is sized for the 10 ns shift clock at the slow corner and kept from later
+repair, because the functional constraints hold both inputs constant and the
+repair steps then see no slew on them. Its placement estimate is at most
+132 ps, and no pin of the routed tree comes near the 320 ps limit. Hold in
+shift mode is repaired on the port net ahead of the tree.
+
+Changes that remain after routing are made by the ECO stage (``make eco``),
+which resizes, swaps or buffers only the cells and nets named in its script,
+routes the touched nets again and hands the database to the final report.
 
 10 RTL freeze
 =============

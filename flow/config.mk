@@ -73,6 +73,7 @@ export PLACE_PINS_ARGS               = -exclude right:*
 # Repair
 # ================================================================
 
+export PRE_RESIZE_TCL      = $(PROJECT_ROOT)/flow/scan_tree.tcl
 export POST_RESIZE_TCL     = $(PROJECT_ROOT)/flow/repair.tcl
 export TNS_END_PERCENT     = 100
 export SETUP_SLACK_MARGIN  = 0
@@ -98,7 +99,8 @@ export POST_CTS_TCL        = $(PROJECT_ROOT)/flow/post_cts.tcl
 export FLOW_SDC            = $(SDC_FILE)
 
 # ================================================================
-# Routing and final report
+# Routing, ECO and final report
 # ================================================================
 
-export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final.tcl
+export POST_DENSITY_FILL_TCL = $(PROJECT_ROOT)/flow/eco.tcl
+export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/final.tcl

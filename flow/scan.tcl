@@ -199,6 +199,14 @@ proc scan_stitch {} {
     incr chain
   }
 
+  # The loads of scan_en and test_mode are marked, so that scan_tree.tcl
+  # can tell them from the repeaters that placement adds.
+  foreach port {scan_en test_mode} {
+    foreach iterm [[scan_port_net $port] getITerms] {
+      odb::dbBoolProperty_create [$iterm getInst] scan_tree_load 1
+    }
+  }
+
   set longest  [tcl::mathfunc::max {*}$sizes]
   set shortest [tcl::mathfunc::min {*}$sizes]
   utl::info FLW 922 "scan: $total flops in $::scan_chains chains of $shortest to $longest"
