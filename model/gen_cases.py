@@ -27,7 +27,7 @@ from pathlib import Path
 
 import numpy as np
 
-from model import load, rank, ransac, scenes
+from model import load, rank, ransac, sampler, scenes
 from model.solver.builder import to_float
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -195,10 +195,57 @@ def ranking_cases():
         assert result.winner_valid and not all(valid), case.name
         assert any(not flag for flag in valid[:result.winner]), case.name
 
-    return [
+    cases = [
         Case("ranking_ties", scene_records(exact), scene=exact, expect=ties),
         Case("ranking_invalid", records, expect=invalid_lose),
     ]
+
+    # A lone sound hypothesis wins from the middle of each half of the batch.
+    # Its first-round count alone keeps it, so a count that lands on another
+    # position changes the winner; position 10 also holds a survivor in the
+    # second round.
+    lone = scenes.make_scene(510, count=32, outlier_share=0.5, noise=NOISE)
+    for winner in (10, 24):
+        seed = lone_winner_seed(lone, winner)
+        cases.append(Case(f"ranking_winner_{winner}", scene_records(lone), seed=seed, scene=lone,
+                          expect=kept_by_own_count))
+    return cases
+
+
+def sound_hypotheses(scene, seed):
+    """Hypotheses whose three P3P samples are all scene inliers."""
+    quads = sampler.quads(seed, len(scene), ransac.NUM_HYP)
+    return [hyp for hyp, quad in enumerate(quads) if all(scene.inlier[index] for index in quad[:3])]
+
+
+def own_count_needed(result):
+    """The winner would be cut in round one with the last hypothesis's count."""
+    bits = ransac.NUM_HYP.bit_length() - 1
+    alive = 1 << (bits + 9)
+    first = result.history[0]
+    counts = {rank.key_fields(key, bits)["hyp"]: rank.key_fields(key, bits) for key in first}
+    moved = rank.make_key(1, counts[result.winner]["valid"], counts[ransac.NUM_HYP - 1]["count"],
+                          result.winner, bits)
+    return moved < (first[ransac.NUM_HYP // 2] | alive)
+
+
+def lone_winner_seed(scene, winner):
+    """First SEED whose only sound hypothesis is the given one, and wins."""
+    records = scene_records(scene)
+    for seed in range(1, 4000):
+        if sound_hypotheses(scene, seed) != [winner]:
+            continue
+        trial = ransac.solve_records(records, seed=seed)
+        if trial.winner == winner and trial.status == ransac.ST_REFINED and own_count_needed(trial):
+            return seed
+    raise SystemExit(f"no SEED gives a lone winner at hypothesis {winner}")
+
+
+def kept_by_own_count(case, result):
+    assert case.name == f"ranking_winner_{result.winner}", case.name
+    assert sound_hypotheses(case.scene, case.seed) == [result.winner], case.name
+    assert own_count_needed(result), case.name
+    accurate(case, result)
 
 
 def degenerate_cases():

@@ -88,6 +88,15 @@ module prestatyn_ransac_tb;
   logic        irq;
   logic [11:0] scan_out;
 
+  // With test_mode at 1 the design runs its APB side on clk, so the APB
+  // master follows it there and pclk can be held low.
+  logic        test_mode     = 1'b0;
+  bit          pclk_held     = 1'b0;
+  real         apb_period_ns = PCLK_NS;
+  wire         apb_clock;
+
+  assign apb_clock = test_mode ? clk : pclk;
+
   // Every input reaches the design 50 ps after the bench drives it, as a
   // sender's clock-to-output delay would. The simulator may otherwise let
   // a register take a value that the bench drives in the same time step as
@@ -139,14 +148,14 @@ module prestatyn_ransac_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .irq         (irq),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_en     (1'b0),
     .scan_in     (12'h000),
     .scan_out    (scan_out)
   );
 
   ransac_tb_apb apb (
-    .pclk    (pclk),
+    .pclk    (apb_clock),
     .presetn (presetn),
     .psel    (apb_psel),
     .penable (apb_penable),
@@ -711,9 +720,50 @@ module prestatyn_ransac_tb;
     check(data == THRESH_RESET, $sformatf("THRESH reads %h after core reset", data));
   endtask
 
-  // pclk cycles from the setup phase to completion of the last access
+  // Accesses on the test clock. test_mode changes only while clk and pclk
+  // are both low, so that neither the design's clock mux nor the master
+  // sees a false edge, and pclk stays low throughout.
+  task automatic registers_on_test_clock();
+    logic [31:0] seed_value;
+    logic [31:0] thresh_value;
+    wait_idle();
+    pclk_held = 1'b1;
+    if (pclk) begin
+      @(negedge pclk);
+    end
+    @(negedge clk);
+    test_mode     = 1'b1;
+    apb_period_ns = period_ns;
+    wait_cycles(4);
+
+    expect_reg(ADDR_ID, ID_VALUE);
+    $display("INFO register read on the test clock takes %0d clk cycles", access_cycles());
+    expect_reg(ADDR_VERSION, {24'h000100, 8'(ransac_pkg::NUM_HYP)});
+    seed_value   = $urandom;
+    thresh_value = {shadow_thresh[31:8], 8'(seed_value)} & THRESH_MASK;
+    write_reg(ADDR_SEED, seed_value);
+    write_reg(ADDR_THRESH, seed_value, 4'b0001);
+    expect_reg(ADDR_SEED, seed_value);
+    expect_reg(ADDR_THRESH, thresh_value);
+    expect_error(1'b1, 12'h028);
+    check(pclk == 1'b0, "pclk toggled while it was held");
+
+    // back on pclk, the values written on the test clock remain
+    @(negedge clk);
+    test_mode     = 1'b0;
+    apb_period_ns = PCLK_NS;
+    pclk_held     = 1'b0;
+    expect_reg(ADDR_SEED, seed_value);
+    expect_reg(ADDR_THRESH, thresh_value);
+    write_reg(ADDR_SEED, shadow_seed);
+    write_reg(ADDR_THRESH, shadow_thresh);
+    expect_reg(ADDR_SEED, shadow_seed);
+    expect_reg(ADDR_THRESH, shadow_thresh);
+  endtask
+
+  // APB clock cycles from the setup phase to completion of the last access
   function automatic int access_cycles();
-    return int'((apb.end_ns - apb.start_ns) / PCLK_NS + 0.5);
+    return int'((apb.end_ns - apb.start_ns) / apb_period_ns + 0.5);
   endfunction
 
   // ------------------------------------------------------------------
@@ -1083,6 +1133,9 @@ module prestatyn_ransac_tb;
     access_after_core_reset();
     expect_reset_values();
     check(irq == 1'b0, "irq high after core reset");
+
+    registers_on_test_clock();
+    expect_reset_values();
   endtask
 
   task automatic test_backpressure();
@@ -1216,7 +1269,12 @@ module prestatyn_ransac_tb;
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(pclk_phase_ns);
-        forever #(PCLK_NS / 2.0) pclk = ~pclk;
+        forever begin
+          #(PCLK_NS / 2.0);
+          if (pclk || !pclk_held) begin
+            pclk = ~pclk;
+          end
+        end
       end
     join_none
 
@@ -1245,7 +1303,8 @@ module prestatyn_ransac_tb;
       "geometry":     run_cases('{"geometry_translation", "geometry_depth", "geometry_corners"}, 0);
       "formats":      run_cases('{"formats_last_1", "formats_last_2", "formats_last_3", "formats_last_4",
                                   "formats_last_5", "formats_last_6", "formats_1023", "formats_1025"}, 20);
-      "ranking":      run_cases('{"ranking_ties", "ranking_invalid"}, 0);
+      "ranking":      run_cases('{"ranking_ties", "ranking_invalid", "ranking_winner_10",
+                                  "ranking_winner_24"}, 0);
       "degenerate":   run_cases('{"degenerate_collinear", "degenerate_duplicate", "degenerate_two",
                                   "degenerate_centre"}, 0);
       "lists":        test_lists();
