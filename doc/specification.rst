@@ -501,5 +501,20 @@ routes the touched nets again and hands the database to the final report.
 =============
 
 The RTL is frozen at commit 3f06f3a, which fixes the outline in the flow
-settings; the RTL itself last changed at commit 2c98423. After freeze every RTL change needs a reason from a report, a review or a
-failing test, named in its commit message.
+settings. The RTL itself last changed before freeze at commit 2c98423. After
+freeze every RTL change needs a reason from a report, a review or a failing
+test, named in its commit message. The changes after freeze are listed below.
+
+.. table:: RTL changes after freeze
+
+   ==========================  ===============================================================
+   Unit                        Change and reason
+   ==========================  ===============================================================
+   ransac_solver_hypwr         The hypothesis write enable counts as busy, so the solver's
+                               clock gate gives it the edge that clears it. Before, the enable
+                               stayed high while the gate was closed, and the hypothesis
+                               macros were written again every cycle of the rounds and the
+                               inlier pass (12,900 writes for 128 hypotheses in the workload
+                               run). The SRAM model's check for repeated writes fails on the
+                               old RTL in every testbench run.
+   ==========================  ===============================================================

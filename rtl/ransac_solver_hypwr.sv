@@ -90,6 +90,8 @@ module ransac_solver_hypwr
     end
   end
 
-  assign busy = |stage;
+  // The write enable counts as busy, so that the gated clock gives it the
+  // edge that clears it.
+  assign busy = |stage || hyp_we;
 
 endmodule
