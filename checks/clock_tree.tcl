@@ -12,9 +12,20 @@ set slvt_share_max_pct 35.0
 set utilization_plan   52.0
 set utilization_range  {50.0 60.0}
 
+# Report lines also go to the file CHECK_REPORT names, for the hand-off
+# clock report.
+proc say {text} {
+  puts $text
+  if {[info exists ::env(CHECK_REPORT)]} {
+    set out [open $::env(CHECK_REPORT) a]
+    puts $out $text
+    close $out
+  }
+}
+
 set misses 0
 proc miss {text} {
-  puts "FAIL $text"
+  say "FAIL $text"
   incr ::misses
 }
 
@@ -60,10 +71,11 @@ foreach pin $sinks {
   }
 }
 set skew [expr {$latest - $earliest}]
-puts [format "%-22s %d" clock_sinks [llength $sinks]]
-puts [format "%-22s %.1f ps at %s" insertion_max $latest $latest_pin]
-puts [format "%-22s %.1f ps at %s" insertion_min $earliest $earliest_pin]
-puts [format "%-22s %.1f ps" skew $skew]
+say "Insertion delay and skew of clk at $tag, registers and SRAM clock pins, late arrivals"
+say [format "%-22s %d" clock_sinks [llength $sinks]]
+say [format "%-22s %.1f ps at %s" insertion_max $latest $latest_pin]
+say [format "%-22s %.1f ps at %s" insertion_min $earliest $earliest_pin]
+say [format "%-22s %.1f ps" skew $skew]
 if {$latest > $insertion_max_ps} {
   miss [format "insertion %.1f ps over %.0f ps" $latest $insertion_max_ps]
 }
@@ -117,11 +129,11 @@ set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set hold_pct [expr {100.0 * $hold_area / $cell_area}]
 set slvt_pct [expr {100.0 * $slvt_cells / $cells}]
 set utilization [expr {100.0 * $all_area / $core_area}]
-puts [format "%-22s %d" cells $cells]
-puts [format "%-22s %.1f um2" cell_area $cell_area]
-puts [format "%-22s %.1f um2, %.2f%%" hold_buffers $hold_area $hold_pct]
-puts [format "%-22s %d, %.1f%%" slvt_cells $slvt_cells $slvt_pct]
-puts [format "%-22s %.1f%% (plan %.0f%%)" utilization $utilization $utilization_plan]
+say [format "%-22s %d" cells $cells]
+say [format "%-22s %.1f um2" cell_area $cell_area]
+say [format "%-22s %.1f um2, %.2f%%" hold_buffers $hold_area $hold_pct]
+say [format "%-22s %d, %.1f%%" slvt_cells $slvt_cells $slvt_pct]
+say [format "%-22s %.1f%% (plan %.0f%%)" utilization $utilization $utilization_plan]
 if {$hold_pct >= $hold_share_max_pct} {
   miss [format "hold buffers %.2f%% of cell area, limit %.0f%%" $hold_pct $hold_share_max_pct]
 }
@@ -132,5 +144,5 @@ if {$utilization < [lindex $utilization_range 0] || $utilization > [lindex $util
   miss [format "utilization %.1f%% outside %.0f-%.0f%%" $utilization {*}$utilization_range]
 }
 
-puts "clock tree check ($corner): [expr {$misses ? "FAIL" : "PASS"}]"
+say "clock tree check ($corner): [expr {$misses ? "FAIL" : "PASS"}]"
 exit [expr {$misses ? 1 : 0}]

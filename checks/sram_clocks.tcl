@@ -11,11 +11,24 @@ proc clock_pin_of {pin_name} {
   return "[string range $pin_name 0 [string last / $pin_name]]CLK"
 }
 
-# registers that drive the address, write data and controls
-proc driving_registers {inst_name} {
+# Report lines also go to the file CHECK_REPORT names, for the hand-off
+# clock report.
+proc say {text} {
+  puts $text
+  if {[info exists ::env(CHECK_REPORT)]} {
+    set out [open $::env(CHECK_REPORT) a]
+    puts $out $text
+    close $out
+  }
+}
+
+# registers that drive the input pins matching pattern: address, write
+# data and controls by default
+proc driving_registers {inst_name {pattern *}} {
   set pins {}
   foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] eq "clk"} {
+    set lib_pin [get_property $pin lib_pin_name]
+    if {$lib_pin eq "clk" || ![string match $pattern $lib_pin]} {
       continue
     }
     foreach start [get_fanin -to $pin -startpoints_only -flat] {
@@ -44,7 +57,7 @@ proc capturing_registers {inst_name} {
 
 set srams [sram_instances]
 if {[llength $srams] != 20} {
-  puts "FAIL [llength $srams] SRAMs found, 20 expected"
+  say "FAIL [llength $srams] SRAMs found, 20 expected"
   exit 1
 }
 
@@ -56,15 +69,20 @@ if {[info exists ::env(CHECK_BREAK)]} {
 # Arrivals
 # ================================================================
 
+# Late arrivals in ps. The window counts every driving register, the
+# controls' too, and the address, write data and read data registers
+# are also shown apart.
 set misses 0
-puts [format "%-48s %8s %8s %8s %8s %8s %5s %5s" SRAM clock drv_min drv_max cap_min cap_max lead spread]
+say "SRAM clock arrival against its interface registers at $tag, late arrivals in ps, window $window_ps ps"
+say [format "%-44s %6s %8s %8s %8s %8s %8s %8s %8s %8s %6s %6s" SRAM clock addr_min addr_max wd_min wd_max \
+       rd_min rd_max drv_min drv_max lead spread]
 foreach inst $srams {
   set name [$inst getName]
   set clock [late_arrival $name/clk]
   set drivers  [driving_registers $name]
   set captures [capturing_registers $name]
   if {$drivers eq {} || $captures eq {}} {
-    puts "FAIL $name: [llength $drivers] driving and [llength $captures] capturing registers found"
+    say "FAIL $name: [llength $drivers] driving and [llength $captures] capturing registers found"
     incr misses
     continue
   }
@@ -75,15 +93,22 @@ foreach inst $srams {
   set latest   [tcl::mathfunc::max {*}$all_arrivals]
   set lead     [expr {$latest - $clock}]
   set spread   [expr {max(abs($latest - $clock), abs($clock - $earliest))}]
-  puts [format "%-48s %8.1f %8.1f %8.1f %8.1f %8.1f %5.1f %5.1f" $name $clock \
-          [tcl::mathfunc::min {*}$driver_arrivals] [tcl::mathfunc::max {*}$driver_arrivals] \
-          [tcl::mathfunc::min {*}$capture_arrivals] [tcl::mathfunc::max {*}$capture_arrivals] $lead $spread]
+  set ranges {}
+  foreach group [list [driving_registers $name addr_in*] [driving_registers $name wd_in*] $captures $drivers] {
+    if {$group eq {}} {
+      lappend ranges [format "%8s %8s" - -]
+      continue
+    }
+    set arrivals [lmap pin $group {late_arrival $pin}]
+    lappend ranges [format "%8.1f %8.1f" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  say [format "%-44s %6.1f %s %6.1f %6.1f" [string map {\\ {}} $name] $clock [join $ranges " "] $lead $spread]
   if {$spread > $window_ps} {
-    puts [format "FAIL %s: clock %.1f ps, interface registers %.1f to %.1f ps, over the %.0f ps window" \
+    say [format "FAIL %s: clock %.1f ps, interface registers %.1f to %.1f ps, over the %.0f ps window" \
             $name $clock $earliest $latest $window_ps]
     incr misses
   }
 }
 
-puts "SRAM clock check ($corner): [expr {$misses ? "FAIL" : "PASS"}]"
+say "SRAM clock check ($corner): [expr {$misses ? "FAIL" : "PASS"}]"
 exit [expr {$misses ? 1 : 0}]
