@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# handoff_scan.py
+# Scan chains traced through the final netlist
+# ------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+# Cells a chain may pass through between two flops: buffers and
+# inverters, input A and output Y.
+PASS_CELLS = re.compile(r"^(BUF|INV|CKINV|HB)")
+SCAN_FLOPS = re.compile(r"^SDF")
+
+NAME = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
+INSTANCE = re.compile(r"^\s*(\w+)\s+(" + NAME + r")\s*\((.*)\)\s*$", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(" + NAME + r")?\s*\)")
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "supply0", "supply1"}
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def read_netlist(path):
+    """Cells by instance, and the A and SI pins that each net drives."""
+    with open(path) as source:
+        text = re.sub(r"//[^\n]*", "", source.read())
+    cells = {}
+    loads = defaultdict(list)
+    for statement in text.split(";"):
+        match = INSTANCE.match(statement)
+        if not match or match.group(1) in KEYWORDS:
+            continue
+        master, instance = match.group(1), plain(match.group(2))
+        pins = {pin: plain(net) for pin, net in CONNECTION.findall(match.group(3)) if net}
+        cells[instance] = (master, pins)
+        for pin, net in pins.items():
+            if pin in ("A", "SI"):
+                loads[net].append((instance, pin))
+    return cells, loads
+
+
+def scan_sinks(net, cells, loads, ports):
+    """SI pins and scan output ports that a net reaches through buffers
+    and inverters alone."""
+    sinks, seen, todo = [], set(), [net]
+    while todo:
+        net = todo.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in ports:
+            sinks.append(("port", net))
+        for instance, pin in loads.get(net, []):
+            master, pins = cells[instance]
+            if pin == "SI" and SCAN_FLOPS.match(master):
+                sinks.append(("flop", instance))
+            elif pin == "A" and PASS_CELLS.match(master) and "Y" in pins:
+                todo.append(pins["Y"])
+    return sinks
+
+
+def trace(chain, cells, loads, ports):
+    """Flops from scan_in[chain] to scan_out[chain]. An error names the
+    place where the chain breaks."""
+    flops = []
+    net = f"scan_in[{chain}]"
+    while True:
+        sinks = scan_sinks(net, cells, loads, ports)
+        place = flops[-1] if flops else net
+        if not sinks:
+            raise ValueError(f"chain {chain} does not close: nothing follows {place}")
+        if len(sinks) > 1:
+            names = ", ".join(name for kind, name in sinks[:4])
+            raise ValueError(f"chain {chain} forks after {place}: {names}")
+        kind, name = sinks[0]
+        if kind == "port":
+            if name != f"scan_out[{chain}]":
+                raise ValueError(f"chain {chain} ends on {name}")
+            return flops
+        if name in flops:
+            raise ValueError(f"chain {chain} loops at {name}")
+        flops.append(name)
+        net = cells[name][1].get("QN") or cells[name][1].get("Q")
+        if net is None:
+            raise ValueError(f"chain {chain}: {name} drives no net")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    cells, loads = read_netlist(args.netlist)
+    ports = {f"scan_out[{chain}]" for chain in range(args.chains)}
+    scan_flops = {name for name, (master, pins) in cells.items() if SCAN_FLOPS.match(master)}
+    if not scan_flops:
+        sys.exit(f"scan chains: no scan flops in {args.netlist}")
+
+    chains, errors = [], []
+    for chain in range(args.chains):
+        try:
+            chains.append(trace(chain, cells, loads, ports))
+        except ValueError as error:
+            errors.append(str(error))
+            chains.append([])
+
+    chained = [flop for flops in chains for flop in flops]
+    left = scan_flops - set(chained)
+    if len(chained) != len(set(chained)):
+        errors.append("a flop stands in more than one chain")
+    if left and not errors:
+        errors.append(f"{len(left)} scan flops are in no chain, such as {sorted(left)[0]}")
+    for error in errors:
+        print(f"FAIL {error}")
+    if errors:
+        sys.exit(1)
+
+    lengths = [len(flops) for flops in chains]
+    width = max(len(flops[0]) for flops in chains)
+    with open(args.out, "w") as out:
+        out.write("# ------------------------------------------------------------------\n"
+                  "# prestatyn_ransac_scan_chains.txt\n"
+                  "# Scan chains of the final netlist\n"
+                  "# ------------------------------------------------------------------\n"
+                  "# Generated by 'make handoff' with flow/handoff_scan.py, traced from\n"
+                  "# scan_in[i] to scan_out[i] through the netlist. Each SDFH flop has\n"
+                  "# only QN, so the data inverts at every stage.\n"
+                  f"# {len(chains)} chains, {len(chained)} flops, {min(lengths)} to {max(lengths)} a chain\n\n")
+        out.write(f"{'chain':<6} {'length':>6}  {'first flop':<{width}}  last flop\n")
+        for chain, flops in enumerate(chains):
+            out.write(f"{chain:<6} {len(flops):>6}  {flops[0]:<{width}}  {flops[-1]}\n")
+    print(f"scan chains: {len(chains)} chains, {len(chained)} flops, {min(lengths)} to {max(lengths)} a chain")
+
+
+if __name__ == "__main__":
+    main()
