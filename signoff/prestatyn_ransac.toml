@@ -163,3 +163,25 @@ reason    = "synthesis simplifies the truncation flags with the reachable states
 what   = "unread_input"
 names  = ["apb_penable"]
 reason = "the APB slave captures on PSEL and always inserts a wait state, so PENABLE carries no information"
+
+# ------------------------------------------------------------------
+# hand-off views
+# ------------------------------------------------------------------
+
+# The committed LEF abstract and timing models equal those that
+# 'make handoff' builds from the final layout.
+[[rebuilt]]
+committed = "views/prestatyn_ransac.lef"
+built     = "build/handoff/prestatyn_ransac.lef"
+
+[[rebuilt]]
+committed = "views/prestatyn_ransac_SS.lib"
+built     = "build/handoff/prestatyn_ransac_SS.lib"
+
+[[rebuilt]]
+committed = "views/prestatyn_ransac_TT.lib"
+built     = "build/handoff/prestatyn_ransac_TT.lib"
+
+[[rebuilt]]
+committed = "views/prestatyn_ransac_FF.lib"
+built     = "build/handoff/prestatyn_ransac_FF.lib"
