@@ -12,6 +12,7 @@ SO_BUILD   := build/signoff
 .DEFAULT_GOAL := test
 
 include flow/Makefile.inc
+include flow/handoff.mk
 include tools/xcheck.mk
 include tools/scan.mk
 
@@ -65,12 +66,14 @@ ci: generated test ci-flow
 # Sign-off
 # ================================================================
 
-# The layout through its ECO stage, the sign-off command, then the
-# project's own checks of what it does not measure: reset states, scan
-# chains, clock windows and the floorplan targets.
+# The layout through its ECO stage and the hand-off views, which the
+# sign-off command compares with the committed ones, then the project's
+# own checks of what it does not measure: reset states, scan chains,
+# clock windows and the floorplan targets.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: final
+	$(MAKE) --no-print-directory -j 4 handoff
 	$(SIGNOFF) run $(CONFIG) --out $(SO_BUILD)/prestatyn_ransac $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory xcheck scan-check clock-check floorplan-check
