@@ -14,9 +14,9 @@ PRESTATYN-RANSAC block specification
 PRESTATYN-RANSAC computes the absolute pose of a headset camera from up to
 1,024 2D-3D correspondences. It relocalizes the camera against the local map
 and has one instance in the SoC. It is one flat ASAP7 block, ``prestatyn_ransac``,
-clocked at 900 MHz, with 20 SRAM macros and 61,964 standard cells in the
-frozen netlist. The plan estimated about 50,000 cells from the data path
-before the RTL existed. The solver's register file and sequence ROM, sized
+clocked at 900 MHz, with 20 SRAM macros and 61,356 standard cells in the
+synthesized netlist of the signed-off layout (61,964 at RTL freeze). The plan
+estimated about 50,000 cells from the data path before the RTL existed. The solver's register file and sequence ROM, sized
 later by the compiled programs, account for most of the difference (section 5).
 
 A problem arrives on the north edge from the feature matcher and is written
@@ -489,9 +489,10 @@ twice the level below and never more than 160 um, and repeaters every 100 um
 from the port to the root. ``test_mode`` has a tree of the same kind. The tree
 is sized for the 10 ns shift clock at the slow corner and kept from later
 repair, because the functional constraints hold both inputs constant and the
-repair steps then see no slew on them. Its placement estimate is at most
-132 ps, and no pin of the routed tree comes near the 320 ps limit. Hold in
-shift mode is repaired on the port net ahead of the tree.
+repair steps then see no slew on them. Its worst slew is 132 ps in the
+placement estimate and 97 ps routed at the slow corner, against the limit of
+320 ps. Hold repair in shift mode may add delay only on the port net ahead of
+the tree.
 
 Changes that remain after routing are made by the ECO stage (``make eco``),
 which resizes, swaps or buffers only the cells and nets named in its script,

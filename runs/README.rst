@@ -40,6 +40,13 @@ the run did not reach.
    |     |         |         |                |            |     |            | router       |          |                |
    |     |         |         |                |            |     |            | violations   |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r06 | d66186f | 32      | full sign-off, | +46.9      | 0   | +8.9       | 115 tracks,  | 0        | 10,305 um2     |
+   |     |         |         | clean make     |            |     | (FF, SRAM  | 109 edges    |          | cells, 53.8%   |
+   |     |         |         | signoff: PASS  |            |     | write      | (global      |          |                |
+   |     |         |         |                |            |     | data)      | route); 0    |          |                |
+   |     |         |         |                |            |     |            | router       |          |                |
+   |     |         |         |                |            |     |            | violations   |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
-The sign-off figures of r05 are recorded in ``signoff.csv`` beside this
+The sign-off figures of r06 are recorded in ``signoff.csv`` beside this
 table, written by the sign-off command's ``--record``.
