@@ -13,58 +13,69 @@ pose hypotheses with an FP32 P3P solver, halves them by preemptive scoring
 until one is left, lists its inliers and refines the pose with three
 Gauss-Newton iterations. The pose leaves for the sensor-fusion block as four
 64-bit beats. It is one flat ASAP7 block, `prestatyn_ransac`, with a 900 MHz
-core clock, a 200 MHz APB clock, 20 SRAM macros and about 62,000 standard
+core clock, a 200 MHz APB clock, 20 SRAM macros and about 61,400 standard
 cells, in a 4:1 strip between its two neighbours.
 
-![Routed block](runs/r05_final.png)
+![Routed block](runs/r06_final.png)
 
-The routed layout above (run r05) shows the west band and the hypothesis and
+The routed layout above (run r06) shows the west band and the hypothesis and
 inlier-list macros at the left, the solver, ranking and scoring logic in the
 middle, and the 16 correspondence macros at the east end.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure. Every figure comes from run r05: the frozen RTL of commit 768f0b2
-taken to GDS with `make final`, the full `signoff run` on that layout, and the
-project's own checks. Figures that rest on the kit's abstract SRAM views or
-the assumed SRAM power are marked as estimates.
+figure. Every figure comes from run r06: `make signoff` on a clean checkout
+of commit d66186f, which takes the RTL to GDS with the ECO stage, builds the
+hand-off views, runs the whole `signoff run` and the project's own checks.
+Figures that rest on the kit's abstract SRAM views or the assumed SRAM power
+are marked as estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Cycles per 1,024-record problem | 122,000 at NUM_HYP 32 | 108,623 | bench run workload |
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 35 ps | 0 ps | +59.9 ps | sign-off slack |
-| Hold, both modes, SS/TT/FF, 8 ps | 0 ps | +7.0 ps (shift, FF) | sign-off slack |
-| Clock insertion delay | 350 ps | 291.3 ps worst pin at SS (193.5 at FF); 237 ps sign-off mean | own tree check; sign-off clocks |
-| Clock skew, SRAM pins included | 80 ps | 72.7 ps at SS, 50.3 ps at FF; 28.6 ps sign-off | own tree check; sign-off clocks |
-| SRAM clock within 80 ps of its interface registers | 80 ps | all 20 pass, worst 57.8 ps (slow) | own SRAM clock check |
-| Hold buffers | under 10% of cell area | 1.95% | own tree check |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 35 ps | 0 ps | +46.9 ps | sign-off slack |
+| Hold, both modes, SS/TT/FF, 8 ps | 0 ps | +8.9 ps (FF, SRAM write data, estimate) | sign-off slack |
+| Clock insertion delay | 350 ps | 286.9 ps worst pin at SS (182.7 at FF); 233.5 ps sign-off mean | own tree check; sign-off clocks |
+| Clock skew, SRAM pins included | 80 ps | 75.1 ps at SS, 42.0 ps at FF | own tree check |
+| SRAM clock within 80 ps of its interface registers | 80 ps | all 20 pass, worst 72.6 ps (SS) | own SRAM clock check |
+| Hold buffers | under 10% of cell area | 2.09% | own tree check |
 | SLVT share of cells | 35% | 4.4% | own tree check |
-| Utilization at RTL freeze | 52% | 51.8% sized, 53.9% placed and routed | outline script; sign-off placement |
+| Die area, outline fixed at RTL freeze | 44,342 um2 | 44,342 um2 (414.72 x 106.92 um) | sign-off goals |
+| Utilization at RTL freeze | 52% | 51.8% sized, 53.8% placed and routed | outline script; own tree check |
 | Static IR drop | 3% | 1.61% (estimate) | sign-off ir |
-| Slew, capacitance, fanout | kit and SDC | 11 scan-enable pins at 0.325 ns against 0.32 | sign-off electrical (open) |
+| Slew, capacitance | kit and SDC | worst slew 244.9 ps against 320 ps | sign-off electrical |
 | DRC, LVS, routing | clean | 0 violations | sign-off drc, lvs, routing |
 | Scan | 12 chains within 10% | 12 chains of 958 to 959 flops | own scan shift simulation |
-| Standard cells | 100,000 ceiling, about 50,000 planned | 61,964 synthesized, 70,980 placed | sign-off size, placement |
-| Power on the workload | none | 111.9 mW, 94.0 mW of it SRAM (estimate) | sign-off power |
+| Standard cells | 100,000 ceiling, about 50,000 planned | 61,356 synthesized, 70,530 placed | sign-off size; own tree check |
+| Power on the workload | none | 111.9 mW, most of it SRAM (estimate) | sign-off power |
 
 ## Status
 
-The block is not signed off. The full sign-off run gives SIGNOFF FAIL with
-one failing check, electrical: eleven scan-enable pins behind one INVx1 that
-setup repair placed on the `scan_en` tree reach 0.325 ns of slew against 0.32
-at the slow corner. The fix, an ECO that resizes that inverter on the routed
-database, is not done; the item stands in `signoff/pending`. Every other check
-passes, and so do the project's own checks (four-state reset check, scan
-shift simulation, SRAM clock and tree checks, floorplan check). The RTL is
-frozen (specification section 10). The plan's designed clock trunk was built
-and dropped for the tree builder's tree, for the reasons in the
-specification's section on the clock tree. Five mutants survive the bench
-(run r03).
+The block is signed off. `make signoff` on a clean checkout of commit d66186f
+gives SIGNOFF PASS (29 checks pass; frozen, antenna, levels, faults and
+record have nothing to judge in this configuration), and every own check
+passes: the four-state reset check, the scan shift simulation, the SRAM clock
+and tree checks at SS and FF, and the floorplan check. No item stands in
+`signoff/pending`. Run r06 (`runs/r06_closure.rst`) gives the fixes and the figures.
 
-The hand-off views are the GDS, the final DEF and netlist, the SPEF and the
-constraints of the r05 build; the LEF abstract and Liberty views are not yet
-written by the Makefile.
+The RTL changed once after freeze, with its reason, in the solver's
+hypothesis writer (specification section 10). One mutant survives the bench,
+the result handshake's ready stuck at 1, which is reasoned unobservable at
+the ports in r06 but not proved. The plan's designed clock trunk was built
+and dropped for the tree builder's tree, for the reasons in the
+specification's section on the clock tree.
+
+## Hand-off views
+
+`make handoff` builds the views that chip integration receives into
+`build/handoff/` from the final layout: the merged GDS, a LEF abstract,
+Liberty timing models at SS, TT and FF in mode func, the scan-inserted
+netlist with its chain order, SPEF at each sign-off corner, stand-alone SDCs
+of the modes func and shift, and the clock report. The LEF abstract and the
+Liberty models are also committed under `views/`, and the sign-off command's
+rebuilt check holds them equal to the rebuilt ones. The integration notes
+(`doc/integration.rst`) say how to place, connect and time the block.
 
 ## Use
 
@@ -74,8 +85,9 @@ The test command is
 
 which runs the unit benches and then the top-level bench through the
 sign-off command. `make place` runs synthesis, floorplan and placement,
-`make ci` what continuous integration runs, and `make signoff` the full
-sign-off. `make cases` and `make rom` regenerate the generated test problems
+`make final` the layout through the ECO stage (`make eco`) to GDS,
+`make handoff` the hand-off views, `make ci` what continuous integration
+runs, and `make signoff` the layout, the views and the full sign-off. `make cases` and `make rom` regenerate the generated test problems
 and the solver's sequence ROM.
 
 Required tools: the `signoff` command (the project's sign-off; only its
@@ -97,4 +109,5 @@ tools named in `tools/README.rst`.
 | tools/ | tool-specific scripts and their notes |
 | checks/ | the project's own checks of the layout |
 | signoff/ | sign-off configuration, limits and pending list |
+| views/ | committed hand-off LEF abstract and Liberty models |
 | runs/ | run table and run records |
