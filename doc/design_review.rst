@@ -15,7 +15,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second set of cases (S1 to S4) came later from a
 reading of the plan. Each finding is a case that fails on the plan as first
 written. The table gives the fix and the test or run that covers it, with its
-result where it has run.
+result in the latest run, r06.
 
 .. table:: Review findings
 
@@ -24,86 +24,89 @@ result where it has run.
    +======+==========================================+==========+======================================+================================+
    | R1   | A camera centre of (30000, 30000, 0)     | high     | Translation and camera-frame         | Bench run geometry passes      |
    |      | turned 45 degrees about z gives t = (0,  |          | coordinates are carried at 18 bits.  | (three scenes at the range     |
-   |      | -42426, 0), and a point (30000, 0,       |          |                                      | limits); programs and scoring  |
-   |      | 30000) turned -45 degrees about y has    |          |                                      | unit tests pass both cases.    |
-   |      | depth 42426. Both overflow 16 bits.      |          |                                      |                                |
+   |      | -42426, 0), and a point (30000, 0,       |          |                                      | limits, r06); programs and     |
+   |      | 30000) turned -45 degrees about y has    |          |                                      | scoring unit tests pass both   |
+   |      | depth 42426. Both overflow 16 bits.      |          |                                      | cases.                         |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
    | R2   | NUM_HYP chosen for cell count alone      | high     | Throughput decides NUM_HYP first and | Bench run workload: 108,623    |
    |      | picks 128, which takes about 220,000     |          | the cell count second. NUM_HYP = 32  | cycles per problem against     |
-   |      | cycles. The budget at 64 had no margin.  |          | is chosen; 128 misses the limit.     | 122,000.                       |
+   |      | cycles. The budget at 64 had no margin.  |          | is chosen; 128 misses the limit.     | 122,000 (r06, sign-off goals   |
+   |      |                                          |          |                                      | pass).                         |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
    | R3   | The record is called 80 bits but holds   | medium   | Records are packed into a continuous | Bench runs formats (N = 0 to   |
    |      | 96 bits of fields. A matcher that sends  |          | stream, five in six beats, defined   | 5, 1,023 and 1,025) and        |
    |      | one record a beat is misframed.          |          | bit by bit. The packing is to be     | workload (1,024, 1,229 beats)  |
-   |      |                                          |          | confirmed with the matcher's owner.  | pass.                          |
+   |      |                                          |          | confirmed with the matcher's owner.  | pass (r06).                    |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
-   | R4   | Keeping the larger of {1, 20, 3} and {1, | low      | The key holds the inverted index.    | Bench run ranking passes; the  |
-   |      | 20, 5} picks hypothesis 5 against the    |          |                                      | ranking unit test covers ties  |
-   |      | lower-index rule.                        |          |                                      | and invalid hypotheses with    |
-   |      |                                          |          |                                      | high counts.                   |
+   | R4   | Keeping the larger of {1, 20, 3} and {1, | low      | The key holds the inverted index.    | Bench run ranking passes       |
+   |      | 20, 5} picks hypothesis 5 against the    |          |                                      | (r06), with two cases that     |
+   |      | lower-index rule.                        |          |                                      | catch a moved count update;    |
+   |      |                                          |          |                                      | the ranking unit test covers   |
+   |      |                                          |          |                                      | ties and invalid hypotheses    |
+   |      |                                          |          |                                      | with high counts.              |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
    | R5   | A clock gate closed at power-up keeps    | high     | Every clock gate is open while its   | Four-state reset check passes  |
    |      | its registers unknown through the whole  |          | domain is in reset.                  | (it fails on an unreset        |
    |      | reset.                                   |          |                                      | register); sign-off gatesim    |
    |      |                                          |          |                                      | passes from three random       |
-   |      |                                          |          |                                      | starts and all ones (r05).     |
+   |      |                                          |          |                                      | starts and all ones (r06).     |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
-   | R6   | corr_last on beats 1 to 4 gives N below  | high     | A problem of fewer than four records | Bench run formats passes.      |
-   |      | 4, and the sampler never finds four      |          | returns a zero pose with too_few.    |                                |
+   | R6   | corr_last on beats 1 to 4 gives N below  | high     | A problem of fewer than four records | Bench run formats passes       |
+   |      | 4, and the sampler never finds four      |          | returns a zero pose with too_few.    | (r06).                         |
    |      | distinct indices. N = 1,025 overwrites   |          | Records beyond 1,024 are discarded   |                                |
    |      | record 0.                                |          | and truncated is set.                |                                |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
-   | R7   | Collinear or repeated samples, or a      | medium   | An invalid winner gives a zero pose  | Bench run degenerate passes;   |
-   |      | rank-deficient inlier set, give a zero   |          | with no_hypothesis. A low pivot or a | programs unit tests pass.      |
-   |      | pivot and a NaN pose with a normal       |          | non-finite value stops refinement,   |                                |
+   | R7   | Collinear or repeated samples, or a      | medium   | An invalid winner gives a zero pose  | Bench run degenerate passes    |
+   |      | rank-deficient inlier set, give a zero   |          | with no_hypothesis. A low pivot or a | (r06); programs unit tests     |
+   |      | pivot and a NaN pose with a normal       |          | non-finite value stops refinement,   | pass.                          |
    |      | status.                                  |          | and the last good pose is sent with  |                                |
    |      |                                          |          | refine_stopped.                      |                                |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
    | R8   | A reset synchronizer that asserts on the | medium   | The synchronizers assert             | Bench runs reset_core (two     |
    |      | clock lets the ports accept beats for up |          | asynchronously, and corr_ready,      | seeds), reset_apb and          |
-   |      | to three edges into a reset.             |          | pose_valid and apb_pready are gated  | reset_both pass.               |
+   |      | to three edges into a reset.             |          | pose_valid and apb_pready are gated  | reset_both pass (r06).         |
    |      |                                          |          | by the synchronized reset.           |                                |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
    | R9   | A clock trunk driven from one end        | high     | A balanced binary trunk runs from    | The designed trunk was built   |
    |      | differs by about 120 ps between its      |          | the strip's centre to eight taps.    | and dropped; the tree check    |
-   |      | first and last taps.                     |          |                                      | passes at both corners: 291.3  |
-   |      |                                          |          |                                      | ps insertion, 72.7 ps skew at  |
-   |      |                                          |          |                                      | SS (r05).                      |
+   |      | first and last taps.                     |          |                                      | passes at both corners: 286.9  |
+   |      |                                          |          |                                      | ps insertion, 75.1 ps skew at  |
+   |      |                                          |          |                                      | SS (r06).                      |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
    | R10  | A 50 ps SRAM clock lead plus 60 ps of    | medium   | The lead is 20 to 30 ps, and each    | Per-macro clock check passes   |
    |      | register spread puts an SRAM 110 ps from |          | SRAM's interface registers sit on    | at both corners; worst SRAM    |
-   |      | its latest interface register.           |          | the SRAM's tap.                      | 57.8 ps from its registers at  |
-   |      |                                          |          |                                      | SS (r05).                      |
+   |      | its latest interface register.           |          | the SRAM's tap.                      | 72.6 ps from its registers at  |
+   |      |                                          |          |                                      | SS (r06).                      |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
    | R11  | irq timed on clk but driven from a pclk  | medium   | The interrupt status and enable are  | Sign-off slack and clocks      |
    |      | register leaves -30 ps before any logic. |          | held in the clk domain, and irq      | pass, port budgets included    |
-   |      |                                          |          | comes from a clk register.           | (r05).                         |
+   |      |                                          |          | comes from a clk register.           | (r06).                         |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
    | R12  | 6,500 + 12,241 um2 on a 375 x 94 um core | low      | The outline is derived from the      | Outline fixed at 51.8% of the  |
-   |      | is 53.2%, not 52%.                       |          | measured area at 52% and rounded to  | core; floorplan check passes   |
-   |      |                                          |          | the row and track grid.              | (r05).                         |
+   |      | is 53.2%, not 52%.                       |          | measured area at 52% and rounded to  | core; floorplan check passes,  |
+   |      |                                          |          | the row and track grid.              | 53.8% routed (r06).            |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
    | S1   | In test mode the APB and core registers  | high     | The shift mode times capture as      | Sign-off slack passes in mode  |
    |      | share clk through two trees, and a       |          | well: test_mode = 1, scan_en free,   | shift at SS, TT and FF: worst  |
-   |      | capture path from the APB tree into a    |          | no crossing exceptions.              | hold +7.0 ps (r05).            |
+   |      | capture path from the APB tree into a    |          | no crossing exceptions.              | hold +8.9 ps (r06).            |
    |      | core synchronizer is hold-checked in no  |          |                                      |                                |
    |      | mode.                                    |          |                                      |                                |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
    | S2   | A 32-hypothesis build of 139,209 cycles  | medium   | The limit is the smaller of 154,000  | Sign-off goal of 122,000       |
    |      | passes against 154,000 but misses 90,000 |          | and 90,000 + 1,000 x NUM_HYP, used   | cycles; bench run workload     |
-   |      | + 32,000.                                |          | for the choice of size, in the       | gives 108,623.                 |
+   |      | + 32,000.                                |          | for the choice of size, in the       | gives 108,623 (r06).           |
    |      |                                          |          | testbench and in the sign-off goal.  |                                |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
-   | S3   | A slow host reads a list that the next   | medium   | Two lists at their own addresses,    | Bench run lists passes.        |
+   | S3   | A slow host reads a list that the next   | medium   | Two lists at their own addresses,    | Bench run lists passes (r06).  |
    |      | problem overwrites part-way, with        |          | each with a problem number and a     |                                |
    |      | nothing to show it.                      |          | valid flag cleared before it is      |                                |
    |      |                                          |          | overwritten. The problem number is   |                                |
    |      |                                          |          | also in the pose status.             |                                |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
    | S4   | A map point at the camera centre passes  | medium   | Every test requires a positive       | Bench run degenerate passes (a |
-   |      | a cross-multiplied test as 0 <= 0, and   |          | depth: ZMIN (at least 1) in scoring, | point at the camera centre);   |
-   |      | refinement then divides by zero.         |          | above 1 map unit in the solver.      | scoring and programs unit      |
-   |      |                                          |          | Refinement goes on only while every  | tests pass.                    |
+   |      | a cross-multiplied test as 0 <= 0, and   |          | depth: ZMIN (at least 1) in scoring, | point at the camera centre,    |
+   |      | refinement then divides by zero.         |          | above 1 map unit in the solver.      | r06); scoring and programs     |
+   |      |                                          |          | Refinement goes on only while every  | unit tests pass.               |
    |      |                                          |          | pivot is above threshold and every   |                                |
    |      |                                          |          | value is finite.                     |                                |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
