@@ -47,6 +47,10 @@ the run did not reach.
    |     |         |         |                |            |     |            | router       |          |                |
    |     |         |         |                |            |     |            | violations   |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r07 | 17e0404 | 32      | release run on | +46.9      | 0   | +8.9       | as r06       | 0        | as r06         |
+   |     |         |         | the r06 build: |            |     |            |              |          |                |
+   |     |         |         | PASS           |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
 The sign-off figures of r06 are recorded in ``signoff.csv`` beside this
 table, written by the sign-off command's ``--record``.

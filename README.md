@@ -59,12 +59,20 @@ passes: the four-state reset check, the scan shift simulation, the SRAM clock
 and tree checks at SS and FF, and the floorplan check. No item stands in
 `signoff/pending`. Run r06 (`runs/r06_closure.rst`) gives the fixes and the figures.
 
+Release 1.0: the release run (`signoff run --release`, run r07 in
+`runs/r07_release.rst`) gives SIGNOFF PASS with 30 checks passed on commit
+17e0404, on the build that r06 made from d66186f; the commits after it change
+documents only. The release is tagged `v1.0`.
+
 The RTL changed once after freeze, with its reason, in the solver's
 hypothesis writer (specification section 10). One mutant survives the bench,
 the result handshake's ready stuck at 1, which is reasoned unobservable at
 the ports in r06 but not proved. The plan's designed clock trunk was built
 and dropped for the tree builder's tree, for the reasons in the
-specification's section on the clock tree.
+specification's section on the clock tree. Only `clk` has a fixed pin; the
+other pins are placed within fixed ranges of their edges by the pin placer
+and moved between r05 and r06, so the SoC must take pin positions from the
+LEF abstract of the release.
 
 ## Hand-off views
 
