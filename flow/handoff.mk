@@ -29,14 +29,15 @@ handoff_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/as
                  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
                $(foreach macro,$(HANDOFF_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-HANDOFF_SPEFS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).spef)
+HANDOFF_SPEF     = $(HANDOFF_VIEW).spef
 HANDOFF_LIBS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).lib)
-HANDOFF_SDCS     = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEW)_$(mode).sdc)
+HANDOFF_SDCS     = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+                     $(HANDOFF_VIEW)_$(mode)_$(corner).sdc))
 HANDOFF_ARRIVALS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
                      $(HANDOFF_WORK)/arrival_$(mode)_$(corner).txt))
 
 HANDOFF_FILES = $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).lef $(HANDOFF_LIBS) $(HANDOFF_VIEW).v \
-                $(HANDOFF_VIEW)_scan_chains.txt $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_VIEW)_clock.rpt
+                $(HANDOFF_VIEW)_scan_chains.txt $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_VIEW)_clock.rpt
 
 # Extraction runs in OpenROAD from the DEF: it gives exactly the sign-off
 # command's parasitics, where the layout tool's own extraction read 8%
@@ -53,14 +54,15 @@ HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOF
 
 # The views read the flow's final files and never name them as
 # prerequisites, since make would then rerun the whole flow over a build
-# whose sources are newer. A stamp of their sizes and dates changes only
-# when they do, and the views follow it.
-HANDOFF_FINAL  = $(addprefix $(FLOW_RESULTS)/6_final.,odb def v gds)
+# whose sources are newer. A stamp of their contents changes only when
+# one of them does, and the views follow it. A copy or a touch that
+# leaves the contents alone rebuilds nothing.
+HANDOFF_FINAL  = $(addprefix 6_final.,odb def v gds)
 HANDOFF_LAYOUT = $(HANDOFF_WORK)/layout.txt
 
 $(HANDOFF_LAYOUT): handoff-layout
 	mkdir -p $(HANDOFF_WORK)
-	ls -l --time-style=full-iso $(HANDOFF_FINAL) > $@.new
+	cd $(FLOW_RESULTS) && sha256sum $(HANDOFF_FINAL) > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # ================================================================
@@ -93,12 +95,15 @@ $(HANDOFF_VIEW)_scan_chains.txt: $(HANDOFF_VIEW).v flow/handoff_scan.py
 # Parasitics
 # ================================================================
 
-$(HANDOFF_SPEFS) &: $(HANDOFF_LAYOUT) flow/handoff_spef.tcl
-	$(HANDOFF_ENV) HANDOFF_DEF=$(FLOW_RESULTS)/6_final.def HANDOFF_SPEFS="$(HANDOFF_SPEFS)" \
+# One extraction with the kit's only RC rules, read by the timing
+# sessions of every corner.
+$(HANDOFF_SPEF): $(HANDOFF_LAYOUT) flow/handoff_spef.tcl
+	$(HANDOFF_ENV) HANDOFF_DEF=$(FLOW_RESULTS)/6_final.def HANDOFF_SPEF=$@.tmp \
 	  HANDOFF_LIB="$(firstword $(call handoff_libs,TT))" \
 	  $(HANDOFF_OPENROAD) flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/spef.log; exit 1)
 	grep "RCX-0045" $(HANDOFF_WORK)/spef.log
+	mv $@.tmp $@
 
 # ================================================================
 # LEF abstract
@@ -127,10 +132,10 @@ handoff_corner = $(word 2,$(subst _, ,$(1)))
 # One session for each mode and corner, on the committed constraints.
 # The timing model counts an input's driving cell into every arc, so it
 # is written in a session of its own from a copy without set_driving_cell.
-$(HANDOFF_WORK)/arrival_%.txt: $(HANDOFF_LAYOUT) $(HANDOFF_SPEFS) flow/handoff_timing.tcl constraints/func.sdc \
+$(HANDOFF_WORK)/arrival_%.txt: $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) flow/handoff_timing.tcl constraints/func.sdc \
                                constraints/shift.sdc
 	$(HANDOFF_ENV) HANDOFF_LIBS="$(call handoff_libs,$(call handoff_corner,$*))" \
-	  HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_VIEW)_$(call handoff_corner,$*).spef \
+	  HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_SPEF) \
 	  HANDOFF_SDC=constraints/$(call handoff_mode,$*).sdc HANDOFF_ARRIVALS=$@.tmp \
 	  $(LAYOUT_RUN) flow/handoff_timing.tcl > $(HANDOFF_WORK)/arrival_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/arrival_$*.log; exit 1)
@@ -141,32 +146,34 @@ $(HANDOFF_WORK)/func_model.sdc: constraints/func.sdc $(HANDOFF_LAYOUT)
 	grep -q "^set_driving_cell" $<
 	sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF_VIEW)_%.lib: $(HANDOFF_LAYOUT) $(HANDOFF_VIEW)_%.spef $(HANDOFF_WORK)/func_model.sdc \
+$(HANDOFF_VIEW)_%.lib: $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_WORK)/func_model.sdc \
                        flow/handoff_timing.tcl flow/handoff_check.py
 	$(HANDOFF_ENV) HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb \
-	  HANDOFF_SPEF=$(HANDOFF_VIEW)_$*.spef \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) \
 	  HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_MODEL=$@.tmp HANDOFF_CORNER=$* \
 	  $(LAYOUT_RUN) flow/handoff_timing.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1)
-	python3 flow/handoff_check.py liberty $@.tmp
+	grep "^model area" $(HANDOFF_WORK)/model_$*.log
+	python3 flow/handoff_check.py liberty --def $(FLOW_RESULTS)/6_final.def $@.tmp
 	mv $@.tmp $@
 
 # ================================================================
 # Stand-alone constraints
 # ================================================================
 
-# Each SDC must read without a warning beside the netlist and Liberty
-# alone, at every corner.
-$(HANDOFF_VIEW)_%.sdc: constraints/%.sdc $(HANDOFF_ARRIVALS) $(HANDOFF_VIEW).v flow/handoff_sdc.py \
-                       flow/handoff_sdc_check.tcl
-	python3 flow/handoff_sdc.py --sdc $< --mode $* --corners "$(HANDOFF_CORNERS)" \
-	  --arrivals $(HANDOFF_WORK) --out $@.tmp
-	@set -e; $(foreach corner,$(HANDOFF_CORNERS), \
-	  log=$(HANDOFF_WORK)/sdc_$*_$(corner).log; \
-	  $(HANDOFF_ENV) HANDOFF_LIBS="$(call handoff_libs,$(corner))" HANDOFF_NETLIST=$(HANDOFF_VIEW).v \
-	    HANDOFF_SDC=$@.tmp HANDOFF_CORNER=$(corner) \
-	    $(LAYOUT_RUN) flow/handoff_sdc_check.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	  python3 flow/handoff_check.py sdc-log $$log;)
+# One plain SDC for each mode and corner. It must hold SDC commands and
+# object queries alone, and read without a warning at its own corner
+# beside the netlist and Liberty alone.
+$(HANDOFF_VIEW)_%.sdc: $(HANDOFF_WORK)/arrival_%.txt constraints/func.sdc constraints/shift.sdc \
+                       $(HANDOFF_VIEW).v flow/handoff_sdc.py flow/handoff_sdc_check.tcl flow/handoff_check.py
+	python3 flow/handoff_sdc.py --sdc constraints/$(call handoff_mode,$*).sdc --mode $(call handoff_mode,$*) \
+	  --corner $(call handoff_corner,$*) --arrivals $< --out $@.tmp
+	python3 flow/handoff_check.py sdc-plain $@.tmp
+	$(HANDOFF_ENV) HANDOFF_LIBS="$(call handoff_libs,$(call handoff_corner,$*))" HANDOFF_NETLIST=$(HANDOFF_VIEW).v \
+	  HANDOFF_SDC=$@.tmp HANDOFF_CORNER=$(call handoff_corner,$*) \
+	  $(LAYOUT_RUN) flow/handoff_sdc_check.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1)
+	python3 flow/handoff_check.py sdc-log $(HANDOFF_WORK)/sdc_$*.log
 	mv $@.tmp $@
 
 # ================================================================
@@ -177,13 +184,13 @@ $(HANDOFF_VIEW)_%.sdc: constraints/%.sdc $(HANDOFF_ARRIVALS) $(HANDOFF_VIEW).v f
 # hand-off parasitics, with the mean arrivals that the SDCs use.
 HANDOFF_CLOCK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_SDC=constraints/func.sdc
 
-$(HANDOFF_VIEW)_clock.rpt: $(HANDOFF_LAYOUT) $(HANDOFF_SPEFS) $(HANDOFF_ARRIVALS) checks/sram_clocks.tcl \
+$(HANDOFF_VIEW)_clock.rpt: $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_ARRIVALS) checks/sram_clocks.tcl \
                            checks/clock_tree.tcl checks/layout_session.tcl
 	rm -f $(HANDOFF_WORK)/clock_*.txt
 	set -e; for corner in slow fast; do \
 	  tag=$$([ $$corner = slow ] && echo SS || echo FF); \
 	  for check in sram_clocks clock_tree; do \
-	    $(HANDOFF_CLOCK_ENV) CHECK_SPEF=$(HANDOFF_VIEW)_$$tag.spef CHECK_CORNER=$$corner \
+	    $(HANDOFF_CLOCK_ENV) CHECK_SPEF=$(HANDOFF_SPEF) CHECK_CORNER=$$corner \
 	      CHECK_REPORT=$(HANDOFF_WORK)/clock_$${check}_$$tag.txt $(FLOW_VIEW) checks/$$check.tcl \
 	      > $(HANDOFF_WORK)/clock_$${check}_$$tag.log 2>&1 \
 	      || { grep "^FAIL" $(HANDOFF_WORK)/clock_$${check}_$$tag.log; exit 1; }; \
@@ -211,12 +218,15 @@ handoff-repeat: $(HANDOFF_VIEW).lef $(HANDOFF_LIBS)
 	done
 
 # Each broken copy must be refused: a LEF without one pin and one cut
-# short, a model without one setup arc and one 3% slower, the corners in
-# the wrong order, an SDC that names a port the block lacks, and a
-# netlist with one scan connection cut.
+# short, a model without one setup arc, one 3% slower and one with the
+# model writer's own area, the corners in the wrong order, an SDC that names
+# a port the block lacks, SDCs with one Tcl construct each (set, expr, a
+# variable, if, a braced list), and a netlist with one scan connection
+# cut.
 HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
+HANDOFF_SELFTEST_SDC = $(HANDOFF_VIEW)_func_SS.sdc
 
-handoff-selftest: $(HANDOFF_VIEW).lef $(HANDOFF_LIBS) $(HANDOFF_VIEW)_func.sdc $(HANDOFF_VIEW).v
+handoff-selftest: $(HANDOFF_VIEW).lef $(HANDOFF_LIBS) $(HANDOFF_SELFTEST_SDC) $(HANDOFF_VIEW).v
 	mkdir -p $(HANDOFF_SELFTEST)
 	python3 flow/handoff_check.py break-lef $(HANDOFF_VIEW).lef $(HANDOFF_SELFTEST)
 	set -e; for broken in no_pin cut_short; do \
@@ -226,16 +236,24 @@ handoff-selftest: $(HANDOFF_VIEW).lef $(HANDOFF_LIBS) $(HANDOFF_VIEW)_func.sdc $
 	  grep -E "^FAIL|ERROR" $(HANDOFF_SELFTEST)/$$broken.log | head -3 || true; \
 	  if [ $$status -eq 0 ]; then echo "selftest: LEF check passed $$broken.lef"; exit 1; fi; \
 	done
-	python3 flow/handoff_check.py break-liberty $(HANDOFF_VIEW)_SS.lib $(HANDOFF_SELFTEST)
-	! python3 flow/handoff_check.py liberty $(HANDOFF_SELFTEST)/no_setup.lib
+	python3 flow/handoff_check.py break-liberty $(HANDOFF_VIEW)_SS.lib $(HANDOFF_SELFTEST) $(HANDOFF_WORK)/model_SS.raw
+	! python3 flow/handoff_check.py liberty --def $(FLOW_RESULTS)/6_final.def $(HANDOFF_SELFTEST)/no_setup.lib
+	! python3 flow/handoff_check.py liberty --def $(FLOW_RESULTS)/6_final.def $(HANDOFF_SELFTEST)/cell_area.lib
 	! python3 flow/handoff_check.py repeat $(HANDOFF_VIEW)_SS.lib $(HANDOFF_SELFTEST)/scaled.lib
 	! python3 flow/handoff_check.py corners $(HANDOFF_VIEW)_FF.lib $(HANDOFF_VIEW)_TT.lib $(HANDOFF_VIEW)_SS.lib
-	sed 's/get_ports corr_ready\]/get_ports corr_ready_missing]/' $(HANDOFF_VIEW)_func.sdc > $(HANDOFF_SELFTEST)/bad.sdc
-	! grep -q corr_ready_missing $(HANDOFF_VIEW)_func.sdc && grep -q corr_ready_missing $(HANDOFF_SELFTEST)/bad.sdc
+	sed 's/get_ports corr_ready\]/get_ports corr_ready_missing]/' $(HANDOFF_SELFTEST_SDC) > $(HANDOFF_SELFTEST)/bad.sdc
+	! grep -q corr_ready_missing $(HANDOFF_SELFTEST_SDC) && grep -q corr_ready_missing $(HANDOFF_SELFTEST)/bad.sdc
 	$(HANDOFF_ENV) HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_NETLIST=$(HANDOFF_VIEW).v \
 	  HANDOFF_SDC=$(HANDOFF_SELFTEST)/bad.sdc HANDOFF_CORNER=SS \
 	  $(LAYOUT_RUN) flow/handoff_sdc_check.tcl > $(HANDOFF_SELFTEST)/bad_sdc.log 2>&1 || true
 	! python3 flow/handoff_check.py sdc-log $(HANDOFF_SELFTEST)/bad_sdc.log
+	python3 flow/handoff_check.py sdc-plain $(HANDOFF_SELFTEST_SDC)
+	python3 flow/handoff_check.py break-sdc $(HANDOFF_SELFTEST_SDC) $(HANDOFF_SELFTEST)
+	for construct in set expr variable if list; do \
+	  if python3 flow/handoff_check.py sdc-plain $(HANDOFF_SELFTEST)/tcl_$$construct.sdc; then \
+	    echo "selftest: plain SDC check passed tcl_$$construct.sdc"; exit 1; \
+	  fi; \
+	done
 	python3 flow/handoff_check.py break-netlist $(HANDOFF_VIEW).v $(HANDOFF_SELFTEST)/cut.v
 	! python3 flow/handoff_scan.py --netlist $(HANDOFF_SELFTEST)/cut.v --chains $(HANDOFF_CHAINS) \
 	  --out $(HANDOFF_SELFTEST)/cut_chains.txt

@@ -9,10 +9,9 @@ foreach library $::env(HANDOFF_LIBS) {
 read_verilog $::env(HANDOFF_NETLIST)
 link_design prestatyn_ransac
 
-set prestatyn_ransac_corner $::env(HANDOFF_CORNER)
 puts "sdc check: reading"
 read_sdc $::env(HANDOFF_SDC)
 puts "sdc check: read"
 
 set clocks [lmap clock [all_clocks] {get_name $clock}]
-puts "sdc check: [file tail $::env(HANDOFF_SDC)] at $prestatyn_ransac_corner read, clocks $clocks"
+puts "sdc check: [file tail $::env(HANDOFF_SDC)] at $::env(HANDOFF_CORNER) read, clocks $clocks"

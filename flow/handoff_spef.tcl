@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # handoff_spef.tcl
-# Parasitics of the final layout for each corner
+# Parasitics of the final layout
 # ------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)
@@ -27,8 +27,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # The kit has one set of RC rules, which the sign-off command also takes
-# for the slow, typical and fast corner, so every corner gets this one
-# extraction.
-foreach spef $::env(HANDOFF_SPEFS) {
-  write_spef $spef
-}
+# for the slow, typical and fast corner. The one extraction serves every
+# corner's timing.
+write_spef $::env(HANDOFF_SPEF)
