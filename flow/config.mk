@@ -102,5 +102,7 @@ export FLOW_SDC            = $(SDC_FILE)
 # Routing, ECO and final report
 # ================================================================
 
+# SRAM clocks aimed again on the global routes, before detailed routing.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/sram_aim.tcl
 export POST_DENSITY_FILL_TCL = $(PROJECT_ROOT)/flow/eco.tcl
 export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/final.tcl
