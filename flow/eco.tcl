@@ -1,26 +1,12 @@
 # ------------------------------------------------------------------
 # eco.tcl
-# Named changes on the routed layout
+# SRAM clock trim and named changes on the routed layout
 # ------------------------------------------------------------------
 
 # Runs after the routed database is copied into the fill stage, which
-# has no fill on this platform. Each change resizes or swaps a cell
-# (same pins) or buffers a net after its driver. The touched nets are
-# routed again and the stage's database written anew; with no change
-# the routed database passes through unchanged.
-#
-#   resize INSTANCE CELL
-#   swap   INSTANCE CELL
-#   buffer NET CELL
-
-# The hypothesis macro 0's clock arrived 204 ps at the slow corner, 87 ps
-# before the latest register: its buffers picked at the tree stage came
-# out 23 ps faster once routed. Both buffers go to the regular Vt, which
-# keeps their footprint and wires.
-set eco_changes {
-  {swap u_hyp_store_g_macro_0__u_sram_u_macro_clock_far BUFx12f_ASAP7_75t_R}
-  {swap u_hyp_store_g_macro_0__u_sram_u_macro_clock_near BUFx4f_ASAP7_75t_R}
-}
+# has no fill on this platform. With no trim and no named change the
+# routed database passes through unchanged.
+set eco_changes {}
 
 # ================================================================
 # Report
@@ -88,10 +74,57 @@ proc eco_describe {net tag} {
 }
 
 # ================================================================
+# SRAM clock trim
+# ================================================================
+
+# The global-route stage aims each SRAM clock at its target. Here the
+# routed arrivals are measured on extracted parasitics, and a macro more
+# than eco_trim_ps off its target gets the nearest pair of buffer
+# flavours that keeps eco_hold_floor_ps of hold slack into the SRAM.
+# The flavours share footprint and pins, so nothing is routed again.
+set eco_trim_ps       8.0
+set eco_hold_floor_ps 10.0
+
+source [file join [file dirname [info script]] sram_trim.tcl]
+eco_log "ECO on [file join $::env(RESULTS_DIR) 5_route.odb]: SRAM clock trim, [llength $eco_changes] named changes"
+set_propagated_clock [all_clocks]
+eco_extract routed
+lassign [sram_jobs slow] tree_latest sram_jobs
+eco_log [format "latest register of the tree %.1f ps at SS, trim beyond %.1f ps, hold floor %.1f ps" \
+  $tree_latest $eco_trim_ps $eco_hold_floor_ps]
+
+proc eco_sram_table {jobs tag} {
+  eco_log [format "%-6s %-44s %7s %7s %7s %7s %7s %7s %-6s" $tag SRAM target clock window clock_ff window_ff \
+    hold cells]
+  foreach job $jobs {
+    set name [lindex $job 0]
+    lassign [sram_buffers $name] far near
+    lassign [sram_measure $job slow] clock earliest latest window
+    lassign [sram_measure $job fast] clock_fast earliest_fast latest_fast window_fast
+    eco_log [format "%-6s %-44s %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %-6s" $tag [string map {\\ {}} $name] \
+      [lindex $job 2] $clock $window $clock_fast $window_fast [sram_hold_slack $name] \
+      [sram_flavour $far]/[sram_flavour $near]]
+  }
+}
+
+eco_sram_table $sram_jobs before
+set trimmed [sram_trim $sram_jobs slow $eco_trim_ps $eco_hold_floor_ps]
+eco_log "[llength $trimmed] SRAM clocks trimmed[expr {$trimmed eq {} ? {} : ": [string map {\\ {}} $trimmed]"}]"
+if {$trimmed ne {}} {
+  eco_sram_table $sram_jobs after
+}
+
+# ================================================================
 # Changes
 # ================================================================
 
-eco_log "ECO on [file join $::env(RESULTS_DIR) 5_route.odb]: [llength $eco_changes] changes"
+# Each change resizes or swaps a cell (same pins) or buffers a net
+# after its driver. The touched nets are routed again and the stage's
+# database written anew.
+#
+#   resize INSTANCE CELL
+#   swap   INSTANCE CELL
+#   buffer NET CELL
 
 if {[llength $eco_changes] > 0} {
   set block [ord::get_db_block]
@@ -240,6 +273,8 @@ if {[llength $eco_changes] > 0} {
     eco_describe [[$inst findITerm Y] getNet] after
   }
 
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+} elseif {$trimmed ne {}} {
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }
 
