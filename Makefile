@@ -76,4 +76,4 @@ SIGNOFF_ARGS ?=
 signoff: final
 	$(MAKE) --no-print-directory -j 4 handoff
 	$(SIGNOFF) run $(CONFIG) --out $(SO_BUILD)/prestatyn_ransac $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory xcheck scan-check clock-check floorplan-check
+	$(MAKE) --no-print-directory xcheck scan-check clock-check floorplan-check pin-check

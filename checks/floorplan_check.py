@@ -149,6 +149,21 @@ def read_def(text):
     return design
 
 
+def read_plan(path):
+    """{pin: (edge, layer, position in um)} as the pin script placed them."""
+    plan = {}
+    with open(path) as handle:
+        for line in handle:
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 4:
+                raise ValueError("pin plan: can't read line '%s'" % line.rstrip())
+            name, edge, layer, position = fields
+            plan[name] = (edge, layer, float(position))
+    return plan
+
+
 def read_settings(path):
     settings = {}
     with open(path) as handle:
@@ -197,7 +212,7 @@ def covered(span, blocks):
 # Checks
 # ================================================================
 
-def check(design, settings, masters, outline):
+def check(design, settings, masters, outline, plan):
     failures = []
     figures = {}
     dbu = design["dbu"]
@@ -379,6 +394,10 @@ def check(design, settings, masters, outline):
         if not supply_pins or any(pin["layers"] and set(pin["layers"]) != {SUPPLY_PIN_LAYER} for pin in supply_pins):
             fail("%s pins are not on %s alone" % (supply, SUPPLY_PIN_LAYER))
 
+    # pins against the plan
+    failures += check_plan(design, plan)
+    figures["planned_pins"] = len(plan)
+
     # scan
     failures += check_scan(design, figures)
     return failures, figures
@@ -502,6 +521,38 @@ def check_scan(design, figures):
     return failures
 
 
+def check_plan(design, plan):
+    """Every signal pin where the plan put it, and no pin outside it."""
+    failures = []
+    dbu = design["dbu"]
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    reach = EDGE_REACH_UM * dbu
+    signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    if not plan:
+        failures.append("the pin plan is empty")
+    for name, (edge, layer, position) in sorted(plan.items()):
+        pin = signal_pins.get(name)
+        if pin is None:
+            failures.append("planned pin %s is missing" % name)
+            continue
+        if pin["x"] is None:
+            failures.append("planned pin %s is not placed" % name)
+            continue
+        if edge in ("north", "south"):
+            along, across, edge_line = pin["x"], pin["y"], die_y1 if edge == "north" else die_y0
+        else:
+            along, across, edge_line = pin["y"], pin["x"], die_x0 if edge == "west" else die_x1
+        if abs(across - edge_line) > reach or pin["layers"] != [layer]:
+            failures.append("pin %s on %s at (%.3f, %.3f), planned on the %s edge on %s" % (
+                name, "/".join(pin["layers"]), pin["x"] / dbu, pin["y"] / dbu, edge, layer))
+        elif abs(along - round(position * dbu)) > 1:
+            failures.append("pin %s at %.3f um along the %s edge, planned at %.3f" % (
+                name, along / dbu, edge, position))
+    for name in sorted(set(signal_pins) - set(plan)):
+        failures.append("pin %s is not in the plan" % name)
+    return failures
+
+
 # ================================================================
 # Self-test on broken copies
 # ================================================================
@@ -509,8 +560,16 @@ def check_scan(design, figures):
 def broken_copies(text):
     # A pose port moved to the east edge.
     die = re.search(r"DIEAREA\s+\(\s*-?\d+\s+-?\d+\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
-    match = re.search(r"(- pose_data\\?\[0\\?\][^;]*?\+\s+PLACED\s+\(\s*)(-?\d+)(\s+)(-?\d+)", text)
+    match = re.search(r"(- pose_data\\?\[0\\?\][^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*)(-?\d+)(\s+)(-?\d+)", text)
     yield "pose port on the east edge", text[:match.start(2)] + die.group(1) + match.group(3) + str(int(die.group(2)) // 2) + text[match.end(4):]
+
+    # One bus bit moved by one pin pitch along its edge.
+    match = re.search(r"(- corr_data\\?\[40\\?\][^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*)(-?\d+)", text)
+    yield "pin moved", text[:match.start(2)] + str(int(match.group(2)) + 384) + text[match.end(2):]
+
+    # One bus bit dropped from the pins.
+    match = re.search(r"\n\s*- corr_data\\?\[41\\?\] \+ NET[^;]*;", text)
+    yield "pin missing", text[:match.start()] + text[match.end():]
 
     # A west macro turned with its pins to the west.
     match = re.search(r"(- \S+ fakeram7_64x256 \+ FIXED \( -?\d+ -?\d+ \) )FN", text)
@@ -546,16 +605,28 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--outline", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--pins-only", action="store_true")
     parser.add_argument("--selftest")
     args = parser.parse_args()
 
     masters = read_lef(args.platform)
     settings = read_settings(args.config)
     outline = read_settings(args.outline)
+    plan = read_plan(args.plan)
     with open(args.def_file) as handle:
         text = handle.read()
 
-    failures, figures = check(read_def(text), settings, masters, outline)
+    # The final layout is held to the pin plan alone: its other targets
+    # are checked on the placed layout.
+    if args.pins_only:
+        failures = check_plan(read_def(text), plan)
+        for failure in failures:
+            print("FAIL %s" % failure)
+        print("pin check: %d pins, %s" % (len(plan), "FAIL" if failures else "PASS"))
+        return 1 if failures else 0
+
+    failures, figures = check(read_def(text), settings, masters, outline, plan)
     for key, value in figures.items():
         print("%-22s %s" % (key, value))
     for failure in failures:
@@ -574,12 +645,17 @@ def main():
         path = os.path.join(args.selftest, re.sub(r"\W+", "_", label) + ".def")
         with open(path, "w") as handle:
             handle.write(broken)
-        found, _ = check(read_def(broken), settings, masters, outline)
+        found, _ = check(read_def(broken), settings, masters, outline, plan)
         print("%-28s %s" % (label, "refused: " + found[0] if found else "MISSED"))
         missed += 0 if found else 1
     broken_settings = dict(settings, MAX_ROUTING_LAYER="M8")
-    found, _ = check(read_def(text), broken_settings, masters, outline)
+    found, _ = check(read_def(text), broken_settings, masters, outline, plan)
     print("%-28s %s" % ("top routing layer M8", "refused: " + found[0] if found else "MISSED"))
+    missed += 0 if found else 1
+    broken_plan = dict(plan)
+    broken_plan.pop("corr_data[40]")
+    found = check_plan(read_def(text), broken_plan)
+    print("%-28s %s" % ("pin left out of the plan", "refused: " + found[0] if found else "MISSED"))
     missed += 0 if found else 1
     print("floorplan check selftest: %s" % ("FAIL" if missed else "PASS"))
     return 1 if missed else 0

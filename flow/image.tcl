@@ -25,4 +25,9 @@ if {[info exists ::env(IMAGE_SUPPLIES)] && $::env(IMAGE_SUPPLIES) eq "hide"} {
     lappend hidden -display_option [list Layers/$layer false]
   }
 }
-save_image -width 3000 {*}$hidden $::env(IMAGE_PNG)
+# a window in um, x0 y0 x1 y1, for a close view
+set area {}
+if {[info exists ::env(IMAGE_AREA)]} {
+  set area [list -area $::env(IMAGE_AREA)]
+}
+save_image -width 3000 {*}$area {*}$hidden $::env(IMAGE_PNG)
