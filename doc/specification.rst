@@ -436,6 +436,43 @@ below.
    utilization of the sized core    51.8%
    ===============================  ==========================
 
+Every signal pin has a fixed place, set by name in ``flow/pins.tcl`` from the
+outline and the macro edges, so that a new netlist moves no pin. Each bus runs
+in bit order, bit 0 to the west or south, with its handshake at the west end.
+The pins of the north and south edges are on M5 and those of the west edge on
+M4, the lowest layers that leave each edge at right angles, which keeps M6
+and M7 free for the block's long wires and for the neighbours' crossings. The
+pitch is 0.384 um, eight tracks on both layers, so that seven free tracks lie
+between two bits for the neighbour's spacing or shields and for the vias down
+from each pin. At that pitch the correspondence bus spans 31.5 um, about the
+width of the load unit, and the pose bus 25.3 um of the 139 um between the
+west macros and the middle of the strip. A pitch of 16 tracks would stretch
+the correspondence bus to 63 um, back over the ranking network.
+
+.. table:: Pin plan
+
+   ==============  ======  =====  ===================  ==========================================
+   Group           Pins    Edge   Span (um)            Placed against
+   ==============  ======  =====  ===================  ==========================================
+   ``corr_*``      83      north  x 250.860-282.348    load unit; ends 4 um west of the north banks
+   ``pose_*``      67      south  x 125.052-150.396    pose output registers; centred between the
+                                                       west macros and the middle of the strip
+   APB, ``pclk``,  87      west   y 3.180-36.828       APB crossing and registers in the south-west
+   ``presetn``                                         corner; ``pclk`` 1 um clear of the bus
+   ``irq``,        2       west   y 49.116-49.500      core reset synchronizer
+   ``rst_n``
+   ``clk``         1       west   y 53.484             middle of the edge, 4 um clear on both sides
+   test and scan   26      west   y 57.516-67.116      test clock mux, scan chain ends
+   ==============  ======  =====  ===================  ==========================================
+
+The port budgets leave the logic inside at least 611 ps of the 1,111 ps cycle
+(450 ps in on ``corr_*``, 500 ps out on ``pose_*``), so a bit at the far end of
+its bus, 31.5 um from the other, costs the path a few picoseconds of wire and
+the budgets do not set the pitch. The worst port path of the routed layout
+keeps more than 90 ps of setup slack at SS (``make port-paths``). The floorplan check compares every pin of
+the placed and the final layout with the plan that the pin script writes, and
+fails on a pin that moved or is missing.
+
 7 Clock tree
 ============
 
@@ -455,6 +492,21 @@ before the tree is built and hung on the register tree afterwards, each
 through two buffers that aim at a lead of 25 ps on the SRAM's latest
 interface register. ``pclk`` reaches the APB registers through the test
 clock mux in the west band.
+
+The tree stage picks each SRAM's tree net from placement parasitics, and its
+repair moves registers after the pick, so routed arrivals missed that aim by
+up to 55 ps in release 1.0. The aim is therefore set again after global
+routing, where the lead measured on the interface registers held within a
+few picoseconds of the routed lead, although the arrivals themselves read
+about 40 ps slow. For each SRAM the global-route stage compares the lead at
+SS with its target, trims the two clock buffers between SLVT, LVT and RVT,
+which share one footprint, and moves the far buffer to a later tree net only
+where the trim cannot reach. A target is never more than 55 ps ahead of the
+latest register of the tree, so that the SRAM pins cannot set the skew of
+the whole tree. The ECO stage then measures every SRAM on the extracted
+routed parasitics at SS and FF and trims, again by buffer Vt only, a macro
+that is more than 8 ps off its target, as long as 10 ps of hold into the
+SRAM remain. Both stages log every macro before and after.
 
 8 Power grid
 ============
@@ -494,9 +546,11 @@ placement estimate and 97 ps routed at the slow corner, against the limit of
 320 ps. Hold repair in shift mode may add delay only on the port net ahead of
 the tree.
 
-Changes that remain after routing are made by the ECO stage (``make eco``),
-which resizes, swaps or buffers only the cells and nets named in its script,
-routes the touched nets again and hands the database to the final report.
+Changes that remain after routing are made by the ECO stage (``make eco``).
+Besides the SRAM clock trim of section 7, it resizes, swaps or buffers the
+cells and nets named in its script, routes the touched nets again and hands
+the database to the final report. The list of named changes is empty in
+release 1.1.
 
 10 RTL freeze
 =============
