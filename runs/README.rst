@@ -51,6 +51,13 @@ the run did not reach.
    |     |         |         | the r06 build: |            |     |            |              |          |                |
    |     |         |         | PASS           |            |     |            |              |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r08 | 24766c8 | 32      | full sign-off, | +34.9      | 0   | +13.8      | 103 tracks,  | 0        | 10,277 um2     |
+   |     | (flow   |         | make signoff   |            |     | (shift FF) | 98 edges     |          | cells, 53.7%   |
+   |     | 3c27ad2)|         | of 1.1: PASS   |            |     |            | (global      |          |                |
+   |     |         |         |                |            |     |            | route); 0    |          |                |
+   |     |         |         |                |            |     |            | router       |          |                |
+   |     |         |         |                |            |     |            | violations   |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
-The sign-off figures of r06 are recorded in ``signoff.csv`` beside this
+The sign-off figures of r08 are recorded in ``signoff.csv`` beside this
 table, written by the sign-off command's ``--record``.
