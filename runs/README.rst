@@ -58,6 +58,10 @@ the run did not reach.
    |     |         |         |                |            |     |            | router       |          |                |
    |     |         |         |                |            |     |            | violations   |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r09 | a20ede3 | 32      | release run on | +34.9      | 0   | +13.8      | as r08       | 0        | as r08         |
+   |     |         |         | the r08 build: |            |     |            |              |          |                |
+   |     |         |         | PASS           |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
 The sign-off figures of r08 are recorded in ``signoff.csv`` beside this
 table, written by the sign-off command's ``--record``.

@@ -63,6 +63,11 @@ checks at SS and FF, the floorplan check and the pin check. No item stands in
 `signoff/pending`. Run r08 (`runs/r08_release11.rst`) gives the changes and
 the figures.
 
+Release 1.1: the release run (`signoff run --release`, run r09 in
+`runs/r09_release11.rst`) gives SIGNOFF PASS with 30 checks passed on commit
+a20ede3, on the build of r08; the commits after it change documents only.
+The release is tagged `v1.1`.
+
 Release 1.1 changes for integration: every signal pin has a fixed position
 from 1.1 on (all pins of 1.0 except `clk` moved; see the integration notes'
 pin tables), the stand-alone constraints are six plain SDC files, one for
