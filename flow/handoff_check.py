@@ -437,6 +437,62 @@ def break_liberty(path, folder, raw):
     return True
 
 
+# ================================================================
+# Abstract against an earlier release
+# ================================================================
+
+def abstract_parts(path):
+    """Outline, each pin's lines and the obstruction lines of a LEF macro."""
+    with open(path) as source:
+        lines = [line.strip() for line in source]
+    start = next(index for index, line in enumerate(lines) if line.startswith("MACRO "))
+    outline, pins, obstructions = [], {}, []
+    section, name = None, None
+    for line in lines[start + 1:]:
+        if line.startswith("END ") and section is None:
+            break
+        if line.startswith("PIN "):
+            section, name = "pin", line.split()[1]
+            pins[name] = []
+        elif line.startswith("OBS"):
+            section = "obs"
+        elif section == "pin" and line == f"END {name}":
+            section = None
+        elif section == "obs" and line == "END":
+            section = None
+        elif section == "pin":
+            pins[name].append(line)
+        elif section == "obs":
+            obstructions.append(line)
+        elif line.startswith(("CLASS", "ORIGIN", "FOREIGN", "SIZE", "SYMMETRY", "SITE")):
+            outline.append(line)
+    if not pins:
+        raise ValueError(f"no pin read in {path}")
+    return outline, pins, obstructions
+
+
+def check_same_abstract(first, second):
+    """Pins, their shapes and the obstructions are the same in both."""
+    outline_a, pins_a, obstructions_a = abstract_parts(first)
+    outline_b, pins_b, obstructions_b = abstract_parts(second)
+    faults = []
+    if outline_a != outline_b:
+        faults.append(f"outline {outline_a} against {outline_b}")
+    for name in sorted(set(pins_a) | set(pins_b)):
+        if name not in pins_a or name not in pins_b:
+            faults.append(f"pin {name} in one abstract only")
+        elif pins_a[name] != pins_b[name]:
+            faults.append(f"pin {name} differs")
+    if obstructions_a != obstructions_b:
+        faults.append(f"obstructions differ ({len(obstructions_a)} against {len(obstructions_b)} lines)")
+    for fault in faults[:20]:
+        print(f"FAIL {fault}")
+    if not faults:
+        print(f"same abstract: {len(pins_a)} pins, {len(obstructions_a)} obstruction lines and the outline "
+              f"of {second} equal those of {first}: PASS")
+    return not faults
+
+
 def break_lef(path, folder):
     with open(path) as source:
         text = source.read()
@@ -490,7 +546,8 @@ def break_netlist(path, broken):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("command", choices=("liberty", "corners", "repeat", "sdc-log", "sdc-plain",
-                                            "break-lef", "break-liberty", "break-sdc", "break-netlist"))
+                                            "same-abstract", "break-lef", "break-liberty", "break-sdc",
+                                            "break-netlist"))
     parser.add_argument("files", nargs="+")
     parser.add_argument("--def", dest="def_file", help="final DEF, whose die area a model must give")
     args = parser.parse_args()
@@ -508,6 +565,8 @@ def main():
             passed = all([check_sdc_log(path) for path in args.files])
         elif args.command == "sdc-plain":
             passed = all([check_sdc_plain(path) for path in args.files])
+        elif args.command == "same-abstract":
+            passed = check_same_abstract(*args.files)
         elif args.command == "break-sdc":
             passed = break_sdc(*args.files)
         elif args.command == "break-lef":
