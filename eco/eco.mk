@@ -41,8 +41,7 @@ $(ECO_DESIGN): $(ECO_PATCHES) eco/tree_design.py $(shell git ls-files $(ECO_COPI
 # ================================================================
 
 # The block's synthesis target and script, on the patched copy.
-eco-synth: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN)
+eco-synth: $(ECO_FLOW)/synth/prestatyn_ransac.v
 
 # ================================================================
 # Cone
@@ -57,8 +56,11 @@ $(ECO_CONE): $(ECO_FLOW)/synth/prestatyn_ransac.v $(FLOW_NETLIST) eco/cone.py
 	  --platform $(PLATFORM_DIR) --report $(ECO_DIR)/cone.rpt --proofs $(ECO_DIR)/proofs
 	mv $@.tmp $@
 
+# A make call pointed at the ECO's flow folder uses the block's rules.
+ifneq ($(FLOW_BUILD),$(ECO_FLOW))
 $(ECO_FLOW)/synth/prestatyn_ransac.v: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN)
+endif
 
 # ================================================================
 # Layout
@@ -74,6 +76,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco-layout: $(ECO_RESULTS)/6_final.gds
 
+ifneq ($(FLOW_BUILD),$(ECO_FLOW))
 $(ECO_RESULTS)/6_final.gds: $(ECO_CONE) eco/eco.tcl $(FLOW_RESULTS)/6_final.gds flow/final.tcl
 	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
 	mkdir -p $(ECO_RESULTS) $(ECO_FLOW)/logs/asap7/prestatyn_ransac/base $(ECO_FLOW)/reports/asap7/prestatyn_ransac/base
@@ -83,6 +86,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_CONE) eco/eco.tcl $(FLOW_RESULTS)/6_final.gds 
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_PNG=$(ECO_FLOW)/6_final.png \
 	  IMAGE_SUPPLIES=hide $(FLOW_VIEW) flow/image.tcl
+endif
 
 # ================================================================
 # Hand-off views and checks of the ECO layout

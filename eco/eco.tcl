@@ -209,9 +209,13 @@ proc leaf_taps {net} {
   return $taps
 }
 
+# New flops have no place yet, so they give none here.
 proc net_driver_location {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
+      if {![[$iterm getInst] isPlaced]} {
+        return {}
+      }
       return [[$iterm getInst] getLocation]
     }
   }
@@ -365,9 +369,10 @@ for {set round 0} {$round < 20} {incr round} {
 foreach item $leaf_pins {
   lassign $item inst pin reference
   lassign [dict get $places $inst] x y
-  set best {}
+  set taps [leaf_taps [leaf_net $reference]]
+  set best [expr {[llength $taps] == 1 ? [lindex $taps 0] : {}}]
   set best_distance {}
-  foreach tap [leaf_taps [leaf_net $reference]] {
+  foreach tap [expr {[llength $taps] == 1 ? {} : $taps}] {
     set location [net_driver_location $tap]
     if {$location eq {}} {
       continue
