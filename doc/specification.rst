@@ -573,3 +573,50 @@ test, named in its commit message. The changes after freeze are listed below.
                                run). The SRAM model's check for repeated writes fails on the
                                old RTL in every testbench run.
    ==========================  ===============================================================
+
+11 Functional ECO of release 1.2
+================================
+
+Release 1.2 adds the pose-failed interrupt (IRQ_STATUS[1] and IRQ_ENABLE[1]
+in the interface specification) as an ECO on the routed 1.1 layout, because
+the 1.1 views have gone to integration. The frozen design is left as it is:
+rtl/, tb/, model/, constraints/ and flow/ are not edited, and ``make`` still
+rebuilds the 1.1 database from them. The change is held in patches under
+eco/, which ``make eco-tree`` applies to a copy of the tree, and in a layout
+script that changes the 1.1 final database. The ECO has its own sign-off
+configuration with the same locked limits.
+
+The failure is taken in the pose output unit. Its ``sent_failed`` register
+is set with ``sent``, when the last beat is accepted, from the
+``no_hypothesis`` and ``too_few`` bits of beat 0, which holds the status word
+of the pose being sent at that edge. The controller's ``last_status`` is not
+used, because it is written when a pose is loaded into the output, so that
+with the output stalled the next problem's status can arrive in the cycle of
+the previous pose's ``sent``. The register block sets IRQ_STATUS[1] from
+``sent_failed`` and takes ``irq`` from both bits.
+
+The patched RTL is synthesized with the block's script, and its netlist is
+compared with the 1.1 netlist register by register (``make eco-cone``). Both
+netlists are simulated on the same values at every register output, input
+port and instantiated cell, 4,096 uniform patterns and 4,096 in which each
+leaf is biased towards 0 or 1 per block of 256, so that wide address decodes
+are reached. A register whose inputs differ is changed. A register whose
+inputs agree but read a different set of leaves is given to a solver, and is
+changed unless its inputs are proved equal. The sign-off equivalence checks
+then prove the ECO netlist against the patched synthesis and the patched RTL.
+
+The layout script (``make eco-layout``) writes the changed registers' fan-in
+cones from the new netlist into the 1.1 final database under new names.
+Buffers are dropped from the cone, and each leaf pin connects to whichever
+buffered copy of the leaf is driven nearest to the new cell. A new register
+is the scan twin of the synthesized flop, on the clock and scan-enable nets
+of the register beside it in the same unit, and enters that register's
+chain just ahead of it. The logic that fed only the changed registers'
+old inputs is removed. The fillers are taken out, the new cells are
+legalized with every start cell locked, and every filler that no new cell
+overlaps is put back under its own name before the gaps are filled again.
+Each new or changed endpoint, scan inputs included, is checked for hold at
+the fast corner with ``test_mode`` at 1, and gets a buffer if it is within
+20 ps. The touched nets are routed again by incremental global routing and
+detailed routing, and the final report, extraction and GDS follow as for the
+block.

@@ -86,6 +86,10 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_CONE) eco/eco.tcl $(FLOW_RESULTS)/6_final.gds 
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_PNG=$(ECO_FLOW)/6_final.png \
 	  IMAGE_SUPPLIES=hide $(FLOW_VIEW) flow/image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_PNG=$(ECO_FLOW)/6_final_change.png \
+	  IMAGE_SUPPLIES=hide IMAGE_CELLS=1 IMAGE_AREA="115 15 225 65" \
+	  IMAGE_HIGHLIGHT="eco12_[0-9]* u_csr.irq_fail* u_pose_out.sent_failed*" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads 4 flow/image.tcl
 endif
 
 # ================================================================

@@ -25,9 +25,26 @@ if {[info exists ::env(IMAGE_SUPPLIES)] && $::env(IMAGE_SUPPLIES) eq "hide"} {
     lappend hidden -display_option [list Layers/$layer false]
   }
 }
+# a close view of placed cells hides the routing layers
+if {[info exists ::env(IMAGE_CELLS)]} {
+  foreach layer {M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend hidden -display_option [list Layers/$layer false]
+  }
+}
 # a window in um, x0 y0 x1 y1, for a close view
 set area {}
 if {[info exists ::env(IMAGE_AREA)]} {
   set area [list -area $::env(IMAGE_AREA)]
 }
+# instances to highlight, by name pattern, for a picture of a change
+if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+  foreach pattern $::env(IMAGE_HIGHLIGHT) {
+    select -type Inst -name $pattern -highlight 0
+  }
+}
 save_image -width 3000 {*}$area {*}$hidden $::env(IMAGE_PNG)
+
+# Highlights need the GUI's session, which stays open without this.
+if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+  exit
+}
