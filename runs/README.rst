@@ -53,8 +53,14 @@ the run did not reach.
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
    | r08 | 24766c8 | 32      | full sign-off, | +34.9      | 0   | +13.8      | 103 tracks,  | 0        | 10,277 um2     |
    |     | (flow   |         | make signoff   |            |     | (shift FF) | 98 edges     |          | cells, 53.7%   |
-   |     | 3c27ad2)|         | of 1.1: PASS   |            |     |            | (global      |          |                |
-   |     |         |         |                |            |     |            | route); 0    |          |                |
+   |     | 3c27ad2)|         | of 1.1: PASS   |            |     |            | (first       |          |                |
+   |     |         |         |                |            |     |            | global       |          |                |
+   |     |         |         |                |            |     |            | route), 205  |          |                |
+   |     |         |         |                |            |     |            | tracks, 195  |          |                |
+   |     |         |         |                |            |     |            | edges after  |          |                |
+   |     |         |         |                |            |     |            | the SRAM     |          |                |
+   |     |         |         |                |            |     |            | aim (see     |          |                |
+   |     |         |         |                |            |     |            | r10); 0      |          |                |
    |     |         |         |                |            |     |            | router       |          |                |
    |     |         |         |                |            |     |            | violations   |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+

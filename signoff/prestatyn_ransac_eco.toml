@@ -213,3 +213,45 @@ what   = "unread_input"
 names  = ["apb_penable"]
 reason = "the APB slave captures on PSEL and always inserts a wait state, so PENABLE carries no information"
 
+
+# ------------------------------------------------------------------
+# faults of the failed-pose interrupt
+# ------------------------------------------------------------------
+
+[[fault]]
+patch = "eco/faults/fail_stuck_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/fail_wrong_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/fail_enable_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/fail_loading_status.patch"
+fails = "bench"
+
+# ------------------------------------------------------------------
+# hand-off views
+# ------------------------------------------------------------------
+
+# The committed 1.2 views equal those that 'make eco-handoff' builds from
+# the ECO layout.
+[[rebuilt]]
+committed = "views/1.2/prestatyn_ransac.lef"
+built     = "build/eco/handoff/prestatyn_ransac.lef"
+
+[[rebuilt]]
+committed = "views/1.2/prestatyn_ransac_SS.lib"
+built     = "build/eco/handoff/prestatyn_ransac_SS.lib"
+
+[[rebuilt]]
+committed = "views/1.2/prestatyn_ransac_TT.lib"
+built     = "build/eco/handoff/prestatyn_ransac_TT.lib"
+
+[[rebuilt]]
+committed = "views/1.2/prestatyn_ransac_FF.lib"
+built     = "build/eco/handoff/prestatyn_ransac_FF.lib"
