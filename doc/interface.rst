@@ -176,41 +176,66 @@ every access completes with ``apb_pslverr`` = 1, within 8 ``pclk`` cycles.
 4.2 Register map
 ----------------
 
-The registers are listed below.
+The registers are listed below. The Release column gives the release from
+which a field exists. A field of release 1.2 reads 0 and ignores writes on a
+release 1.1 part, which software recognizes by VERSION[31:8].
 
 .. table:: Register map
 
-   ==========  ============  ======  ===========  =================================================
-   Address     Name          Access  Reset        Fields
-   ==========  ============  ======  ===========  =================================================
-   0x000       ID            RO      0x52414E53   block identification
-   0x004       VERSION       RO      0x00010020   [7:0] NUM_HYP, [31:8] version 0x000100
-   0x008       THRESH        RW      0x00000029   [15:0] inlier threshold, unsigned Q0.16
-   0x00C       ZMIN          RW      0x00000010   [17:0] minimum camera-frame depth, map units
-   0x010       SEED          RW      0x1ACE2023   [31:0] sampler seed
-   0x014       STATUS        RO      0x00000000   [0] busy, [1] buffer 0 full, [2] buffer 1 full,
-                                                  [15:8] problems done, [31:16] last status word
-   0x018       IRQ_STATUS    W1C     0x00000000   [0] pose sent
-   0x01C       IRQ_ENABLE    RW      0x00000000   [0] pose sent
-   0x020       LIST0_INFO    RO      0x00000000   [31] valid, [23:16] problem number,
+   ==========  ============  ======  ===========  ===============================================  =======
+   Address     Name          Access  Reset        Fields                                           Release
+   ==========  ============  ======  ===========  ===============================================  =======
+   0x000       ID            RO      0x52414E53   block identification                             1.1
+   0x004       VERSION       RO      0x00010120   [7:0] NUM_HYP, [31:8] version 0x000101           1.2
+                                     0x00010020   [7:0] NUM_HYP, [31:8] version 0x000100           1.1
+   0x008       THRESH        RW      0x00000029   [15:0] inlier threshold, unsigned Q0.16          1.1
+   0x00C       ZMIN          RW      0x00000010   [17:0] minimum camera-frame depth, map units     1.1
+   0x010       SEED          RW      0x1ACE2023   [31:0] sampler seed                              1.1
+   0x014       STATUS        RO      0x00000000   [0] busy, [1] buffer 0 full, [2] buffer 1        1.1
+                                                  full, [15:8] problems done, [31:16] last
+                                                  status word
+   0x018       IRQ_STATUS    W1C     0x00000000   [0] pose sent                                    1.1
+                                                  [1] pose failed                                  1.2
+   0x01C       IRQ_ENABLE    RW      0x00000000   [0] pose sent                                    1.1
+                                                  [1] pose failed                                  1.2
+   0x020       LIST0_INFO    RO      0x00000000   [31] valid, [23:16] problem number,              1.1
                                                   [10:0] total inliers
-   0x024       LIST1_INFO    RO      0x00000000   as LIST0_INFO, for list 1
-   0x400       LIST0         RO      none         inlier list 0, entry k at 0x400 + 4k
-   0x800       LIST1         RO      none         inlier list 1, entry k at 0x800 + 4k
-   ==========  ============  ======  ===========  =================================================
+   0x024       LIST1_INFO    RO      0x00000000   as LIST0_INFO, for list 1                        1.1
+   0x400       LIST0         RO      none         inlier list 0, entry k at 0x400 + 4k             1.1
+   0x800       LIST1         RO      none         inlier list 1, entry k at 0x800 + 4k             1.1
+   ==========  ============  ======  ===========  ===============================================  =======
+
+The reset values of VERSION are those at NUM_HYP 32.
 
 THRESH, ZMIN and SEED are captured when a problem starts, so a write takes
 effect at the next problem and never changes a problem in flight. A ZMIN
 below 1 is read as 1.
 
-``irq`` is 1 while any bit of IRQ_STATUS and IRQ_ENABLE are both 1. Writing 1
-to IRQ_STATUS[0] clears it; a pose sent in the same cycle sets it again.
-
 An inlier-list entry holds the correspondence index in [9:0] and the feature
 ID in [25:10]; bits [31:26] are zero. Entries at and above the listed count
 (the smaller of the total and 256) hold stale data.
 
-4.3 Inlier lists
+4.3 Interrupt
+-------------
+
+A pose is sent when its fourth beat is accepted on the pose output. Every pose
+sent sets IRQ_STATUS[0]. A pose sent with ``no_hypothesis`` or ``too_few`` set
+in its status word also sets IRQ_STATUS[1], so software can fall back when
+relocalization fails without reading the status of every pose. A failed pose
+sets both bits. Each bit is taken from the status word of the pose being sent,
+so a pose that follows at once from a stalled output never changes the
+outcome of the one before it, although STATUS[31:16] already shows the
+following pose's status in the next cycle.
+
+Writing 1 to a bit of IRQ_STATUS, with ``apb_pstrb[0]`` = 1, clears that bit
+alone. A pose sent in the same cycle as the write sets its bits again, so a
+set is never lost.
+
+``irq`` is 1 while any bit of IRQ_STATUS and the same bit of IRQ_ENABLE are
+both 1. It is driven from a register and changes on the same ``clk`` edge as
+IRQ_STATUS.
+
+4.4 Inlier lists
 ----------------
 
 Problem number p writes list p mod 2. The valid flag of a list is cleared when
@@ -231,8 +256,10 @@ The outcome where two requests meet on one resource is given below.
    ==============================================  ============================================================
    APB write to THRESH, ZMIN or SEED while a       the problem in flight keeps its captured values; the next
    problem runs                                    problem uses the new value
-   APB write of 1 to IRQ_STATUS in the cycle a     the bit stays 1 (set wins)
-   pose is sent
+   APB write of 1 to IRQ_STATUS in the cycle a     each bit that the pose sets stays 1 (set wins); a
+   pose is sent                                    written bit that the pose does not set is cleared
+   pose output stalled with a failed and a good    each pose sets IRQ_STATUS[1] from its own status word, in
+   pose back to back                               the cycle it is sent
    APB read of a list while the inlier pass        the read returns the word before or after the write, and
    writes the same list                            the list's valid flag reads 0; the order is free
    APB read of the other list                      returns that list's entries, unaffected
