@@ -68,6 +68,19 @@ the run did not reach.
    |     |         |         | the r08 build: |            |     |            |              |          |                |
    |     |         |         | PASS           |            |     |            |              |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r10 | d4d14c7 | 32      | clean make     | +34.9      | 0   | +13.8      | 1.1 as r08;  | 0        | 10,277 um2     |
+   |     |         |         | signoff of 1.1 |            |     | (shift FF) | ECO: none on |          | (1.1), 10,284  |
+   |     |         |         | and the 1.2    |            |     |            | the touched  |          | um2 (1.2), 89  |
+   |     |         |         | ECO: PASS on   |            |     |            | nets; 0      |          | cells added,   |
+   |     |         |         | both           |            |     |            | router       |          | 15 removed     |
+   |     |         |         |                |            |     |            | violations   |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r11 | 3fc359e | 32      | release run of | +34.9      | 0   | +13.8      | as r10       | 0        | as r10         |
+   |     |         |         | the ECO on the |            |     |            |              |          |                |
+   |     |         |         | r10 build:     |            |     |            |              |          |                |
+   |     |         |         | PASS           |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
-The sign-off figures of r08 are recorded in ``signoff.csv`` beside this
+The sign-off figures of the block (r08, again in r10) and of the ECO (r10,
+rows ``prestatyn_ransac-eco``) are recorded in ``signoff.csv`` beside this
 table, written by the sign-off command's ``--record``.
