@@ -10,7 +10,7 @@ r11 Release run of 1.2
 
 The release run applies the sign-off command's release bars to the ECO
 configuration on the build of run r10. The project's checkout at commit
-3fc359e, which adds only the recorded figures of r10, its run record,
+3fc359e, which adds only the tool notes, the recorded figures of r10, its run record,
 pictures and the integration notes to the commit r10 was built from, was
 given the r10 build folder, and ``signoff run
 signoff/prestatyn_ransac_eco.toml --release --out build/signoff/release12``
