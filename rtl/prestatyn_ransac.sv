@@ -86,6 +86,7 @@ module prestatyn_ransac
   logic [1:0]             buf_full;
   logic [15:0]            last_status;
   logic                   pose_sent;
+  logic                   pose_sent_failed;
   logic [1:0]             list_valid;
   logic [7:0]             list0_problem;
   logic [7:0]             list1_problem;
@@ -320,7 +321,8 @@ module prestatyn_ransac
     .busy          (busy),
     .buf_full      (buf_full),
     .last_status   (last_status),
-    .pose_sent     (pose_sent),
+    .pose_sent        (pose_sent),
+    .pose_sent_failed (pose_sent_failed),
     .list_valid    (list_valid),
     .list0_problem (list0_problem),
     .list1_problem (list1_problem),
@@ -653,7 +655,8 @@ module prestatyn_ransac
     .pose_data  (pose_data),
     .pose_last  (pose_last),
     .pose_ready (pose_ready),
-    .sent       (pose_sent)
+    .sent       (pose_sent),
+    .sent_failed (pose_sent_failed)
   );
 
   // no beat is offered from the moment the core reset asserts

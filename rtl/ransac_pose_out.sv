@@ -3,7 +3,9 @@
 // Four-beat pose output on the south port
 // ------------------------------------------------------------------
 
-module ransac_pose_out (
+module ransac_pose_out
+  import ransac_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -26,7 +28,8 @@ module ransac_pose_out (
   output logic        pose_last,
   input  logic        pose_ready,
 
-  output logic        sent
+  output logic        sent,
+  output logic        sent_failed
 );
 
   // pose_data is beat 0 of a four-beat shift register
@@ -46,8 +49,12 @@ module ransac_pose_out (
       position   <= 2'd0;
       pose_last  <= 1'b0;
       sent       <= 1'b0;
+      sent_failed <= 1'b0;
     end else begin
       sent <= accept && pose_last;
+      // beat 0 holds the status word while the last beat is accepted
+      sent_failed <= accept && pose_last
+                   && (beat[0][48 + ST_NO_HYPOTHESIS] || beat[0][48 + ST_TOO_FEW]);
       if (load) begin
         busy       <= 1'b1;
         load_ready <= 1'b0;
