@@ -15,7 +15,6 @@ include flow/Makefile.inc
 include flow/handoff.mk
 include tools/xcheck.mk
 include tools/scan.mk
-include eco/eco.mk
 
 .PHONY: test unit bench generated cases rom seeds ci ci-flow signoff
 
@@ -61,18 +60,16 @@ generated: seeds rom cases
 # run and the floorplan and scan targets.
 ci-flow: place equivalence early
 
-ci: generated test ci-flow eco-bench
+ci: generated test ci-flow
 
 # ================================================================
 # Sign-off
 # ================================================================
 
-# Release 1.1, the block: the layout through its ECO stage and the
-# hand-off views, which the sign-off command compares with the committed
-# ones, then the project's own checks of what it does not measure: reset
-# states, scan chains, clock windows and the floorplan targets.
-# Release 1.2, the functional ECO on the 1.1 layout: the same for its
-# own configuration, views and layout.
+# The layout through its ECO stage and the hand-off views, which the
+# sign-off command compares with the committed ones, then the project's own
+# checks of what it does not measure: reset states, scan chains, clock
+# windows and the floorplan targets.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -80,4 +77,3 @@ signoff: final
 	$(MAKE) --no-print-directory -j 4 handoff
 	$(SIGNOFF) run $(CONFIG) --out $(SO_BUILD)/prestatyn_ransac $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory xcheck scan-check clock-check floorplan-check pin-check
-	$(MAKE) --no-print-directory eco-signoff
