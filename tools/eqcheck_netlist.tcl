@@ -23,6 +23,44 @@ if {$removed != $env(EQ_SCAN_OUTPUTS)} {
 }
 
 # ================================================================
+# Spare cells
+# ================================================================
+
+# Spare cells have no partner in the synthesized netlist. Each spare flop
+# is bypassed, so its chain closes over it, and every spare cell goes.
+set block [ord::get_db_block]
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+  }
+}
+foreach inst $spares {
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+}
+foreach inst $spares {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL"} continue
+  set input  [$si getNet]
+  set output [[$inst findITerm QN] getNet]
+  foreach iterm [$output getITerms] {
+    if {$iterm ne [$inst findITerm QN]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+}
+foreach inst $spares {
+  odb::dbInst_destroy $inst
+}
+puts "removed [llength $spares] spare cells"
+
+# ================================================================
 # Netlist
 # ================================================================
 
