@@ -16,20 +16,38 @@ include flow/handoff.mk
 include tools/xcheck.mk
 include tools/scan.mk
 
-.PHONY: test unit bench generated cases rom seeds ci ci-flow signoff
+.PHONY: test unit formal bench generated cases rom seeds ci ci-flow signoff
 
 # ================================================================
 # Tests
 # ================================================================
 
-# The README's test command: unit benches, then the top-level bench
-# through the sign-off command.
-test: unit bench
+# The README's test command: unit benches and the proof, then the
+# top-level bench through the sign-off command.
+test: unit formal bench
 
 unit:
 	set -e; for script in tests/unit/fma/run.sh tests/unit/programs/run.sh tests/unit/scoring/run.sh \
 	    tests/unit/datapath/run.sh tests/unit/apb/run.sh tests/unit/solver/run.sh; do \
 	  echo "== $$script"; bash $$script; done
+
+# The failure bit of a sent pose equals one taken from the controller's
+# last_status. The proof must pass, the witness must find its trace, and
+# both broken variants must fail.
+FORMAL_BUILD := build/formal
+
+formal:
+	set -e; rm -rf $(FORMAL_BUILD); mkdir -p $(FORMAL_BUILD); \
+	patch -s -o - rtl/ransac_pose_out.sv tests/faults/fail_loading_status.patch > $(FORMAL_BUILD)/ransac_pose_out_fault.sv; \
+	sby -f -d $(FORMAL_BUILD)/prove tests/formal/pose_fail_last_status.sby prove > $(FORMAL_BUILD)/prove.log; \
+	grep -q "DONE (PASS" $(FORMAL_BUILD)/prove.log; \
+	for task in reach early fault; do \
+	  if sby -f -d $(FORMAL_BUILD)/$$task tests/formal/pose_fail_last_status.sby $$task > $(FORMAL_BUILD)/$$task.log; then \
+	    echo "formal: task $$task passed, but it must fail"; exit 1; \
+	  fi; \
+	  grep -q "DONE (FAIL" $(FORMAL_BUILD)/$$task.log || { echo "formal: task $$task ended without a trace"; exit 1; }; \
+	done; \
+	echo "formal: prove PASS; reach, early and fault FAIL as they must"
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SO_BUILD)/bench

@@ -165,6 +165,26 @@ names  = ["apb_penable"]
 reason = "the APB slave captures on PSEL and always inserts a wait state, so PENABLE carries no information"
 
 # ------------------------------------------------------------------
+# faults of the failed-pose interrupt
+# ------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/fail_stuck_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fail_wrong_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fail_enable_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fail_loading_status.patch"
+fails = "bench"
+
+# ------------------------------------------------------------------
 # hand-off views
 # ------------------------------------------------------------------
 

@@ -3,6 +3,13 @@
 // Register crossing testbench against the register model
 // ------------------------------------------------------------------
 
+// Release 1.2: the script (tests/unit/apb/csr_script.py on model/csr.py)
+// gives each pose sent a status word, and pose_sent_failed follows its
+// no_hypothesis and too_few bits. Directed steps then check IRQ_STATUS[1]
+// and IRQ_ENABLE[1] cycle by cycle: the set by a failed pose, each bit's
+// write-one-to-clear alone, a set and a clear in the same cycle (set wins),
+// irq for each enable bit, the core reset and VERSION.
+
 `timescale 1ps / 1ps
 
 module apb_tb;
@@ -109,6 +116,9 @@ module apb_tb;
   logic [1:0]   buf_full      = '0;
   logic [15:0]  last_status   = '0;
   logic         pose_sent     = 1'b0;
+  logic         pose_failed   = 1'b0;
+  logic         pose_sent_in;
+  logic         pose_sent_failed;
   logic [1:0]   list_valid    = '0;
   logic [7:0]   list0_problem = '0;
   logic [7:0]   list1_problem = '0;
@@ -183,7 +193,8 @@ module apb_tb;
     .busy          (busy),
     .buf_full      (buf_full),
     .last_status   (last_status),
-    .pose_sent     (pose_sent),
+    .pose_sent     (pose_sent_in),
+    .pose_sent_failed (pose_sent_failed),
     .list_valid    (list_valid),
     .list0_problem (list0_problem),
     .list1_problem (list1_problem),
@@ -196,6 +207,36 @@ module apb_tb;
     .list_rdata    (list_rdata),
     .irq           (irq)
   );
+
+  // ------------------------------------------------------------------
+  // poses sent
+  // ------------------------------------------------------------------
+
+  localparam logic [11:0] A_VERSION    = 12'h004;
+  localparam logic [11:0] A_IRQ_STATUS = 12'h018;
+  localparam logic [11:0] A_IRQ_ENABLE = 12'h01C;
+
+  // status word bits that mark a failed pose
+  localparam int NO_HYPOTHESIS = 1;
+  localparam int TOO_FEW       = 2;
+
+  // With collide set, a pose is also sent in the very cycle in which a
+  // write to IRQ_STATUS reaches the register block, failed or not as
+  // collide_failed says; collisions counts those cycles.
+  bit collide        = 1'b0;
+  bit collide_failed = 1'b0;
+  int collisions     = 0;
+  logic collision;
+
+  assign collision        = collide && req_valid && req_write && req_addr == A_IRQ_STATUS;
+  assign pose_sent_in     = pose_sent || collision;
+  assign pose_sent_failed = (pose_sent && pose_failed) || (collision && collide_failed);
+
+  always @(posedge clk) begin
+    if (collision) begin
+      collisions = collisions + 1;
+    end
+  end
 
   // ------------------------------------------------------------------
   // inlier list store, read port 1
@@ -403,13 +444,16 @@ module apb_tb;
   int list_max     = 0;
   int back_to_back = 0;
 
-  // the core sends poses only after its own reset has ended
-  task automatic pulse_sent();
+  // the core sends poses only after its own reset has ended; a pose whose
+  // status word has no_hypothesis or too_few set is a failed pose
+  task automatic pulse_sent(input logic [15:0] status = 16'd0);
     wait (core_rst_n === 1'b1);
     @(negedge clk);
-    pose_sent = 1'b1;
+    pose_sent   = 1'b1;
+    pose_failed = status[NO_HYPOTHESIS] || status[TOO_FEW];
     @(negedge clk);
-    pose_sent = 1'b0;
+    pose_sent   = 1'b0;
+    pose_failed = 1'b0;
   endtask
 
   int reset_error_max = 0;
@@ -513,7 +557,7 @@ module apb_tb;
           cycles        = 0;
         end
         OP_SENT: begin
-          pulse_sent();
+          pulse_sent(line[15:0]);
           repeat (2) @(posedge clk);
           cycles = 0;
         end
@@ -539,6 +583,188 @@ module apb_tb;
         list_max = (cycles > list_max) ? cycles : list_max;
       end
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // failed-pose interrupt, directed
+  // ------------------------------------------------------------------
+
+  int failed_steps = 0;
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data,
+                           input logic [3:0] strb = 4'hF);
+    logic [31:0] rdata;
+    bit          err;
+    int          cycles;
+    bit          abandoned;
+    apb_access(1'b1, addr, data, strb, 0, 1'b0, rdata, err, cycles, abandoned);
+    check(!err, $sformatf("write 0x%03h failed", addr));
+  endtask
+
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] expected,
+                             input string what);
+    logic [31:0] rdata;
+    bit          err;
+    int          cycles;
+    bit          abandoned;
+    apb_access(1'b0, addr, 32'd0, 4'd0, 0, 1'b0, rdata, err, cycles, abandoned);
+    failed_steps = failed_steps + 1;
+    check(!err && rdata === expected,
+          $sformatf("%s: read 0x%03h gave %08h err %0d, expected %08h", what, addr, rdata, err,
+                    expected));
+  endtask
+
+  // irq is a register: it settles on the edge after a write lands
+  task automatic expect_irq(input logic expected, input string what);
+    repeat (2) @(posedge clk);
+    #1;
+    failed_steps = failed_steps + 1;
+    check(irq === expected, $sformatf("%s: irq %0d, expected %0d", what, irq, expected));
+  endtask
+
+  // A pose in one cycle; irq, enabled for the bits in enable, follows on
+  // the same edge as IRQ_STATUS and not before.
+  task automatic sent_irq(input logic [15:0] status, input logic expected, input string what);
+    wait (core_rst_n === 1'b1);
+    @(negedge clk);
+    pose_sent   = 1'b1;
+    pose_failed = status[NO_HYPOTHESIS] || status[TOO_FEW];
+    @(posedge clk);
+    #1;
+    pose_sent   = 1'b0;
+    pose_failed = 1'b0;
+    failed_steps = failed_steps + 1;
+    check(irq === expected, $sformatf("%s: irq %0d on the edge of the sent, expected %0d", what,
+                                      irq, expected));
+  endtask
+
+  // A write to IRQ_STATUS that meets a pose sent in its own cycle
+  task automatic write_against_sent(input logic [31:0] data, input bit failed,
+                                    input logic [31:0] expected, input string what);
+    int earlier;
+    earlier        = collisions;
+    collide_failed = failed;
+    collide        = 1'b1;
+    reg_write(A_IRQ_STATUS, data);
+    collide        = 1'b0;
+    failed_steps = failed_steps + 1;
+    check(collisions == earlier + 1, $sformatf("%s: the write met %0d sents", what, collisions - earlier));
+    expect_read(A_IRQ_STATUS, expected, what);
+  endtask
+
+  task automatic failed_pose_tests();
+    logic [15:0] good;
+    logic [15:0] no_hypothesis;
+    logic [15:0] too_few;
+    int          dips;
+
+    // good poses have every other status bit set
+    good          = 16'hFFFF & ~(16'(1) << NO_HYPOTHESIS) & ~(16'(1) << TOO_FEW);
+    no_hypothesis = 16'(1) << NO_HYPOTHESIS;
+    too_few       = 16'h0300 | (16'(1) << TOO_FEW);
+
+    core_reset(RESET_PS);
+    expect_read(A_VERSION, {24'h000101, 8'(ransac_pkg::NUM_HYP)}, "VERSION");
+    expect_read(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after a core reset");
+    expect_read(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a core reset");
+
+    // IRQ_STATUS[1] is set by a failed pose alone, through either bit
+    pulse_sent(good);
+    expect_read(A_IRQ_STATUS, 32'h1, "good pose");
+    pulse_sent(no_hypothesis);
+    expect_read(A_IRQ_STATUS, 32'h3, "no_hypothesis pose");
+    reg_write(A_IRQ_STATUS, 32'h3);
+    expect_read(A_IRQ_STATUS, 32'h0, "both cleared");
+    pulse_sent(too_few);
+    expect_read(A_IRQ_STATUS, 32'h3, "too_few pose");
+
+    // each bit clears alone, only with strobe 0
+    reg_write(A_IRQ_STATUS, 32'h3, 4'b1110);
+    expect_read(A_IRQ_STATUS, 32'h3, "clear without strobe 0");
+    reg_write(A_IRQ_STATUS, 32'hFFFF_FFFC);
+    expect_read(A_IRQ_STATUS, 32'h3, "write of 1 to bits 31:2");
+    reg_write(A_IRQ_STATUS, 32'h2);
+    expect_read(A_IRQ_STATUS, 32'h1, "clear of bit 1 alone");
+    pulse_sent(no_hypothesis);
+    expect_read(A_IRQ_STATUS, 32'h3, "no_hypothesis pose again");
+    reg_write(A_IRQ_STATUS, 32'h1);
+    expect_read(A_IRQ_STATUS, 32'h2, "clear of bit 0 alone");
+    reg_write(A_IRQ_STATUS, 32'h2);
+    expect_read(A_IRQ_STATUS, 32'h0, "clear of bit 1 after bit 0");
+
+    // IRQ_ENABLE[1] holds, with its own strobe
+    reg_write(A_IRQ_ENABLE, 32'h2);
+    expect_read(A_IRQ_ENABLE, 32'h2, "IRQ_ENABLE 2");
+    reg_write(A_IRQ_ENABLE, 32'h0, 4'b1110);
+    expect_read(A_IRQ_ENABLE, 32'h2, "IRQ_ENABLE written without strobe 0");
+    reg_write(A_IRQ_ENABLE, 32'h1);
+    expect_read(A_IRQ_ENABLE, 32'h1, "IRQ_ENABLE 1");
+
+    // irq for each enable bit: IRQ_STATUS 2, then 1
+    expect_irq(1'b0, "IRQ_STATUS 0, IRQ_ENABLE 1");
+    reg_write(A_IRQ_ENABLE, 32'h2);
+    sent_irq(no_hypothesis, 1'b1, "failed pose, IRQ_ENABLE 2");
+    reg_write(A_IRQ_STATUS, 32'h1);
+    expect_irq(1'b1, "IRQ_STATUS 2, IRQ_ENABLE 2");
+    reg_write(A_IRQ_ENABLE, 32'h1);
+    expect_irq(1'b0, "IRQ_STATUS 2, IRQ_ENABLE 1");
+    reg_write(A_IRQ_ENABLE, 32'h3);
+    expect_irq(1'b1, "IRQ_STATUS 2, IRQ_ENABLE 3");
+    reg_write(A_IRQ_STATUS, 32'h2);
+    expect_irq(1'b0, "IRQ_STATUS 0, IRQ_ENABLE 3");
+    reg_write(A_IRQ_ENABLE, 32'h2);
+    sent_irq(good, 1'b0, "good pose, IRQ_ENABLE 2");
+    expect_read(A_IRQ_STATUS, 32'h1, "good pose, IRQ_ENABLE 2");
+    expect_irq(1'b0, "IRQ_STATUS 1, IRQ_ENABLE 2");
+    reg_write(A_IRQ_ENABLE, 32'h1);
+    expect_irq(1'b1, "IRQ_STATUS 1, IRQ_ENABLE 1");
+    reg_write(A_IRQ_ENABLE, 32'h0);
+    expect_irq(1'b0, "IRQ_STATUS 1, IRQ_ENABLE 0");
+    reg_write(A_IRQ_STATUS, 32'h1);
+    reg_write(A_IRQ_ENABLE, 32'h1);
+    sent_irq(too_few, 1'b1, "failed pose, IRQ_ENABLE 1");
+    reg_write(A_IRQ_STATUS, 32'h3);
+    expect_irq(1'b0, "IRQ_STATUS cleared, IRQ_ENABLE 1");
+
+    // a set and a clear in one cycle: the set wins, bit by bit
+    reg_write(A_IRQ_ENABLE, 32'h2);
+    pulse_sent(too_few);
+    expect_irq(1'b1, "IRQ_STATUS 3, IRQ_ENABLE 2");
+    dips = 0;
+    fork
+      write_against_sent(32'h2, 1'b1, 32'h3, "clear of bit 1 with a failed pose");
+      repeat (40) begin
+        @(posedge clk);
+        #1;
+        dips = dips + int'(!irq);
+      end
+    join
+    failed_steps = failed_steps + 1;
+    check(dips == 0, $sformatf("irq fell %0d times with bit 1 cleared against a failed pose", dips));
+    write_against_sent(32'h1, 1'b1, 32'h3, "clear of bit 0 with a failed pose");
+    write_against_sent(32'h3, 1'b1, 32'h3, "clear of both with a failed pose");
+    write_against_sent(32'h3, 1'b0, 32'h1, "clear of both with a good pose");
+    expect_irq(1'b0, "IRQ_STATUS 1, IRQ_ENABLE 2");
+    write_against_sent(32'h1, 1'b0, 32'h1, "clear of bit 0 with a good pose");
+    pulse_sent(no_hypothesis);
+    expect_read(A_IRQ_STATUS, 32'h3, "failed pose before a clear of bit 1");
+    write_against_sent(32'h2, 1'b0, 32'h1, "clear of bit 1 with a good pose");
+    write_against_sent(32'h0, 1'b1, 32'h3, "write of 0 with a failed pose");
+
+    // a core reset clears both bits of both registers
+    reg_write(A_IRQ_ENABLE, 32'h3);
+    expect_read(A_IRQ_STATUS, 32'h3, "before the core reset");
+    expect_read(A_IRQ_ENABLE, 32'h3, "before the core reset");
+    expect_irq(1'b1, "before the core reset");
+    core_reset(RESET_PS);
+    failed_steps = failed_steps + 1;
+    check(irq === 1'b0, "irq high after the core reset");
+    expect_read(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after the core reset");
+    expect_read(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the core reset");
+    pulse_sent(good);
+    expect_read(A_IRQ_STATUS, 32'h1, "good pose after the core reset");
+    core_reset(RESET_PS);
+    $display("failed pose: %0d directed checks, %0d writes against a sent", failed_steps, collisions);
   endtask
 
   // ------------------------------------------------------------------
@@ -697,6 +923,8 @@ module apb_tb;
     run_script();
     $display("script: %0d steps, register access %0d..%0d pclk cycles, list read %0d..%0d, %0d back to back",
              script_length, register_min, register_max, list_min, list_max, back_to_back);
+
+    failed_pose_tests();
 
     sweep(1'b1, 1'b0, sweep_points);
     sweep(1'b0, 1'b1, sweep_points);

@@ -44,7 +44,7 @@ verdict() {
 run_apb() {
   local dir=$1 seed=$2 plant=${3:-}
   local cases=$dir/cases_$seed
-  python3 -m model.csr --seed "$seed" --out "$cases" $plant > /dev/null
+  python3 "$here/csr_script.py" --seed "$seed" --out "$cases" $plant > /dev/null
   local steps
   steps=$(cat "$cases/csr_script.len")
   "$dir/obj_apb_tb/sim" +seed="$seed" +script="$cases/csr_script.hex" +lists="$cases/csr_lists.hex" \
@@ -79,6 +79,21 @@ mutants=(
   "sync_assert@ransac_reset_sync@posedge clk or negedge arst_n@posedge clk"
   "gate_closed_in_reset@ransac_clock_gate@en | ~rst_n@en"
   "mux_select@ransac_clock_mux@\.B2 (test_mode)@.B2 (function_mode)"
+  # release 1.2, failed-pose interrupt
+  "version_1_1@ransac_csr@24'h000101@24'h000100"
+  "fail_never_set@ransac_csr@irq_fail_status_next = 1'b1;@irq_fail_status_next = 1'b0;"
+  "fail_set_by_sent@ransac_csr@if (pose_sent_failed) begin@if (pose_sent) begin"
+  "fail_clear_wins@ransac_csr@if (pose_sent_failed) begin@if (pose_sent_failed \&\& !(register_write \&\& word == W_IRQ_STATUS)) begin"
+  "fail_cleared_by_bit_0@ransac_csr@req_strb\[0\] \&\& req_wdata\[1\]@req_strb[0] \&\& req_wdata[0]"
+  "fail_clear_ignores_strobe@ransac_csr@req_strb\[0\] \&\& req_wdata\[1\]@req_wdata[1]"
+  "sent_cleared_by_bit_1@ransac_csr@req_strb\[0\] \&\& req_wdata\[0\]@req_strb[0] \&\& |req_wdata[1:0]"
+  "fail_enable_from_bit_0@ransac_csr@irq_fail_enable_next = req_wdata\[1\]@irq_fail_enable_next = req_wdata[0]"
+  "fail_irq_ignores_enable@ransac_csr@irq_fail_status_next \& irq_fail_enable_next@irq_fail_status_next"
+  "fail_irq_from_sent_enable@ransac_csr@irq_fail_status_next \& irq_fail_enable_next@irq_fail_status_next \& irq_enable_next"
+  "fail_status_not_reset@ransac_csr@irq_fail_status <= 1'b0;@irq_fail_status <= irq_fail_status;"
+  "fail_enable_not_reset@ransac_csr@irq_fail_enable <= 1'b0;@irq_fail_enable <= irq_fail_enable;"
+  "fail_status_unread@ransac_csr@{30'd0, irq_fail_status, irq_status}@{31'd0, irq_status}"
+  "fail_enable_unread@ransac_csr@{30'd0, irq_fail_enable, irq_enable}@{31'd0, irq_enable}"
 )
 
 one_mutant() {
@@ -155,7 +170,7 @@ echo "wrappers: $line"
 if [[ $line == "WRAPPERS PASS" ]]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 for seed in $seeds; do
   line=$(run_apb "$out/main" "$seed")
-  echo "apb seed $seed: $(grep -E '^(seed|script|sweep|access)' "$out/main/run_apb_$seed.log" | tr '\n' ';') $line"
+  echo "apb seed $seed: $(grep -E '^(seed|script|failed pose|sweep|access)' "$out/main/run_apb_$seed.log" | tr '\n' ';') $line"
   if [[ $line == "APB PASS" ]]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 done
 echo "$passed passed, $failed failed"

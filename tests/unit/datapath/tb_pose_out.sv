@@ -3,6 +3,13 @@
 // Pose output testbench with backpressure
 // ------------------------------------------------------------------
 
+// sent_failed (release 1.2) is checked with sent: high exactly when the
+// status word of the pose being sent has no_hypothesis (bit 1) or too_few
+// (bit 2), never for its other bits. A stalled output lets the next pose
+// load at the earliest edge after the sent, with failure bits that differ
+// from those of the pose sent, so a failure taken from the status input or
+// from a last_status written at the load would show.
+
 module tb_pose_out;
 
   logic        clk = 1'b0;
@@ -23,8 +30,17 @@ module tb_pose_out;
   logic        pose_last;
   logic        pose_ready = 1'b0;
   logic        sent;
+  logic        sent_failed;
 
   ransac_pose_out dut (.*);
+
+  // status word bits that mark a failed pose
+  localparam int NO_HYPOTHESIS = 1;
+  localparam int TOO_FEW       = 2;
+
+  function automatic bit failed(input logic [15:0] word);
+    return word[NO_HYPOTHESIS] || word[TOO_FEW];
+  endfunction
 
   always #5 clk = !clk;
 
@@ -52,6 +68,12 @@ module tb_pose_out;
   int          poses_sent = 0;
   int          beat_in_pose = 0;
   bit          sent_due = 1'b0;
+  bit          failed_due = 1'b0;
+  int          sent_ok = 0;
+  int          sent_no_hypothesis = 0;
+  int          sent_too_few = 0;
+  int          sent_both = 0;
+  int          sent_other_bits = 0;
   bit          held = 1'b0;
   logic [63:0] held_data;
   logic        held_last;
@@ -63,7 +85,12 @@ module tb_pose_out;
       checks++;
       if (sent !== sent_due)
         fail($sformatf("sent %0d, expected %0d", sent, sent_due));
-      sent_due = 1'b0;
+      checks++;
+      if (sent_failed !== (sent_due && failed_due))
+        fail($sformatf("sent_failed %0d with sent %0d, expected %0d", sent_failed, sent,
+                       sent_due && failed_due));
+      sent_due   = 1'b0;
+      failed_due = 1'b0;
 
       // a beat holds until it is taken
       if (held) begin
@@ -85,6 +112,20 @@ module tb_pose_out;
           if (pose_data !== beat)
             fail($sformatf("pose %0d beat %0d: %h, expected %h", poses_sent, beat_in_pose,
                            pose_data, beat));
+          // the last beat carries the status word of the pose being sent
+          if (beat_in_pose == 3) begin
+            failed_due = failed(beat[63:48]);
+            if (beat[48 + NO_HYPOTHESIS] && beat[48 + TOO_FEW])
+              sent_both++;
+            else if (beat[48 + NO_HYPOTHESIS])
+              sent_no_hypothesis++;
+            else if (beat[48 + TOO_FEW])
+              sent_too_few++;
+            else if (beat[63:48] != 16'd0)
+              sent_other_bits++;
+            else
+              sent_ok++;
+          end
         end
         if (pose_last !== (beat_in_pose == 3))
           fail($sformatf("pose_last %0d on beat %0d", pose_last, beat_in_pose));
@@ -111,6 +152,46 @@ module tb_pose_out;
   end
 
   // ================================================================
+  // Failure taken from a last_status written at the load
+  // ================================================================
+
+  // The controller writes last_status with the status of the pose that it
+  // hands over, on the edge of the load. A failure taken from it, either
+  // registered with sent or as sent && last_status at the top, must equal
+  // sent_failed in every cycle: the next pose loads at the earliest on the
+  // edge that ends the cycle in which sent is high. The stimulus holds the
+  // next pose at load_valid, so that it loads at exactly that edge.
+  logic [15:0] last_status_model;
+  logic        failed_from_last;
+  int          early_loads_differing = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      last_status_model <= '0;
+      failed_from_last  <= 1'b0;
+    end else begin
+      failed_from_last <= pose_valid && pose_ready && pose_last && failed(last_status_model);
+      if (load_valid && load_ready)
+        last_status_model <= status;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      checks++;
+      assert (sent_failed === failed_from_last)
+        else fail($sformatf("sent_failed %0d, from last_status registered with sent %0d",
+                            sent_failed, failed_from_last));
+      checks++;
+      assert (sent_failed === (sent && failed(last_status_model)))
+        else fail($sformatf("sent_failed %0d, sent && last_status failed %0d", sent_failed,
+                            sent && failed(last_status_model)));
+      if (sent && load_valid && load_ready && failed(status) != failed(last_status_model))
+        early_loads_differing++;
+    end
+  end
+
+  // ================================================================
   // Stimulus
   // ================================================================
 
@@ -121,6 +202,23 @@ module tb_pose_out;
       pose_ready = $urandom_range(0, 99) < ready_percent;
     end
   end
+
+  // Status words in turn: failures through each bit, and good poses
+  // with every other bit of the word set, so that consecutive poses
+  // mostly differ in their failure.
+  function automatic logic [15:0] random_status(input int pose);
+    logic [15:0] word;
+    word = 16'($urandom);
+    case (pose % 6)
+      0: word[TOO_FEW:NO_HYPOTHESIS] = 2'b00;
+      1: word[TOO_FEW:NO_HYPOTHESIS] = 2'b01;
+      2: word = 16'd0;
+      3: word[TOO_FEW:NO_HYPOTHESIS] = 2'b10;
+      4: word = 16'hFFFF & ~(16'(1) << NO_HYPOTHESIS) & ~(16'(1) << TOO_FEW);
+      default: word = word;
+    endcase
+    return word;
+  endfunction
 
   initial begin
     repeat (4) @(posedge clk);
@@ -142,7 +240,7 @@ module tb_pose_out;
       ty      = $urandom();
       tz      = $urandom();
       inliers = 16'($urandom);
-      status  = 16'($urandom);
+      status  = random_status(pose);
       begin
         bit ready_seen;
         do begin
@@ -172,7 +270,20 @@ module tb_pose_out;
     if (pose_valid)
       fail("pose_valid high during reset");
 
-    $display("tb_pose_out: %0d poses sent, %0d checks, %0d errors", poses_sent, checks, errors);
+    checks++;
+    if (sent_failed)
+      fail("sent_failed high during reset");
+    checks++;
+    if (sent_ok == 0 || sent_no_hypothesis == 0 || sent_too_few == 0 || sent_both == 0
+        || sent_other_bits == 0)
+      fail("a kind of status word was never sent");
+    checks++;
+    if (early_loads_differing == 0)
+      fail("no next pose loaded at the earliest edge with other failure bits");
+
+    $display("tb_pose_out: %0d poses sent (%0d good, %0d good with other status bits, %0d no_hypothesis, %0d too_few, %0d both), %0d loaded at the earliest edge after a sent with other failure bits, %0d checks, %0d errors",
+             poses_sent, sent_ok, sent_other_bits, sent_no_hypothesis, sent_too_few, sent_both,
+             early_loads_differing, checks, errors);
     if (errors == 0)
       $display("PASS tb_pose_out");
     else
