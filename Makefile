@@ -78,7 +78,9 @@ generated: seeds rom cases
 # run and the floorplan and scan targets.
 ci-flow: place equivalence early
 
-ci: generated test ci-flow
+# The tests and the flow run side by side, to keep a run near 15 minutes.
+ci: generated
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse test ci-flow
 
 # ================================================================
 # Sign-off
@@ -87,11 +89,11 @@ ci: generated test ci-flow
 # The layout through its ECO stage and the hand-off views, which the
 # sign-off command compares with the committed ones, then the project's own
 # checks of what it does not measure: reset states, scan chains, clock
-# windows and the floorplan targets.
+# windows, the floorplan targets and global-route overflow.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: final
 	$(MAKE) --no-print-directory -j 4 handoff
 	$(SIGNOFF) run $(CONFIG) --out $(SO_BUILD)/prestatyn_ransac $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory xcheck scan-check clock-check floorplan-check pin-check
+	$(MAKE) --no-print-directory xcheck scan-check clock-check floorplan-check pin-check overflow-check

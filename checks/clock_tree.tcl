@@ -88,12 +88,15 @@ if {$skew > $skew_max_ps} {
 # ================================================================
 
 # Standard cells without fill, taps and decaps; the hold repair names
-# its buffers hold<N>.
+# its buffers hold<N>. Spare cells count apart from the function's.
 set cell_area 0.0
 set hold_area 0.0
 set all_area  0.0
 set cells 0
 set slvt_cells 0
+set hold_cells 0
+set spare_cells 0
+set spare_area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -110,6 +113,11 @@ foreach inst [$block getInsts] {
   if {[string match TAPCELL* $master_name]} {
     continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   incr cells
   set cell_area [expr {$cell_area + $area}]
   if {[string match *_ASAP7_75t_SL $master_name]} {
@@ -117,6 +125,7 @@ foreach inst [$block getInsts] {
   }
   if {[regexp {^hold\d+$} [$inst getName]] && [string match BUF* $master_name]} {
     set hold_area [expr {$hold_area + $area}]
+    incr hold_cells
   }
 }
 if {$cells == 0} {
@@ -129,9 +138,10 @@ set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set hold_pct [expr {100.0 * $hold_area / $cell_area}]
 set slvt_pct [expr {100.0 * $slvt_cells / $cells}]
 set utilization [expr {100.0 * $all_area / $core_area}]
-say [format "%-22s %d" cells $cells]
-say [format "%-22s %.1f um2" cell_area $cell_area]
-say [format "%-22s %.1f um2, %.2f%%" hold_buffers $hold_area $hold_pct]
+say [format "%-22s %d" function_cells $cells]
+say [format "%-22s %.1f um2" function_area $cell_area]
+say [format "%-22s %d, %.1f um2" spare_cells $spare_cells $spare_area]
+say [format "%-22s %d, %.1f um2, %.2f%%" hold_buffers $hold_cells $hold_area $hold_pct]
 say [format "%-22s %d, %.1f%%" slvt_cells $slvt_cells $slvt_pct]
 say [format "%-22s %.1f%% (plan %.0f%%)" utilization $utilization $utilization_plan]
 if {$hold_pct >= $hold_share_max_pct} {

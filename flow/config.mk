@@ -49,11 +49,15 @@ export DIE_AREA  = 0 0 414.720 106.920
 export CORE_AREA = 2.160 2.160 412.560 104.760
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+# The inlier lists at the west edge; core, beside the solver, overflowed
+# five times as much in global routing.
+export FLOORPLAN_LIST_PLACE ?= west
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export TAPCELL_TCL         = $(PROJECT_ROOT)/flow/tapcell.tcl
 export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/pdn_stacks.tcl
 
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
@@ -65,6 +69,13 @@ export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan.tcl
 # ================================================================
 
 export PLACE_DENSITY                 = 0.62
+# Placement aims its routes at 75% of capacity: the spare cells, repair
+# at 70 ps and the hold buffers of the SRAM clock aim add to them later.
+# At the stock 100% global routing handed 20 to 34 tracks of overflow on.
+export GLOBAL_PLACEMENT_ARGS         = -routability_target_rc_metric 0.75
+export PRE_GLOBAL_PLACE_TCL          = $(PROJECT_ROOT)/flow/global_place.tcl
+export PRE_DETAIL_PLACE_TCL          = $(PROJECT_ROOT)/flow/rom_padding.tcl
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan.tcl
 export PRE_IO_PLACEMENT_TCL          = $(PROJECT_ROOT)/flow/pins.tcl
 export PLACE_PINS_ARGS               = -exclude right:*
@@ -76,7 +87,9 @@ export PLACE_PINS_ARGS               = -exclude right:*
 export PRE_RESIZE_TCL      = $(PROJECT_ROOT)/flow/scan_tree.tcl
 export POST_RESIZE_TCL     = $(PROJECT_ROOT)/flow/repair.tcl
 export TNS_END_PERCENT     = 100
-export SETUP_SLACK_MARGIN  = 0
+# 70 ps: the aim of +55 ps at sign-off and the loss from repair to the
+# extracted layout.
+export SETUP_SLACK_MARGIN  = 70
 export HOLD_SLACK_MARGIN   = 20
 export SKIP_LAST_GASP      = 0
 
@@ -103,6 +116,6 @@ export FLOW_SDC            = $(SDC_FILE)
 # ================================================================
 
 # SRAM clocks aimed again on the global routes, before detailed routing.
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/sram_aim.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
 export POST_DENSITY_FILL_TCL = $(PROJECT_ROOT)/flow/eco.tcl
 export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/final.tcl

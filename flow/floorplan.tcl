@@ -22,8 +22,7 @@ proc um {value} {
 # ================================================================
 
 set west_band       16.2
-set hyp_channel     8.1
-set list_channel    8.1
+set hyp_field       32.4
 set pair_channel    6.48
 set stack_least     96.0
 set narrow_channel  14.0
@@ -118,30 +117,39 @@ proc height_of {inst} {
 # West end: hypothesis store and inlier lists, pins facing east
 # ================================================================
 
-# Macro pins lie on the west edge of the view, so MY turns them east.
+# No macro stands in front of another macro's pin face. The hypothesis
+# macros open onto the solver. The list macros stand either at the west
+# edge behind them, in the west band (west), or flush with the north and
+# south edges east of the solver's hypothesis logic (core). Macro pins lie
+# on the west edge of the view, so MY turns them east.
 set hyp_w [width_of [lindex $hyps 0]]
 set hyp_h [height_of [lindex $hyps 0]]
 set list_w [width_of [lindex $lists 0]]
 set list_h [height_of [lindex $lists 0]]
 set west_x [expr {$core_x0 + [um $west_band]}]
+set list_place $::env(FLOORPLAN_LIST_PLACE)
 
-if {$core_h >= [um $stack_least]} {
-  put_macro [lindex $hyps 0] MY $west_x [expr {$core_y1 - $hyp_h}]
-  put_macro [lindex $hyps 1] MY $west_x $core_y0
-  set list_x [expr {$west_x + $hyp_w + [um $hyp_channel]}]
-  put_macro [lindex $lists 0] MY $list_x [expr {$core_y1 - $list_h}]
-  put_macro [lindex $lists 1] MY $list_x $core_y0
-  set west_end [expr {$list_x + $list_w}]
-} else {
-  # The strip is too low for two stacked 64x256 macros, so they sit side by
-  # side on the north edge with the lists below them on the south edge.
-  set second_x [expr {$west_x + $hyp_w + [um $hyp_channel]}]
-  put_macro [lindex $hyps 0] MY $west_x [expr {$core_y1 - $hyp_h}]
-  put_macro [lindex $hyps 1] MY $second_x [expr {$core_y1 - $hyp_h}]
-  put_macro [lindex $lists 0] MY $west_x $core_y0
-  put_macro [lindex $lists 1] MY [expr {$west_x + $list_w + [um $list_channel]}] $core_y0
-  set west_end [expr {$second_x + $hyp_w}]
+if {$core_h < [um $stack_least]} {
+  error "floorplan: a core of [expr {$core_h / double($dbu)}] um is too low for two stacked 64x256 macros"
 }
+put_macro [lindex $hyps 0] MY $west_x [expr {$core_y1 - $hyp_h}]
+put_macro [lindex $hyps 1] MY $west_x $core_y0
+set hyp_face [expr {$west_x + $hyp_w}]
+
+switch -- $list_place {
+  west {
+    set list_x $core_x0
+  }
+  core {
+    set list_x [expr {$hyp_face + [um $hyp_field]}]
+  }
+  default {
+    error "floorplan: FLOORPLAN_LIST_PLACE is $list_place, not west or core"
+  }
+}
+put_macro [lindex $lists 0] MY $list_x [expr {$core_y1 - $list_h}]
+put_macro [lindex $lists 1] MY $list_x $core_y0
+set west_end [expr {max($hyp_face, $list_x + $list_w)}]
 
 # ================================================================
 # East end: correspondence banks, buffer 0 north and buffer 1 south

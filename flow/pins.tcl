@@ -17,7 +17,7 @@ proc um {value} {
 }
 
 # ================================================================
-# Outline and macro ends
+# Outline and east macros
 # ================================================================
 
 set die_x0 [um [$die xMin]]
@@ -26,18 +26,14 @@ set die_x1 [um [$die xMax]]
 set die_y1 [um [$die yMax]]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 
-set west_end   [$core xMin]
 set east_start [$core xMax]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  if {[$box xMax] < $middle} {
-    set west_end [expr {max($west_end, [$box xMax])}]
-  } else {
+  if {[$box xMin] > $middle} {
     set east_start [expr {min($east_start, [$box xMin])}]
   }
 }
-set west_end   [um $west_end]
 set east_start [um $east_start]
 set middle     [um $middle]
 
@@ -136,9 +132,11 @@ set north_to   [expr {$east_start - 4.0}]
 set north_from [expr {$north_to - [span_of north [llength $north_pins]]}]
 lassign [place_group north $north_pins $north_from] north_first north_last
 
-# The pose output registers lie under the solver, between the west
-# macros and the middle of the strip, so the bus is centred there.
-set south_centre [expr {($west_end + $middle) / 2.0}]
+# The pose output registers lie under the solver. The bus keeps the
+# centre it was given in release 1.1, halfway between the west macros'
+# east end of that floorplan (68.07 um) and the middle of the strip,
+# because pins never move between releases of the same outline.
+set south_centre 137.715
 set south_from   [expr {$south_centre - [span_of south [llength $south_pins]] / 2.0}]
 lassign [place_group south $south_pins $south_from] south_first south_last
 
@@ -185,6 +183,6 @@ foreach entry $plan {
 }
 close $report
 
-utl::info FLW 911 [format "pins: north %d at %.3f-%.3f, south %d at %.3f-%.3f, west %d, clk at y %.3f, pitch %.3f um" \
+utl::info FLW 912 [format "pins: north %d at %.3f-%.3f, south %d at %.3f-%.3f, west %d, clk at y %.3f, pitch %.3f um" \
   [llength $north_pins] $north_first $north_last [llength $south_pins] $south_first $south_last \
   [expr {[llength $apb_pins] + [llength $core_pins] + [llength $test_pins] + 1}] $clk_y [pitch_of M5]]

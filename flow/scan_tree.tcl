@@ -91,7 +91,7 @@ proc scan_tree_flatten {port} {
   foreach iterm $loads {
     $iterm connect $port_net
   }
-  utl::info FLW 951 "scan tree: $port has [llength $loads] loads, [llength $repeaters] placed repeaters removed"
+  utl::info FLW 954 "scan tree: $port has [llength $loads] loads, [llength $repeaters] placed repeaters removed"
   return $loads
 }
 

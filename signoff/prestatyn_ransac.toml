@@ -165,6 +165,17 @@ names  = ["apb_penable"]
 reason = "the APB slave captures on PSEL and always inserts a wait state, so PENABLE carries no information"
 
 # ------------------------------------------------------------------
+# aims of the revision B layout
+# ------------------------------------------------------------------
+
+# Setup margin at SS in mode func with extracted parasitics, against the
+# 0 ps that the specification sets. Setup repair runs with 70 ps, the aim
+# and the loss measured between repair and sign-off.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.055
+
+# ------------------------------------------------------------------
 # faults of the failed-pose interrupt
 # ------------------------------------------------------------------
 

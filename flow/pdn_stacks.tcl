@@ -1,0 +1,158 @@
+# ------------------------------------------------------------------
+# pdn_stacks.tcl
+# Strap via stacks kept off macro pin fields
+# ------------------------------------------------------------------
+
+# Each M5 to M8 via stack of the core grid takes the M6 and M7 tracks it
+# stands on. In front of a macro's pin face, and over the part of a macro
+# that its own nets cross on M6 as they leave the pin face, the stacks
+# are removed. The M5 straps there stay, fed through the stacks beyond
+# the cleared area and through the macro's own M4 supply pins.
+set face_clear_um   2.0
+set escape_um       8.0
+
+# West of the east banks the stacks stand on every other M8 strap of each
+# net, so that the M6 tracks under the other straps run free across the
+# logic. The overflow that global routing left with a stack on every
+# strap lay mostly on M6 at stack sites. An M5 strap then runs at most
+# 10.8 um to its next stack. The east banks draw most of the power and
+# keep every stack.
+set stack_every     2
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc layer_number {layer} {
+  if {![regexp {^M(\d+)$} [$layer getName] -> number]} {
+    return -1
+  }
+  return $number
+}
+
+# ================================================================
+# Cleared areas by macro
+# ================================================================
+
+# The pin face is the macro edge nearest the mean of its signal pins.
+set cleared {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      set sum [expr {$sum + $x}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "pdn_stacks: [$inst getName] has no placed signal pin"
+  }
+  set pin_x [expr {$sum / $count}]
+  set face_clear [expr {round($face_clear_um * $dbu)}]
+  set escape [expr {round($escape_um * $dbu)}]
+  if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+    set x0 [expr {[$box xMax] - $escape}]
+    set x1 [expr {[$box xMax] + $face_clear}]
+  } else {
+    set x0 [expr {[$box xMin] - $face_clear}]
+    set x1 [expr {[$box xMin] + $escape}]
+  }
+  lappend cleared [list $x0 [$box yMin] $x1 [$box yMax]]
+}
+
+# ================================================================
+# Rows of stacks west of the east banks
+# ================================================================
+
+set core_x0 [[$block getCoreArea] xMin]
+set east_start [[$block getCoreArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set east_start [expr {min($east_start, [[$inst getBBox] xMin])}]
+  }
+}
+
+# the M8 straps of each net from south to north, every other one thinned
+set thinned {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  set rows {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [layer_number [$box getTechLayer]] == 8} {
+        lappend rows [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set rank 0
+  foreach row [lsort -unique -integer -index 0 $rows] {
+    if {$rank % $stack_every != 0} {
+      lappend thinned [list $core_x0 [lindex $row 0] $east_start [lindex $row 1]]
+    }
+    incr rank
+  }
+}
+if {$thinned eq {}} {
+  error "pdn_stacks: no M8 strap found"
+}
+
+# ================================================================
+# Stack removal
+# ================================================================
+
+# A via between two layers from M5 to M8 belongs to a strap stack, and so
+# does a shape on M6 or M7, where the grid has no straps, only the pads
+# between the stack's vias.
+proc stack_part {box} {
+  if {![$box isVia]} {
+    return [expr {[layer_number [$box getTechLayer]] in {6 7}}]
+  }
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  if {$via eq "NULL"} {
+    return 0
+  }
+  set bottom [layer_number [$via getBottomLayer]]
+  set top [layer_number [$via getTopLayer]]
+  return [expr {$bottom >= 5 && $top <= 8}]
+}
+
+set doomed {}
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![stack_part $box]} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set inside 0
+      foreach area [concat $cleared $thinned] {
+        lassign $area x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        lappend doomed $box
+      } else {
+        incr kept
+      }
+    }
+  }
+}
+foreach box $doomed {
+  odb::dbSBox_destroy $box
+}
+set removed [llength $doomed]
+if {$kept == 0} {
+  error "pdn_stacks: no strap via stack is left"
+}
+utl::info FLW 962 "pdn stacks: removed $removed strap stack shapes in front of and over [llength $cleared] macro pin fields and under [llength $thinned] M8 straps, kept $kept"
