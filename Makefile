@@ -78,9 +78,10 @@ generated: seeds rom cases
 # run and the floorplan and scan targets.
 ci-flow: place equivalence early
 
-# The tests and the flow run side by side, to keep a run near 15 minutes.
+# The unit benches, the proof, the top-level bench and the flow run side by
+# side; one after another they took over half an hour.
 ci: generated
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse test ci-flow
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse test ci-flow
 
 # ================================================================
 # Sign-off

@@ -176,6 +176,22 @@ foreach bank [lsort -integer [dict keys $pairs]] {
   put_macro $narrow R0 [expr {$x + $point_w + [um $pair_channel]}] $y
 }
 
+# ================================================================
+# Hypothesis pin field
+# ================================================================
+
+# Each hypothesis macro has 521 signal pins on its 46.8 um face, and its
+# read data meets the other macro's in the read mux right in front of
+# them, beside the hold buffers of the shared write data. A strip in front
+# of both faces, the band between them included, is kept free of cells,
+# so the pins leave on M2 to M4 before they meet that logic. With the 2 um
+# row halo alone, global routing overflowed where the two pin fields meet
+# the band.
+# The strip is soft, since the tap and end cells of its rows stand in it.
+set hyp_escape 4.0
+set strip [odb::dbBlockage_create $block $hyp_face $core_y0 [expr {$hyp_face + [um $hyp_escape]}] $core_y1]
+$strip setSoft
+
 set ::floorplan_west_end  [expr {$west_end / double($dbu)}]
 set ::floorplan_east_start [expr {$east_start / double($dbu)}]
 

@@ -7,9 +7,13 @@
 # stands on. In front of a macro's pin face, and over the part of a macro
 # that its own nets cross on M6 as they leave the pin face, the stacks
 # are removed. The M5 straps there stay, fed through the stacks beyond
-# the cleared area and through the macro's own M4 supply pins.
+# the cleared area and through the macro's own M4 supply pins. At least
+# one strap pitch of each macro keeps its stacks: cleared over all of its
+# width, a 8.36 um macro had its straps fed only from beyond its ends, and
+# they dropped 21% in the sign-off drop analysis.
 set face_clear_um   2.0
 set escape_um       8.0
+set strap_pitch_um  5.4
 
 # West of the east banks the stacks stand on every other M8 strap of each
 # net, so that the M6 tracks under the other straps run free across the
@@ -53,7 +57,7 @@ foreach inst [$block getInsts] {
   }
   set pin_x [expr {$sum / $count}]
   set face_clear [expr {round($face_clear_um * $dbu)}]
-  set escape [expr {round($escape_um * $dbu)}]
+  set escape [expr {min(round($escape_um * $dbu), [$box dx] - round($strap_pitch_um * $dbu))}]
   if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
     set x0 [expr {[$box xMax] - $escape}]
     set x1 [expr {[$box xMax] + $face_clear}]
