@@ -401,12 +401,13 @@ east in data-flow order.
    ===================  =================================================================
    Region               Contents
    ===================  =================================================================
-   West edge band       clock entry, test clock mux, reset synchronizers, APB crossing
-                        and registers, scan ports, irq
-   West macros          hypothesis store and inlier lists, flush with the north and south
-                        edges, pins facing east
-   Solver               FMA, register file, sequence ROM, sampler; pose pins on the south
-                        edge below it
+   West edge band       inlier lists at the west core edge, pins facing east; between the
+                        hypothesis macros, clock entry, test clock mux, reset
+                        synchronizers, APB crossing, scan ports and irq
+   West macros          hypothesis store flush with the north and south edges, pins
+                        facing east onto the solver
+   Solver               FMA, register file, sequence ROM, sampler, APB registers; pose
+                        pins on the south edge below it
    Ranking              the ranking network in one compact region
    Scoring and load     scoring datapath beside the east banks; load unit under the corr_*
                         pins on the north edge
@@ -414,9 +415,28 @@ east in data-flow order.
                         edges, buffer 0 on the north row and buffer 1 on the south row
    ===================  =================================================================
 
-In each east bank the 256x64 macro faces east and the 256x32 macro faces
-west, so the two share one 6.48 um pin channel. Channels narrower than 14 um
-get a placement blockage and no rows, since such rows get no tap cells.
+No macro stands in front of another macro's pin face. The hypothesis
+macros' 1,042 signal pins open directly onto the solver, and the list
+macros, whose 150 signal pins lead to the inlier pass and the APB
+registers, face a 7.8 um routing channel behind the hypothesis macros. In
+each east bank the 256x64 macro faces east and the 256x32 macro faces west,
+so the two share one 6.48 um pin channel. Channels narrower than 14 um get
+a placement blockage and no rows, since such rows get no tap cells.
+
+The crossing, the reset synchronizers and the test clock mux are held by a
+placement region in the band between the two hypothesis macros (y 48.96 to
+57.94 um), so the APB and reset nets stay off the hypothesis macros. The
+read data of both hypothesis macros meets in the read mux just in front of
+their pin faces, beside the hold buffers of the write data that both
+macros share. A soft placement blockage 4 um wide in front of both faces,
+the band included, keeps that logic off the pins' escape routes. The
+solver's sequence ROM, about 7,200 cells of one wide case table, is found
+as the fan-in of the instruction register and padded by 4 sites a side in
+global and detailed placement, which spreads it to about 29% cell density
+against 53% without. Global placement aims its routes at 75% of capacity,
+because the spare cells, repair and the SRAM clock aim's hold buffers add
+to them later. Global routing then hands no overflow to detailed routing
+(``make overflow-check``).
 
 The outline was fixed at RTL freeze from the synthesized area of the frozen
 netlist, with every flop counted at the size of its scan twin, at 52%
@@ -436,8 +456,10 @@ below.
    utilization of the sized core    51.8%
    ===============================  ==========================
 
-Every signal pin has a fixed place, set by name in ``flow/pins.tcl`` from the
-outline and the macro edges, so that a new netlist moves no pin. Each bus runs
+Every signal pin has a fixed place, set by name in ``flow/pins.tcl``, so
+that neither a new netlist nor a new floorplan moves a pin. The places were
+set in release 1.1 from the outline and the macro edges of that floorplan,
+and revision B keeps them. Each bus runs
 in bit order, bit 0 to the west or south, with its handshake at the west end.
 The pins of the north and south edges are on M5 and those of the west edge on
 M4, the lowest layers that leave each edge at right angles, which keeps M6
@@ -446,7 +468,7 @@ pitch is 0.384 um, eight tracks on both layers, so that seven free tracks lie
 between two bits for the neighbour's spacing or shields and for the vias down
 from each pin. At that pitch the correspondence bus spans 31.5 um, about the
 width of the load unit, and the pose bus 25.3 um of the 139 um between the
-west macros and the middle of the strip. A pitch of 16 tracks would stretch
+1.1 west macros and the middle of the strip. A pitch of 16 tracks would stretch
 the correspondence bus to 63 um, back over the ranking network.
 
 .. table:: Pin plan
@@ -455,10 +477,10 @@ the correspondence bus to 63 um, back over the ranking network.
    Group           Pins    Edge   Span (um)            Placed against
    ==============  ======  =====  ===================  ==========================================
    ``corr_*``      83      north  x 250.860-282.348    load unit; ends 4 um west of the north banks
-   ``pose_*``      67      south  x 125.052-150.396    pose output registers; centred between the
-                                                       west macros and the middle of the strip
-   APB, ``pclk``,  87      west   y 3.180-36.828       APB crossing and registers in the south-west
-   ``presetn``                                         corner; ``pclk`` 1 um clear of the bus
+   ``pose_*``      67      south  x 125.052-150.396    pose output registers; centred at x 137.715
+                                                       um, as in release 1.1
+   APB, ``pclk``,  87      west   y 3.180-36.828       APB crossing in the band between the
+   ``presetn``                                         hypothesis macros; ``pclk`` 1 um clear
    ``irq``,        2       west   y 49.116-49.500      core reset synchronizer
    ``rst_n``
    ``clk``         1       west   y 53.484             middle of the edge, 4 um clear on both sides
@@ -520,12 +542,25 @@ set of M9 straps halves the pitch over the east banks. The via stacks from M5
 to M8 are limited to six rows, so that their M6 and M7 pads stay within the
 kit's 0.64 um width rule.
 
+A via stack takes the M6 and M7 tracks it stands on. No stack stands in a
+2 um strip in front of a macro pin face, nor over the 8 um of a macro behind
+its pin face, where the macro's own nets rise to M6. At least one strap
+pitch of every macro keeps its stacks, because a macro's M5 straps fed only
+from beyond its ends drop too far (21% over the 8.36 um wide macros, run
+r13). West of the east banks
+the stacks stand on every other M8 strap of each net, so that every other
+row of M6 tracks under the M8 straps runs free, and an M5 strap runs at
+most 10.8 um to its next stack. Every row keeps its feed through the M2 to
+M5 stacks on every M5 strap, the west band included. The east banks keep
+every stack.
+
 9 Test
 ======
 
 Scan replaces every register except the four reset synchronizer flops and
-forms 12 chains of 958 to 959 flops, stitched by placement, with
-``scan_in`` and ``scan_out`` on the west edge. No chain ends on a
+forms 12 chains, stitched by placement, with ``scan_in`` and ``scan_out``
+on the west edge. With the 98 spare flops of section 11.1 spliced in, the
+chains hold 966 to 969 flops (11,603 in all). No chain ends on a
 synchronizer's first stage, which is always followed by its own second stage.
 Clock gates are the kit's ICG cells with their test enable tied to
 ``scan_en``. The solver, scoring pipeline, ranking network and load unit each
@@ -534,23 +569,23 @@ them, and by their domain's reset. In test mode the reset synchronizers are
 bypassed through a select built from kit cells, so that synthesis cannot merge
 the reset pin into the functional reset path.
 
-``scan_en`` reaches its 11,506 loads through a buffer tree built after global
+``scan_en`` reaches its 11,607 loads through a buffer tree built after global
 placement by recursive bisection of the loads: leaves of at most 24 loads
 within 40 um, upper levels of at most eight nodes, each level spanning at most
 twice the level below and never more than 160 um, and repeaters every 100 um
 from the port to the root. ``test_mode`` has a tree of the same kind. The tree
 is sized for the 10 ns shift clock at the slow corner and kept from later
 repair, because the functional constraints hold both inputs constant and the
-repair steps then see no slew on them. Its worst slew is 132 ps in the
-placement estimate and 97 ps routed at the slow corner, against the limit of
-320 ps. Hold repair in shift mode may add delay only on the port net ahead of
+repair steps then see no slew on them. In release 1.1 its worst slew was
+132 ps in the placement estimate and 97 ps routed at the slow corner,
+against the limit of 320 ps, and the sign-off electrical check holds it in
+every run. Hold repair in shift mode may add delay only on the port net ahead of
 the tree.
 
 Changes that remain after routing are made by the ECO stage (``make eco``).
 Besides the SRAM clock trim of section 7, it resizes, swaps or buffers the
 cells and nets named in its script, routes the touched nets again and hands
-the database to the final report. The list of named changes is empty in
-release 1.1.
+the database to the final report. The list of named changes is empty.
 
 10 RTL freeze
 =============
@@ -574,49 +609,93 @@ test, named in its commit message. The changes after freeze are listed below.
                                old RTL in every testbench run.
    ==========================  ===============================================================
 
-11 Functional ECO of release 1.2
-================================
+11 Revision B layout
+====================
 
-Release 1.2 adds the pose-failed interrupt (IRQ_STATUS[1] and IRQ_ENABLE[1]
-in the interface specification) as an ECO on the routed 1.1 layout, because
-the 1.1 views have gone to integration. The frozen design is left as it is:
-rtl/, tb/, model/, constraints/ and flow/ are not edited, and ``make`` still
-rebuilds the 1.1 database from them. The change is held in patches under
-eco/, which ``make eco-tree`` applies to a copy of the tree, and in a layout
-script that changes the 1.1 final database. The ECO has its own sign-off
-configuration with the same locked limits.
+Release 2.0 is a new layout of the release 1.2 function in the same
+outline and with the same pins. The pose-failed interrupt of release 1.2
+is part of the RTL, the reference model and the testbench, and release
+1.2 itself remains buildable from the checkout of commit 3fc359e, where it
+was built as an ECO on the 1.1 layout. The interrupt takes the failure
+from beat 0 of the pose being sent, which holds its status word when the
+last beat is accepted. A failure taken from the controller's
+``last_status`` would be the same, because the controller writes it when
+the next pose is loaded, at the earliest on the edge that ends the cycle
+of ``sent``. ``make formal`` proves this on the controller and the pose
+output with every other input free.
 
-The failure is taken in the pose output unit. Its ``sent_failed`` register
-is set with ``sent``, when the last beat is accepted, from the
-``no_hypothesis`` and ``too_few`` bits of beat 0, which holds the status word
-of the pose being sent at that edge. The controller's ``last_status`` is not
-used, because it is written when a pose is loaded into the output, so that
-with the output stalled the next problem's status can arrive in the cycle of
-the previous pose's ``sent``. The register block sets IRQ_STATUS[1] from
-``sent_failed`` and takes ``irq`` from both bits.
+The revision removes the floorplan fault of release 1.1, in which the
+inlier-list macros stood in front of the hypothesis macros' pin face, and
+leaves margin and spare logic for later changes. The floorplan, the ROM
+padding and the grid's stack rule are given in sections 6 and 8. The choice
+of the list macros' place and every setting of the revision were judged at
+global routing (run r12).
 
-The patched RTL is synthesized with the block's script, and its netlist is
-compared with the 1.1 netlist register by register (``make eco-cone``). Both
-netlists are simulated on the same values at every register output, input
-port and instantiated cell, 4,096 uniform patterns and 4,096 in which each
-leaf is biased towards 0 or 1 per block of 256, so that wide address decodes
-are reached. A register whose inputs differ is changed. A register whose
-inputs agree but read a different set of leaves is given to a solver, and is
-changed unless its inputs are proved equal. The sign-off equivalence checks
-then prove the ECO netlist against the patched synthesis and the patched RTL.
+11.1 Spare cells
+----------------
 
-The layout script (``make eco-layout``) writes the changed registers' fan-in
-cones from the new netlist into the 1.1 final database under new names.
-Buffers are dropped from the cone, and each leaf pin connects to whichever
-buffered copy of the leaf is driven nearest to the new cell. A new register
-is the scan twin of the synthesized flop, on the clock and scan-enable nets
-of the register beside it in the same unit, and enters that register's
-chain just ahead of it. The logic that fed only the changed registers'
-old inputs is removed. The fillers are taken out, the new cells are
-legalized with every start cell locked, and every filler that no new cell
-overlaps is put back under its own name before the gaps are filled again.
-Each new or changed endpoint, scan inputs included, is checked for hold at
-the fast corner with ``test_mode`` at 1, and gets a buffer if it is within
-20 ps. The touched nets are routed again by incremental global routing and
-detailed routing, and the final report, extraction and GDS follow as for the
-block.
+About 1% of the standard cells are spare, for metal-only changes after
+hand-off. They are placed after global placement in 49 groups of 14 cells,
+spread over the logic in proportion to the function's cells in each bin of
+the core, never in the sequence ROM's box or within 5 um of it, nor in macro
+halos or blocked channels. Each group sits on free sites of the rows and is
+fixed, so the detailed placer legalizes the function's cells around it. The
+contents of a group are given below.
+
+.. table:: Spare cells of one group
+
+   ==========  ====================  =====  =====================================
+   Cell        Master                Count  Connection
+   ==========  ====================  =====  =====================================
+   tie         TIELOx1_ASAP7_75t_L   1      drives every spare input of the group
+   inverter    INVx1_ASAP7_75t_R     2      input tied, output open
+   buffer      BUFx2_ASAP7_75t_R     2      input tied, output open
+   NAND2       NAND2x1_ASAP7_75t_R   2      inputs tied, output open
+   NOR2        NOR2x1_ASAP7_75t_R    2      inputs tied, output open
+   AOI22       AOI22x1_ASAP7_75t_R   1      inputs tied, output open
+   OAI22       OAI22x1_ASAP7_75t_R   1      inputs tied, output open
+   AO22        AO22x1_ASAP7_75t_R    1      2:1 mux with one of the inverters
+   scan flop   SDFHx1_ASAP7_75t_R    2      D tied, on clk and scan_en, in a chain
+   ==========  ====================  =====  =====================================
+
+The library has no 2:1 mux cell, so an AO22 with an inverter on the select
+stands in for one. The gates, the tie cells and their nets are marked
+don't-touch, so repair and sizing leave them alone, and an ECO must clear
+that mark before it connects a spare. The spare flops are scan flops like
+every other register. Each is spliced into the chain link nearest to it,
+with the chains kept within two flops of each other, and the flops are left
+free for the clock tree builder. Every spare instance is named
+``spare_g<group>_<type>_<n>``, and every cell figure counts the spares apart
+from the function's cells. The integration notes list each group.
+
+11.2 Repair margins
+-------------------
+
+The block aims for +55 ps of setup slack at SS in mode ``func`` with
+extracted parasitics, against the 0 ps of the requirements. The aim is a
+goal of the sign-off configuration. Setup repair runs with a margin of
+70 ps, the aim and the loss between repair and extracted sign-off, and hold
+repair keeps its 20 ps margin. Global placement aims its routes at 75% of
+capacity, so that the later repair and the SRAM clock aim's hold buffers
+hand no overflow to detailed routing.
+
+11.3 Targets of the revision
+----------------------------
+
+The revision's own targets, beside those of the requirements, are given
+below with the measured figures of the sign-off run r14. A miss of one of
+these aims is not a failure of the block. A miss of a limit of the
+requirements is.
+
+.. table:: Targets of revision B
+
+   ==============================================  ================  ====================
+   Target                                          Aim               Measured (r14)
+   ==============================================  ================  ====================
+   overflow handed to detailed routing             none              OVERFLOW
+   setup slack at SS, func, extracted              at least +55 ps   SETUP
+   hold-buffer area, share of cell area            at most 2.56%     HOLDPCT
+   worst SRAM window at SS                         at most 28.4 ps   SRAMWIN
+   skew at SS, SRAM clock pins included            at most 31.5 ps   SKEW
+   LEF pins, pin order and outline                 as in 1.2         PINS
+   ==============================================  ================  ====================
