@@ -15,12 +15,13 @@ set face_clear_um   2.0
 set escape_um       8.0
 set strap_pitch_um  5.4
 
-# West of the east banks the stacks stand on every other M8 strap of each
-# net, so that the M6 tracks under the other straps run free across the
-# logic. The overflow that global routing left with a stack on every
-# strap lay mostly on M6 at stack sites. An M5 strap then runs at most
-# 10.8 um to its next stack. The east banks draw most of the power and
-# keep every stack.
+# Between the west macros and the east banks the stacks stand on every
+# other M8 strap of each net, so that the M6 tracks under the other straps
+# run free across the logic. The overflow that global routing left with a
+# stack on every strap lay mostly on M6 at stack sites. An M5 strap then
+# runs at most 10.8 um to its next stack. The macros keep every stack of
+# their straps: thinned over the inlier lists too, the lists' straps
+# dropped 3.6% in the sign-off drop analysis.
 set stack_every     2
 
 set block [ord::get_db_block]
@@ -72,11 +73,19 @@ foreach inst [$block getInsts] {
 # Rows of stacks west of the east banks
 # ================================================================
 
-set core_x0 [[$block getCoreArea] xMin]
-set east_start [[$block getCoreArea] xMax]
+# The thinned rows run from the west macros' east end to the east banks,
+# over the logic alone.
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set west_end [$core xMin]
+set east_start [$core xMax]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-    set east_start [expr {min($east_start, [[$inst getBBox] xMin])}]
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < $middle} {
+    set west_end [expr {max($west_end, [$box xMax])}]
+  } else {
+    set east_start [expr {min($east_start, [$box xMin])}]
   }
 }
 
@@ -95,7 +104,7 @@ foreach net [$block getNets] {
   set rank 0
   foreach row [lsort -unique -integer -index 0 $rows] {
     if {$rank % $stack_every != 0} {
-      lappend thinned [list $core_x0 [lindex $row 0] $east_start [lindex $row 1]]
+      lappend thinned [list $west_end [lindex $row 0] $east_start [lindex $row 1]]
     }
     incr rank
   }
