@@ -20,14 +20,15 @@ grows: the sign-off limits hold the die area at or below 44,342 um2. The
 block is placed in orientation N, and every coordinate in this document is
 counted from the lower left corner of the die.
 
-Every figure comes from the run that a table or sentence names, on its final
-layout after the ECO stage. Run r08 is the build of release 1.1, and its
-sign-off run ends in SIGNOFF PASS, with all 29 checks that apply passed and
-none open, so the block is signed off at r08. Figures marked r06 come from
-the build of release 1.0, which has the same RTL and outline and was also
-signed off. The outline is given below.
+Release 2.0 is revision B of the layout. It carries the function of release
+1.2 in the same outline and with the same pins. Every figure comes from the
+run that a table or sentence names, on its final layout after the ECO stage.
+Run r14 is the sign-off run of release 2.0, which builds revision B from an
+empty build folder. A figure that the revision B layout does not give is
+kept from the build of release 1.1 (r08) or of release 1.0 (r06), and the
+text names that run. The outline and the cells of r14 are given below.
 
-.. table:: Outline
+.. table:: Outline and cells (r14)
 
    ===========================  =============================================
    Item                         Value
@@ -35,30 +36,52 @@ signed off. The outline is given below.
    die                          414.72 x 106.92 um (0, 0 to 414.72, 106.92)
    core                         410.40 x 102.60 um (2.16, 2.16 to 412.56, 104.76)
    margin, die edge to core     2.16 um on every side
-   standard cells               70,530 placed, 10,305 um2
-   utilization of the core      53.8%, macros and tap cells included
+   function cells               71,466 placed, 10,359.9 um2
+   spare cells                  686 placed, 87.2 um2 (section 11)
+   tap cells                    2,730, 79.6 um2
+   utilization of the core      54.1%, macros, tap cells and spare cells included
    ===========================  =============================================
 
-The macros sit at both ends of the strip, flush with the north and south core
-edges, and the logic fills the middle from the APB band in the west to the
-scoring and load logic in the east. The placement of the macros in the r06
-final DEF is given below.
+The hypothesis and correspondence macros sit at both ends of the strip,
+flush with the north and south core edges. The inlier-list macros stand
+against the west core edge behind the hypothesis macros, with their pins
+facing east. The logic fills the middle, from the clock, reset and APB
+crossing logic in the band between the hypothesis macros to the scoring and
+load logic in the east. The placement of the macros in the r14 final DEF,
+with the soft placement blockage in front of the hypothesis pin faces, is
+given below.
 
-.. table:: Macro placement
+.. table:: Macro placement (r14)
 
-   ===================  ====================  ======  ==================  =====================================
-   Store                Master                Count   x (um)              Rows
-   ===================  ====================  ======  ==================  =====================================
-   hypotheses           fakeram7_64x256       2       18.36 to 51.61      one on the north edge, one on the south
-   inlier lists         fakeram7_256x32       2       59.71 to 68.07      one on the north edge, one on the south
-   correspondences      fakeram_256x64,       8 + 8   286.32 to 412.56    buffer 0 on the north edge (y 62.736
-                        fakeram7_256x32                                   to 104.736), buffer 1 on the south
-                                                                          edge (y 2.16 to 44.16)
-   ===================  ====================  ======  ==================  =====================================
+   ==========================  ==================  =====  ================  ============================  ===============
+   Item                        Master              Count  x (um)            y (um)                        Pins face
+   ==========================  ==================  =====  ================  ============================  ===============
+   hypotheses                  fakeram7_64x256     2      18.36 to 51.61    57.936 to 104.736 (macro 0),  east
+                                                                            2.16 to 48.96 (macro 1)
+   inlier lists                fakeram7_256x32     2      2.16 to 10.52     62.736 to 104.736 (list 0),   east
+                                                                            2.16 to 44.16 (list 1)
+   correspondences             fakeram_256x64,     8 + 8  286.32 to 412.56  62.736 to 104.736 (buffer 0   east (256x64),
+                               fakeram7_256x32                              on the north edge), 2.16 to   west (256x32)
+                                                                            44.16 (buffer 1 on the south
+                                                                            edge)
+   hypothesis pin field strip  soft placement      1      51.61 to 55.61    2.16 to 104.76 (the whole     none
+                               blockage                                     core height)
+   ==========================  ==================  =====  ================  ============================  ===============
 
-The channels between macros that are narrower than 14 um (8.1 um between the
-hypothesis and list macros, 6.48 um inside each correspondence bank) carry
-placement blockages and hold only routing.
+The channels between macros that are narrower than 14 um (7.84 um between
+the list and hypothesis macros, 6.48 um inside each correspondence bank)
+carry placement blockages and hold only routing. A placement region keeps
+the clock entry, the test clock mux, the reset synchronizers and the APB
+crossing in the band between the two hypothesis macros (y 48.96 to
+57.936 um).
+
+The strip in front of the hypothesis pin faces, 4 um wide over the whole
+core height and the band included, is a soft placement blockage. It is
+meant to keep the read mux of the two macros and the hold buffers of their
+shared write data off the pins' escape routes, as section 6 of the
+PRESTATYN-RANSAC block specification gives. Because the blockage is soft,
+the tap and end cells of its rows stand in it. In the r14 final DEF, 409
+hold buffers and 129 other cells also stand at least partly in it.
 
 2 Pins
 ======
@@ -79,18 +102,21 @@ The edges are listed below.
    east   none                 none
    =====  ===================  =======================================================
 
-Every signal pin has a fixed position, computed by the pin script from the
-outline and the macro edges and held by the floorplan check, so the
-positions no longer change when the netlist does. Release 1.1 moves every pin
-of release 1.0 except ``clk``, and the positions are fixed from 1.1 on. Each
-bus runs in bit order, bit 0 at the west or south end, with its handshake at
-the west or south end of the bus, at a pitch of 0.384 um (eight tracks). The
-specification's floorplan section gives the reasons for each group's place.
+Every signal pin has a fixed position, set by name in the pin script and
+held by the floorplan check, so that neither a new netlist nor a new
+floorplan moves a pin. Release 1.1 moved every pin of release 1.0 except
+``clk``, computing the positions from the outline and the macro edges of its
+floorplan. The pins, the pin order and the outline of release 2.0 are those
+of releases 1.1 and 1.2. Each bus runs in bit order, bit 0 at the west or
+south end, with its handshake at the west or south end of the bus, at a
+pitch of 0.384 um (eight tracks). The specification's floorplan section
+gives the reasons for each group's place.
 
 The pin tables below are generated by ``flow/pin_table.py`` from the pin
-shapes of the r08 final DEF, and are replaced whole when it runs again.
-Positions are the centres of the pin shapes along their edge. The exact
-shape of every bit is in the LEF abstract (section 10).
+shapes of the r14 final DEF, and are replaced whole when it runs again. They
+are the same as those of r08. Positions are the centres of the pin shapes
+along their edge. The exact shape of every bit is in the LEF abstract
+(section 10).
 
 .. Written by flow/pin_table.py FINAL_DEF --update on this file.
 
@@ -181,7 +207,7 @@ arrival at each register clock pin of the clock, leaves out the SRAM macros
 and the clock gates, and takes the mean at each corner. It then names the
 register whose largest deviation from the mean, over the corners, is the
 smallest. Before the clock tree is built it names none, and the budgets
-count from the ideal clock edge. The mean arrivals of r08 are given in
+count from the ideal clock edge. The mean arrivals of r14 are given in
 section 4. The hand-off constraints of section 10 carry every port delay
 with the reference register's arrival at their corner already added.
 
@@ -245,53 +271,63 @@ end, at the positions given in the table of west edge pins. ``clk`` feeds one
 tree built by the tree builder with SLVT buffers, as described in section 7
 of the PRESTATYN-RANSAC block specification. Each SRAM clock pin hangs on
 that tree through two buffers of its own, aimed 25 ps ahead of its latest
-interface register. The ECO stage (``make eco``) swaps the two buffers of
-hypothesis macro 0 for RVT cells of the same footprint, because with SLVT
-cells its clock pin arrived too early once routed. ``pclk`` reaches the APB
-registers through the test clock mux in the west band.
+interface register. The global-route stage aims each SRAM again on the
+global routes by trimming its two buffers between SLVT, LVT and RVT cells of
+one footprint. The ECO stage (``make eco``) then trims any SRAM that is more
+than 8 ps off its aim on the routed parasitics. In r14 it trimmed none. Two
+SRAMs lay more than 8 ps behind their aim at SS, hypothesis macro 0 by
+8.4 ps and the point macro of correspondence bank 3 by 8.3 ps, and the two
+buffers of each were already SLVT cells. ``pclk`` reaches the APB registers
+through the test clock mux in the west band.
 
 The mean arrival of each clock at its registers is the figure that the SoC's
-tree must balance against. Its value in r08, from the sign-off command's
-clocks check, is given below. The SRAM clock pins and the clock gates are not
+tree must balance against. Its value in r14, as the hand-off clock report
+gives it, is given below. The SRAM clock pins and the clock gates are not
 part of this mean.
 
-.. table:: Mean clock arrival at the registers (r08, sign-off clocks)
+.. table:: Mean clock arrival at the registers (r14, hand-off clock report)
 
    =====  =====  ========  ========  ========
    Clock  Mode   SS (ps)   TT (ps)   FF (ps)
    =====  =====  ========  ========  ========
-   clk    func   235.6     181.5     152.5
-   clk    shift  235.6     181.5     152.6
-   pclk   func   149.0     116.3     98.7
+   clk    func   241.5     184.0     153.7
+   clk    shift  241.6     184.1     153.8
+   pclk   func   116.3     85.6      69.1
    =====  =====  ========  ========  ========
 
-The 313 port registers of ``clk`` lie within 15.1 ps of the mean at SS, and
-the 87 of ``pclk`` within 2.4 ps. The port budgets of section 3 hold as
-written when the SoC clocks the neighbours' interface registers at the
-block's mean arrival. The SoC's trees must therefore reach the ``clk`` and
-``pclk`` pins earlier than those registers by the figures above. The
-hand-off constraints carry the mean resolved to numbers (section 10).
+The spread of the port registers about the mean comes from the sign-off
+clocks check, whose figures for the revision B layout are not yet recorded,
+so it is kept from r08. There the 313 port registers of ``clk`` lay within
+15.1 ps of the mean at SS, and the 87 of ``pclk`` within 2.4 ps. The port
+budgets of section 3 hold as written when the SoC clocks the neighbours'
+interface registers at the block's mean arrival. The SoC's trees must
+therefore reach the ``clk`` and ``pclk`` pins earlier than those registers
+by the figures above. The hand-off constraints carry the mean resolved to
+numbers (section 10).
 
 The spread of the whole tree, the 20 SRAM clock pins included, is given
 below against the specification's limits of 350 ps of insertion and 80 ps of
-skew. It comes from the project's clock tree check on the r08 final layout
-with the sign-off parasitics, across 11,451 clock sinks, as the hand-off
-clock report gives it. The earliest sink at SS and the latest at FF are SRAM
-clock pins, and these figures are estimates, because the SRAM
-clock pin load comes from the kit's typical-only abstract views.
+skew. It comes from the project's clock tree check on the r14 final layout
+with the hand-off parasitics, across 11,552 clock sinks, as the hand-off
+clock report gives it. At both corners the earliest sink is the clock pin
+of inlier list 0. The latest sink is a register at SS and the clock pin of
+the point macro of correspondence bank 3 at FF. These figures are therefore
+estimates, because the SRAM clock pin load comes from the kit's
+typical-only abstract views.
 
-.. table:: Clock tree of clk with the SRAM pins (r08, tree check, estimate)
+.. table:: Clock tree of clk with the SRAM pins (r14, tree check, estimate)
 
    ======  ================  ==================  =========
    Corner  Latest sink (ps)  Earliest sink (ps)  Skew (ps)
    ======  ================  ==================  =========
-   SS      274.0             244.5               29.5
-   FF      187.3             152.7               34.6
+   SS      288.6             242.1               46.5
+   FF      187.8             148.7               39.1
    ======  ================  ==================  =========
 
-The same check on the parasitics of the flow's own extraction, which
-``make signoff`` runs after the sign-off command, gives 268.8 ps of
-insertion and 31.5 ps of skew at SS, and 181.1 ps and 33.7 ps at FF.
+The same check on the r14 final layout with the parasitics of the flow's
+own extraction, as ``make signoff`` runs it after the sign-off command,
+gives 287.0 ps of insertion and 44.8 ps of skew at SS, and 182.7 ps and
+34.5 ps at FF.
 
 5 Resets
 ========
@@ -352,15 +388,23 @@ power grid script of the flow, is given below.
                                                                           halves the pitch there
    =======  ======================  ==========  ============  ==========  ========================================
 
-The SoC must connect every M9 shape of each net, because the drop analysis
-assumes an ideal supply at all of them.
+The via stacks from M5 to M8 leave out a 2 um strip in front of each macro
+pin face and the 8 um of the macro behind it, but each macro keeps its
+stacks over at least one strap pitch (5.4 um), and the rest of a macro keeps
+all of its stacks. Only over the logic between the west macros and the east
+banks (x 51.61 to 286.32 um) do the stacks stand on every other M8 strap of
+each net, as section 8 of the block specification gives. The M8 straps and
+the M9 pins are those of release 1.2. The SoC must connect every M9 shape
+of each net, because the drop analysis assumes an ideal supply at all of
+them.
 
-The specification's static IR drop limit is 3%. The figures of the
-sign-off command's drop analysis are given below. They are estimates, because
-the SRAM power comes from the kit's abstract views and an assumed figure per
-instance. The block's own drop adds to the SoC's drop up to the M9 pins, so
-where the SoC keeps the 3% for the whole path to the cells, its grid may
-drop at most 1.39% at the block's pins.
+The specification's static IR drop limit is 3%. The sign-off drop and power
+figures of the revision B layout are not yet recorded, so those below are
+kept from r08, from the sign-off command's drop analysis. They are
+estimates, because the SRAM power comes from the kit's abstract views and an
+assumed figure per instance. The block's own drop adds to the SoC's drop up
+to the M9 pins, so where the SoC keeps the 3% for the whole path to the
+cells, its grid may drop at most 1.39% at the block's pins.
 
 .. table:: Drop and power (r08, sign-off ir and power, estimate)
 
@@ -376,20 +420,21 @@ drop at most 1.39% at the block's pins.
 ==============================
 
 The block's signals are routed on M2 to M7, and M8 and M9 carry its supply
-only. The signal wiring per layer of r08, from the sign-off command's
-routing check, is given below.
+only. The signal wiring per layer of r14, summed over the signal routes of
+its final DEF, is given below. The total is 722,306 um. The router's own
+count at the end of detailed routing agrees to within 1 um on every layer.
 
-.. table:: Signal wiring per layer (r08, sign-off routing)
+.. table:: Signal wiring per layer (r14, final DEF)
 
    =====  ================  ====================================
    Layer  Direction         Signal wire (um)
    =====  ================  ====================================
-   M2     horizontal        90,757
-   M3     vertical          151,271
-   M4     horizontal        153,469
-   M5     vertical          111,034
-   M6     horizontal        155,829
-   M7     vertical          48,245
+   M2     horizontal        90,651
+   M3     vertical          163,297
+   M4     horizontal        152,309
+   M5     vertical          116,944
+   M6     horizontal        146,313
+   M7     vertical          52,793
    =====  ================  ====================================
 
 The 2.16 um margin between the die edge and the core holds no cells, and the
@@ -405,11 +450,13 @@ extraction and timing must cover any wire it routes there.
 ======
 
 Scan replaces every register but the four reset synchronizer flops and forms
-12 chains of 958 to 959 flops (11,502 in all), stitched by placement, from
-``scan_in[i]`` to ``scan_out[i]``. The lengths come from the project's scan
-shift simulation of the r06 netlist. Because the stitching follows
-placement, the order of the flops changes with every layout, and the netlist
-and chain file of each hand-off give the chains of that layout (section 10).
+12 chains of 965 to 968 flops (11,603 in all), stitched by placement, from
+``scan_in[i]`` to ``scan_out[i]``. The chains hold the 11,505 flops of the
+function and the 98 spare flops of section 11, which were spliced into the
+shorter chains. The lengths are those of the r14 chain file, traced through
+the netlist (section 10). Because the stitching follows placement, the order
+of the flops changes with every layout, and the netlist and chain file of
+each hand-off give the chains of that layout.
 
 ``test_mode`` must be 0 in functional operation, and ``scan_en`` must be 0
 whenever ``test_mode`` is 0. For test, the tester holds ``test_mode`` at 1
@@ -421,14 +468,15 @@ registers through the bypass and are timed as inputs on ``clk``, and the
 tester holds them static while it shifts and captures. The tester's budgets
 are those of mode ``shift`` in section 3.
 
-``scan_en`` reaches its 11,506 loads, the scan-enable pins of the 11,502
-flops and the test enables of the four clock gates, through a planned tree
-of 640 buffers, built after global placement and kept from later repair.
-Every load is eight buffers from the pin. ``test_mode`` has a tree of the
-same kind. The delay
-through the ``scan_en`` tree is given below. It was measured with OpenROAD
-on the r06 final DEF and the sign-off parasitics, in mode ``shift`` with its
-on-chip variation derates, from the pin to the earliest and the latest load.
+In r14 ``scan_en`` reaches its 11,607 loads, the scan-enable pins of the
+11,603 flops and the test enables of the four clock gates, through a
+planned tree of 678 buffers, built after global placement and kept from
+later repair. Every load is eight buffers from the pin. ``test_mode`` has a
+tree of the same kind. The r14 hand-off holds no timing of this tree, so
+the delays below are kept from r06, whose tree had 640 buffers for 11,506
+loads. They were measured with OpenROAD on the r06 final DEF and the
+sign-off parasitics, in mode ``shift`` with its on-chip variation derates,
+from the pin to the earliest and the latest load.
 
 .. table:: Insertion delay of scan_en (r06, mode shift)
 
@@ -442,8 +490,8 @@ on-chip variation derates, from the pin to the earliest and the latest load.
 
 The shift constraints time this delay inside the block, so the tester's
 budget for ``scan_en`` is the 2,000 ps of section 3 at the pin. The worst
-slew at a ``scan_en`` load is 86.9 ps at SS, against the 320 ps slew limit
-of sign-off.
+slew at a ``scan_en`` load in r06 was 86.9 ps at SS, against the 320 ps
+slew limit of sign-off.
 
 10 Hand-off views
 =================
@@ -461,7 +509,7 @@ run. The set of views is given below.
    prestatyn_ransac.lef                abstract: outline, pins, obstructions, M9 supply pins
    prestatyn_ransac_SS.lib,            timing models of mode ``func`` at each corner, with the die
    _TT.lib, _FF.lib                    area as cell area, estimates where a path touches an SRAM
-   prestatyn_ransac.v                  scan-inserted netlist of the final layout
+   prestatyn_ransac.v                  scan-inserted netlist of the final layout, spare cells included
    prestatyn_ransac_scan_chains.txt    length, first and last flop of each chain
    prestatyn_ransac.spef               parasitics of the final layout, for every corner
    prestatyn_ransac_func_SS.sdc,       plain constraints of mode ``func`` at each corner
@@ -491,23 +539,23 @@ early arrival for setup and the late one for hold. A file must therefore be
 read at its own corner only. ``make handoff`` refuses a file that holds any
 Tcl construct, and reads each file at its corner beside the netlist and the
 Liberty files alone, where it must read without a warning. The arrivals of
-the reference registers in the r08 views are given below.
+the reference registers in the r14 views are given below.
 
-.. table:: Reference register arrivals in the hand-off constraints (r08)
+.. table:: Reference register arrivals in the hand-off constraints (r14)
 
    =====  =====  ================  ================  ================
    Clock  Mode   SS early, late    TT early, late    FF early, late
                  (ps)              (ps)              (ps)
    =====  =====  ================  ================  ================
-   clk    func   215.0, 256.1      166.8, 196.3      140.6, 164.5
-   pclk   func   136.7, 161.2      107.2, 125.4      91.3, 106.0
-   clk    shift  214.8, 256.3      166.7, 196.4      140.6, 164.6
+   clk    func   220.9, 262.2      169.2, 198.9      141.9, 165.5
+   pclk   func   106.6, 126.0      78.7, 92.6        63.6, 74.4
+   clk    shift  222.2, 261.0      169.3, 198.9      141.9, 165.6
    =====  =====  ================  ================  ================
 
 The models give the die area of the outline, 414.72 x 106.92 um or
 44,341.862 um2, as the cell area, because the SoC counts the block by its
-footprint. The model writer gives a smaller area of its own (22,283.161 um2
-for r06), which ``make handoff`` replaces with the die area of the final
+footprint. The model writer gives a smaller area of its own (22,425.535 um2
+for r14), which ``make handoff`` replaces with the die area of the final
 layout and then checks against the die area of the final DEF.
 
 The models and the constraints differ at ``rst_n`` and ``presetn``. The
@@ -517,65 +565,180 @@ relation, and they check no removal (section 3). The model writer drops
 these exceptions, because they end at the clear pins. It models the release
 (rising edge) of each reset instead as a synchronous input of its clock,
 with a setup and a hold arc, and gives the assertion (falling edge) no arc.
-The arcs of the SS model of r06 are given below, at the first table entry
+The arcs of the SS model of r14 are given below, at the first table entry
 (no slew at either pin) and over the whole table.
 
-.. table:: Reset arcs of the SS model (r06)
+.. table:: Reset arcs of the SS model (r14)
 
    ===========  =====  =====  ================  =================
    Pin          Clock  Arc    First entry (ps)  Table range (ps)
    ===========  =====  =====  ================  =================
-   ``rst_n``    clk    setup  47.7              29.1 to 111.8
-   ``rst_n``    clk    hold   111.8             53.8 to 132.2
-   ``presetn``  pclk   setup  45.5              28.4 to 109.6
-   ``presetn``  pclk   hold   4.7               -53.2 to 23.6
+   ``rst_n``    clk    setup  -38.4             -56.3 to 41.9
+   ``rst_n``    clk    hold   119.6             47.1 to 139.4
+   ``presetn``  pclk   setup  70.0              54.8 to 132.3
+   ``presetn``  pclk   hold   -22.1             -78.5 to -5.6
    ===========  =====  =====  ================  =================
 
-Inside the block, at SS with the hand-off parasitics and constraints, the
-release of ``rst_n`` reaches its synchronizer after 280.4 ps and the
-assertion after 297.4 ps. For ``presetn`` the figures are 183.0 ps and
-206.6 ps. Against the 1,100 ps bound this leaves at least 802.6 ps of slack.
-The models therefore err on the safe side. They ask the SoC for a release
-that is synchronous to the block's clock, with setup and removal margins the
-block does not need, and they leave out only the bound that the block meets
-by itself. An SoC that releases the resets asynchronously should set a false
-path from its reset sources to these pins, as the constraints do, and the
-synchronizers then release the resets on the second edge of their clocks.
+The delay of each reset inside the block was last measured on r06, and the
+r14 hand-off holds no such figure. At SS with the r06 hand-off parasitics
+and constraints, the release of ``rst_n`` reached its synchronizer after
+280.4 ps and the assertion after 297.4 ps. For ``presetn`` the figures were
+183.0 ps and 206.6 ps, which left at least 802.6 ps of slack against the
+1,100 ps bound. The models therefore err on the safe side. They ask the SoC
+for a release that is synchronous to the block's clock, with setup and
+removal margins the block does not need, and they leave out only the bound
+that the block meets by itself. An SoC that releases the resets
+asynchronously should set a false path from its reset sources to these
+pins, as the constraints do, and the synchronizers then release the resets
+on the second edge of their clocks.
 
 The LEF abstract and the three Liberty models are also kept in the
 repository under ``views/``. The sign-off configuration holds them equal to
 the views that ``make handoff`` rebuilds, so a layout change that alters
 them fails sign-off until they are committed again.
 
-11 Release 1.2
+11 Spare cells
 ==============
 
-Release 1.2 adds the pose-failed interrupt (IRQ_STATUS[1] and IRQ_ENABLE[1],
-VERSION 0x000101, section 4 of the interface specification) as an ECO on
-the routed 1.1 layout. Integration receives the 1.2 views, built by
-``make eco-handoff`` into ``build/eco/handoff/`` with the same file names as
-in section 10. What changes for integration, and what does not, is given
-below, from the views of run r10 against those of r08.
+The layout carries spare cells for a metal-only change, in groups of 14
+placed after global placement in proportion to the logic around them, with
+none in the box kept out around the solver's sequence ROM, which in r14
+spans x 195.4 to 261.3 um and y 41.1 to 104.76 um. Every gate input of a
+group is tied to the group's own TIELO and every output is left open, and
+the gates, the tie cells and the tie nets are marked don't-touch, so a
+change must clear that flag before it takes a spare. The spare flops are SDFHx1 with D tied low, clocked on
+``clk`` and with their scan enable on ``scan_en``, and they sit in the scan
+chains (section 9).
 
-.. table:: Release 1.2 against 1.1
+The library has no 2:1 mux, so an AO22 with one of the group's inverters on
+the select stands in for one. Section 11.1 of the PRESTATYN-RANSAC block
+specification gives the reasons for the plan. The SoC's netlist checks will
+find the open outputs of the spare cells, which are intended. The tables
+below are generated by ``flow/spare_table.py`` from the spare report of the
+r14 layout, and are replaced whole when it runs again. Every spare instance
+is named ``spare_g<group>_<type>_<n>``, with the group in two digits.
+
+.. Written by flow/spare_table.py SPARES_REPORT --update on this file.
+
+.. spare tables begin
+
+The layout holds 686 spare cells in 49 groups. Their types, masters and totals
+are given below.
+
+.. table:: Spare cells by type
+
+   =====  ===================  =========  =====
+   Type   Master               Per group  Total
+   =====  ===================  =========  =====
+   tielo  TIELOx1_ASAP7_75t_L          1     49
+   inv    INVx1_ASAP7_75t_R            2     98
+   buf    BUFx2_ASAP7_75t_R            2     98
+   nand2  NAND2x1_ASAP7_75t_R          2     98
+   nor2   NOR2x1_ASAP7_75t_R           2     98
+   aoi22  AOI22x1_ASAP7_75t_R          1     49
+   oai22  OAI22x1_ASAP7_75t_R          1     49
+   ao22   AO22x1_ASAP7_75t_R           1     49
+   sdfh   SDFHx1_ASAP7_75t_R           2     98
+   all                                14    686
+   =====  ===================  =========  =====
+
+Each group is given below by its index, which names its cells, and by the
+centre of its two rows.
+
+.. table:: Spare cell groups
+
+   =====  =======  ======  =====  ===  ===  =====  ====  =====  =====  ====  ====
+   Group  x (um)   y (um)  tielo  inv  buf  nand2  nor2  aoi22  oai22  ao22  sdfh
+   =====  =======  ======  =====  ===  ===  =====  ====  =====  =====  ====  ====
+       1    8.559  52.380      1    2    2      2     2      1      1     1     2
+       2   68.283  90.720      1    2    2      2     2      1      1     1     2
+       3   70.173  73.440      1    2    2      2     2      1      1     1     2
+       4   70.551  52.650      1    2    2      2     2      1      1     1     2
+       5   75.843  32.940      1    2    2      2     2      1      1     1     2
+       6   89.667  33.480      1    2    2      2     2      1      1     1     2
+       7   89.991  58.590      1    2    2      2     2      1      1     1     2
+       8   90.045  48.330      1    2    2      2     2      1      1     1     2
+       9   90.045  73.980      1    2    2      2     2      1      1     1     2
+      10   90.909  13.230      1    2    2      2     2      1      1     1     2
+      11   92.853  87.210      1    2    2      2     2      1      1     1     2
+      12  109.647  89.100      1    2    2      2     2      1      1     1     2
+      13  109.701  13.230      1    2    2      2     2      1      1     1     2
+      14  109.755  54.540      1    2    2      2     2      1      1     1     2
+      15  110.187  73.980      1    2    2      2     2      1      1     1     2
+      16  110.295  32.670      1    2    2      2     2      1      1     1     2
+      17  130.221  90.990      1    2    2      2     2      1      1     1     2
+      18  130.221  73.980      1    2    2      2     2      1      1     1     2
+      19  130.221  12.690      1    2    2      2     2      1      1     1     2
+      20  130.221  32.670      1    2    2      2     2      1      1     1     2
+      21  130.653  54.270      1    2    2      2     2      1      1     1     2
+      22  145.611  13.230      1    2    2      2     2      1      1     1     2
+      23  148.257  28.080      1    2    2      2     2      1      1     1     2
+      24  148.311  74.250      1    2    2      2     2      1      1     1     2
+      25  148.419  48.330      1    2    2      2     2      1      1     1     2
+      26  149.229  58.320      1    2    2      2     2      1      1     1     2
+      27  149.607  38.340      1    2    2      2     2      1      1     1     2
+      28  166.401  68.580      1    2    2      2     2      1      1     1     2
+      29  167.049  32.940      1    2    2      2     2      1      1     1     2
+      30  167.427  48.330      1    2    2      2     2      1      1     1     2
+      31  167.967  58.860      1    2    2      2     2      1      1     1     2
+      32  168.237  79.110      1    2    2      2     2      1      1     1     2
+      33  169.317  92.880      1    2    2      2     2      1      1     1     2
+      34  170.505  16.740      1    2    2      2     2      1      1     1     2
+      35  182.223  92.070      1    2    2      2     2      1      1     1     2
+      36  185.193  73.980      1    2    2      2     2      1      1     1     2
+      37  185.517  52.380      1    2    2      2     2      1      1     1     2
+      38  188.487  34.020      1    2    2      2     2      1      1     1     2
+      39  190.863  14.580      1    2    2      2     2      1      1     1     2
+      40  206.847  12.420      1    2    2      2     2      1      1     1     2
+      41  207.009  32.400      1    2    2      2     2      1      1     1     2
+      42  224.019  14.580      1    2    2      2     2      1      1     1     2
+      43  230.013  32.130      1    2    2      2     2      1      1     1     2
+      44  244.431  31.320      1    2    2      2     2      1      1     1     2
+      45  246.051  15.390      1    2    2      2     2      1      1     1     2
+      46  266.409  29.700      1    2    2      2     2      1      1     1     2
+      47  267.381  14.850      1    2    2      2     2      1      1     1     2
+      48  272.079  94.500      1    2    2      2     2      1      1     1     2
+      49  280.017  94.500      1    2    2      2     2      1      1     1     2
+   =====  =======  ======  =====  ===  ===  =====  ====  =====  =====  ====  ====
+
+.. spare tables end
+
+12 Release 2.0
+==============
+
+Release 2.0 is the layout of revision B, built from the sources that hold
+the function of release 1.2, the pose-failed interrupt included. Release
+1.2 was made by an ECO on the routed 1.1 layout, whose machinery is retired,
+and it remains buildable from the checkout of commit 3fc359e. What
+integration receives new with release 2.0 is given below, from the views of
+run r14 against those of release 1.2.
+
+.. table:: Release 2.0 against 1.2
 
    ===================================  ====================================================================
    View                                 Change
    ===================================  ====================================================================
-   pins, outline, LEF abstract          none: every pin shape, the obstructions and the outline are
-                                        equal (checked by ``make eco-handoff``)
-   Liberty models                       the ``irq`` clock-to-output arcs move by 0.1 ps at most; other
-                                        arcs follow the new mean clock arrival by under 1 ps
-   netlist                              89 cells added (3 scan flops, 86 logic cells), 15 cells removed
-   scan chains                          chain 3 holds the 3 new flops (961 flops); the others are
-                                        unchanged (958 to 959)
-   GDS, SPEF                            the new cells and 207 nets routed again; no start cell moved
-   plain constraints                    the same budgets; the reference registers' arrivals move by
-                                        0.4 ps at most, since the mean arrival includes the new flops
+   netlist, GDS                         a new placement and routing of the same function, with the
+                                        inlier-list macros at the west core edge and the spare cells
+   SPEF                                 extracted again from the new layout
+   Liberty models                       every arc measured again on the new layout (section 10)
+   plain constraints                    the same budgets, with the reference registers' arrivals of r14
+                                        (section 10)
+   scan chains                          new order and lengths, spare flops included (section 9)
+   spare cells                          new, with the table of groups in section 11
+   LEF abstract                         none, equal to release 1.2 in its size, every pin and every
+                                        obstruction
    ===================================  ====================================================================
 
-The committed 1.2 LEF abstract and models are kept under ``views/1.2/``,
-beside those of 1.1 under ``views/``, and the ECO's sign-off configuration
-holds them equal to the rebuilt ones. A SoC that already placed and routed
-the 1.1 abstract keeps its floorplan and routing unchanged, and takes the
-1.2 netlist, models, parasitics and GDS.
+The LEF abstract does not change although the macros moved, because it
+closes M1 to M7 over the whole die and shows only the straps on M8. The
+pins, the pin order, the outline, the port budgets, the clocks with their
+periods and entry points, and the resets are unchanged. The APB behaviour is
+that of release 1.2, whose pose-failed interrupt (IRQ_STATUS[1] and
+IRQ_ENABLE[1], VERSION 0x000101) section 4 of the interface specification
+gives. The mean clock arrivals move with the new clock tree (section 4). At
+SS the mean of ``clk`` is 5.9 ps later and that of ``pclk`` 32.7 ps earlier
+than in release 1.1 (r08), so the SoC must balance its trees against those
+of r14. A SoC that placed and routed the 1.1 or 1.2 abstract keeps its
+floorplan and routing unchanged, and takes the 2.0 netlist, models,
+constraints, parasitics, chain file and GDS.
