@@ -544,15 +544,15 @@ kit's 0.64 um width rule.
 
 A via stack takes the M6 and M7 tracks it stands on. No stack stands in a
 2 um strip in front of a macro pin face, nor over the 8 um of a macro behind
-its pin face, where the macro's own nets rise to M6. At least one strap
-pitch of every macro keeps its stacks, because a macro's M5 straps fed only
-from beyond its ends drop too far (21% over the 8.36 um wide macros, run
-r13). West of the east banks
-the stacks stand on every other M8 strap of each net, so that every other
-row of M6 tracks under the M8 straps runs free, and an M5 strap runs at
-most 10.8 um to its next stack. Every row keeps its feed through the M2 to
-M5 stacks on every M5 strap, the west band included. The east banks keep
-every stack.
+its pin face, where the macro's own nets rise to M6, but at least one strap
+pitch (5.4 um) of every macro keeps its stacks. Over the rest of a macro
+every stack stays. A macro's M5 straps fed only from beyond its ends, or
+only every 21.6 um, dropped 21% and 3.6% over the 8.36 um wide macros (run
+r13). Between the west macros and the east banks the stacks stand on every
+other M8 strap of each net, so that every other row of M6 tracks under the
+M8 straps runs free across the logic, and an M5 strap there runs at most
+10.8 um to its next stack. Every row keeps its feed through the M2 to M5
+stacks on every M5 strap, the west band included.
 
 9 Test
 ======
@@ -683,19 +683,19 @@ hand no overflow to detailed routing.
 ----------------------------
 
 The revision's own targets, beside those of the requirements, are given
-below with the measured figures of the sign-off run r14. A miss of one of
+below with the measured figures of the sign-off run r15. A miss of one of
 these aims is not a failure of the block. A miss of a limit of the
 requirements is.
 
 .. table:: Targets of revision B
 
    ==============================================  ================  ====================
-   Target                                          Aim               Measured (r14)
+   Target                                          Aim               Measured (r15)
    ==============================================  ================  ====================
-   overflow handed to detailed routing             none              OVERFLOW
+   overflow handed to detailed routing             none              1 gcell edge, missed
    setup slack at SS, func, extracted              at least +55 ps   SETUP
-   hold-buffer area, share of cell area            at most 2.56%     HOLDPCT
-   worst SRAM window at SS                         at most 28.4 ps   SRAMWIN
-   skew at SS, SRAM clock pins included            at most 31.5 ps   SKEW
-   LEF pins, pin order and outline                 as in 1.2         PINS
+   hold-buffer area, share of cell area            at most 2.56%     2.08%
+   worst SRAM window at SS                         at most 28.4 ps   25.9 ps
+   skew at SS, SRAM clock pins included            at most 31.5 ps   46.5 ps, missed
+   LEF pins, pin order and outline                 as in 1.2         equal
    ==============================================  ================  ====================
