@@ -693,7 +693,7 @@ requirements is.
    Target                                          Aim               Measured (r15)
    ==============================================  ================  ====================
    overflow handed to detailed routing             none              1 gcell edge, missed
-   setup slack at SS, func, extracted              at least +55 ps   SETUP
+   setup slack at SS, func, extracted              at least +55 ps   +91.4 ps
    hold-buffer area, share of cell area            at most 2.56%     2.08%
    worst SRAM window at SS                         at most 28.4 ps   25.9 ps
    skew at SS, SRAM clock pins included            at most 31.5 ps   46.5 ps, missed
