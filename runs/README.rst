@@ -80,7 +80,28 @@ the run did not reach.
    |     |         |         | r10 build:     |            |     |            |              |          |                |
    |     |         |         | PASS           |            |     |            |              |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r12 | eb95993 | 32      | global route,  | +12.7 to   | 0   | -          | 1.1          | -        | -              |
+   |     |         |         | 15 builds      | +94.2      |     |            | floorplan 89 |          |                |
+   |     |         |         |                | (global    |     |            | edges; west  |          |                |
+   |     |         |         |                | route)     |     |            | edge 21,     |          |                |
+   |     |         |         |                |            |     |            | core edge    |          |                |
+   |     |         |         |                |            |     |            | 106; J1 0    |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r13 | 45a225b | 32      | full sign-off: | +111.1     | 0   | +1.8       | 0 (as J1)    | 0        | 10,448 um2     |
+   |     |         |         | FAIL on ir     |            |     | (shift FF) |              |          | cells          |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r14 | 8842fbf | 32      | full sign-off: | +91.4      | 0   | -10.2      | 1 edge       | 0        | 10,447 um2     |
+   |     |         |         | FAIL on hold   |            |     | (shift FF) |              |          | cells          |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r15 | b2e838f | 32      | clean make     | +91.4      | 0   | +12.6 (FF) | 1 edge       | 0        | 10,454 um2     |
+   |     |         |         | signoff: PASS  |            |     |            |              |          | cells, 54.1%   |
+   |     |         |         | (own overflow  |            |     |            |              |          |                |
+   |     |         |         | check fails)   |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r16 | 82eea83 | 32      | release run on | as r15     | 0   | as r15     | as r15       | 0        | as r15         |
+   |     |         |         | the r15 build: |            |     |            |              |          |                |
+   |     |         |         | see r16 record |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
-The sign-off figures of the block (r08, again in r10) and of the ECO (r10,
-rows ``prestatyn_ransac-eco``) are recorded in ``signoff.csv`` beside this
-table, written by the sign-off command's ``--record``.
+The sign-off figures of release 2.0 (r15) are recorded in ``signoff.csv``
+beside this table, written by the sign-off command's ``--record``.

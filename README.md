@@ -12,117 +12,139 @@ takes up to 1,024 2D-3D correspondences from the feature matcher, draws 32
 pose hypotheses with an FP32 P3P solver, halves them by preemptive scoring
 until one is left, lists its inliers and refines the pose with three
 Gauss-Newton iterations. The pose leaves for the sensor-fusion block as four
-64-bit beats, and an interrupt tells software when a pose is sent and, from
-release 1.2, when relocalization has failed. It is one flat ASAP7 block,
-`prestatyn_ransac`, with a 900 MHz core clock, a 200 MHz APB clock, 20 SRAM
-macros and about 61,400 standard cells, in a 4:1 strip between its two
-neighbours.
+64-bit beats, and an interrupt tells software when a pose is sent and when
+relocalization has failed. It is one flat ASAP7 block, `prestatyn_ransac`,
+with a 900 MHz core clock, a 200 MHz APB clock, 20 SRAM macros and about
+62,383 synthesized standard cells plus 686 spare cells, in a 4:1
+strip between its two neighbours.
 
-![Routed block](runs/r10_final.png)
+![Routed block](runs/r15_final.png)
 
-The routed layout above (release 1.2, run r10) shows the west band and the
-hypothesis and inlier-list macros at the left, the solver, ranking and
-scoring logic in the middle, and the 16 correspondence macros at the east
-end. The correspondence pins sit on the north edge just west of the east
-macros, the pose pins on the south edge below the solver, and the APB,
-clock, reset and test pins on the west edge.
+The routed layout above (release 2.0, run r15) shows, from west to east,
+the inlier-list macros at the west edge, the hypothesis macros with the
+APB crossing in the band between them, the solver, ranking and scoring
+logic, and the 16 correspondence macros at the east end. The
+correspondence pins sit on the north edge just west of the east macros, the
+pose pins on the south edge below the solver, and the APB, clock, reset and
+test pins on the west edge.
 
 ## Releases
 
-Release 1.2 is a functional ECO on the routed 1.1 layout: it adds the
-pose-failed interrupt (IRQ_STATUS[1], IRQ_ENABLE[1], VERSION 0x000101) and
-changes no pin, outline or start cell. The frozen design's RTL and scripts
-are those of 1.1, so `make` still rebuilds the 1.1 database; the change is
-the patches and the layout script under `eco/`, with its own sign-off
-configuration `signoff/prestatyn_ransac_eco.toml`. Each release is named by
-the commit it is built from. The repository has no release tags.
+Release 2.0 is revision B of the layout: the function of release 1.2 in the
+same outline with the same pins, with the inlier-list macros moved out of
+the hypothesis macros' pin field, the sequence ROM padded, the grid's via
+stacks kept off the macro pin fields, 686 spare cells for metal-only
+changes and a setup margin of +55 ps. The 1.2 interrupt is part of the
+sources, so `make` builds release 2.0 from one tree. Each release is named
+by the commit it is built from. The repository has no release tags.
 
 | Release | Content | Built and signed off | Release run |
 |---|---|---|---|
 | 1.0 | first signed-off block | commit 5f20c47, runs r06 and r07 | r07 |
 | 1.1 | fixed pin plan, SRAM clock aim, plain SDCs | layout and views at 3c27ad2, sign-off on 24766c8 (r08) | r09 at a20ede3 |
-| 1.2 | pose-failed interrupt as an ECO on 1.1 | `make signoff` at d4d14c7 from an empty build folder (r10), 1.1 rebuilt and signed off in the same run | r11 at 3fc359e, on the r10 build |
+| 1.2 | pose-failed interrupt as an ECO on 1.1 | from the checkout of commit 3fc359e: `make signoff` at d4d14c7 (r10) | r11 at 3fc359e |
+| 2.0 | revision B layout of the 1.2 function | `make signoff` at b2e838f from an empty build folder (r15) | r16 at 82eea83, on the r15 build |
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure for the part that integration now receives, release 1.2. Every
-figure comes from run r10: `make signoff` on commit d4d14c7 in a checkout
-whose build folder started empty, with the ECO's configuration and the own
-checks on the ECO layout. Figures that rest on the kit's abstract SRAM
-views or the assumed SRAM power are marked as estimates.
+figure of release 2.0. Every figure comes from run r15: `make signoff` on
+commit b2e838f in a checkout whose build folder started empty. Figures
+that rest on the kit's abstract SRAM views or the assumed SRAM power are
+marked as estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Cycles per 1,024-record problem | 122,000 at NUM_HYP 32 | 108,623 | bench run workload |
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 35 ps | 0 ps | +34.9 ps | sign-off slack |
-| Hold, both modes, SS/TT/FF, 8 ps | 0 ps | +13.8 ps (shift FF, scan path) | sign-off slack |
-| Clock insertion delay | 350 ps | 268.8 ps worst pin at SS (181.1 at FF) | own tree check |
-| Clock skew, SRAM pins included | 80 ps | 31.5 ps at SS, 33.7 ps at FF | own tree check |
-| SRAM clock within 80 ps of its interface registers | 80 ps | all 20 pass, worst 28.4 ps at SS (31.3 at FF) | own SRAM clock check |
-| Hold buffers | under 10% of cell area | 2.56% | own tree check |
-| SLVT share of cells | 35% | 4.7% | own tree check |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 35 ps | 0 ps | +91.4 ps | sign-off slack |
+| Hold, both modes, SS/TT/FF, 8 ps | 0 ps | +12.6 ps (FF, both modes) | sign-off slack |
+| Clock insertion delay | 350 ps | 288.6 ps worst pin at SS (187.8 at FF) | own tree check |
+| Clock skew, SRAM pins included | 80 ps | 46.5 ps at SS, 39.1 ps at FF | own tree check |
+| SRAM clock within 80 ps of its interface registers | 80 ps | all 20 pass, worst 25.9 ps at SS (27.1 at FF) | own SRAM clock check |
+| Hold buffers | under 10% of cell area | 2.08% (2,652 buffers) | own tree check |
+| SLVT share of cells | 35% | 6.8% | own tree check |
 | Die area, outline fixed at RTL freeze | 44,342 um2 | 44,342 um2 (414.72 x 106.92 um) | sign-off goals |
-| Static IR drop | 3% | 1.61% (estimate) | sign-off ir |
-| Slew, capacitance | kit and SDC | worst slew 223.6 ps against 320 ps | sign-off electrical |
+| Static IR drop | 3% | 2.12% on VSS, 2.07% on VDD (estimate) | sign-off ir |
+| Slew, capacitance | kit and SDC | worst slew 202.5 ps against 320 ps, worst load 13.8 fF against 23.0 | sign-off electrical |
 | DRC, LVS, routing | clean | 0 violations | sign-off drc, lvs, routing |
-| Scan | 12 chains within 10% | 12 chains of 958 to 961 flops | own scan shift simulation |
-| Standard cells | 100,000 ceiling, about 50,000 planned | 62,383 synthesized (patched RTL), 70,798 placed | sign-off size; ECO frozen figures |
-| Power on the workload | none | 111.56 mW, most of it SRAM (estimate) | sign-off power |
+| Scan | 12 chains within 10% | 12 chains of 965 to 968 flops, 98 spare flops among them | own scan shift simulation |
+| Standard cells | 100,000 ceiling, about 50,000 planned | 62,383 synthesized, 71,562 of the function and 686 spare placed | sign-off size; own tree check |
+| Power on the workload | none | 111.93 mW, 93.97 mW of it SRAM (estimate) | sign-off power |
 
-The ECO's own targets, set from the cone before the run, are goals on the
-frozen figures, which the sign-off command measures against the 1.1 final
-layout.
+The revision's own aims, set before the run, are given below. A miss of one
+of them is written down with its cause, and is not a miss of the
+specification.
 
-| ECO target | Goal | Measured (r10) |
+| Aim of revision B | Aim | Measured (r15) |
 |---|---|---|
-| cells added | 89 to 104 (86 cone cells, 3 flops, one hold buffer per new or changed endpoint at most) | 89 |
-| cells removed | at most 15 | 15 |
-| cells resized | 0 | 0 |
-| start cells moved | 0 | 0 |
-| nets routed again | at most 220 | 207 |
-| pins, pin order, outline | unchanged | unchanged |
+| global-route overflow handed to detailed routing | none | 1 gcell edge, missed (1.1: 195 edges; 1.1 floorplan on the same RTL: 89) |
+| setup slack at SS in func, extracted | at least +55 ps (sign-off goal) | +91.4 ps |
+| hold-buffer area | at most 2.56% (1.1) | 2.08% |
+| worst SRAM window at SS | at most 28.4 ps (1.1) | 25.9 ps |
+| skew at SS, SRAM pins included | at most 31.5 ps (1.1) | 46.5 ps, missed |
+| LEF pins, pin order and outline | those of 1.2 | equal, the whole abstract byte for byte |
 
 ## Status
 
-Release 1.2 is signed off. In run r10, `make signoff` gives SIGNOFF PASS for
-the 1.1 block (28 checks pass) and for the ECO (30 checks pass, frozen and
-faults included), and every own check passes on both layouts: the
-four-state reset check, the scan shift simulation, the SRAM clock and tree
-checks at SS and FF, the floorplan check and the pin check. The lock check
-had nothing to compare in that checkout, which lay outside the project's
-usual place, and passes in the release run. No item stands in
-`signoff/pending`. Run r10 (`runs/r10_release12.rst`) gives the cone, the
-placement and routing of the change, the before-and-after table and the
-causes of the 1.1 global-route overflow and setup losses.
+Release 2.0 passes the sign-off command: in run r15, `make signoff` from
+an empty build folder on commit b2e838f gives SIGNOFF PASS with 29 checks
+passed (the lock check had nothing to compare in that clone), and the
+release run r16 on that build had passed every check it had reached when
+this was written. Of the own checks that
+`make signoff` runs, the four-state reset check, the scan shift simulation
+through all 12 chains, the SRAM clock and tree checks at SS and FF, the
+floorplan check and the pin check pass, and the overflow check fails, so
+release 2.0 is not signed off by the project's own standard. Continuous
+integration (`.ci/run` with an empty HOME) passed on a clean clone of
+82eea83 in 33 minutes while the release run shared the machine; on a
+clone of 6aa28e2, with the machine nearly idle, it took 11 minutes.
 
-Release 1.2: the release run (`signoff run --release` on the ECO
-configuration, run r11 in `runs/r11_release12.rst`) gives SIGNOFF PASS with
-32 checks passed on commit 3fc359e, on the build of r10; the commits after
-it change documents and run records only. Continuous integration passed on
-a clean clone of d4d14c7.
+Two aims of the revision are missed, and neither is a limit of the
+specification. Global routing hands one gcell edge on to the detailed
+router, over the west end of correspondence bank 4 in the south row, at
+a strap via stack, where the edge has room for one track and two nets
+cross it. The router routes it without a violation. The same spot, or its twin over bank 0, stayed after
+each of the three changes that cleared the rest (the placement's routing
+aim, the via stack rules and the strip in front of the hypothesis pin
+faces). The overflow check of `make signoff` fails on it. The block's list
+of open items is the locked one of the bench, which takes no row of the
+project's own checks, so the miss is written down here and in run r15.
 
-The RTL of the frozen design changed once after freeze, with its reason, in
-the solver's hypothesis writer (specification section 10). A failure taken
-from the controller's `last_status` instead of the sent pose's status is
-reasoned to behave like the design at every port, so that fault of the
-change was replaced by one the bench catches (run r10, section 4). The
-plan's designed clock trunk was built and dropped for the tree builder's
-tree, for the reasons in the specification's section on the clock tree.
+The skew at SS is 46.5 ps against the aim of 31.5 ps. The registers spread over 30 ps once routed (258.6 to 288.6 ps, the latest in
+the load unit at the north-east end), against 16.6 ps at the tree stage,
+and the SRAM clock aim sets the west macros' clocks 15 to 26 ps ahead of
+their own latest interface registers, so the earliest sink is the clock pin
+of inlier list 0 at 242.1 ps. A tighter bound on the tree builder (30 ps
+instead of 40) gave the same tree. The skew limit of 80 ps is met at both
+corners.
+
+The worst hold slack is +12.6 ps, at FF into the ranking network's keys.
+Run r14 had missed hold in mode shift at FF by up to 10.2 ps on nine APB
+inputs into the crossing, which revision B places right beside the APB
+pins, behind the test clock mux. The ECO stage now puts two buffers on each
+APB address, data and strobe input.
+
+Run r15 (`runs/r15_release20.rst`) gives the before-and-after table against
+release 1.2, the five worst setup paths and what was not run. Run r12
+(`runs/r12_global_route.rst`) gives the builds at global routing that chose
+the list macros' place and the revision's settings, and run r13
+(`runs/r13_signoff_ir.rst`) the first sign-off, which failed on the static
+drop over the narrow macros, and run r14 (`runs/r14_signoff_hold.rst`) the
+second, which missed hold in mode shift on APB inputs, and their fixes.
 
 ## Hand-off views
 
 `make handoff` builds the views that chip integration receives into
-`build/handoff/` from the final 1.1 layout, and `make eco-handoff` the same
-set into `build/eco/handoff/` from the 1.2 layout: the merged GDS, a LEF abstract,
+`build/handoff/` from the final layout: the merged GDS, a LEF abstract,
 Liberty timing models at SS, TT and FF in mode func, the scan-inserted
 netlist with its chain order, one SPEF for all corners (the kit has one set
 of RC rules), plain SDCs of the modes func and shift at SS, TT and FF, and
-the clock report. The LEF abstract and the Liberty models are also committed,
-those of 1.1 under `views/` and those of 1.2 under `views/1.2/`, and each
-configuration's rebuilt check holds them equal to the rebuilt ones. The 1.2
-abstract equals the 1.1 one in every pin, obstruction and the outline. The integration notes (`doc/integration.rst`) say how to
-place, connect and time the block.
+the clock report. The LEF abstract and the Liberty models are also
+committed under `views/`, and the sign-off configuration's rebuilt check
+holds them equal to the rebuilt ones. The LEF abstract of release 2.0 is
+byte for byte that of releases 1.1 and 1.2. The integration notes
+(`doc/integration.rst`) say how to place, connect and time the block, and
+list the spare cells for a metal-only change.
 
 ## Use
 
@@ -130,19 +152,19 @@ The test command is
 
     make test
 
-which runs the unit benches and then the top-level bench through the
-sign-off command. `make place` runs synthesis, floorplan and placement,
-`make final` the layout through the ECO stage (`make eco`) to GDS,
-`make handoff` the hand-off views, `make ci` what continuous integration
-runs, and `make signoff` the layout, the views and the full sign-off of
-1.1 and then of the 1.2 ECO. `make eco-tree`, `eco-cone`, `eco-layout`,
-`eco-handoff` and `eco-checks` run the ECO's steps alone. `make cases` and
-`make rom` regenerate the generated test problems and the solver's sequence
-ROM.
+which runs the unit benches, the proof of the interrupt's failure bit
+(`make formal`) and then the top-level bench through the sign-off command.
+`make place` runs synthesis, floorplan and placement, `make final` the
+layout through the ECO stage (`make eco`) to GDS, `make handoff` the
+hand-off views, `make ci` what continuous integration runs, and
+`make signoff` the layout, the views, the full sign-off and the own checks,
+the global-route overflow check (`make overflow-check`) among them.
+`make cases` and `make rom` regenerate the generated test problems and the
+solver's sequence ROM.
 
 Required tools: the `signoff` command (the project's sign-off; only its
 SIGNOFF PASS counts), Verilator 5, Python 3.11, OpenROAD-flow-scripts with
-the ASAP7 platform, GNU patch and the z3 solver for the ECO, and the
+the ASAP7 platform, SymbiYosys with ABC for the proof, GNU patch, and the
 synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`.
 
@@ -154,12 +176,11 @@ synthesis, layout, simulation and equivalence tools named in
 | rtl/ | SystemVerilog, one module per file; rtl/gen holds generated files |
 | model/ | bit-accurate reference model, solver compiler, case generator |
 | tb/ | top-level testbench and SRAM simulation models |
-| tests/ | unit benches (tests/unit) and generated problems (tests/cases) |
+| tests/ | unit benches (tests/unit), generated problems (tests/cases), faults (tests/faults), the proof (tests/formal) |
 | constraints/ | SDC of the modes func and shift |
-| flow/ | flow settings and the floorplan, pin, power grid, scan and clock scripts |
+| flow/ | flow settings and the floorplan, pin, power grid, placement, spare cell, scan and clock scripts |
 | tools/ | tool-specific scripts and their notes |
 | checks/ | the project's own checks of the layout |
-| eco/ | patches, cone comparison and layout script of the release 1.2 ECO, faults of the change |
-| signoff/ | sign-off configurations of the block and the ECO, limits |
-| views/ | committed hand-off LEF abstract and Liberty models of 1.1, and of 1.2 in views/1.2 |
+| signoff/ | sign-off configuration and limits |
+| views/ | committed hand-off LEF abstract and Liberty models |
 | runs/ | run table and run records |
