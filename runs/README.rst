@@ -100,7 +100,7 @@ the run did not reach.
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
    | r16 | 82eea83 | 32      | release run on | as r15     | 0   | as r15     | as r15       | 0        | as r15         |
    |     |         |         | the r15 build: |            |     |            |              |          |                |
-   |     |         |         | see r16 record |            |     |            |              |          |                |
+   |     |         |         | PASS           |            |     |            |              |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
 The sign-off figures of release 2.0 (r15) are recorded in ``signoff.csv``

@@ -89,8 +89,8 @@ specification.
 Release 2.0 passes the sign-off command: in run r15, `make signoff` from
 an empty build folder on commit b2e838f gives SIGNOFF PASS with 29 checks
 passed (the lock check had nothing to compare in that clone), and the
-release run r16 on that build had passed every check it had reached when
-this was written. Of the own checks that
+release run r16 (`signoff run --release` at 82eea83 on that build) gives
+SIGNOFF PASS with 31 checks passed, the lock and record checks included. Of the own checks that
 `make signoff` runs, the four-state reset check, the scan shift simulation
 through all 12 chains, the SRAM clock and tree checks at SS and FF, the
 floorplan check and the pin check pass, and the overflow check fails, so
