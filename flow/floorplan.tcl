@@ -187,8 +187,15 @@ foreach bank [lsort -integer [dict keys $pairs]] {
 # so the pins leave on M2 to M4 before they meet that logic. With the 2 um
 # row halo alone, global routing overflowed where the two pin fields meet
 # the band.
+# The read data of one bit of the two macros meets in one mux, and their
+# write data and addresses are shared, so each bit's wiring joins a pin of
+# one face to the same bit's pin of the other and runs upright in front of
+# the faces: about 500 nets cross the level of the band, fewer further out.
+# With a strip of 4 um, global routing found the vertical tracks in front
+# of both pin fields full and left one edge over; at 8 um the tightest
+# place there is at 93% and none is over.
 # The strip is soft, since the tap and end cells of its rows stand in it.
-set hyp_escape 4.0
+set hyp_escape 8.0
 set strip [odb::dbBlockage_create $block $hyp_face $core_y0 [expr {$hyp_face + [um $hyp_escape]}] $core_y1]
 $strip setSoft
 

@@ -169,3 +169,122 @@ if {$kept == 0} {
   error "pdn_stacks: no strap via stack is left"
 }
 utl::info FLW 962 "pdn stacks: removed $removed strap stack shapes in front of and over [llength $cleared] macro pin fields and under [llength $thinned] M8 straps, kept $kept"
+
+# ================================================================
+# Two cut rows over the logic and the first bank column
+# ================================================================
+
+# Each stack's M6 and M7 pads stand 0.454 um across the tracks of M6
+# (six cut rows), and leave one M6 track of six in the gcell they sit in.
+# Over the macros of the east banks' first column, M6 is the only
+# horizontal layer, and every net of the banks crosses their tops there:
+# the overflow that global routing handed on lay at their stacks. Over
+# these two macros and over the logic the stacks keep the two middle cut
+# rows of each via, and the pads are 0.134 um across. In run r15 the drop
+# of the first bank column was the lowest of the banks (1.1% against 1.5
+# to 2.1%), and that of the logic 1.1% at most; the other macros keep six
+# rows.
+set rows_kept 2
+set rows_grid 6
+set cut_pitch [expr {round(0.08 * $dbu)}]
+set pad_shrink [expr {($rows_grid - $rows_kept) * $cut_pitch / 2}]
+
+set six_rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] == $east_start} continue
+  lappend six_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# A via of the stack, with its outer cut rows dropped: cuts outside the
+# middle rows go, and each metal box no taller than the cut rows and
+# their enclosure shrinks by the rows that went. The M8 box, the strap's
+# own width, stays.
+proc two_row_via {block via rows_kept cut_pitch} {
+  set name "[$via getName]_rows$rows_kept"
+  set copy [$block findVia $name]
+  if {$copy ne "NULL"} {
+    return $copy
+  }
+  set cuts {}
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getType] eq "CUT"} {
+      lappend cuts [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set rows [llength [lsort -unique -integer $cuts]]
+  if {$rows <= $rows_kept} {
+    return $via
+  }
+  set shrink [expr {($rows - $rows_kept) * $cut_pitch / 2}]
+  set half_span [expr {$rows_kept * $cut_pitch / 2}]
+  set reach [expr {($rows * $cut_pitch) / 2 + $cut_pitch}]
+  set copy [odb::dbVia_create $block $name]
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if {[$layer getType] eq "CUT"} {
+      if {abs(($y0 + $y1) / 2) > $half_span} continue
+    } elseif {$y1 - $y0 <= 2 * $reach} {
+      set y0 [expr {$y0 + $shrink}]
+      set y1 [expr {$y1 - $shrink}]
+    }
+    odb::dbBox_create $copy $layer [$box xMin] $y0 [$box xMax] $y1
+  }
+  return $copy
+}
+
+set replaced 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    set boxes {}
+    foreach box [$swire getWires] {
+      if {[stack_part $box]} {
+        lappend boxes $box
+      }
+    }
+    foreach box $boxes {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set inside 0
+      foreach area $six_rows {
+        lassign $area x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} continue
+      set type [$box getWireShapeType]
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          error "pdn_stacks: stack via at ($x, $y) is not a via of the block"
+        }
+        set copy [two_row_via $block $via $rows_kept $cut_pitch]
+        if {$copy eq $via} continue
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $copy $x $y $type
+      } else {
+        # an M6 or M7 pad, as tall as the six rows' enclosures
+        set span [expr {([$box yMax] - [$box yMin]) / 2 - $pad_shrink}]
+        if {$span <= 0} {
+          error "pdn_stacks: pad at ($x, $y) is lower than the cut rows it loses"
+        }
+        set layer [$box getTechLayer]
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $layer $x0 [expr {$y - $span}] $x1 [expr {$y + $span}] $type
+      }
+      incr replaced
+    }
+  }
+}
+if {$replaced == 0} {
+  error "pdn_stacks: no stack was given two cut rows"
+}
+utl::info FLW 963 "pdn stacks: $replaced stack shapes over the logic and the first bank column keep $rows_kept cut rows"
