@@ -105,13 +105,13 @@ fields of the hypothesis macros and the sequence ROM included. The picture
 shows the spare groups in green and the overflowing edge in red on the
 placed cell density.
 
-.. image:: r14_spares.png
+.. image:: r15_spares.png
 
 The close view of the west end shows the inlier-list macros at the west
 edge, the routing channel in front of their pins, the hypothesis macros and
 the band between them, and the strip in front of the hypothesis pin faces.
 
-.. image:: r14_west.png
+.. image:: r15_west.png
 
 4 Worst setup paths
 ===================
