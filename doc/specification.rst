@@ -428,8 +428,12 @@ placement region in the band between the two hypothesis macros (y 48.96 to
 57.94 um), so the APB and reset nets stay off the hypothesis macros. The
 read data of both hypothesis macros meets in the read mux just in front of
 their pin faces, beside the hold buffers of the write data that both
-macros share. A soft placement blockage 4 um wide in front of both faces,
-the band included, keeps that logic off the pins' escape routes. The
+macros share. Since one bit's read and write wiring joins a pin of one
+face to the same bit's pin of the other, about 500 nets run upright in
+front of the faces across the level of the band. A soft placement
+blockage 8 um wide in front of both faces, the band included, keeps that
+logic off the pins' escape routes and off those vertical tracks; at 4 um
+the tracks were full and global routing handed one edge on (run r17). The
 solver's sequence ROM, about 7,200 cells of one wide case table, is found
 as the fan-in of the instruction register and padded by 4 sites a side in
 global and detailed placement, which spreads it to about 29% cell density
@@ -540,7 +544,12 @@ whole core, with the block's supply pins on M9. The east end draws 32 mW of
 the assumed 43 mW of SRAM power in about a quarter of the core, so a second
 set of M9 straps halves the pitch over the east banks. The via stacks from M5
 to M8 are limited to six rows, so that their M6 and M7 pads stay within the
-kit's 0.64 um width rule.
+kit's 0.64 um width rule. Over the logic and over the 256x64 macros of the
+east banks' first column they keep only their two middle rows, whose pads
+are 0.134 um across the M6 tracks instead of 0.454 um. Over that column M6
+is the only horizontal layer, every net of the banks further east crosses
+it, and a six-row pad left one M6 track of a gcell's six (run r17). The
+other macros, whose drop was the highest, keep six rows.
 
 A via stack takes the M6 and M7 tracks it stands on. No stack stands in a
 2 um strip in front of a macro pin face, nor over the 8 um of a macro behind

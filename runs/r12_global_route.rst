@@ -13,7 +13,7 @@ Run r12 is a series of builds from synthesis to the end of global routing
 in a build folder of its own, on the RTL of commit eb95993 (the 1.2 fold).
 Every build started from the same synthesized netlist. The scripts were
 those of the working tree at the time of each build. The settings that
-were kept landed in commit FLOWCOMMIT. The figure that decides is the
+were kept landed in commit 41e7790. The figure that decides is the
 overflow that the route stage hands to the detailed router, counted in
 gcell edges over their adjusted capacity (the stock 25% reserve on M2 to
 M7). The stage's own overflow report (``overflow.rpt``) was added during
