@@ -1,15 +1,15 @@
 name,figure,value
 prestatyn_ransac,bench_cycles_per_problem,108623
-prestatyn_ransac,cell_area_um2,10454.1
+prestatyn_ransac,cell_area_um2,10569.6
 prestatyn_ransac,core_area_um2,42107
 prestatyn_ransac,die_area_um2,44341.9
-prestatyn_ransac,excepted_endpoints,362
+prestatyn_ransac,excepted_endpoints,330
 prestatyn_ransac,exceptions,9
-prestatyn_ransac,hold_slack_ns,0.012636
+prestatyn_ransac,hold_slack_ns,0.013616
 prestatyn_ransac,max_delays_ns,1.1
 prestatyn_ransac,period_ns,1.111
-prestatyn_ransac,power_mw,111.929
-prestatyn_ransac,setup_slack_ns,0.09136
+prestatyn_ransac,power_mw,112.085
+prestatyn_ransac,setup_slack_ns,0.095332
 prestatyn_ransac,synth_cells,62383
 prestatyn_ransac,timed_endpoints,61061
-prestatyn_ransac,wire_length_um,724415
+prestatyn_ransac,wire_length_um,742372
