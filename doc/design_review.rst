@@ -117,7 +117,7 @@ result in the latest run, r06.
 The revision B layout of release 2.0 was reviewed in the same way, by one
 reviewer who had the requirements and the plan's section on the revision.
 The table gives each finding with its fix and its cover in runs r12 to
-r15.
+r19.
 
 .. table:: Review findings of revision B
 
@@ -127,27 +127,29 @@ r15.
    | R13  | Release 1.1 handed 205 tracks of         | medium   | The ROM (fan-in of the instruction   | Overflow by region at the end  |
    |      | overflow to the router, some over the    |          | register, 7,174 cells) is padded by  | of global routing: 24 edges    |
    |      | sequence ROM at 45 to 60% density under  |          | 4 sites a side and keeps no spare    | over the ROM in the baseline,  |
-   |      | two straps. Moving only the list macros  |          | group within 5 um of its box. Its    | none in J1 (r12) and none in   |
-   |      | leaves the ROM's share, and spares       |          | box density fell from 52.7% to       | r15, whose one edge left lies  |
-   |      | spread by cell count would add to it.    |          | 29.1%.                               | over correspondence bank 4     |
-   |      |                                          |          |                                      | (own check overflow, pending). |
+   |      | two straps. Moving only the list macros  |          | group within 5 um of its box. Its    | none in J1 (r12), none in r15, |
+   |      | leaves the ROM's share, and spares       |          | box density fell from 52.7% to       | none anywhere in r19 (own      |
+   |      | spread by cell count would add to it.    |          | 29.1%.                               | overflow check passes).        |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
    | R14  | A rule that bans strap via stacks in     | medium   | Every row keeps its feed through the | Sign-off grid and ir checks    |
-   |      | every pin channel leaves the west band's |          | M2 to M5 stacks. No M5 to M8 stack   | pass, worst drop 2.12% (r15);  |
+   |      | every pin channel leaves the west band's |          | M2 to M5 stacks. No M5 to M8 stack   | pass, worst drop 2.19% (r19);  |
    |      | rows with no feed, and one that allows   |          | stands in the 2 um in front of a pin | CI's early run and its supply  |
    |      | drops only at a macro's supply pins      |          | face or over the 8 um of a macro     | check pass; overflow by region |
-   |      | allows them anywhere.                    |          | behind it, but one strap pitch of    | (r12, r15).                    |
+   |      | allows them anywhere.                    |          | behind it, but one strap pitch of    | (r12, r17, r19).               |
    |      |                                          |          | every macro keeps its stacks, and    |                                |
    |      |                                          |          | only the logic has stacks on every   |                                |
    |      |                                          |          | other M8 strap alone. Cleared        |                                |
    |      |                                          |          | further, the narrow macros dropped   |                                |
-   |      |                                          |          | 21% and 3.6% (r13).                  |                                |
+   |      |                                          |          | 21% and 3.6% (r13). Over the logic   |                                |
+   |      |                                          |          | and the first bank column the stacks |                                |
+   |      |                                          |          | keep two of their six cut rows       |                                |
+   |      |                                          |          | (r17).                               |                                |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
-   | R15  | An aim of +55 ps equal to the repair     | medium   | Setup repair runs at a 70 ps margin. | Sign-off setup slack +91.4 ps  |
+   | R15  | An aim of +55 ps equal to the repair     | medium   | Setup repair runs at a 70 ps margin. | Sign-off setup slack +95.3 ps  |
    |      | margin leaves 0.6 ps for the loss        |          | The aim is a goal of the block's     | at SS in func, goal passed;    |
-   |      | between repair and extracted sign-off,   |          | sign-off configuration               | SLVT 6.8%, hold buffers 2.08%  |
+   |      | between repair and extracted sign-off,   |          | sign-off configuration               | SLVT 6.1%, hold buffers 2.11%  |
    |      | which was 6.2 ps on hold in release 1.1. |          | (setup_slack_ns at least 0.055), and | of the function's cell area    |
-   |      |                                          |          | SLVT share and hold-buffer area are  | (r15).                         |
+   |      |                                          |          | SLVT share and hold-buffer area are  | (r19).                         |
    |      |                                          |          | reported by the clock tree check in  |                                |
    |      |                                          |          | every run.                           |                                |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
@@ -155,7 +157,7 @@ r15.
    |      | no chain break full scan, and the chain  |          | clk and scan_en, data tied low,      | 12 chains of 965 to 968 flops; |
    |      | check finds scan cells off every chain.  |          | spliced into the chain link nearest  | floorplan check of the chains; |
    |      |                                          |          | them while the chains stay within    | sign-off structure check       |
-   |      |                                          |          | two flops of each other. Spares are  | (r15).                         |
+   |      |                                          |          | two flops of each other. Spares are  | (r19).                         |
    |      |                                          |          | counted apart from the function's    |                                |
    |      |                                          |          | cells.                               |                                |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
@@ -163,8 +165,8 @@ r15.
    |      | lead about 148 nets up to 120 um round   |          | routing. The west edge, pins facing  | places (r12); the SRAM clock   |
    |      | through the middle band, about 15,000 um |          | east into a 7.8 um channel behind    | check measures both list       |
    |      | of added wire, and may widen the list    |          | the hypothesis macros, gave 21       | macros like every other macro, |
-   |      | macros' clock windows.                   |          | tracks of overflow and 1.0% more     | worst window 25.9 ps at SS     |
-   |      |                                          |          | wire, against 111 tracks and 3.7% at | (r15).                         |
+   |      | macros' clock windows.                   |          | tracks of overflow and 1.0% more     | worst window 25.4 ps at SS     |
+   |      |                                          |          | wire, against 111 tracks and 3.7% at | (r19).                         |
    |      |                                          |          | a core edge, and was chosen.         |                                |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
 

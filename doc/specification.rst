@@ -692,19 +692,20 @@ hand no overflow to detailed routing.
 ----------------------------
 
 The revision's own targets, beside those of the requirements, are given
-below with the measured figures of the sign-off run r15. A miss of one of
-these aims is not a failure of the block. A miss of a limit of the
-requirements is.
+below with the measured figures of the sign-off run r19; those of the
+first sign-off run r15 are given beside them. Clock figures are those of
+the hand-off clock report. A miss of one of these aims is not a failure of
+the block. A miss of a limit of the requirements is.
 
 .. table:: Targets of revision B
 
-   ==============================================  ================  ====================
-   Target                                          Aim               Measured (r15)
-   ==============================================  ================  ====================
-   overflow handed to detailed routing             none              1 gcell edge, missed
-   setup slack at SS, func, extracted              at least +55 ps   +91.4 ps
-   hold-buffer area, share of cell area            at most 2.56%     2.08%
-   worst SRAM window at SS                         at most 28.4 ps   25.9 ps
-   skew at SS, SRAM clock pins included            at most 31.5 ps   46.5 ps, missed
-   LEF pins, pin order and outline                 as in 1.2         equal
-   ==============================================  ================  ====================
+   ==============================================  ================  ====================  ====================
+   Target                                          Aim               Measured (r15)        Measured (r19)
+   ==============================================  ================  ====================  ====================
+   overflow handed to detailed routing             none              1 gcell edge, missed  none
+   setup slack at SS, func, extracted              at least +55 ps   +91.4 ps              +95.3 ps
+   hold-buffer area, share of cell area            at most 2.56%     2.08%                 2.11%
+   worst SRAM window at SS                         at most 28.4 ps   25.9 ps               25.4 ps
+   skew at SS, SRAM clock pins included            at most 31.5 ps   46.5 ps, missed       28.8 ps
+   LEF pins, pin order and outline                 as in 1.2         equal                 equal
+   ==============================================  ================  ====================  ====================

@@ -102,6 +102,26 @@ the run did not reach.
    |     |         |         | the r15 build: |            |     |            |              |          |                |
    |     |         |         | PASS           |            |     |            |              |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r17 | 8256944 | 32      | global route   | +95.3 (B3) | 0   | +13.6 (B3, | 0 in B2 and  | 0 (B2,   | -              |
+   |     |         |         | (series A and  |            |     | FF)        | B3; 1 edge   | B3)      |                |
+   |     |         |         | B); B2 and B3  |            |     |            | in A0 to A3  |          |                |
+   |     |         |         | to final and   |            |     |            | and B1       |          |                |
+   |     |         |         | partial        |            |     |            |              |          |                |
+   |     |         |         | sign-off       |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r18 | bc88855 | 32      | make signoff:  | +95.3      | 0   | +13.6 (FF) | 0            | 0        | 10,570 um2     |
+   |     |         |         | FAIL on faults |            |     |            |              |          | cells          |
+   |     |         |         | (disk full)    |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r19 | f1366ab | 32      | clean make     | +95.3      | 0   | +13.6 (FF) | 0            | 0        | 10,570 um2     |
+   |     |         |         | signoff: PASS, |            |     |            |              |          | cells, 54.4%   |
+   |     |         |         | every own      |            |     |            |              |          |                |
+   |     |         |         | check passes   |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r20 | be96dc0 | 32      | release run on | as r19     | 0   | as r19     | as r19       | 0        | as r19         |
+   |     |         |         | the r19 build: |            |     |            |              |          |                |
+   |     |         |         | PASS           |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
-The sign-off figures of release 2.0 (r15) are recorded in ``signoff.csv``
+The sign-off figures of release 2.0 (r19) are recorded in ``signoff.csv``
 beside this table, written by the sign-off command's ``--record``.

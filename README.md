@@ -18,9 +18,9 @@ with a 900 MHz core clock, a 200 MHz APB clock, 20 SRAM macros and about
 62,383 synthesized standard cells plus 686 spare cells, in a 4:1
 strip between its two neighbours.
 
-![Routed block](runs/r15_final.png)
+![Routed block](runs/r19_final.png)
 
-The routed layout above (release 2.0, run r15) shows, from west to east,
+The routed layout above (release 2.0, run r19) shows, from west to east,
 the inlier-list macros at the west edge, the hypothesis macros with the
 APB crossing in the band between them, the solver, ranking and scoring
 logic, and the 16 correspondence macros at the east end. The
@@ -33,104 +33,106 @@ test pins on the west edge.
 Release 2.0 is revision B of the layout: the function of release 1.2 in the
 same outline with the same pins, with the inlier-list macros moved out of
 the hypothesis macros' pin field, the sequence ROM padded, the grid's via
-stacks kept off the macro pin fields, 686 spare cells for metal-only
-changes and a setup margin of +55 ps. The 1.2 interrupt is part of the
-sources, so `make` builds release 2.0 from one tree. Each release is named
-by the commit it is built from. The repository has no release tags.
+stacks kept off the macro pin fields and thinned where the banks' nets
+cross, an 8 um cell-free strip in front of the hypothesis pin faces, 686
+spare cells for metal-only changes and a setup margin of +55 ps. The 1.2
+interrupt is part of the sources, so `make` builds release 2.0 from one
+tree. Each release is named by the commit it is built from. The repository
+has no release tags.
 
 | Release | Content | Built and signed off | Release run |
 |---|---|---|---|
 | 1.0 | first signed-off block | commit 5f20c47, runs r06 and r07 | r07 |
 | 1.1 | fixed pin plan, SRAM clock aim, plain SDCs | layout and views at 3c27ad2, sign-off on 24766c8 (r08) | r09 at a20ede3 |
 | 1.2 | pose-failed interrupt as an ECO on 1.1 | from the checkout of commit 3fc359e: `make signoff` at d4d14c7 (r10) | r11 at 3fc359e |
-| 2.0 | revision B layout of the 1.2 function | `make signoff` at b2e838f from an empty build folder (r15) | r16 at 82eea83, on the r15 build |
+| 2.0 | revision B layout of the 1.2 function | `make signoff` at f1366ab from an empty build folder (r19) | r20 at be96dc0, on the r19 build |
+
+A first layout of revision B (r15 at b2e838f, release run r16 at 82eea83)
+passed the sign-off command but handed one gcell edge of global-route
+overflow to the router; the layout of f1366ab replaces it with the same
+pins and the same LEF abstract.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of release 2.0. Every figure comes from run r15: `make signoff` on
-commit b2e838f in a checkout whose build folder started empty. Figures
-that rest on the kit's abstract SRAM views or the assumed SRAM power are
-marked as estimates.
+figure of release 2.0. Every figure comes from run r19: `make signoff` on
+commit f1366ab in the project's checkout with a build folder that started
+empty. Figures that rest on the kit's abstract SRAM views or the assumed
+SRAM power are marked as estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Cycles per 1,024-record problem | 122,000 at NUM_HYP 32 | 108,623 | bench run workload |
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 35 ps | 0 ps | +91.4 ps | sign-off slack |
-| Hold, both modes, SS/TT/FF, 8 ps | 0 ps | +12.6 ps (FF, both modes) | sign-off slack |
-| Clock insertion delay | 350 ps | 288.6 ps worst pin at SS (187.8 at FF) | own tree check |
-| Clock skew, SRAM pins included | 80 ps | 46.5 ps at SS, 39.1 ps at FF | own tree check |
-| SRAM clock within 80 ps of its interface registers | 80 ps | all 20 pass, worst 25.9 ps at SS (27.1 at FF) | own SRAM clock check |
-| Hold buffers | under 10% of cell area | 2.08% (2,652 buffers) | own tree check |
-| SLVT share of cells | 35% | 6.8% | own tree check |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 35 ps | 0 ps | +95.3 ps | sign-off slack |
+| Hold, both modes, SS/TT/FF, 8 ps | 0 ps | +13.6 ps (FF, both modes) | sign-off slack |
+| Clock insertion delay | 350 ps | 272.8 ps worst pin at SS (179.4 at FF) | own tree check |
+| Clock skew, SRAM pins included | 80 ps | 28.8 ps at SS, 27.1 ps at FF | own tree check |
+| SRAM clock within 80 ps of its interface registers | 80 ps | all 20 pass, worst 25.4 ps at SS (24.1 at FF) | own SRAM clock check |
+| Hold buffers | under 10% of cell area | 2.11% (2,699 buffers) | own tree check |
+| SLVT share of cells | 35% | 6.1% | own tree check |
 | Die area, outline fixed at RTL freeze | 44,342 um2 | 44,342 um2 (414.72 x 106.92 um) | sign-off goals |
-| Static IR drop | 3% | 2.12% on VSS, 2.07% on VDD (estimate) | sign-off ir |
-| Slew, capacitance | kit and SDC | worst slew 202.5 ps against 320 ps, worst load 13.8 fF against 23.0 | sign-off electrical |
+| Static IR drop | 3% | 2.19% on VSS, 2.15% on VDD (estimate) | sign-off ir |
+| Slew, capacitance | kit and SDC | worst slew 241.2 ps against 320 ps, worst load 13.9 fF against 23.0 | sign-off electrical |
 | DRC, LVS, routing | clean | 0 violations | sign-off drc, lvs, routing |
 | Scan | 12 chains within 10% | 12 chains of 965 to 968 flops, 98 spare flops among them | own scan shift simulation |
-| Standard cells | 100,000 ceiling, about 50,000 planned | 62,383 synthesized, 71,562 of the function and 686 spare placed | sign-off size; own tree check |
-| Power on the workload | none | 111.93 mW, 93.97 mW of it SRAM (estimate) | sign-off power |
+| Standard cells | 100,000 ceiling, about 50,000 planned | 62,383 synthesized, 72,084 of the function and 686 spare placed | sign-off size; own tree check |
+| Power on the workload | none | 112.08 mW, 93.97 mW of it SRAM (estimate) | sign-off power |
 
-The revision's own aims, set before the run, are given below. A miss of one
-of them is written down with its cause, and is not a miss of the
-specification.
+The clock figures come from the hand-off clock report, which runs the own
+checks on the hand-off parasitics. The revision's own aims, set before the
+first run, are given below. A miss of one of them is written down with its
+cause, and is not a miss of the specification.
 
-| Aim of revision B | Aim | Measured (r15) |
-|---|---|---|
-| global-route overflow handed to detailed routing | none | 1 gcell edge, missed (1.1: 195 edges; 1.1 floorplan on the same RTL: 89) |
-| setup slack at SS in func, extracted | at least +55 ps (sign-off goal) | +91.4 ps |
-| hold-buffer area | at most 2.56% (1.1) | 2.08% |
-| worst SRAM window at SS | at most 28.4 ps (1.1) | 25.9 ps |
-| skew at SS, SRAM pins included | at most 31.5 ps (1.1) | 46.5 ps, missed |
-| LEF pins, pin order and outline | those of 1.2 | equal, the whole abstract byte for byte |
+| Aim of revision B | Aim | r15 | r19 |
+|---|---|---|---|
+| global-route overflow handed to detailed routing | none | 1 gcell edge, missed | none |
+| setup slack at SS in func, extracted | at least +55 ps (sign-off goal) | +91.4 ps | +95.3 ps |
+| hold-buffer area | at most 2.56% (1.1) | 2.08% | 2.11% |
+| worst SRAM window at SS | at most 28.4 ps (1.1) | 25.9 ps | 25.4 ps |
+| skew at SS, SRAM pins included | at most 31.5 ps (1.1) | 46.5 ps, missed | 28.8 ps |
+| LEF pins, pin order and outline | those of 1.2 | equal | equal, the whole abstract byte for byte |
 
 ## Status
 
-Release 2.0 passes the sign-off command: in run r15, `make signoff` from
-an empty build folder on commit b2e838f gives SIGNOFF PASS with 29 checks
-passed (the lock check had nothing to compare in that clone), and the
-release run r16 (`signoff run --release` at 82eea83 on that build) gives
-SIGNOFF PASS with 31 checks passed, the lock and record checks included. Of the own checks that
-`make signoff` runs, the four-state reset check, the scan shift simulation
-through all 12 chains, the SRAM clock and tree checks at SS and FF, the
-floorplan check and the pin check pass, and the overflow check fails, so
-release 2.0 is not signed off by the project's own standard. Continuous
-integration (`.ci/run` with an empty HOME) passed on a clean clone of
-82eea83 in 33 minutes while the release run shared the machine; on a
-clone of 6aa28e2, with the machine nearly idle, it took 11 minutes.
+Release 2.0 is signed off. In run r19, `make signoff SIGNOFF_ARGS=--record`
+from an empty build folder on commit f1366ab gives SIGNOFF PASS with 30
+checks passed, the lock check included, and every own check that it runs
+passes: the four-state reset check, the scan shift simulation through all
+12 chains, the SRAM clock and tree checks at SS and FF, the floorplan and
+pin checks, and the global-route overflow check. The release run r20
+(`signoff run --release` at be96dc0 on the r19 build) gives SIGNOFF PASS
+with 31 checks passed, the lock, rebuilt, record and faults checks
+included.
 
-Two aims of the revision are missed, and neither is a limit of the
-specification. Global routing hands one gcell edge on to the detailed
-router, over the west end of correspondence bank 4 in the south row, at
-a strap via stack, where the edge has room for one track and two nets
-cross it. The router routes it without a violation. The same spot, or its twin over bank 0, stayed after
-each of the three changes that cleared the rest (the placement's routing
-aim, the via stack rules and the strip in front of the hypothesis pin
-faces). The overflow check of `make signoff` fails on it. The block's list
-of open items is the locked one of the bench, which takes no row of the
-project's own checks, so the miss is written down here and in run r15.
+Run r17 (`runs/r17_overflow.rst`) found why r15 handed one edge to the
+router and removed it. Over the east banks' first column M6 is the only
+horizontal layer, and the six-row pads of the strap via stacks left one M6
+track of six in their gcells; those stacks, and the ones over the logic,
+now keep two cut rows. In front of the hypothesis pin faces about 500 data
+nets run upright between the two faces, and the vertical tracks there were
+full; the cell-free strip in front of the faces is now 8 um wide instead
+of 4. Global routing now hands no edge on, and its tightest place is at
+93% of what detailed routing can fill. The layout took 2.5% more wire, and
+the drop rose by 0.07 points.
 
-The skew at SS is 46.5 ps against the aim of 31.5 ps. The registers spread over 30 ps once routed (258.6 to 288.6 ps, the latest in
-the load unit at the north-east end), against 16.6 ps at the tree stage,
-and the SRAM clock aim sets the west macros' clocks 15 to 26 ps ahead of
-their own latest interface registers, so the earliest sink is the clock pin
-of inlier list 0 at 242.1 ps. A tighter bound on the tree builder (30 ps
-instead of 40) gave the same tree. The skew limit of 80 ps is met at both
-corners.
+All aims of the revision are met on the hand-off parasitics. On the flow's
+own extraction, which `make signoff`'s clock checks also read, the worst
+SRAM window is 28.7 ps at the 256x64 macro of bank 4, 0.3 ps over its aim
+of 28.4 ps, and the skew is 31.0 ps. The worst hold slack is +13.6 ps at
+FF, into the ranking network's result; in mode shift it rests on the ECO
+stage's two buffers on each APB address, data and strobe input, since the
+flow repairs hold in mode func only.
 
-The worst hold slack is +12.6 ps, at FF into the ranking network's keys.
-Run r14 had missed hold in mode shift at FF by up to 10.2 ps on nine APB
-inputs into the crossing, which revision B places right beside the APB
-pins, behind the test clock mux. The ECO stage now puts two buffers on each
-APB address, data and strobe input.
-
-Run r15 (`runs/r15_release20.rst`) gives the before-and-after table against
-release 1.2, the five worst setup paths and what was not run. Run r12
-(`runs/r12_global_route.rst`) gives the builds at global routing that chose
-the list macros' place and the revision's settings, and run r13
-(`runs/r13_signoff_ir.rst`) the first sign-off, which failed on the static
-drop over the narrow macros, and run r14 (`runs/r14_signoff_hold.rst`) the
-second, which missed hold in mode shift on APB inputs, and their fixes.
+Run r19 (`runs/r19_release20.rst`) gives the before-and-after table
+against release 1.2 and r15, the routed picture, a close view of the west
+end, the map of the spare groups, the five worst setup paths and what was
+not run, and run r20 (`runs/r20_release20.rst`) the release run. Run r18, the same command one commit earlier, failed only its faults
+check because the disk was full, and was repeated as r19. Runs r12 to r16
+give the builds at global routing that chose the list macros' place and
+the revision's first settings, the first sign-off, which failed on the
+static drop over the narrow macros (r13), the second, which missed hold in
+mode shift on APB inputs (r14), and the first signed-off layout of the
+revision (r15, r16).
 
 ## Hand-off views
 
