@@ -102,7 +102,8 @@ passes: the four-state reset check, the scan shift simulation through all
 pin checks, and the global-route overflow check. The release run r20
 (`signoff run --release` at be96dc0 on the r19 build) gives SIGNOFF PASS
 with 31 checks passed, the lock, rebuilt, record and faults checks
-included.
+included. Continuous integration (`.ci/run` with an empty HOME) passed
+on a clean clone of fb821a4 in 12 minutes on an otherwise idle machine.
 
 Run r17 (`runs/r17_overflow.rst`) found why r15 handed one edge to the
 router and removed it. Over the east banks' first column M6 is the only
