@@ -178,15 +178,17 @@ every access completes with ``apb_pslverr`` = 1, within 8 ``pclk`` cycles.
 
 The registers are listed below. The Release column gives the release from
 which a field exists. A field of release 1.2 reads 0 and ignores writes on a
-release 1.1 part, which software recognizes by VERSION[31:8].
+release 1.1 part, and a field of release 2.1 does the same on any earlier
+part. Software recognizes the release by VERSION[31:8].
 
 .. table:: Register map
 
-   ==========  ============  ======  ===========  ===============================================  =======
+   ==========  ============  ======  ===========  ===============================================  ========
    Address     Name          Access  Reset        Fields                                           Release
-   ==========  ============  ======  ===========  ===============================================  =======
+   ==========  ============  ======  ===========  ===============================================  ========
    0x000       ID            RO      0x52414E53   block identification                             1.1
-   0x004       VERSION       RO      0x00010120   [7:0] NUM_HYP, [31:8] version 0x000101           1.2
+   0x004       VERSION       RO      0x00010220   [7:0] NUM_HYP, [31:8] version 0x000102           2.1
+                                     0x00010120   [7:0] NUM_HYP, [31:8] version 0x000101           1.2, 2.0
                                      0x00010020   [7:0] NUM_HYP, [31:8] version 0x000100           1.1
    0x008       THRESH        RW      0x00000029   [15:0] inlier threshold, unsigned Q0.16          1.1
    0x00C       ZMIN          RW      0x00000010   [17:0] minimum camera-frame depth, map units     1.1
@@ -196,16 +198,21 @@ release 1.1 part, which software recognizes by VERSION[31:8].
                                                   status word
    0x018       IRQ_STATUS    W1C     0x00000000   [0] pose sent                                    1.1
                                                   [1] pose failed                                  1.2
+                                                  [2] refine stopped                               2.1
    0x01C       IRQ_ENABLE    RW      0x00000000   [0] pose sent                                    1.1
                                                   [1] pose failed                                  1.2
+                                                  [2] refine stopped                               2.1
    0x020       LIST0_INFO    RO      0x00000000   [31] valid, [23:16] problem number,              1.1
                                                   [10:0] total inliers
    0x024       LIST1_INFO    RO      0x00000000   as LIST0_INFO, for list 1                        1.1
    0x400       LIST0         RO      none         inlier list 0, entry k at 0x400 + 4k             1.1
    0x800       LIST1         RO      none         inlier list 1, entry k at 0x800 + 4k             1.1
-   ==========  ============  ======  ===========  ===============================================  =======
+   ==========  ============  ======  ===========  ===============================================  ========
 
 The reset values of VERSION are those at NUM_HYP 32.
+
+Reserved bits must be written 0. Software enables IRQ_ENABLE[2] only when
+VERSION[31:8] is 0x000102 or more.
 
 THRESH, ZMIN and SEED are captured when a problem starts, so a write takes
 effect at the next problem and never changes a problem in flight. A ZMIN
@@ -221,19 +228,41 @@ ID in [25:10]; bits [31:26] are zero. Entries at and above the listed count
 A pose is sent when its fourth beat is accepted on the pose output. Every pose
 sent sets IRQ_STATUS[0]. A pose sent with ``no_hypothesis`` or ``too_few`` set
 in its status word also sets IRQ_STATUS[1], so software can fall back when
-relocalization fails without reading the status of every pose. A failed pose
-sets both bits. Each bit is taken from the status word of the pose being sent,
-so a pose that follows at once from a stalled output never changes the
-outcome of the one before it, although STATUS[31:16] already shows the
-following pose's status in the next cycle.
+relocalization fails without reading the status of every pose. A pose sent
+with ``refine_stopped`` set in its status word sets IRQ_STATUS[2], which tells
+software that the last good pose was sent in place of a fully refined one. A
+pose sets bit 0 and every other bit whose condition its status word meets.
+Each bit is taken from the status word of the pose being sent, so a pose that
+follows at once from a stalled output never changes the outcome of the one
+before it, although STATUS[31:16] already shows the following pose's status
+in the next cycle.
+
+The pose output registers the event before it reaches IRQ_STATUS. The cycles
+of a set are given below for bits 0 to 2 alike. Cycle n is the ``clk`` cycle
+in which ``pose_valid``, ``pose_ready`` and ``pose_last`` are all 1, so that
+the fourth beat is accepted on the edge that ends it. A clear is counted in
+the cycle in which the register block applies the write.
+
+.. table:: Interrupt set cycles
+
+   =====  ==============================  ======================================  ==========================================
+   Cycle  Pose output                     IRQ_STATUS bit and ``irq``              Clear applied in this cycle
+   =====  ==============================  ======================================  ==========================================
+   n      fourth beat accepted            previous value                          clears the bit at the end of cycle n
+   n+1    event register is 1             previous value, or 0 after a clear in   loses to the set, the bit reads 1 from
+                                          cycle n                                 cycle n+2
+   n+2                                    1, and ``irq`` 1 if the bit is enabled  clears the bit
+   =====  ==============================  ======================================  ==========================================
 
 Writing 1 to a bit of IRQ_STATUS, with ``apb_pstrb[0]`` = 1, clears that bit
-alone. A pose sent in the same cycle as the write sets its bits again, so a
-set is never lost.
+alone. A set is never lost. A clear applied in cycle n+1 loses to the set. A
+clear applied in cycle n takes effect, and the pose sets the bit again from
+cycle n+2, so the bit reads 0 in cycle n+1 only. Where ``irq`` was 1 on that
+bit alone it drops to 0 for that one ``clk`` cycle (1.11 ns).
 
-``irq`` is 1 while any bit of IRQ_STATUS and the same bit of IRQ_ENABLE are
-both 1. It is driven from a register and changes on the same ``clk`` edge as
-IRQ_STATUS.
+``irq`` is 1 while any of bits 0 to 2 of IRQ_STATUS and the same bit of
+IRQ_ENABLE are both 1. It is driven from a register and changes on the same
+``clk`` edge as IRQ_STATUS.
 
 4.4 Inlier lists
 ----------------
@@ -256,10 +285,20 @@ The outcome where two requests meet on one resource is given below.
    ==============================================  ============================================================
    APB write to THRESH, ZMIN or SEED while a       the problem in flight keeps its captured values; the next
    problem runs                                    problem uses the new value
-   APB write of 1 to IRQ_STATUS in the cycle a     each bit that the pose sets stays 1 (set wins); a
-   pose is sent                                    written bit that the pose does not set is cleared
-   pose output stalled with a failed and a good    each pose sets IRQ_STATUS[1] from its own status word, in
-   pose back to back                               the cycle it is sent
+   APB write of 1 to IRQ_STATUS applied in the     each bit that the pose sets reads 1 from cycle n+2 (set
+   event cycle n+1 of a pose (section 4.3)         wins), and a written bit that the pose does not set is
+                                                   cleared
+   APB write of 1 to IRQ_STATUS applied in the     the written bits read 0 in cycle n+1, and each bit that the
+   accept cycle n of a pose (section 4.3)          pose sets reads 1 again from cycle n+2, so ``irq`` is 0 in
+                                                   cycle n+1 where it was 1 on those bits alone
+   pose output stalled with a failed and a good    each pose sets IRQ_STATUS[1] from its own status word, two
+   pose back to back                               cycles after its fourth beat is accepted
+   pose output stalled with a pose with            each pose sets IRQ_STATUS[2] from its own status word, two
+   ``refine_stopped`` and one without, back to     cycles after its fourth beat is accepted, and the pose
+   back, in either order                           without it never sets bit 2
+   0xFFFFFFFF written to IRQ_ENABLE by software    a release 2.0 part ignores bit 2, but a release 2.1 part
+   for release 2.0 or earlier                      enables it, so the first pose with ``refine_stopped`` holds
+                                                   ``irq`` at 1 until software writes 1 to IRQ_STATUS[2]
    APB read of a list while the inlier pass        the read returns the word before or after the write, and
    writes the same list                            the list's valid flag reads 0; the order is free
    APB read of the other list                      returns that list's entries, unaffected
@@ -292,14 +331,18 @@ the problem number restarts at 0. APB accesses complete with
 ``apb_pslverr`` = 1, except that an access already accepted by the core side
 before the reset may complete normally. The feature matcher and the
 sensor-fusion input are expected to be reset with ``rst_n`` and to restart at
-a problem and pose boundary. The register values return to their reset values.
+a problem and pose boundary. The register values return to their reset values,
+so every bit of IRQ_STATUS and IRQ_ENABLE, bit 2 included, reads 0 and ``irq``
+is 0. A pose event registered in the pose output is dropped and sets no bit.
 
 6.3 APB reset alone
 -------------------
 
 While ``presetn`` is low, ``apb_pready`` is 0. An access in progress is
 abandoned: a write may or may not take effect. The core keeps running and its
-registers keep their values.
+registers keep their values. The interrupt registers and ``irq`` are on the
+core reset, so an APB reset alone leaves IRQ_STATUS, IRQ_ENABLE and ``irq``
+as they are, bit 2 included, and a pose sent meanwhile still sets its bits.
 
 6.4 After a reset
 -----------------

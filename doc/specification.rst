@@ -594,7 +594,9 @@ the tree.
 Changes that remain after routing are made by the ECO stage (``make eco``).
 Besides the SRAM clock trim of section 7, it resizes, swaps or buffers the
 cells and nets named in its script, routes the touched nets again and hands
-the database to the final report. The list of named changes is empty.
+the database to the final report. The list of named changes is empty. The
+metal-only change of release 2.1 is made on the final database of release
+2.0 (section 12).
 
 10 RTL freeze
 =============
@@ -670,7 +672,7 @@ contents of a group are given below.
 The library has no 2:1 mux cell, so an AO22 with an inverter on the select
 stands in for one. The gates, the tie cells and their nets are marked
 don't-touch, so repair and sizing leave them alone, and an ECO must clear
-that mark before it connects a spare. The spare flops are scan flops like
+that mark before it connects a spare (section 12.3). The spare flops are scan flops like
 every other register. Each is spliced into the chain link nearest to it,
 with the chains kept within two flops of each other, and the flops are left
 free for the clock tree builder. Every spare instance is named
@@ -709,3 +711,149 @@ the block. A miss of a limit of the requirements is.
    skew at SS, SRAM clock pins included            at most 31.5 ps   46.5 ps, missed       28.8 ps
    LEF pins, pin order and outline                 as in 1.2         equal                 equal
    ==============================================  ================  ====================  ====================
+
+12 Release 2.1 metal-only change
+================================
+
+Release 2.1 adds the refine-stopped interrupt to the routed release 2.0
+layout as a metal-only change. The base layers are those of release 2.0, with
+the same cells in the same places, fill included. Only the connections of
+spare cells and the routing of the nets that the change touches differ. The
+release 2.0 sources and flow are not edited, so ``make`` still rebuilds the
+2.0 database, and a scripted ECO stage applies the change to that database.
+The changes of the RTL, the reference model and the tests are held as
+patches, which ``make eco-tree`` applies to a copy of the tree. The testbench
+in the tree stays equal to the locked one.
+
+12.1 Function
+-------------
+
+A pose sent with ``refine_stopped`` (status bit 4) in its own status word sets
+IRQ_STATUS[2], and IRQ_ENABLE[2] lets that bit drive ``irq``. Bit 2 is taken
+from the pose output's registered event in the same way as bit 1, is cleared
+by a write of 1 with ``apb_pstrb[0]`` = 1, and wins over a clear applied in
+its event cycle. VERSION[31:8] becomes 0x000102. The bits, their set cycles,
+the requests that meet and the resets are given in the PRESTATYN-RANSAC
+interface specification, sections 4.2 Register map, 4.3 Interrupt, 5 Requests
+that meet and 6 Resets.
+
+Nothing else changes. Bits 0 and 1, every other register, the pose output,
+the correspondence input and all timing budgets are those of release 2.0.
+
+12.2 Logic
+----------
+
+The change adds the three registers below. Each takes the synchronized core
+reset synchronously, like every other register of the block.
+
+.. table:: Registers of release 2.1
+
+   ===================  ================  =====================================================  =====
+   Register             Unit              Next state                                             Reset
+   ===================  ================  =====================================================  =====
+   ``sent_stopped``     ransac_pose_out   ``accept && pose_last &&                               0
+                                          beat[0][48 + ST_REFINE_STOPPED]``
+   ``irq_stop_status``  ransac_csr        1 on ``pose_sent_stopped``, else 0 on a register       0
+                                          write to IRQ_STATUS with ``req_strb[0]`` and
+                                          ``req_wdata[2]``, else held
+   ``irq_stop_enable``  ransac_csr        ``req_wdata[2]`` on a register write to IRQ_ENABLE     0
+                                          with ``req_strb[0]``, else held
+   ===================  ================  =====================================================  =====
+
+``sent_stopped`` is loaded with ``sent`` and ``sent_failed`` on the edge that
+accepts the fourth beat, from beat 0, which holds the status word of the pose
+being sent at that edge. The top level wires it to the register block as
+``pose_sent_stopped``. The two interrupt registers are built as
+``irq_fail_status`` and ``irq_fail_enable`` are, with bit 2 of the write data
+in place of bit 1.
+
+The ``irq`` register's next state gains the term
+``irq_stop_status_next & irq_stop_enable_next`` beside those of bits 0 and 1,
+so ``irq`` still changes on the same edge as IRQ_STATUS. The read data changes
+as given below.
+
+.. table:: Read data of release 2.1
+
+   ==========  ===================================================  ======================
+   Register    Release 2.1                                          Release 2.0
+   ==========  ===================================================  ======================
+   VERSION     ``{24'h000102, 8'(NUM_HYP)}``                        version 0x000101
+   IRQ_STATUS  ``{29'd0, irq_stop_status, irq_fail_status,          bits 31:2 zero
+               irq_status}``
+   IRQ_ENABLE  ``{29'd0, irq_stop_enable, irq_fail_enable,          bits 31:2 zero
+               irq_enable}``
+   ==========  ===================================================  ======================
+
+VERSION is a constant at the read-data mux, and only its bits 8 and 9 change,
+bit 8 from 1 to 0 and bit 9 from 0 to 1. The new next-state, read-data and
+``irq`` terms were estimated at 15 to 25 two-input-equivalent gates. A spare
+group holds two flops (section 11.1), so the three registers take the flops
+of at least two groups, chosen nearest the pose output registers and the
+register block.
+
+12.3 Metal-only rules
+---------------------
+
+The base layers stay as released. No cell is added, removed, moved or
+resized, and the change is made in the metal and via layers alone.
+
+Every new gate and register is a spare cell of section 11.1. The ECO stage
+clears the don't-touch mark of each spare it takes and cuts each input it
+uses from the group's tie net.
+
+The spare flop (SDFHx1_ASAP7_75t_R) has only the output QN and no reset, so
+its next state is gated with the synchronized core reset as every other
+register's is (section 2). Either the complement of the gated next state is
+stored, which one NAND2 of the reset and the next state gives, or every
+reader takes QN as the inverted value. In both forms the register reads 0
+after a core reset. The
+spare flops are already sinks of the clock tree and links of the scan
+chains, so the tree, the 12 chains and their lengths stay as in release 2.0.
+
+New short paths, ``pose_ready`` into ``sent_stopped`` among them, are
+repaired for hold with spare buffers, spare inverter pairs or a longer route,
+never with a new cell. Setup keeps at least the +55 ps aim of section 11.2 at
+SS in mode ``func`` with extracted parasitics.
+
+Register-block cells may sit in the west band, 50 um or more from the nearest
+spare group. A 155 um wire (about 28 fF) driven by a size-1 spare gate has a
+rise transition of about 400 ps at SS, over the 320 ps limit. Each
+connection's length is therefore listed with its spare, and a wire over about
+100 um is driven by a spare BUFx2.
+
+M8, M9 and their vias (V7 and V8) carry power only and are always frozen. M1
+is frozen too, unless the 2.0 layout has routed M1 shapes on a net that the
+change must cut, a spare's tie net included. The routed shapes per layer on
+those nets are therefore counted in the 2.0 layout before the frozen layers
+are set. A frozen M1 shape on such a net would forbid the cut, and the spare
+input would stay tied, which the equivalence check finds. The layers that
+the change alters are listed from a layer-by-layer comparison of the 2.0 and
+2.1 GDS.
+
+12.4 Mapping onto spare cells
+-----------------------------
+
+The spare cells used, their groups and the length of each connection are
+given in the run record of the change.
+
+12.5 Sign-off of the change
+---------------------------
+
+The change has its own sign-off configuration with the same locked limits as
+the block's. It judges the patched copy of the tree, whose testbench equals
+the locked one, and the changed layout. Its frozen table starts from the 2.0
+final layout, keeps the base layers, the pins, the pin order, the outline and
+the clock tree, and freezes the layers of section 12.3. The patched bench
+must place a clear of IRQ_STATUS in the accept cycle and in the event cycle
+of a pose, and must write 0xFFFFFFFF to IRQ_ENABLE as older software does.
+
+The change's own goals are given below.
+
+.. table:: Goals of the change
+
+   ==============================================  ==========================================
+   Goal                                            Aim
+   ==============================================  ==========================================
+   cells added, removed, moved or resized          none
+   nets routed again                               no more than the change needs
+   ==============================================  ==========================================
