@@ -108,4 +108,4 @@ block-signoff:
 	$(SIGNOFF) run $(CONFIG) --out $(SO_BUILD)/prestatyn_ransac $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory xcheck scan-check clock-check floorplan-check pin-check overflow-check
 
-eco-views: eco-synth eco-handoff
+eco-views: eco-synth eco-handoff eco-picture

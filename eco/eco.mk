@@ -74,13 +74,16 @@ $(ECO_RESULTS)/6_final.gds: eco/eco.tcl $(FLOW_RESULTS)/6_final.gds flow/final.t
 	  IMAGE_SUPPLIES=hide $(FLOW_VIEW) flow/image.tcl
 endif
 
-# Close view of the change, the spare cells it takes highlighted.
+# Close view of the change: the spare cells it takes and the nets it
+# routes again, the tie nets aside, highlighted.
 ECO_SPARES_TAKEN = $(shell sed -n 's/^ *\(spare_g[0-9]*_[a-z0-9]*_[0-9]\)  *{.*/\1/p' eco/eco.tcl)
 
 eco-picture: $(ECO_RESULTS)/6_final.gds
+	nets=$$(awk '/^net +pins/ {table = 1; next} table && $$2 ~ /^[0-9]+$$/ {print $$1; next} {table = 0}' \
+	  $(ECO_FLOW)/reports/asap7/prestatyn_ransac/base/eco_spares.rpt | grep -v '_tie$$' | tr '\n' ' '); \
 	PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_PNG=$(ECO_FLOW)/6_final_change.png \
-	  IMAGE_SUPPLIES=hide IMAGE_CELLS=1 IMAGE_AREA="50 20 160 100" IMAGE_HIGHLIGHT="$(ECO_SPARES_TAKEN)" \
-	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads 4 flow/image.tcl
+	  IMAGE_SUPPLIES=hide IMAGE_CELLS=1 IMAGE_AREA="30 25 150 95" IMAGE_HIGHLIGHT="$(ECO_SPARES_TAKEN)" \
+	  IMAGE_NETS="$$nets" QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads 4 flow/image.tcl
 
 # ================================================================
 # Nets cut and masks changed

@@ -257,6 +257,13 @@ foreach inst $taken {
     }
   }
 }
+set dbu [$block getDbUnitsPerMicron]
+log [format "%-6s %-20s %-22s %9s %9s" spare name master x_um y_um]
+foreach inst $taken {
+  lassign [$inst getLocation] x y
+  log [format "taken  %-20s %-22s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 log "spares taken: [llength $taken]"
 
 # ================================================================

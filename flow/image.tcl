@@ -42,9 +42,15 @@ if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
     select -type Inst -name $pattern -highlight 0
   }
 }
+# and nets, in a second colour
+if {[info exists ::env(IMAGE_NETS)]} {
+  foreach pattern $::env(IMAGE_NETS) {
+    select -type Net -name $pattern -highlight 1
+  }
+}
 save_image -width 3000 {*}$area {*}$hidden $::env(IMAGE_PNG)
 
 # Highlights need the GUI's session, which stays open without this.
-if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+if {[info exists ::env(IMAGE_HIGHLIGHT)] || [info exists ::env(IMAGE_NETS)]} {
   exit
 }

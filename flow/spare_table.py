@@ -99,6 +99,27 @@ def check(path, masters, kinds, groups, totals):
              % (path, " ".join(map(str, sums)), " ".join(map(str, totals))))
 
 
+def read_taken(path):
+    """Spare cells that a metal-only change took, from its stage report."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail("can't read %s: %s" % (path, error.strerror))
+    taken = []
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0] != "taken":
+            continue
+        match = re.match(r"^spare_g(\d+)_([a-z0-9]+)_\d+$", words[1]) if len(words) == 5 else None
+        if not match:
+            fail("%s line %d: can't read the spare '%s'" % (path, number, line.strip()))
+        taken.append((int(match.group(1)), match.group(2), words[1]))
+    if not taken:
+        fail("%s lists no spare cell taken" % path)
+    return taken
+
+
 # ================================================================
 # RST
 # ================================================================
@@ -123,8 +144,12 @@ def grouped(value):
     return "{:,}".format(value)
 
 
-def tables(path):
+def tables(path, taken_path=None, release=None):
     masters, kinds, groups = read_report(path)
+    taken = read_taken(taken_path) if taken_path else []
+    for index, kind, name in taken:
+        if kind not in kinds or not 1 <= index <= len(groups):
+            fail("%s takes %s, which the spare report does not hold" % (taken_path, name))
     total = sum(group["total"] for group in groups)
     sizes = sorted({group["total"] for group in groups})
     size = str(sizes[0]) if len(sizes) == 1 else "%d to %d" % (sizes[0], sizes[-1])
@@ -139,7 +164,13 @@ def tables(path):
         share = str(counts[0]) if len(counts) == 1 else "%d to %d" % (counts[0], counts[-1])
         rows.append((kind, masters[kind], share, grouped(sum(group["counts"][column] for group in groups))))
     rows.append(("all", "", size, grouped(total)))
-    out += rst_table("Spare cells by type", ("Type", "Master", "Per group", "Total"), rows, right=(2, 3))
+    header = ("Type", "Master", "Per group", "Total")
+    if taken:
+        header += ("Taken in %s" % release, "Left")
+        used = [sum(1 for item in taken if item[1] == kind) for kind in kinds]
+        rows = [row + (str(count), grouped(int(row[3].replace(",", "")) - count))
+                for row, count in zip(rows, used + [len(taken)])]
+    out += rst_table("Spare cells by type", header, rows, right=tuple(range(2, len(header))))
 
     # every group
     sentence = ("Each group is given below by its index, which names its cells, and by "
@@ -148,7 +179,15 @@ def tables(path):
     header = ("Group", "x (um)", "y (um)") + tuple(kinds)
     rows = [("%d" % group["index"], "%.3f" % group["x"], "%.3f" % group["y"]) + tuple(group["counts"])
             for group in groups]
-    out += rst_table("Spare cell groups", header, rows, right=tuple(range(len(header))))
+    if taken:
+        sentence = ("The column Taken names the cells of each group that release %s uses."
+                    % release)
+        out += textwrap.wrap(sentence, 78) + [""]
+        header += ("Taken",)
+        rows = [row + (" ".join(sorted("%s_%s" % (item[1], item[2].rsplit("_", 1)[1])
+                                       for item in taken if item[0] == group["index"])) or "none",)
+                for row, group in zip(rows, groups)]
+    out += rst_table("Spare cell groups", header, rows, right=tuple(range(len(header) - (1 if taken else 0))))
     return "\n".join(out).rstrip() + "\n"
 
 
@@ -159,11 +198,14 @@ def tables(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="spares.rpt of the layout")
+    parser.add_argument("--taken", metavar="REPORT",
+                        help="the ECO stage's report of a metal-only change, whose spares are marked")
+    parser.add_argument("--release", default="2.1", help="the change's release, for the tables")
     parser.add_argument("--update", metavar="RST",
                         help="replace the lines between the spare table markers of this document")
     args = parser.parse_args()
 
-    text = tables(args.report)
+    text = tables(args.report, args.taken, args.release)
     if not args.update:
         sys.stdout.write(text)
         return
