@@ -801,14 +801,13 @@ Every new gate and register is a spare cell of section 11.1. The ECO stage
 clears the don't-touch mark of each spare it takes and cuts each input it
 uses from the group's tie net.
 
-The spare flop (SDFHx1_ASAP7_75t_R) has only the output QN and no reset, so
-its next state is gated with the synchronized core reset as every other
-register's is (section 2). Either the complement of the gated next state is
-stored, which one NAND2 of the reset and the next state gives, or every
-reader takes QN as the inverted value. In both forms the register reads 0
-after a core reset. The
-spare flops are already sinks of the clock tree and links of the scan
-chains, so the tree, the 12 chains and their lengths stay as in release 2.0.
+The spare flop (SDFHx1_ASAP7_75t_R) has only the output QN and no reset.
+Each new register therefore stores its RTL value, with its next state gated
+by the synchronized core reset as every other register's is (section 2), and
+every reader takes QN as the inverted value. The register reads 0 after a
+core reset. The spare flops are already sinks of the clock tree and links of
+the scan chains, so the tree, the 12 chains and their lengths stay as in
+release 2.0.
 
 New short paths, ``pose_ready`` into ``sent_stopped`` among them, are
 repaired for hold with spare buffers, spare inverter pairs or a longer route,
@@ -830,18 +829,76 @@ input would stay tied, which the equivalence check finds. The layers that
 the change alters are listed from a layer-by-layer comparison of the 2.0 and
 2.1 GDS.
 
+The 24 routed 2.0 nets that the change cuts or extends hold no M1 wire, but
+they reach their cell pins through 206 V1 cuts, and the sign-off command's
+frozen check reads the lower enclosure of a V1 cut as an M1 shape. Every
+new pin needs such a cut, so M1 is not frozen. The frozen layers are V7, M8,
+V8 and M9. In the merged GDS the new enclosures lie inside the cell pins,
+and M1 does not change.
+
 12.4 Mapping onto spare cells
 -----------------------------
 
-The spare cells used, their groups and the length of each connection are
-given in the run record of the change.
+The change takes 22 spare cells of five groups, next to the pose output
+registers (group 8) and the register block (groups 2, 3, 4 and 7), as given
+below. The existing signals are found from register pins by the ECO stage
+(``eco/eco.tcl``): the next state of ``sent``, QN of the status bit in beat
+0, of ``req_wdata[2]`` and of ``req_valid``, and, beside bit 1 of IRQ_STATUS
+and IRQ_ENABLE, the register block's synchronous reset, its write strobes of
+both registers and their read selects. A name ending in ``_n`` is the
+inverted value.
+
+.. table:: Spare cells of release 2.1
+
+   ================  ========  ====================================================  ==========================
+   Spare cell        Function  Inputs                                                Output
+   ================  ========  ====================================================  ==========================
+   g08 inv_0         INV       ``sent`` next state                                   ``sent_next_n``
+   g08 nor2_0        NOR2      ``sent_next_n``, status bit 4 of beat 0 (QN)          ``sent_stopped`` next
+   g08 sdfh_0        SDFH      ``sent_stopped`` next                                 ``sent_stopped_n``
+   g03 inv_0         INV       write of IRQ_STATUS with strobe 0                     its inverse
+   g03 nor2_0        NOR2      that inverse, ``req_wdata[2]`` (QN)                   clear of bit 2
+   g03 ao22_0        AO22      ``sent_stopped_n`` with ``irq_stop_status_n``, and    ``irq_stop_status`` next,
+                               ``sent_stopped_n`` with the clear                     inverted
+   g03 nor2_1        NOR2      reset, the above                                      ``irq_stop_status`` next
+   g03 sdfh_0        SDFH      ``irq_stop_status`` next                              ``irq_stop_status_n``
+   g03 oai22_0       OAI22     write of IRQ_ENABLE and ``irq_stop_enable_n``, its    ``irq_stop_enable`` next,
+                               inverse and ``req_wdata[2]`` (QN)                     before the reset
+   g03 inv_1         INV       the above                                             its inverse
+   g02 nor2_0        NOR2      reset, the above                                      ``irq_stop_enable`` next
+   g03 sdfh_1        SDFH      ``irq_stop_enable`` next                              ``irq_stop_enable_n``
+   g07 ao22_0        AO22      both next states above, and the 2.0 next state of     next state of ``irq``
+                               ``irq`` on both inputs of its second pair
+   g02 nor2_1        NOR2      register read with no list data returning (inverted,  register read
+                               from bit 1), ``req_valid`` (QN)
+   g02 oai22_0       OAI22     IRQ_STATUS select (inverted) and                      bit 2 of the read data
+                               ``irq_stop_status_n``, IRQ_ENABLE select (inverted)
+                               and ``irq_stop_enable_n``
+   g02 ao22_0        AO22      register read and bit 2 above, and the 2.0 next       next state of
+                               state of ``resp_rdata[2]`` on its second pair         ``resp_rdata[2]``
+   g02 inv_0         INV       register read                                         its inverse
+   g07 nor2_0        NOR2      the above, VERSION select (inverted)                  read of VERSION
+   g07 nor2_1        NOR2      read of VERSION, 2.0 next state of ``resp_rdata[9]``  its inverse
+   g07 inv_0         INV       the above                                             next state of
+                                                                                     ``resp_rdata[9]``
+   g07 inv_1         INV       2.0 next state of ``resp_rdata[8]``                   its inverse
+   g04 nor2_0        NOR2      the above, read of VERSION                            next state of
+                                                                                     ``resp_rdata[8]``
+   ================  ========  ====================================================  ==========================
+
+The registers ``irq``, ``resp_rdata[2]``, ``resp_rdata[8]`` and
+``resp_rdata[9]`` keep their cells and take their next state from the spare
+cells, while the 2.0 next-state logic stays as it was and feeds them. The
+connections, their lengths, the timing of the new paths and the layers they
+use are given in the run record of the change.
 
 12.5 Sign-off of the change
 ---------------------------
 
 The change has its own sign-off configuration with the same locked limits as
-the block's. It judges the patched copy of the tree, whose testbench equals
-the locked one, and the changed layout. Its frozen table starts from the 2.0
+the block's. It judges the patched copy of the tree and the changed layout.
+The testbench in the tree stays equal to the locked one, and the patched
+copy's bench adds the tests of the change. Its frozen table starts from the 2.0
 final layout, keeps the base layers, the pins, the pin order, the outline and
 the clock tree, and freezes the layers of section 12.3. The patched bench
 must place a clear of IRQ_STATUS in the accept cycle and in the event cycle
@@ -855,5 +912,8 @@ The change's own goals are given below.
    Goal                                            Aim
    ==============================================  ==========================================
    cells added, removed, moved or resized          none
-   nets routed again                               no more than the change needs
+   nets routed again                               at most 51: the 43 nets whose pins the
+                                                   mapping changes, and two for each of up to
+                                                   four spare buffers of hold repair
+   setup slack at SS in mode func                  at least +55 ps, as in section 11.2
    ==============================================  ==========================================
