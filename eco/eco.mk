@@ -128,8 +128,8 @@ eco-handoff: $(ECO_RESULTS)/6_final.gds
 	  && echo "eco-handoff: the 2.1 LEF abstract is byte for byte that of 2.0"
 
 # Reset states of the patched RTL and of the change's netlist, scan shift
-# and clock checks of the change's layout, its floorplan and pins against
-# the 2.0 pin plan, the cut nets and the changed masks. A netlist whose
+# with the chain lengths of 2.0, clock checks of the change's layout, its
+# pins against the 2.0 pin plan, the cut nets and the changed masks. A netlist whose
 # irq register lost its reset must fail the reset check.
 eco-checks: $(ECO_RESULTS)/6_final.gds $(ECO_DESIGN)
 	XCHECK_RTL=$(ECO_TREE) XCHECK_BUILD=$(ECO_DIR)/xcheck $(ECO_MAKE) xcheck
@@ -139,6 +139,8 @@ eco-checks: $(ECO_RESULTS)/6_final.gds $(ECO_DESIGN)
 	! cmp -s $(ECO_DIR)/xcheck_netlist/final.v $(ECO_DIR)/xcheck_broken.v
 	! XCHECK_NETLIST=$(ECO_DIR)/xcheck_broken.v XCHECK_BUILD=$(ECO_DIR)/xcheck_broken $(ECO_MAKE) xcheck
 	SCAN_BUILD=$(ECO_DIR)/scan $(ECO_MAKE) scan-check
+	diff <(grep '^chain' build/scan/scan.log) <(grep '^chain' $(ECO_DIR)/scan/scan.log) \
+	  && echo "eco-checks: the 12 chains shift with the lengths of release 2.0"
 	$(ECO_MAKE) clock-check
 	$(FLOORPLAN_CHECK) --def $(ECO_RESULTS)/6_final.def --pins-only
 	$(MAKE) --no-print-directory eco-cut-nets eco-masks
