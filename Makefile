@@ -83,7 +83,7 @@ ci-flow: place equivalence early
 # change's patched bench run side by side; one after another they took
 # over half an hour.
 ci: generated
-	$(MAKE) --no-print-directory -j 4 --output-sync=recurse test ci-flow eco-bench
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse test ci-flow eco-bench eco-unit
 
 # ================================================================
 # Sign-off

@@ -114,7 +114,7 @@ eco-masks: $(ECO_RESULTS)/6_final.gds
 ECO_MAKE    = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) HANDOFF_DIR=$(CURDIR)/$(ECO_DIR)/handoff
 ECO_CONFIG := signoff/prestatyn_ransac_eco.toml
 
-.PHONY: eco-picture eco-cut-nets eco-masks eco-handoff eco-checks eco-bench eco-signoff
+.PHONY: eco-picture eco-cut-nets eco-masks eco-handoff eco-checks eco-bench eco-unit eco-mutants eco-signoff
 
 # The 2.1 abstract against 2.0's, and a broken copy that must differ.
 eco-handoff: $(ECO_RESULTS)/6_final.gds
@@ -149,6 +149,16 @@ eco-checks: $(ECO_RESULTS)/6_final.gds $(ECO_DESIGN)
 # that no longer applies fails here.
 eco-bench: $(ECO_DESIGN)
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(SO_BUILD)/eco_bench
+
+# The unit benches of the register block and the pose output, patched to
+# connect and test the new ports, on the patched copy.
+eco-unit: $(ECO_DESIGN)
+	bash $(ECO_TREE)/tests/unit/apb/run.sh
+	bash $(ECO_TREE)/tests/unit/datapath/run.sh pose_out
+
+# Mutants drawn in the changed modules alone.
+eco-mutants: $(ECO_DESIGN)
+	$(SIGNOFF) run signoff/prestatyn_ransac_eco_units.toml --only design,bench,mutants --out $(SO_BUILD)/eco_units_mutants
 
 eco-signoff: eco-handoff
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(SO_BUILD)/prestatyn_ransac_eco $(SIGNOFF_ARGS)

@@ -223,6 +223,21 @@ min    = 0.055
 # faults of the refine-stopped interrupt
 # ------------------------------------------------------------------
 
+[[fault]]
+patch = "eco/faults/stop_wrong_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stop_clear_ignores_strobe.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stop_enable_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stop_version_unchanged.patch"
+fails = "bench"
 
 
 # ------------------------------------------------------------------
