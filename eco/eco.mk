@@ -100,6 +100,15 @@ eco-cut-nets: $(ECO_RESULTS)/6_final.gds
 	     --output $(ECO_DIR)/cut_nets_bad.txt 2>/dev/null; then \
 	  echo "eco-cut-nets: a net missing from the 2.0 layout was counted"; exit 1; fi
 
+# Routed length of every net the change touched, from its final DEF; a
+# net missing from the DEF must stop it.
+eco-lengths: $(ECO_RESULTS)/6_final.gds
+	python3 eco/net_lengths.py $(ECO_REPORTS)/eco_spares.rpt $(ECO_RESULTS)/6_final.def > $(ECO_DIR)/net_lengths.txt
+	set -e; sed 's/^eco21_irq_d /eco21_no_net /' $(ECO_REPORTS)/eco_spares.rpt > $(ECO_DIR)/net_lengths_bad.rpt; \
+	if python3 eco/net_lengths.py $(ECO_DIR)/net_lengths_bad.rpt $(ECO_RESULTS)/6_final.def > /dev/null 2>&1; then \
+	  echo "eco-lengths: a net missing from the layout was measured"; exit 1; fi
+	sort -k4 -n -r $(ECO_DIR)/net_lengths.txt | head -3
+
 # Masks that differ between the 2.0 and 2.1 GDS; only M2 to M7 and
 # their vias may.
 eco-masks: $(ECO_RESULTS)/6_final.gds
@@ -114,7 +123,7 @@ eco-masks: $(ECO_RESULTS)/6_final.gds
 ECO_MAKE    = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) HANDOFF_DIR=$(CURDIR)/$(ECO_DIR)/handoff
 ECO_CONFIG := signoff/prestatyn_ransac_eco.toml
 
-.PHONY: eco-picture eco-cut-nets eco-masks eco-handoff eco-checks eco-bench eco-unit eco-mutants eco-signoff
+.PHONY: eco-picture eco-cut-nets eco-lengths eco-masks eco-handoff eco-checks eco-bench eco-unit eco-mutants eco-signoff
 
 # The 2.1 abstract against 2.0's, and a broken copy that must differ.
 eco-handoff: $(ECO_RESULTS)/6_final.gds
@@ -143,7 +152,7 @@ eco-checks: $(ECO_RESULTS)/6_final.gds $(ECO_DESIGN)
 	  && echo "eco-checks: the 12 chains shift with the lengths of release 2.0"
 	$(ECO_MAKE) clock-check
 	$(FLOORPLAN_CHECK) --def $(ECO_RESULTS)/6_final.def --pins-only
-	$(MAKE) --no-print-directory eco-cut-nets eco-masks
+	$(MAKE) --no-print-directory eco-cut-nets eco-lengths eco-masks
 
 # The patched bench alone, as continuous integration runs it: a patch
 # that no longer applies fails here.
