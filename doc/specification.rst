@@ -839,22 +839,29 @@ and M1 does not change.
 12.4 Mapping onto spare cells
 -----------------------------
 
-The change takes 22 spare cells of five groups, next to the pose output
-registers (group 8) and the register block (groups 2, 3, 4 and 7), as given
-below. The existing signals are found from register pins by the ECO stage
-(``eco/eco.tcl``): the next state of ``sent``, QN of the status bit in beat
-0, of ``req_wdata[2]`` and of ``req_valid``, and, beside bit 1 of IRQ_STATUS
-and IRQ_ENABLE, the register block's synchronous reset, its write strobes of
-both registers and their read selects. A name ending in ``_n`` is the
-inverted value.
+The change takes 23 spare cells of six groups, next to the pose output
+registers (groups 8 and 22) and the register block (groups 2, 3, 4 and 7),
+as given below. The existing signals are found from register and port pins
+by the ECO stage (``eco/eco.tcl``): the next state of ``sent``, the net of
+``pose_data[52]`` after its output buffer, QN of ``req_wdata[2]`` and of
+``req_valid``, and, beside bit 1 of IRQ_STATUS and IRQ_ENABLE, the register
+block's synchronous reset, its write strobes of both registers and their
+read selects. A name ending in ``_n`` is the inverted value.
+
+The status bit of the sent beat is read from ``pose_data[52]`` because the
+output's buffer drives the branch with little delay. Read from the QN of
+its flop over 67 um, the branch delayed ``pose_data[52]`` by 99 ps at SS in
+a first layout of the change, and through a spare buffer beside the flop by
+35 ps. From the output's net it adds 3 ps.
 
 .. table:: Spare cells of release 2.1
 
    ================  ========  ====================================================  ==========================
    Spare cell        Function  Inputs                                                Output
    ================  ========  ====================================================  ==========================
+   g22 inv_0         INV       ``pose_data[52]``, status bit 4 of the sent beat      its inverse
    g08 inv_0         INV       ``sent`` next state                                   ``sent_next_n``
-   g08 nor2_0        NOR2      ``sent_next_n``, status bit 4 of beat 0 (QN)          ``sent_stopped`` next
+   g08 nor2_0        NOR2      ``sent_next_n``, the inverse above                    ``sent_stopped`` next
    g08 sdfh_0        SDFH      ``sent_stopped`` next                                 ``sent_stopped_n``
    g03 inv_0         INV       write of IRQ_STATUS with strobe 0                     its inverse
    g03 nor2_0        NOR2      that inverse, ``req_wdata[2]`` (QN)                   clear of bit 2
@@ -912,8 +919,8 @@ The change's own goals are given below.
    Goal                                            Aim
    ==============================================  ==========================================
    cells added, removed, moved or resized          none
-   nets routed again                               at most 51: the 43 nets whose pins the
+   nets routed again                               at most 51: the 45 nets whose pins the
                                                    mapping changes, and two for each of up to
-                                                   four spare buffers of hold repair
+                                                   three spare buffers of hold repair
    setup slack at SS in mode func                  at least +55 ps, as in section 11.2
    ==============================================  ==========================================

@@ -9,7 +9,7 @@
 # only the nets whose pins changed. The stage sources this file inside a
 # proc, so what the procs below share is global.
 
-global block report taken touched cut start_cells registers endpoints_timed
+global block report taken touched cut start_cells registers endpoints_timed start_arrivals
 set block [ord::get_db_block]
 set report [open [file join $::env(REPORTS_DIR) eco_spares.rpt] w]
 
@@ -99,18 +99,46 @@ foreach inst [$block getInsts] {
 log "start: [dict size $start_cells] cells"
 
 set_propagated_clock [all_clocks]
+
+# Latest arrival at every output at SS on the start layout's parasitics,
+# to find any output that the change slows.
+proc extract_routed {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) $name.spef]
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc output_arrivals {} {
+  set arrivals [dict create]
+  foreach port [get_ports -filter "direction == output"] {
+    set paths [find_timing_paths -to $port -path_delay max -corner slow]
+    if {$paths ne {}} {
+      dict set arrivals [get_full_name $port] [get_property [lindex $paths 0] arrival]
+    }
+  }
+  return $arrivals
+}
+
+extract_routed eco_start
+set start_arrivals [output_arrivals]
+log "outputs timed at the start: [dict size $start_arrivals]"
+
 global_route -start_incremental
 
 # ================================================================
 # Existing nets
 # ================================================================
 
-# Each signal the new logic reads, found from register pins. The write
-# strobes and read selects are those of bits 1 of IRQ_STATUS and
+# Each signal the new logic reads, found from register and port pins.
+# The write strobes and read selects are those of bit 1 of IRQ_STATUS and
 # IRQ_ENABLE, whose logic bit 2 repeats.
 set nets [dict create]
 dict set nets sent_next     [register_net u_pose_out.sent D]
-dict set nets stop_beat_n   [register_net {u_pose_out.beat[0][52]} QN]
+dict set nets stop_beat     [[$block findBTerm {pose_data[52]}] getNet]
 dict set nets wdata2_n      [register_net {u_cdc.req_wdata[2]} QN]
 dict set nets valid_n       [register_net u_cdc.req_valid QN]
 dict set nets irq_d         [register_net u_csr.irq D]
@@ -149,11 +177,16 @@ dict for {role net} $nets {
 
 # INSTANCE  INPUT NET ...  OUTPUT NET. Names that start with eco21_ are
 # new nets; others are the existing nets above or outputs made earlier.
+# The status bit of the sent beat is read from the net of pose_data[52],
+# after its output buffer. Read from the QN of its flop over 67 um it
+# delayed that output by 99 ps at SS, and through a spare buffer beside
+# the flop by 35 ps; from the output's net by 3 ps.
 # The three spare flops keep their clock, scan enable, scan input and
 # chain net; their QN nets gain the new loads.
 set mapping {
+  spare_g22_inv_0    {A stop_beat}                                                  {Y eco21_stop_beat_n}
   spare_g08_inv_0    {A sent_next}                                                   {Y eco21_sent_next_n}
-  spare_g08_nor2_0   {A eco21_sent_next_n B stop_beat_n}                            {Y eco21_stop_event_d}
+  spare_g08_nor2_0   {A eco21_sent_next_n B eco21_stop_beat_n}                      {Y eco21_stop_event_d}
   spare_g08_sdfh_0   {D eco21_stop_event_d}                                         {QN stop_event_n}
   spare_g03_inv_0    {A status_write}                                                {Y eco21_status_write_n}
   spare_g03_nor2_0   {A eco21_status_write_n B wdata2_n}                            {Y eco21_stop_clear}
@@ -329,13 +362,21 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 
 # Setup at SS and hold at FF into each register the change reads or
 # writes, in mode func and with the scan inputs free as in mode shift.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(RESULTS_DIR) eco_spares.spef]
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+extract_routed eco_spares
+
+# outputs whose latest arrival moved by more than 1 ps
+set moved_outputs 0
+dict for {port arrival} [output_arrivals] {
+  if {![dict exists $start_arrivals $port]} {
+    continue
+  }
+  set delta [expr {$arrival - [dict get $start_arrivals $port]}]
+  if {abs($delta) > 1.0} {
+    log [format "output %-20s arrival at SS %7.1f ps, %+6.1f ps against the start" $port $arrival $delta]
+    incr moved_outputs
+  }
 }
+log "outputs moved by more than 1 ps: $moved_outputs"
 
 set endpoints_timed {}
 foreach name {spare_g08_sdfh_0 spare_g03_sdfh_0 spare_g03_sdfh_1} {

@@ -190,8 +190,8 @@ reason = "the APB slave captures on PSEL and always inserts a wait state, so PEN
 # targets of the change
 # ------------------------------------------------------------------
 
-# No cell is added, removed, moved or resized. The mapping touches 43
-# nets: 19 new ones, the 3 spare flops' chain nets, 5 spare tie nets and
+# No cell is added, removed, moved or resized. The mapping touches 45
+# nets: 20 new ones, the 3 spare flops' chain nets, 6 spare tie nets and
 # 16 existing nets that gain or lose a pin. Each spare buffer that hold
 # repair may take adds one net and touches one more.
 [[goal]]
