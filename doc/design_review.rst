@@ -170,3 +170,51 @@ r19.
    |      |                                          |          | a core edge, and was chosen.         |                                |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
 
+3 Release 2.1
+=============
+
+The metal-only change of release 2.1 was reviewed by one reviewer who had the
+requirements and the plan's section on the change. The table gives each
+finding with its fix and its cover in runs r21 and r22.
+
+.. table:: Review findings of release 2.1
+
+   +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
+   | No.  | Failing case                             | Severity | Fix                                  | Cover                          |
+   +======+==========================================+==========+======================================+================================+
+   | R18  | Register-block cells in or near the west | medium   | Each connection's length is listed   | Net table and routed lengths   |
+   |      | band lie 50 um or more from the nearest  |          | with its spare, and a wire over      | of the ECO stage (r22); sign-  |
+   |      | spare group, and a 155 um wire driven by |          | about 100 um is to be driven by a    | off electrical check of the    |
+   |      | a size-1 spare gate has a rise           |          | spare BUFx2. The 2.0 layout placed   | change passes (r22); every     |
+   |      | transition of about 400 ps at SS, over   |          | the register block at x 60 to 70 um, | output's arrival against 2.0   |
+   |      | the 320 ps limit.                        |          | beside group 3, and no connection of | in the ECO stage (r22).        |
+   |      |                                          |          | the change is longer than 60 um, so  |                                |
+   |      |                                          |          | no buffer was needed. A long branch  |                                |
+   |      |                                          |          | on the QN of a beat register slowed  |                                |
+   |      |                                          |          | pose_data[52] by 99 ps (r21); the    |                                |
+   |      |                                          |          | bit is now read after that output's  |                                |
+   |      |                                          |          | buffer.                              |                                |
+   +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
+   | R19  | A routed M1 shape on a spare's tie net   | medium   | The routed shapes per layer on the   | Frozen check of the change     |
+   |      | or on a net the change cuts would, with  |          | 25 nets that the change cuts or      | passes (r22); the GDS          |
+   |      | M1 frozen, forbid the cut and leave an   |          | extends were counted in the 2.0      | comparison finds M1 unchanged  |
+   |      | input tied.                              |          | layout first: no M1 wire, but 230 V1 | in its merged geometry and M2  |
+   |      |                                          |          | cuts, whose lower enclosures the     | to M7 with V1 to V6 changed    |
+   |      |                                          |          | frozen check reads as M1. M1 is      | (r22).                         |
+   |      |                                          |          | therefore not frozen, and V7, M8, V8 |                                |
+   |      |                                          |          | and M9 are.                          |                                |
+   +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
+   | R20  | With a registered pose event, a W1C      | low      | Section 4.3 of the interface         | Patched bench run registers    |
+   |      | strobe in the accept cycle clears the    |          | specification gives, for bits 0 to 2 | puts the clear in the accept   |
+   |      | bit before the set, and irq drops for    |          | alike, the cycle of the set relative | and in the event cycle for     |
+   |      | one cycle.                               |          | to the accept cycle and which clear  | each bit and checks irq cycle  |
+   |      |                                          |          | cycle the set wins over, and the     | by cycle (r22); register-block |
+   |      |                                          |          | requests-that-meet table gives both  | unit bench.                    |
+   |      |                                          |          | cases.                               |                                |
+   +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
+   | R21  | A 2.0 driver that writes 0xFFFFFFFF to   | low      | Reserved bits must be written 0, and | Patched bench writes           |
+   |      | IRQ_ENABLE and clears with 0x3 leaves    |          | software enables bit 2 only on       | 0xFFFFFFFF to IRQ_ENABLE,      |
+   |      | bit 2 set on a 2.1 part, so irq stays    |          | VERSION[31:8] 0x000102 or more, as   | clears with 0x3 and checks     |
+   |      | high.                                    |          | the interface specification and the  | that irq stays high until bit  |
+   |      |                                          |          | integration notes say.               | 2 is cleared (r22).            |
+   +------+------------------------------------------+----------+--------------------------------------+--------------------------------+

@@ -829,8 +829,8 @@ input would stay tied, which the equivalence check finds. The layers that
 the change alters are listed from a layer-by-layer comparison of the 2.0 and
 2.1 GDS.
 
-The 24 routed 2.0 nets that the change cuts or extends hold no M1 wire, but
-they reach their cell pins through 206 V1 cuts, and the sign-off command's
+The 25 routed 2.0 nets that the change cuts or extends hold no M1 wire, but
+they reach their cell pins through 230 V1 cuts, and the sign-off command's
 frozen check reads the lower enclosure of a V1 cut as an M1 shape. Every
 new pin needs such a cut, so M1 is not frozen. The frozen layers are V7, M8,
 V8 and M9. In the merged GDS the new enclosures lie inside the cell pins,

@@ -29,8 +29,8 @@ gds   = "$eco/results/asap7/prestatyn_ransac/base/6_final.gds"
 # The 2.0 final layout is the start. Base layers (every cell, fill
 # included, in its place), pins, their order, the outline and the clock
 # tree are kept, and so are the supply layers above the signal layers.
-# M1 is not frozen: the 24 routed 2.0 nets that the change cuts or
-# extends have no M1 wire, but they end on cell pins in 206 V1 cuts whose
+# M1 is not frozen: the 25 routed 2.0 nets that the change cuts or
+# extends have no M1 wire, but they end on cell pins in 230 V1 cuts whose
 # lower enclosures are M1 shapes, and every new pin needs one as well.
 [frozen]
 start  = "$flow/results/asap7/prestatyn_ransac/base/6_final.def"
