@@ -122,6 +122,24 @@ the run did not reach.
    |     |         |         | the r19 build: |            |     |            |              |          |                |
    |     |         |         | PASS           |            |     |            |              |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r21 | 57b7985 | 32      | clean make     | +95.3      | 0   | +13.6 (FF) | 0            | 0        | as r19         |
+   |     |         |         | signoff: 2.0   |            |     |            |              |          |                |
+   |     |         |         | PASS; 2.1      |            |     |            |              |          |                |
+   |     |         |         | stopped        |            |     |            |              |          |                |
+   |     |         |         | (pose_data[52] |            |     |            |              |          |                |
+   |     |         |         | +99 ps)        |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r22 | 5da4d71 | 32      | clean make     | +95.3      | 0   | +13.6 (FF, | 0            | 0        | 23 spares      |
+   |     |         |         | signoff: 2.0   | (both)     |     | both)      |              |          | taken, 45 nets |
+   |     |         |         | and 2.1 PASS,  |            |     |            |              |          |                |
+   |     |         |         | every own      |            |     |            |              |          |                |
+   |     |         |         | check passes   |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r23 | a30883b | 32      | release run of | as r22     | 0   | as r22     | as r22       | 0        | as r22         |
+   |     |         |         | 2.1 on the r22 |            |     |            |              |          |                |
+   |     |         |         | build: PASS    |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
-The sign-off figures of release 2.0 (r19) are recorded in ``signoff.csv``
-beside this table, written by the sign-off command's ``--record``.
+The sign-off figures of releases 2.0 and 2.1 (r22) are recorded in
+``signoff.csv`` beside this table, written by the sign-off command's
+``--record``.
