@@ -15,9 +15,8 @@ include flow/Makefile.inc
 include flow/handoff.mk
 include tools/xcheck.mk
 include tools/scan.mk
-include eco/eco.mk
 
-.PHONY: test unit formal bench generated cases rom seeds ci ci-flow signoff block-signoff eco-views
+.PHONY: test unit formal bench generated cases rom seeds ci ci-flow signoff block-signoff
 
 # ================================================================
 # Tests
@@ -79,33 +78,26 @@ generated: seeds rom cases
 # run and the floorplan and scan targets.
 ci-flow: place equivalence early
 
-# The unit benches, the proof, the top-level bench, the flow and the
-# change's patched bench run side by side; one after another they took
-# over half an hour.
+# The unit benches, the proof, the top-level bench and the flow run side
+# by side; one after another they took over half an hour.
 ci: generated
-	$(MAKE) --no-print-directory -j 4 --output-sync=recurse test ci-flow eco-bench eco-unit
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse test ci-flow
 
 # ================================================================
 # Sign-off
 # ================================================================
 
-# Release 2.0, the block: the layout through its ECO stage and the
-# hand-off views, which the sign-off command compares with the committed
-# ones, then the project's own checks of what it does not measure: reset
-# states, scan chains, clock windows, the floorplan targets and
-# global-route overflow. Release 2.1, the metal-only change on the 2.0
-# layout: its layout and views are made while the block is signed off,
-# then the same for its own configuration, views and layout.
+# The layout through its ECO stage and the hand-off views, which the
+# sign-off command compares with the committed ones, then the project's
+# own checks of what it does not measure: reset states, scan chains,
+# clock windows, the floorplan targets and global-route overflow.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: final
 	$(MAKE) --no-print-directory -j 4 handoff
-	$(MAKE) --no-print-directory -j 2 block-signoff eco-views
-	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory block-signoff
 
 block-signoff:
 	$(SIGNOFF) run $(CONFIG) --out $(SO_BUILD)/prestatyn_ransac $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory xcheck scan-check clock-check floorplan-check pin-check overflow-check
-
-eco-views: eco-synth eco-handoff eco-picture

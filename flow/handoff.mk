@@ -260,5 +260,5 @@ handoff-selftest: $(HANDOFF_VIEW).lef $(HANDOFF_LIBS) $(HANDOFF_SELFTEST_SDC) $(
 	@echo "hand-off selftest: PASS"
 
 handoff-views: $(HANDOFF_VIEW).lef $(HANDOFF_LIBS)
-	mkdir -p views
-	cp $^ views/
+	mkdir -p views/3.0
+	cp $^ views/3.0/

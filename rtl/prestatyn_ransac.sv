@@ -87,6 +87,7 @@ module prestatyn_ransac
   logic [15:0]            last_status;
   logic                   pose_sent;
   logic                   pose_sent_failed;
+  logic                   pose_sent_stopped;
   logic [1:0]             list_valid;
   logic [7:0]             list0_problem;
   logic [7:0]             list1_problem;
@@ -323,6 +324,7 @@ module prestatyn_ransac
     .last_status   (last_status),
     .pose_sent        (pose_sent),
     .pose_sent_failed (pose_sent_failed),
+    .pose_sent_stopped (pose_sent_stopped),
     .list_valid    (list_valid),
     .list0_problem (list0_problem),
     .list1_problem (list1_problem),
@@ -656,7 +658,8 @@ module prestatyn_ransac
     .pose_last  (pose_last),
     .pose_ready (pose_ready),
     .sent       (pose_sent),
-    .sent_failed (pose_sent_failed)
+    .sent_failed (pose_sent_failed),
+    .sent_stopped (pose_sent_stopped)
   );
 
   // no beat is offered from the moment the core reset asserts

@@ -29,7 +29,8 @@ module ransac_pose_out
   input  logic        pose_ready,
 
   output logic        sent,
-  output logic        sent_failed
+  output logic        sent_failed,
+  output logic        sent_stopped
 );
 
   // pose_data is beat 0 of a four-beat shift register
@@ -50,11 +51,13 @@ module ransac_pose_out
       pose_last  <= 1'b0;
       sent       <= 1'b0;
       sent_failed <= 1'b0;
+      sent_stopped <= 1'b0;
     end else begin
       sent <= accept && pose_last;
       // beat 0 holds the status word while the last beat is accepted
       sent_failed <= accept && pose_last
                    && (beat[0][48 + ST_NO_HYPOTHESIS] || beat[0][48 + ST_TOO_FEW]);
+      sent_stopped <= accept && pose_last && beat[0][48 + ST_REFINE_STOPPED];
       if (load) begin
         busy       <= 1'b1;
         load_ready <= 1'b0;

@@ -10,6 +10,11 @@
 // write-one-to-clear alone, a set and a clear in the same cycle (set wins),
 // irq for each enable bit, the core reset and VERSION.
 
+// Release 2.1: pose_sent_stopped follows bit 4 of the status word
+// (refine_stopped). Directed steps check IRQ_STATUS[2] and IRQ_ENABLE[2]
+// the same way, irq for every pair of status and enable values over bits
+// 0 to 2, a driver that writes 0xFFFFFFFF to IRQ_ENABLE, and both resets.
+
 `timescale 1ps / 1ps
 
 module apb_tb;
@@ -117,8 +122,10 @@ module apb_tb;
   logic [15:0]  last_status   = '0;
   logic         pose_sent     = 1'b0;
   logic         pose_failed   = 1'b0;
+  logic         pose_stopped  = 1'b0;
   logic         pose_sent_in;
   logic         pose_sent_failed;
+  logic         pose_sent_stopped;
   logic [1:0]   list_valid    = '0;
   logic [7:0]   list0_problem = '0;
   logic [7:0]   list1_problem = '0;
@@ -195,6 +202,7 @@ module apb_tb;
     .last_status   (last_status),
     .pose_sent     (pose_sent_in),
     .pose_sent_failed (pose_sent_failed),
+    .pose_sent_stopped (pose_sent_stopped),
     .list_valid    (list_valid),
     .list0_problem (list0_problem),
     .list1_problem (list1_problem),
@@ -219,18 +227,21 @@ module apb_tb;
   // status word bits that mark a failed pose
   localparam int NO_HYPOTHESIS = 1;
   localparam int TOO_FEW       = 2;
+  localparam int REFINE_STOPPED = 4;
 
   // With collide set, a pose is also sent in the very cycle in which a
-  // write to IRQ_STATUS reaches the register block, failed or not as
-  // collide_failed says; collisions counts those cycles.
-  bit collide        = 1'b0;
-  bit collide_failed = 1'b0;
+  // write to IRQ_STATUS reaches the register block, failed or stopped as
+  // collide_failed and collide_stopped say; collisions counts those cycles.
+  bit collide         = 1'b0;
+  bit collide_failed  = 1'b0;
+  bit collide_stopped = 1'b0;
   int collisions     = 0;
   logic collision;
 
   assign collision        = collide && req_valid && req_write && req_addr == A_IRQ_STATUS;
   assign pose_sent_in     = pose_sent || collision;
   assign pose_sent_failed = (pose_sent && pose_failed) || (collision && collide_failed);
+  assign pose_sent_stopped = (pose_sent && pose_stopped) || (collision && collide_stopped);
 
   always @(posedge clk) begin
     if (collision) begin
@@ -451,9 +462,11 @@ module apb_tb;
     @(negedge clk);
     pose_sent   = 1'b1;
     pose_failed = status[NO_HYPOTHESIS] || status[TOO_FEW];
+    pose_stopped = status[REFINE_STOPPED];
     @(negedge clk);
     pose_sent   = 1'b0;
     pose_failed = 1'b0;
+    pose_stopped = 1'b0;
   endtask
 
   int reset_error_max = 0;
@@ -629,10 +642,12 @@ module apb_tb;
     @(negedge clk);
     pose_sent   = 1'b1;
     pose_failed = status[NO_HYPOTHESIS] || status[TOO_FEW];
+    pose_stopped = status[REFINE_STOPPED];
     @(posedge clk);
     #1;
     pose_sent   = 1'b0;
     pose_failed = 1'b0;
+    pose_stopped = 1'b0;
     failed_steps = failed_steps + 1;
     check(irq === expected, $sformatf("%s: irq %0d on the edge of the sent, expected %0d", what,
                                       irq, expected));
@@ -640,13 +655,15 @@ module apb_tb;
 
   // A write to IRQ_STATUS that meets a pose sent in its own cycle
   task automatic write_against_sent(input logic [31:0] data, input bit failed,
-                                    input logic [31:0] expected, input string what);
+                                    input logic [31:0] expected, input string what,
+                                    input bit stopped = 1'b0);
     int earlier;
-    earlier        = collisions;
-    collide_failed = failed;
-    collide        = 1'b1;
+    earlier         = collisions;
+    collide_failed  = failed;
+    collide_stopped = stopped;
+    collide         = 1'b1;
     reg_write(A_IRQ_STATUS, data);
-    collide        = 1'b0;
+    collide         = 1'b0;
     failed_steps = failed_steps + 1;
     check(collisions == earlier + 1, $sformatf("%s: the write met %0d sents", what, collisions - earlier));
     expect_read(A_IRQ_STATUS, expected, what);
@@ -658,13 +675,14 @@ module apb_tb;
     logic [15:0] too_few;
     int          dips;
 
-    // good poses have every other status bit set
-    good          = 16'hFFFF & ~(16'(1) << NO_HYPOTHESIS) & ~(16'(1) << TOO_FEW);
+    // good poses have every other status bit set but refine_stopped
+    good          = 16'hFFFF & ~(16'(1) << NO_HYPOTHESIS) & ~(16'(1) << TOO_FEW)
+                  & ~(16'(1) << REFINE_STOPPED);
     no_hypothesis = 16'(1) << NO_HYPOTHESIS;
     too_few       = 16'h0300 | (16'(1) << TOO_FEW);
 
     core_reset(RESET_PS);
-    expect_read(A_VERSION, {24'h000101, 8'(ransac_pkg::NUM_HYP)}, "VERSION");
+    expect_read(A_VERSION, {24'h000102, 8'(ransac_pkg::NUM_HYP)}, "VERSION");
     expect_read(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after a core reset");
     expect_read(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a core reset");
 
@@ -765,6 +783,172 @@ module apb_tb;
     expect_read(A_IRQ_STATUS, 32'h1, "good pose after the core reset");
     core_reset(RESET_PS);
     $display("failed pose: %0d directed checks, %0d writes against a sent", failed_steps, collisions);
+  endtask
+
+
+  // ------------------------------------------------------------------
+  // refine-stopped interrupt, directed
+  // ------------------------------------------------------------------
+
+  int stopped_steps = 0;
+
+  task automatic expect_status(input logic [31:0] expected, input string what);
+    int earlier;
+    earlier = failed_steps;
+    expect_read(A_IRQ_STATUS, expected, what);
+    stopped_steps = stopped_steps + failed_steps - earlier;
+  endtask
+
+  task automatic expect_stopped_irq(input logic expected, input string what);
+    expect_irq(expected, what);
+    stopped_steps = stopped_steps + 1;
+  endtask
+
+  // IRQ_STATUS set to `value` from clear: one pose carries bits 1 and 2,
+  // and bit 0 is cleared after it where value leaves it out
+  task automatic make_status(input logic [2:0] value);
+    logic [15:0] word;
+    reg_write(A_IRQ_STATUS, 32'h7);
+    if (value != 3'b000) begin
+      word = 16'h0001;
+      word[NO_HYPOTHESIS]  = value[1];
+      word[REFINE_STOPPED] = value[2];
+      pulse_sent(word);
+      if (!value[0]) begin
+        reg_write(A_IRQ_STATUS, 32'h1);
+      end
+    end
+    expect_status({29'd0, value}, $sformatf("IRQ_STATUS made %0d", value));
+  endtask
+
+  task automatic stopped_pose_tests();
+    logic [15:0] good;
+    logic [15:0] stopped;
+    logic [15:0] too_few;
+    int          dips;
+
+    // good poses have every other status bit set
+    good    = 16'hFFFF & ~(16'(1) << NO_HYPOTHESIS) & ~(16'(1) << TOO_FEW)
+            & ~(16'(1) << REFINE_STOPPED);
+    stopped = 16'h0001 | (16'(1) << REFINE_STOPPED);
+    too_few = 16'(1) << TOO_FEW;
+
+    core_reset(RESET_PS);
+    expect_read(A_VERSION, 32'h0001_0200 | 32'(ransac_pkg::NUM_HYP), "VERSION");
+    expect_status(32'h0, "IRQ_STATUS after a core reset");
+    expect_read(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a core reset");
+
+    // IRQ_STATUS[2] is set by a stopped pose alone
+    pulse_sent(good);
+    expect_status(32'h1, "good pose");
+    pulse_sent(stopped);
+    expect_status(32'h5, "stopped pose");
+    reg_write(A_IRQ_STATUS, 32'h7);
+    pulse_sent(too_few);
+    expect_status(32'h3, "too_few pose");
+    pulse_sent(too_few | stopped);
+    expect_status(32'h7, "too_few and stopped pose");
+
+    // bit 2 clears alone, only with its own bit and strobe 0
+    reg_write(A_IRQ_STATUS, 32'h4, 4'b1110);
+    expect_status(32'h7, "clear of bit 2 without strobe 0");
+    reg_write(A_IRQ_STATUS, 32'hFFFF_FFF8);
+    expect_status(32'h7, "write of 1 to bits 31:3");
+    reg_write(A_IRQ_STATUS, 32'h3);
+    expect_status(32'h4, "clear of bits 0 and 1");
+    reg_write(A_IRQ_STATUS, 32'h4);
+    expect_status(32'h0, "clear of bit 2");
+    pulse_sent(stopped);
+    reg_write(A_IRQ_STATUS, 32'h4);
+    expect_status(32'h1, "clear of bit 2 alone");
+
+    // IRQ_ENABLE[2] holds, with its own strobe; reserved bits read 0
+    reg_write(A_IRQ_ENABLE, 32'h4);
+    expect_read(A_IRQ_ENABLE, 32'h4, "IRQ_ENABLE 4");
+    reg_write(A_IRQ_ENABLE, 32'h0, 4'b1110);
+    expect_read(A_IRQ_ENABLE, 32'h4, "IRQ_ENABLE written without strobe 0");
+    reg_write(A_IRQ_ENABLE, 32'hFFFF_FFFB);
+    expect_read(A_IRQ_ENABLE, 32'h3, "IRQ_ENABLE FFFFFFFB");
+
+    // irq for every IRQ_ENABLE with every IRQ_STATUS
+    for (int status = 0; status < 8; status++) begin
+      make_status(3'(status));
+      for (int enable = 0; enable < 8; enable++) begin
+        reg_write(A_IRQ_ENABLE, 32'(enable));
+        expect_stopped_irq(|(3'(status) & 3'(enable)),
+                           $sformatf("IRQ_STATUS %0d, IRQ_ENABLE %0d", status, enable));
+      end
+    end
+
+    // irq follows a stopped pose on the edge of IRQ_STATUS, not for others
+    reg_write(A_IRQ_STATUS, 32'h7);
+    reg_write(A_IRQ_ENABLE, 32'h4);
+    sent_irq(good, 1'b0, "good pose, IRQ_ENABLE 4");
+    sent_irq(too_few, 1'b0, "too_few pose, IRQ_ENABLE 4");
+    sent_irq(stopped, 1'b1, "stopped pose, IRQ_ENABLE 4");
+    stopped_steps = stopped_steps + 3;
+    reg_write(A_IRQ_STATUS, 32'h3);
+    expect_stopped_irq(1'b1, "IRQ_STATUS 4 after a clear of bits 0 and 1, IRQ_ENABLE 4");
+    reg_write(A_IRQ_STATUS, 32'h4);
+    expect_stopped_irq(1'b0, "IRQ_STATUS cleared, IRQ_ENABLE 4");
+
+    // a set and a clear of bit 2 in one cycle: the set wins
+    pulse_sent(stopped);
+    expect_stopped_irq(1'b1, "IRQ_STATUS 5, IRQ_ENABLE 4");
+    dips = 0;
+    fork
+      write_against_sent(32'h4, 1'b0, 32'h5, "clear of bit 2 with a stopped pose", 1'b1);
+      repeat (40) begin
+        @(posedge clk);
+        #1;
+        dips = dips + int'(!irq);
+      end
+    join
+    stopped_steps = stopped_steps + 2;
+    check(dips == 0, $sformatf("irq fell %0d times with bit 2 cleared against a stopped pose", dips));
+    write_against_sent(32'h7, 1'b1, 32'h7, "clear of all with a failed and stopped pose", 1'b1);
+    write_against_sent(32'h4, 1'b1, 32'h3, "clear of bit 2 with a failed pose", 1'b0);
+    write_against_sent(32'h3, 1'b0, 32'h5, "clear of bits 0 and 1 with a stopped pose", 1'b1);
+    write_against_sent(32'h0, 1'b0, 32'h5, "write of 0 with a stopped pose", 1'b1);
+    stopped_steps = stopped_steps + 8;
+
+    // A driver of release 2.0 enables every bit and clears with 3: irq
+    // stays high after a stopped pose until bit 2 is cleared.
+    reg_write(A_IRQ_STATUS, 32'h7);
+    reg_write(A_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_read(A_IRQ_ENABLE, 32'h7, "IRQ_ENABLE FFFFFFFF");
+    expect_stopped_irq(1'b0, "IRQ_STATUS 0, IRQ_ENABLE FFFFFFFF");
+    pulse_sent(stopped);
+    reg_write(A_IRQ_STATUS, 32'h3);
+    dips = 0;
+    repeat (200) begin
+      @(posedge clk);
+      #1;
+      dips = dips + int'(!irq);
+    end
+    stopped_steps = stopped_steps + 1;
+    check(dips == 0, $sformatf("irq low in %0d cycles with IRQ_STATUS 4 and IRQ_ENABLE 7", dips));
+    expect_status(32'h4, "stopped pose cleared with 3");
+    reg_write(A_IRQ_STATUS, 32'h4);
+    expect_stopped_irq(1'b0, "bit 2 cleared, IRQ_ENABLE 7");
+
+    // an APB reset alone leaves both registers, a core reset clears them
+    pulse_sent(too_few | stopped);
+    expect_status(32'h7, "before the APB reset");
+    apb_reset(RESET_PS);
+    stopped_steps = stopped_steps + 1;
+    check(irq === 1'b1, "irq low after the APB reset");
+    expect_status(32'h7, "IRQ_STATUS after the APB reset");
+    expect_read(A_IRQ_ENABLE, 32'h7, "IRQ_ENABLE after the APB reset");
+    core_reset(RESET_PS);
+    stopped_steps = stopped_steps + 1;
+    check(irq === 1'b0, "irq high after the core reset");
+    expect_status(32'h0, "IRQ_STATUS after the core reset");
+    expect_read(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the core reset");
+    pulse_sent(stopped);
+    expect_status(32'h5, "stopped pose after the core reset");
+    core_reset(RESET_PS);
+    $display("stopped pose: %0d directed checks, %0d writes against a sent", stopped_steps, collisions);
   endtask
 
   // ------------------------------------------------------------------
@@ -925,6 +1109,7 @@ module apb_tb;
              script_length, register_min, register_max, list_min, list_max, back_to_back);
 
     failed_pose_tests();
+    stopped_pose_tests();
 
     sweep(1'b1, 1'b0, sweep_points);
     sweep(1'b0, 1'b1, sweep_points);

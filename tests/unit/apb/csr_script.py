@@ -2,7 +2,7 @@
 # csr_script.py
 # Register crossing test script with the status word of each pose sent
 # ------------------------------------------------------------------
-"""Unit bench script of model/csr.py, with failed poses.
+"""Unit bench script of model/csr.py, with failed and stopped poses.
 
 model/csr.py writes the script of tests/unit/apb/apb_tb.sv, but its sends
 carry no status word, so no step of it sets IRQ_STATUS[1] (release 1.2).
@@ -11,7 +11,8 @@ a status word, drawn from a generator of their own so that every other
 step stays as the model draws it. The model's pose_sent(status) gives the
 expected IRQ_STATUS and irq of every later step. The status word goes in
 bits [15:0] of the OP_SENT line; the bench drives pose_sent_failed from its
-no_hypothesis (bit 1) and too_few (bit 2) bits, as ransac_pose_out does.
+no_hypothesis (bit 1) and too_few (bit 2) bits, and pose_sent_stopped from
+its refine_stopped bit (bit 4, release 2.1), as ransac_pose_out does.
 
 Same arguments and files as 'python3 -m model.csr'.
 """
@@ -27,11 +28,13 @@ from model import csr as model  # noqa: E402
 
 NO_HYPOTHESIS = 1
 TOO_FEW = 2
+REFINE_STOPPED = 4
 
 
 def random_status(rng):
     """A third of the poses fail, through either bit or both; the others
-    have any other bits of the word set."""
+    have any other bits of the word set. refine_stopped is drawn with the
+    rest, so about half the poses of each kind carry it."""
     word = rng.getrandbits(16)
     word &= ~((1 << NO_HYPOTHESIS) | (1 << TOO_FEW))
     pick = rng.randrange(6)
@@ -66,7 +69,7 @@ def make_script(seed, num_hyp=model.NUM_HYP):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the register crossing's test script with failed poses")
+    parser = argparse.ArgumentParser(description="Write the register crossing's test script with failed and stopped poses")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--num-hyp", type=int, default=model.NUM_HYP)
     parser.add_argument("--out", type=Path, required=True)
@@ -87,7 +90,10 @@ def main():
     sends = sum(1 for line in script.lines if int(line, 16) >> 188 == model.OP_SENT)
     failed = sum(1 for line in script.lines
                  if int(line, 16) >> 188 == model.OP_SENT and int(line, 16) & model.FAILED_STATUS)
-    print(f"{len(script.lines)} steps written to {args.out}, {sends} poses sent, {failed} failed")
+    stopped = sum(1 for line in script.lines
+                  if int(line, 16) >> 188 == model.OP_SENT and int(line, 16) & (1 << REFINE_STOPPED))
+    print(f"{len(script.lines)} steps written to {args.out}, {sends} poses sent, {failed} failed, "
+          f"{stopped} stopped")
 
 
 if __name__ == "__main__":

@@ -80,7 +80,7 @@ mutants=(
   "gate_closed_in_reset@ransac_clock_gate@en | ~rst_n@en"
   "mux_select@ransac_clock_mux@\.B2 (test_mode)@.B2 (function_mode)"
   # release 1.2, failed-pose interrupt
-  "version_1_1@ransac_csr@24'h000101@24'h000100"
+  "version_2_0@ransac_csr@24'h000102@24'h000101"
   "fail_never_set@ransac_csr@irq_fail_status_next = 1'b1;@irq_fail_status_next = 1'b0;"
   "fail_set_by_sent@ransac_csr@if (pose_sent_failed) begin@if (pose_sent) begin"
   "fail_clear_wins@ransac_csr@if (pose_sent_failed) begin@if (pose_sent_failed \&\& !(register_write \&\& word == W_IRQ_STATUS)) begin"
@@ -92,8 +92,22 @@ mutants=(
   "fail_irq_from_sent_enable@ransac_csr@irq_fail_status_next \& irq_fail_enable_next@irq_fail_status_next \& irq_enable_next"
   "fail_status_not_reset@ransac_csr@irq_fail_status <= 1'b0;@irq_fail_status <= irq_fail_status;"
   "fail_enable_not_reset@ransac_csr@irq_fail_enable <= 1'b0;@irq_fail_enable <= irq_fail_enable;"
-  "fail_status_unread@ransac_csr@{30'd0, irq_fail_status, irq_status}@{31'd0, irq_status}"
-  "fail_enable_unread@ransac_csr@{30'd0, irq_fail_enable, irq_enable}@{31'd0, irq_enable}"
+  "fail_status_unread@ransac_csr@irq_fail_status, irq_status}@1'b0, irq_status}"
+  "fail_enable_unread@ransac_csr@irq_fail_enable, irq_enable}@1'b0, irq_enable}"
+  # release 2.1, refine-stopped interrupt
+  "stop_never_set@ransac_csr@irq_stop_status_next = 1'b1;@irq_stop_status_next = 1'b0;"
+  "stop_set_by_sent@ransac_csr@if (pose_sent_stopped) begin@if (pose_sent) begin"
+  "stop_set_by_failed@ransac_csr@if (pose_sent_stopped) begin@if (pose_sent_failed) begin"
+  "stop_clear_wins@ransac_csr@if (pose_sent_stopped) begin@if (pose_sent_stopped \&\& !(register_write \&\& word == W_IRQ_STATUS)) begin"
+  "stop_cleared_by_bit_1@ransac_csr@req_strb\[0\] \&\& req_wdata\[2\]@req_strb[0] \&\& req_wdata[1]"
+  "stop_clear_ignores_strobe@ransac_csr@req_strb\[0\] \&\& req_wdata\[2\]@req_wdata[2]"
+  "stop_enable_from_bit_1@ransac_csr@irq_stop_enable_next = req_wdata\[2\]@irq_stop_enable_next = req_wdata[1]"
+  "stop_irq_ignores_enable@ransac_csr@irq_stop_status_next \& irq_stop_enable_next@irq_stop_status_next"
+  "stop_irq_dropped@ransac_csr@| (irq_stop_status_next \& irq_stop_enable_next)@"
+  "stop_status_not_reset@ransac_csr@irq_stop_status <= 1'b0;@irq_stop_status <= irq_stop_status;"
+  "stop_enable_not_reset@ransac_csr@irq_stop_enable <= 1'b0;@irq_stop_enable <= irq_stop_enable;"
+  "stop_status_unread@ransac_csr@irq_stop_status, irq_fail_status@1'b0, irq_fail_status"
+  "stop_enable_unread@ransac_csr@irq_stop_enable, irq_fail_enable@1'b0, irq_fail_enable"
 )
 
 one_mutant() {
@@ -170,7 +184,7 @@ echo "wrappers: $line"
 if [[ $line == "WRAPPERS PASS" ]]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 for seed in $seeds; do
   line=$(run_apb "$out/main" "$seed")
-  echo "apb seed $seed: $(grep -E '^(seed|script|failed pose|sweep|access)' "$out/main/run_apb_$seed.log" | tr '\n' ';') $line"
+  echo "apb seed $seed: $(grep -E '^(seed|script|failed pose|stopped pose|sweep|access)' "$out/main/run_apb_$seed.log" | tr '\n' ';') $line"
   if [[ $line == "APB PASS" ]]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 done
 echo "$passed passed, $failed failed"

@@ -8,7 +8,8 @@
 // (bit 2), never for its other bits. A stalled output lets the next pose
 // load at the earliest edge after the sent, with failure bits that differ
 // from those of the pose sent, so a failure taken from the status input or
-// from a last_status written at the load would show.
+// from a last_status written at the load would show. sent_stopped
+// (release 2.1) is checked the same way against refine_stopped (bit 4).
 
 module tb_pose_out;
 
@@ -31,12 +32,14 @@ module tb_pose_out;
   logic        pose_ready = 1'b0;
   logic        sent;
   logic        sent_failed;
+  logic        sent_stopped;
 
   ransac_pose_out dut (.*);
 
   // status word bits that mark a failed pose
   localparam int NO_HYPOTHESIS = 1;
   localparam int TOO_FEW       = 2;
+  localparam int REFINE_STOPPED = 4;
 
   function automatic bit failed(input logic [15:0] word);
     return word[NO_HYPOTHESIS] || word[TOO_FEW];
@@ -69,6 +72,9 @@ module tb_pose_out;
   int          beat_in_pose = 0;
   bit          sent_due = 1'b0;
   bit          failed_due = 1'b0;
+  bit          stopped_due = 1'b0;
+  int          sent_stopped_count = 0;
+  int          sent_not_stopped = 0;
   int          sent_ok = 0;
   int          sent_no_hypothesis = 0;
   int          sent_too_few = 0;
@@ -89,8 +95,13 @@ module tb_pose_out;
       if (sent_failed !== (sent_due && failed_due))
         fail($sformatf("sent_failed %0d with sent %0d, expected %0d", sent_failed, sent,
                        sent_due && failed_due));
-      sent_due   = 1'b0;
-      failed_due = 1'b0;
+      checks++;
+      if (sent_stopped !== (sent_due && stopped_due))
+        fail($sformatf("sent_stopped %0d with sent %0d, expected %0d", sent_stopped, sent,
+                       sent_due && stopped_due));
+      sent_due    = 1'b0;
+      failed_due  = 1'b0;
+      stopped_due = 1'b0;
 
       // a beat holds until it is taken
       if (held) begin
@@ -115,6 +126,11 @@ module tb_pose_out;
           // the last beat carries the status word of the pose being sent
           if (beat_in_pose == 3) begin
             failed_due = failed(beat[63:48]);
+            stopped_due = beat[48 + REFINE_STOPPED];
+            if (stopped_due)
+              sent_stopped_count++;
+            else
+              sent_not_stopped++;
             if (beat[48 + NO_HYPOTHESIS] && beat[48 + TOO_FEW])
               sent_both++;
             else if (beat[48 + NO_HYPOTHESIS])
@@ -163,14 +179,18 @@ module tb_pose_out;
   // next pose at load_valid, so that it loads at exactly that edge.
   logic [15:0] last_status_model;
   logic        failed_from_last;
+  logic        stopped_from_last;
   int          early_loads_differing = 0;
+  int          early_loads_stopped_differing = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       last_status_model <= '0;
       failed_from_last  <= 1'b0;
+      stopped_from_last <= 1'b0;
     end else begin
       failed_from_last <= pose_valid && pose_ready && pose_last && failed(last_status_model);
+      stopped_from_last <= pose_valid && pose_ready && pose_last && last_status_model[REFINE_STOPPED];
       if (load_valid && load_ready)
         last_status_model <= status;
     end
@@ -188,6 +208,17 @@ module tb_pose_out;
                             sent && failed(last_status_model)));
       if (sent && load_valid && load_ready && failed(status) != failed(last_status_model))
         early_loads_differing++;
+      checks++;
+      assert (sent_stopped === stopped_from_last)
+        else fail($sformatf("sent_stopped %0d, from last_status registered with sent %0d",
+                            sent_stopped, stopped_from_last));
+      checks++;
+      assert (sent_stopped === (sent && last_status_model[REFINE_STOPPED]))
+        else fail($sformatf("sent_stopped %0d, sent && last_status refine_stopped %0d", sent_stopped,
+                            sent && last_status_model[REFINE_STOPPED]));
+      if (sent && load_valid && load_ready
+          && status[REFINE_STOPPED] != last_status_model[REFINE_STOPPED])
+        early_loads_stopped_differing++;
     end
   end
 
@@ -274,6 +305,15 @@ module tb_pose_out;
     if (sent_failed)
       fail("sent_failed high during reset");
     checks++;
+    if (sent_stopped)
+      fail("sent_stopped high during reset");
+    checks++;
+    if (sent_stopped_count == 0 || sent_not_stopped == 0)
+      fail("refine_stopped was never sent set, or never clear");
+    checks++;
+    if (early_loads_stopped_differing == 0)
+      fail("no next pose loaded at the earliest edge with another refine_stopped");
+    checks++;
     if (sent_ok == 0 || sent_no_hypothesis == 0 || sent_too_few == 0 || sent_both == 0
         || sent_other_bits == 0)
       fail("a kind of status word was never sent");
@@ -281,9 +321,9 @@ module tb_pose_out;
     if (early_loads_differing == 0)
       fail("no next pose loaded at the earliest edge with other failure bits");
 
-    $display("tb_pose_out: %0d poses sent (%0d good, %0d good with other status bits, %0d no_hypothesis, %0d too_few, %0d both), %0d loaded at the earliest edge after a sent with other failure bits, %0d checks, %0d errors",
+    $display("tb_pose_out: %0d poses sent (%0d good, %0d good with other status bits, %0d no_hypothesis, %0d too_few, %0d both; %0d refine_stopped), %0d loaded at the earliest edge after a sent with other failure bits, %0d with another refine_stopped, %0d checks, %0d errors",
              poses_sent, sent_ok, sent_other_bits, sent_no_hypothesis, sent_too_few, sent_both,
-             early_loads_differing, checks, errors);
+             sent_stopped_count, early_loads_differing, early_loads_stopped_differing, checks, errors);
     if (errors == 0)
       $display("PASS tb_pose_out");
     else
