@@ -37,8 +37,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "pclk",
@@ -74,18 +74,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1 +verilator+seed+1 +verilator+rand+reset+2",
-      "+test=reset_core +seed=2 +verilator+seed+2 +verilator+rand+reset+2",
-      "+test=reset_core +seed=12 +verilator+seed+12 +verilator+rand+reset+2",
-      "+test=reset_apb +seed=3 +verilator+seed+3 +verilator+rand+reset+2",
-      "+test=reset_both +seed=4 +verilator+seed+4 +verilator+rand+reset+2",
-      "+test=registers +seed=5 +verilator+seed+5 +verilator+rand+reset+2",
-      "+test=backpressure +seed=6 +verilator+seed+6 +verilator+rand+reset+2",
-      "+test=geometry +seed=7 +verilator+seed+7 +verilator+rand+reset+2",
-      "+test=formats +seed=8 +verilator+seed+8 +verilator+rand+reset+2",
-      "+test=ranking +seed=9 +verilator+seed+9 +verilator+rand+reset+2",
-      "+test=degenerate +seed=10 +verilator+seed+10 +verilator+rand+reset+2",
-      "+test=lists +seed=11 +verilator+seed+11 +verilator+rand+reset+2"
+      "+test=workload +seed=1 +period_ns=1.0 +verilator+seed+1 +verilator+rand+reset+2",
+      "+test=reset_core +seed=2 +period_ns=1.0 +verilator+seed+2 +verilator+rand+reset+2",
+      "+test=reset_core +seed=12 +period_ns=1.0 +verilator+seed+12 +verilator+rand+reset+2",
+      "+test=reset_apb +seed=3 +period_ns=1.0 +verilator+seed+3 +verilator+rand+reset+2",
+      "+test=reset_both +seed=4 +period_ns=1.0 +verilator+seed+4 +verilator+rand+reset+2",
+      "+test=registers +seed=5 +period_ns=1.0 +verilator+seed+5 +verilator+rand+reset+2",
+      "+test=backpressure +seed=6 +period_ns=1.0 +verilator+seed+6 +verilator+rand+reset+2",
+      "+test=geometry +seed=7 +period_ns=1.0 +verilator+seed+7 +verilator+rand+reset+2",
+      "+test=formats +seed=8 +period_ns=1.0 +verilator+seed+8 +verilator+rand+reset+2",
+      "+test=ranking +seed=9 +period_ns=1.0 +verilator+seed+9 +verilator+rand+reset+2",
+      "+test=degenerate +seed=10 +period_ns=1.0 +verilator+seed+10 +verilator+rand+reset+2",
+      "+test=lists +seed=11 +period_ns=1.0 +verilator+seed+11 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

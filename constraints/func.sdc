@@ -7,7 +7,7 @@
 # Clocks
 # ================================================================
 
-create_clock -name clk  -period 1111 [get_ports clk]
+create_clock -name clk  -period 1000 [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 
 set_clock_uncertainty -setup 35 [all_clocks]

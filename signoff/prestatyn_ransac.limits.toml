@@ -13,11 +13,11 @@ cells = 100000
 # crossings between clk and pclk, and the asynchronous resets
 max_delay_ns = 1.1
 
-# clocks by mode
+# clocks by mode; clk at the 1 GHz speed grade of release 3.0
 [[timing.clock]]
 name           = "clk"
 modes          = ["func"]
-period_ns      = 1.111
+period_ns      = 1.0
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]

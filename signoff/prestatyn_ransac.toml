@@ -165,15 +165,15 @@ names  = ["apb_penable"]
 reason = "the APB slave captures on PSEL and always inserts a wait state, so PENABLE carries no information"
 
 # ------------------------------------------------------------------
-# aims of the revision B layout
+# aims of the 1 GHz speed grade
 # ------------------------------------------------------------------
 
 # Setup margin at SS in mode func with extracted parasitics, against the
-# 0 ps that the specification sets. Setup repair runs with 70 ps, the aim
-# and the loss measured between repair and sign-off.
+# 0 ps that the specification sets. Setup repair runs with the aim plus
+# the loss measured between repair and sign-off.
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.055
+min    = 0.020
 
 # ------------------------------------------------------------------
 # faults of the failed-pose interrupt
@@ -196,23 +196,43 @@ patch = "tests/faults/fail_loading_status.patch"
 fails = "bench"
 
 # ------------------------------------------------------------------
+# faults of the refine-stopped interrupt
+# ------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/stop_wrong_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stop_clear_ignores_strobe.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stop_enable_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stop_version_unchanged.patch"
+fails = "bench"
+
+# ------------------------------------------------------------------
 # hand-off views
 # ------------------------------------------------------------------
 
 # The committed LEF abstract and timing models equal those that
 # 'make handoff' builds from the final layout.
 [[rebuilt]]
-committed = "views/prestatyn_ransac.lef"
+committed = "views/3.0/prestatyn_ransac.lef"
 built     = "build/handoff/prestatyn_ransac.lef"
 
 [[rebuilt]]
-committed = "views/prestatyn_ransac_SS.lib"
+committed = "views/3.0/prestatyn_ransac_SS.lib"
 built     = "build/handoff/prestatyn_ransac_SS.lib"
 
 [[rebuilt]]
-committed = "views/prestatyn_ransac_TT.lib"
+committed = "views/3.0/prestatyn_ransac_TT.lib"
 built     = "build/handoff/prestatyn_ransac_TT.lib"
 
 [[rebuilt]]
-committed = "views/prestatyn_ransac_FF.lib"
+committed = "views/3.0/prestatyn_ransac_FF.lib"
 built     = "build/handoff/prestatyn_ransac_FF.lib"
