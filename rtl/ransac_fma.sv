@@ -18,7 +18,7 @@ module ransac_fma (
   localparam logic [31:0] QNAN = 32'h7FC0_0000;
 
   // ================================================================
-  // Stage 1: decode and special operands
+  // Stage 1: decode, multiplier digits and alignment shift
   // ================================================================
 
   // operand fields
@@ -63,6 +63,24 @@ module ransac_fma (
   assign b_significand = b_zero ? 24'd0 : {1'b1, in_b[22:0]};
   assign c_significand = c_zero ? 24'd0 : {1'b1, in_c[22:0]};
 
+  // Radix-4 multiplier digits select once, twice or three times the
+  // multiplicand. The triple is taken before the zero test to keep the adder
+  // off that path, so a zero multiplicand clears the digits instead.
+  logic [25:0] a_triple;
+  logic [11:0] digit_one;
+  logic [11:0] digit_two;
+  logic [11:0] digit_three;
+
+  assign a_triple = {3'd1, in_a[22:0]} + {2'd1, in_a[22:0], 1'b0};
+
+  always_comb begin
+    for (int digit = 0; digit < 12; digit++) begin
+      digit_one[digit]   = ~a_zero & (b_significand[2 * digit +: 2] == 2'd1);
+      digit_two[digit]   = ~a_zero & (b_significand[2 * digit +: 2] == 2'd2);
+      digit_three[digit] = ~a_zero & (b_significand[2 * digit +: 2] == 2'd3);
+    end
+  end
+
   // special results of fma
   logic        product_sign;
   logic        product_inf;
@@ -87,44 +105,94 @@ module ransac_fma (
     end
   end
 
+  // Bit 46 of the product frame has weight 2^(frame_exponent - 127). When
+  // the addend is more than 27 places above the product the frame follows
+  // the addend instead, and the product is left unshifted below it: it then
+  // stays under a quarter ulp of the addend, so the rounded result is the
+  // same.
+  logic signed [10:0] product_exponent;
+  logic signed [10:0] shift_wide;
+  logic signed [10:0] frame_exponent;
+  logic        [6:0]  align_shift;
+
+  assign product_exponent = $signed({3'd0, a_exponent}) + $signed({3'd0, b_exponent}) - 11'sd127;
+  assign shift_wide       = product_exponent - $signed({3'd0, c_exponent}) + 11'sd27;
+
+  always_comb begin
+    if (a_zero || b_zero) begin
+      frame_exponent = $signed({3'd0, c_exponent});
+      align_shift    = 7'd27;
+    end else if (shift_wide < 0) begin
+      frame_exponent = $signed({3'd0, c_exponent}) - 11'sd27;
+      align_shift    = 7'd0;
+    end else if (shift_wide > 11'sd127) begin
+      frame_exponent = product_exponent;
+      align_shift    = 7'd127;
+    end else begin
+      frame_exponent = product_exponent;
+      align_shift    = shift_wide[6:0];
+    end
+  end
+
+  // addend bits below the frame, for the sticky bit
+  logic [4:0] c_trailing;
+
+  always_comb begin
+    c_trailing = 5'd0;
+    for (int i = 22; i >= 0; i--) begin
+      if (c_significand[i]) begin
+        c_trailing = 5'(i);
+      end
+    end
+    if (c_significand[22:0] == 23'd0) begin
+      c_trailing = 5'd23;
+    end
+  end
+
   // stage 1 register
-  logic        s1_valid;
-  logic [1:0]  s1_op;
-  logic [23:0] s1_multiplicand;
-  logic [23:0] s1_multiplier;
-  logic [23:0] s1_addend;
-  logic [7:0]  s1_a_exponent;
-  logic [7:0]  s1_b_exponent;
-  logic [7:0]  s1_c_exponent;
-  logic        s1_a_sign;
-  logic        s1_a_zero;
-  logic        s1_a_inf;
-  logic        s1_a_nan;
-  logic        s1_product_zero;
-  logic        s1_subtract;
-  logic        s1_sign;
-  logic        s1_special;
-  logic [31:0] s1_special_value;
+  logic               s1_valid;
+  logic        [1:0]  s1_op;
+  logic        [23:0] s1_multiplicand;
+  logic        [25:0] s1_triple;
+  logic        [11:0] s1_digit_one;
+  logic        [11:0] s1_digit_two;
+  logic        [11:0] s1_digit_three;
+  logic        [23:0] s1_addend;
+  logic        [7:0]  s1_a_exponent;
+  logic signed [10:0] s1_frame_exponent;
+  logic        [6:0]  s1_align_shift;
+  logic        [4:0]  s1_addend_trailing;
+  logic               s1_a_sign;
+  logic               s1_a_zero;
+  logic               s1_a_inf;
+  logic               s1_a_nan;
+  logic               s1_subtract;
+  logic               s1_sign;
+  logic               s1_special;
+  logic        [31:0] s1_special_value;
 
   always_ff @(posedge clk) begin
     if (en) begin
-      s1_valid         <= in_valid;
-      s1_op            <= in_op;
-      s1_multiplicand  <= a_significand;
-      s1_multiplier    <= b_significand;
-      s1_addend        <= c_significand;
-      s1_a_exponent    <= a_exponent;
-      s1_b_exponent    <= b_exponent;
-      s1_c_exponent    <= c_exponent;
-      s1_a_sign        <= a_sign;
-      s1_a_zero        <= a_zero;
-      s1_a_inf         <= a_inf;
-      s1_a_nan         <= a_nan;
-      s1_product_zero  <= a_zero | b_zero;
-      s1_subtract      <= product_sign ^ c_sign;
-      s1_sign          <= product_sign;
-      s1_special       <= fma_special;
-      s1_special_value <= fma_special_value;
+      s1_valid           <= in_valid;
+      s1_op              <= in_op;
+      s1_multiplicand    <= a_significand;
+      s1_triple          <= a_triple;
+      s1_digit_one       <= digit_one;
+      s1_digit_two       <= digit_two;
+      s1_digit_three     <= digit_three;
+      s1_addend          <= c_significand;
+      s1_a_exponent      <= a_exponent;
+      s1_frame_exponent  <= frame_exponent;
+      s1_align_shift     <= align_shift;
+      s1_addend_trailing <= c_trailing;
+      s1_a_sign          <= a_sign;
+      s1_a_zero          <= a_zero;
+      s1_a_inf           <= a_inf;
+      s1_a_nan           <= a_nan;
+      s1_subtract        <= product_sign ^ c_sign;
+      s1_sign            <= product_sign;
+      s1_special         <= fma_special;
+      s1_special_value   <= fma_special_value;
     end
   end
 
@@ -132,25 +200,33 @@ module ransac_fma (
   // Stage 2: product tree, addend alignment and seeds
   // ================================================================
 
-  // Carry-save product: 24 rows reduced by seven levels of 3:2 counters.
-  // Every row stays below 2^48 because all rows are non-negative and sum
-  // to the product, so the carries shifted out of bit 47 are always zero.
+  // Carry-save product: 12 radix-4 rows reduced by five levels of 3:2
+  // counters. Every row stays below 2^48 because all rows are non-negative
+  // and sum to the product, so the carries shifted out of bit 47 are
+  // always zero.
   function automatic logic [95:0] product_tree(input logic [23:0] multiplicand,
-                                               input logic [23:0] multiplier);
-    logic [47:0] rows [24];
+                                               input logic [25:0] triple,
+                                               input logic [11:0] one,
+                                               input logic [11:0] two,
+                                               input logic [11:0] three);
+    logic [47:0] rows [12];
+    logic [25:0] multiple;
     logic [47:0] first;
     logic [47:0] second;
     logic [47:0] third;
     int          count;
     int          next;
     int          rest;
-    for (int row = 0; row < 24; row++) begin
-      rows[row] = multiplier[row] ? (48'(multiplicand) << row) : 48'd0;
+    for (int row = 0; row < 12; row++) begin
+      multiple  = one[row] ? 26'(multiplicand) : 26'd0;
+      multiple |= two[row] ? {1'b0, multiplicand, 1'b0} : 26'd0;
+      multiple |= three[row] ? triple : 26'd0;
+      rows[row] = 48'(multiple) << (2 * row);
     end
-    count = 24;
-    for (int level = 0; level < 7; level++) begin
+    count = 12;
+    for (int level = 0; level < 5; level++) begin
       next = 0;
-      for (int group = 0; group < 8; group++) begin
+      for (int group = 0; group < 4; group++) begin
         if (3 * group + 2 < count) begin
           first      = rows[3 * group];
           second     = rows[3 * group + 1];
@@ -175,57 +251,17 @@ module ransac_fma (
   logic [47:0] product_sum;
   logic [47:0] product_carry;
 
-  assign {product_carry, product_sum} = product_tree(s1_multiplicand, s1_multiplier);
+  assign {product_carry, product_sum} = product_tree(s1_multiplicand, s1_triple, s1_digit_one,
+                                                     s1_digit_two, s1_digit_three);
 
-  // Bit 46 of the product frame has weight 2^(frame_exponent - 127). When
-  // the addend is more than 27 places above the product the frame follows
-  // the addend instead, and the product is left unshifted below it: it then
-  // stays under a quarter ulp of the addend, so the rounded result is the
-  // same.
-  logic signed [10:0] product_exponent;
-  logic signed [10:0] shift_wide;
-  logic signed [10:0] frame_exponent;
-  logic        [6:0]  align_shift;
-
-  assign product_exponent = $signed({3'd0, s1_a_exponent}) + $signed({3'd0, s1_b_exponent}) - 11'sd127;
-  assign shift_wide       = product_exponent - $signed({3'd0, s1_c_exponent}) + 11'sd27;
-
-  always_comb begin
-    if (s1_product_zero) begin
-      frame_exponent = $signed({3'd0, s1_c_exponent});
-      align_shift    = 7'd27;
-    end else if (shift_wide < 0) begin
-      frame_exponent = $signed({3'd0, s1_c_exponent}) - 11'sd27;
-      align_shift    = 7'd0;
-    end else if (shift_wide > 11'sd127) begin
-      frame_exponent = product_exponent;
-      align_shift    = 7'd127;
-    end else begin
-      frame_exponent = product_exponent;
-      align_shift    = shift_wide[6:0];
-    end
-  end
-
-  // addend trailing zeros, for the sticky bit
-  logic [4:0] c_trailing;
-
-  always_comb begin
-    c_trailing = 5'd0;
-    for (int i = 22; i >= 0; i--) begin
-      if (s1_addend[i]) begin
-        c_trailing = 5'(i);
-      end
-    end
-    if (s1_addend[22:0] == 23'd0) begin
-      c_trailing = 5'd23;
-    end
-  end
-
+  // addend alignment
   logic [73:0] aligned;
   logic        addend_sticky;
+  logic [74:0] addend_term;
 
-  assign aligned       = {s1_addend, 50'd0} >> align_shift;
-  assign addend_sticky = s1_addend[23] && (align_shift > 7'd50 + {2'd0, c_trailing});
+  assign aligned       = {s1_addend, 50'd0} >> s1_align_shift;
+  assign addend_sticky = s1_addend[23] && (s1_align_shift > 7'd50 + {2'd0, s1_addend_trailing});
+  assign addend_term   = {aligned, addend_sticky} ^ {75{s1_subtract}};
 
   // seeds
   logic [7:0]  rcp_index;
@@ -294,8 +330,7 @@ module ransac_fma (
   logic               s2_valid;
   logic        [47:0] s2_product_sum;
   logic        [47:0] s2_product_carry;
-  logic        [73:0] s2_aligned;
-  logic               s2_sticky;
+  logic        [74:0] s2_addend_term;
   logic signed [10:0] s2_exponent;
   logic               s2_subtract;
   logic               s2_sign;
@@ -307,9 +342,8 @@ module ransac_fma (
       s2_valid          <= s1_valid;
       s2_product_sum    <= product_sum;
       s2_product_carry  <= product_carry;
-      s2_aligned        <= aligned;
-      s2_sticky         <= addend_sticky;
-      s2_exponent       <= frame_exponent;
+      s2_addend_term    <= addend_term;
+      s2_exponent       <= s1_frame_exponent;
       s2_subtract       <= s1_subtract;
       s2_sign           <= s1_sign;
       s2_override       <= override;
@@ -318,22 +352,37 @@ module ransac_fma (
   end
 
   // ================================================================
-  // Stage 3: wide add
+  // Stage 3: wide add and its negation
   // ================================================================
 
-  // Bit 0 stands for every addend bit shifted out below the frame.
-  logic [76:0] addend_term;
+  // Bit 0 of the addend term stands for every addend bit shifted out below
+  // the frame. The carry row has a free bit 0, which takes the +1 of the
+  // two's complement.
+  logic [76:0] first_term;
+  logic [76:0] second_term;
+  logic [76:0] third_term;
+  logic [76:0] half_sum;
+  logic [75:0] half_carry;
   logic [76:0] sum;
+  logic [75:0] negated;
 
-  assign addend_term = {2'd0, s2_aligned, s2_sticky} ^ {77{s2_subtract}};
-  assign sum = {28'd0, s2_product_sum, 1'b0}
-             + {28'd0, s2_product_carry, 1'b0}
-             + addend_term
-             + {76'd0, s2_subtract};
+  assign first_term  = {28'd0, s2_product_sum, 1'b0};
+  assign second_term = {28'd0, s2_product_carry, 1'b0};
+  assign third_term  = {{2{s2_subtract}}, s2_addend_term};
+  assign half_sum    = first_term ^ second_term ^ third_term;
+  assign half_carry  = 76'((first_term & second_term) | (first_term & third_term) | (second_term & third_term));
+
+  // The negation is -(h + 2c + 1) = ~h + 2 ~c + 2, built beside the sum so
+  // that stage 4 only selects. It is used only for a negative sum, which
+  // needs a subtraction.
+  assign sum           = half_sum + {half_carry, s2_subtract};
+  assign negated[0]    = ~half_sum[0];
+  assign negated[75:1] = ~half_sum[75:1] + ~half_carry[74:0] + 75'd1;
 
   // stage 3 register
   logic               s3_valid;
   logic        [76:0] s3_sum;
+  logic        [75:0] s3_negated;
   logic signed [10:0] s3_exponent;
   logic               s3_sign;
   logic               s3_override;
@@ -343,6 +392,7 @@ module ransac_fma (
     if (en) begin
       s3_valid          <= s2_valid;
       s3_sum            <= sum;
+      s3_negated        <= negated;
       s3_exponent       <= s2_exponent;
       s3_sign           <= s2_sign;
       s3_override       <= s2_override;
@@ -358,7 +408,7 @@ module ransac_fma (
   logic [75:0] magnitude;
 
   assign negative  = s3_sum[76];
-  assign magnitude = negative ? 76'(-s3_sum) : s3_sum[75:0];
+  assign magnitude = negative ? s3_negated : s3_sum[75:0];
 
   // Leading zero count as a binary tree, one level per index bit. Ones
   // are padded below the magnitude, so a zero magnitude counts as 76.

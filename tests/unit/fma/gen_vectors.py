@@ -142,6 +142,50 @@ def frame_floor(rng):
     return mixed(rng)
 
 
+def exact_bits(value):
+    """FP32 pattern of a rational value that is a normal number exactly, or None."""
+    if value == 0:
+        return None
+    magnitude = abs(value)
+    exponent = magnitude.numerator.bit_length() - magnitude.denominator.bit_length()
+    if magnitude < Fraction(2) ** exponent:
+        exponent -= 1
+    scaled = magnitude / Fraction(2) ** (exponent - 23)
+    if scaled.denominator != 1 or not 1 <= exponent + 127 <= 254:
+        return None
+    return fp32.pack(1 if value < 0 else 0, exponent + 127, scaled.numerator - (1 << 23))
+
+
+def power_of_two(rng):
+    """Sums of either sign at or next to a power of two, where the negated sum
+    carries through every bit and the leading one moves by a place."""
+    for _ in range(50):
+        a = sparse(rng, 100, 154, rng.randint(0, 11))
+        b = sparse(rng, 100, 154, rng.randint(0, 11))
+        product = fp32.to_fraction(a) * fp32.to_fraction(b)
+        place = abs(product).numerator.bit_length() - abs(product).denominator.bit_length()
+        target = Fraction(2) ** (place + rng.randint(-3, 3))
+        target += rng.choice([0, 0, 0, 1, -1]) * target / 2 ** rng.choice([24, 25, 30, 47])
+        target *= rng.choice([1, -1])
+        c = exact_bits(target - product)
+        if c is not None:
+            return 0, a, b, c
+    return cancellation(rng)
+
+
+DENSE_FRACTIONS = [0x7FFFFF, 0x555555, 0x2AAAAA, 0x7FFFFE, 0x400001, 0x3FFFFF, 0x333333, 0x0C30C3]
+
+
+def dense_digits(rng):
+    """Significands whose radix-4 digits are mostly threes or alternate, with
+    addends from far below to far above the product."""
+    a = fp32.pack(rng.getrandbits(1), rng.randint(90, 164), rng.choice(DENSE_FRACTIONS) ^ rng.choice([0, 0, 1 << rng.randint(0, 22)]))
+    b = fp32.pack(rng.getrandbits(1), rng.randint(90, 164), rng.choice(DENSE_FRACTIONS) ^ rng.choice([0, 0, 1 << rng.randint(0, 22)]))
+    exponent = fp32.exponent_of(a) + fp32.exponent_of(b) - 127 + rng.randint(-60, 60)
+    c = fp32.pack(rng.getrandbits(1), max(1, min(254, exponent)), rng.getrandbits(23))
+    return 0, a, b, rng.choice([c, c, 0, fp32.mul(a, b) ^ 0x80000000])
+
+
 def far_above(rng):
     a = normal(rng, 60, 194)
     b = normal(rng, 60, 194)
@@ -216,6 +260,8 @@ FAMILIES = [
     (tie_break, 0.06),
     (frame_floor, 0.02),
     (far_above, 0.03),
+    (power_of_two, 0.04),
+    (dense_digits, 0.03),
     (overflow, 0.07),
     (underflow, 0.06),
     (underflow_edge, 0.02),
