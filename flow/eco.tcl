@@ -8,16 +8,6 @@
 # routed database passes through unchanged.
 set eco_changes {}
 
-# Hold into the crossing's command registers in mode shift at FF. They sit
-# in the band beside the APB pins and behind the test clock mux, and the
-# flow repairs hold in mode func only: run r14 missed by up to 10.2 ps on
-# 9 of them. Two buffers on each APB address, data and strobe input add
-# about 20 ps there. In mode func these inputs have the 5 ns pclk cycle.
-foreach port [get_ports {apb_paddr[*] apb_pwdata[*] apb_pstrb[*]}] {
-  lappend eco_changes [list buffer [get_name $port] BUFx2_ASAP7_75t_R]
-  lappend eco_changes [list buffer [get_name $port] BUFx2_ASAP7_75t_R]
-}
-
 # ================================================================
 # Report
 # ================================================================

@@ -215,24 +215,31 @@ repair_timing_helper
 # Test paths
 # ================================================================
 
-# The functional constraints hold test_mode and scan_en constant and take
-# the resets as asynchronous, so nothing above sees the slew on those nets
-# or the shift mode's hold and removal from scan_en, rst_n and presetn.
-# One pass with test_mode at 1 and those inputs timed on clk repairs them,
-# and its cells are kept from later repair, which can't see why they are
-# there. The functional constraints are then read again.
+# The functional constraints hold test_mode and scan_en constant, take
+# the resets as asynchronous and time the APB inputs on pclk, so nothing
+# above sees the slew on those nets or the shift mode's hold. In mode
+# shift the tester drives every input on clk with no minimum delay, and
+# the APB registers run on clk behind the test clock mux, where a 2.0
+# layout missed hold by 10.2 ps at FF into the crossing's command
+# registers. One pass with test_mode at 1 and every input timed on clk
+# repairs those paths at both corners, and its cells are kept from later
+# repair, which can't see why they are there. The functional constraints
+# are then read again.
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1
 }
 
-set test_inputs [get_ports {scan_en rst_n presetn}]
+set test_inputs [get_ports {scan_en scan_in[*] rst_n presetn corr_valid corr_last corr_data[*] pose_ready
+                            apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*]}]
 unset_case_analysis [get_ports {test_mode scan_en}]
 unset_path_exceptions -hold -from $reset_in -to [all_registers -async_pins]
 repair_design -slew_margin 25
 set_case_analysis 1 [get_ports test_mode]
 set_input_delay {*}$clk_ref -min 0 $test_inputs
+report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+report_worst_slack -min
 
 # every input port meets a buffer first
 foreach port [get_ports -filter "direction == input"] {
