@@ -218,3 +218,43 @@ finding with its fix and its cover in runs r21 and r22.
    |      | high.                                    |          | the interface specification and the  | that irq stays high until bit  |
    |      |                                          |          | integration notes say.               | 2 is cleared (r22).            |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
+
+4 Release 3.0
+=============
+
+The plan of release 3.0, the 1 GHz speed grade, was reviewed as well. The
+table gives each finding with its fix and the test or run that covers it.
+No run of release 3.0 has been made yet, so the cover names each check
+without a result.
+
+.. table:: Review findings of release 3.0
+
+   +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
+   | No.  | Failing case                             | Severity | Fix                                  | Cover                          |
+   +======+==========================================+==========+======================================+================================+
+   | R22  | The register-to-register budget and the  | medium   | The budget is about 810 ps           | Run r24, the first placed run  |
+   |      | slack screen are set for 0 ps, not for   |          | (specification section 13.1). Every  | at 1 GHz, with its endpoint    |
+   |      | the +20 ps aim. With 850 ps of logic and |          | path under 131 ps of slack in the    | list by unit, depth and wire;  |
+   |      | wire a path at SS arrives at (55 + 850)  |          | 2.0 sign-off is screened, and paths  | placed timing within 5% of the |
+   |      | x 1.05 = 950 ps, and with 20 ps of setup |          | into SRAM inputs with the SRAM       | period before the RTL freeze   |
+   |      | and 10 ps of clock derate it needs 980   |          | clock's lead added. The first placed | of 3.0; sign-off goal of at    |
+   |      | ps against the 965 ps available. It      |          | run lists every endpoint below +20   | least +20 ps setup slack.      |
+   |      | misses by 15 ps, 35 ps short of the aim. |          | ps plus the measured loss.           |                                |
+   |      | A path at +125 ps in the 2.0 sign-off    |          |                                      |                                |
+   |      | ends at +14 ps at 1.000 ns, is on no     |          |                                      |                                |
+   |      | list of paths under 111 ps, and misses   |          |                                      |                                |
+   |      | the aim too.                             |          |                                      |                                |
+   +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
+   | R23  | It is not said which strip is kept. Read | low      | Both strips are named: the 8 um      | Floorplan check in continuous  |
+   |      | as an 8 um via-free strip at every       |          | cell-free strip in front of the      | integration and in the         |
+   |      | macro, the 8 um strip would take up to   |          | hypothesis pin faces, and the 2 um   | sign-off build; static drop    |
+   |      | 16 um of strap via stacks from the east  |          | via-free strips in front of every    | against release 2.1 in the run |
+   |      | banks' shared pin channels, where 32 of  |          | macro pin face, as released in 2.0.  | record.                        |
+   |      | the 43 mW of SRAM power is drawn.        |          |                                      |                                |
+   +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
+   | R24  | A bound on the solver's cycles per       | low (no  | Section 5 of the specification       | None needed at NUM_HYP 32; the |
+   |      | hypothesis at NUM_HYP 128 worked out     | effect   | states the target as 90,000 + 1,000  | sustained bench run measures   |
+   |      | from a fixed target is too tight,        | at       | x NUM_HYP, at most 154,000, and      | the cycles of the built size.  |
+   |      | because the target grows with the batch, | NUM_HYP  | works a bound out from the target of |                                |
+   |      | by 1,000 cycles per hypothesis.          | 32)      | the size in question.                |                                |
+   +------+------------------------------------------+----------+--------------------------------------+--------------------------------+

@@ -14,10 +14,15 @@ PRESTATYN-RANSAC block specification
 PRESTATYN-RANSAC computes the absolute pose of a headset camera from up to
 1,024 2D-3D correspondences. It relocalizes the camera against the local map
 and has one instance in the SoC. It is one flat ASAP7 block, ``prestatyn_ransac``,
-clocked at 900 MHz, with 20 SRAM macros and 61,356 standard cells in the
-synthesized netlist of the signed-off layout (61,964 at RTL freeze). The plan
-estimated about 50,000 cells from the data path before the RTL existed. The solver's register file and sequence ROM, sized
-later by the compiled programs, account for most of the difference (section 5).
+clocked at 1 GHz, with 20 SRAM macros and 62,383 standard cells in the
+synthesized netlist of release 2.0 (61,964 at the first RTL freeze). The plan
+estimated about 50,000 cells from the data path before the RTL existed. The
+solver's register file and sequence ROM, sized later by the compiled
+programs, account for most of the difference (section 5).
+
+Release 3.0 is the 1 GHz speed grade of the block, with the function of
+release 2.1 in the outline and with the pins of release 2.0 (section 13).
+Release 2.1 remains the 900 MHz part.
 
 A problem arrives on the north edge from the feature matcher and is written
 into one of two correspondence buffers. While it is solved, the next problem
@@ -44,11 +49,12 @@ the RTL, the constraints, the flow and the sign-off configuration.
    ========  ======  ===================================  =========================================
    Clock     Port    Period                               Use
    ========  ======  ===================================  =========================================
-   clk       clk     1.111 ns (func), 10 ns (shift)       every core register and all 20 SRAMs
+   clk       clk     1.000 ns (func), 10 ns (shift)       every core register and all 20 SRAMs
    pclk      pclk    5.0 ns                               APB side of the register crossing
    ========  ======  ===================================  =========================================
 
-Mode ``func`` times both clocks at their functional periods. Mode ``shift``
+Mode ``func`` times both clocks at their functional periods. Releases 2.0
+and 2.1 time ``clk`` at 1.111 ns (900 MHz) in this mode. Mode ``shift``
 times scan shift at 100 MHz. With ``test_mode`` = 1 a test clock mux feeds
 ``clk`` to the APB-side registers, so every scan chain shifts on one clock
 and needs no lockup latch.
@@ -345,6 +351,10 @@ The requirement is at most 90,000 + 1,000 x NUM_HYP cycles per 1,024-record
 problem, and at most 154,000. The limit is therefore 122,000 cycles at
 NUM_HYP = 32 and 154,000 at 64 and at 128. The figure is measured between
 successive pose outputs in a sustained run with the output always ready.
+Since the target grows with the batch, a bound on the solver's cycles per
+hypothesis is worked out from the target of the size in question, less the
+cycles of the other phases at that size, and never from the 122,000 cycles
+of NUM_HYP = 32.
 
 NUM_HYP is a power of two from 32 to 128. The throughput target decides
 first: among the sizes that meet it, the one whose first synthesis comes
@@ -491,11 +501,15 @@ the correspondence bus to 63 um, back over the ranking network.
    test and scan   26      west   y 57.516-67.116      test clock mux, scan chain ends
    ==============  ======  =====  ===================  ==========================================
 
-The port budgets leave the logic inside at least 611 ps of the 1,111 ps cycle
+The port budgets leave the logic inside at least 500 ps of the 1,000 ps cycle
 (450 ps in on ``corr_*``, 500 ps out on ``pose_*``), so a bit at the far end of
 its bus, 31.5 um from the other, costs the path a few picoseconds of wire and
-the budgets do not set the pitch. The worst port path of the routed layout
-keeps more than 90 ps of setup slack at SS (``make port-paths``). The floorplan check compares every pin of
+the budgets do not set the pitch. The budgets are given in picoseconds and
+did not change with the period, so each port path has 111 ps less inside the
+block than at 1.111 ns, where it had at least 611 ps. The worst port path of
+the routed release 2.0 layout kept more than 90 ps of setup slack at SS
+(``make port-paths``), so the port paths fall under the screen of section
+13.2 like the register paths. The floorplan check compares every pin of
 the placed and the final layout with the plan that the pin script writes, and
 fails on a pin that moved or is missing.
 
@@ -594,16 +608,17 @@ the tree.
 Changes that remain after routing are made by the ECO stage (``make eco``).
 Besides the SRAM clock trim of section 7, it resizes, swaps or buffers the
 cells and nets named in its script, routes the touched nets again and hands
-the database to the final report. The list of named changes is empty. The
-metal-only change of release 2.1 is made on the final database of release
-2.0 (section 12).
+the database to the final report. The list of named changes is empty. In
+release 2.0 it held two BUFx2 on each of the 48 APB address, data and strobe
+inputs, for hold in mode ``shift`` at FF (run r14). In release 3.0 the flow
+repairs hold in both modes (section 13.4), and those buffers are gone.
 
 10 RTL freeze
 =============
 
-The RTL is frozen at commit 3f06f3a, which fixes the outline in the flow
-settings. The RTL itself last changed before freeze at commit 2c98423. After
-freeze every RTL change needs a reason from a report, a review or a failing
+The RTL was first frozen, before release 1.0, at commit 3f06f3a, which fixes
+the outline in the flow settings. The RTL itself last changed before freeze
+at commit 2c98423. After freeze every RTL change needs a reason from a report, a review or a failing
 test, named in its commit message. The changes after freeze are listed below.
 
 .. table:: RTL changes after freeze
@@ -619,6 +634,8 @@ test, named in its commit message. The changes after freeze are listed below.
                                run). The SRAM model's check for repeated writes fails on the
                                old RTL in every testbench run.
    ==========================  ===============================================================
+
+The RTL freeze of release 3.0 is given in section 13.6.
 
 11 Revision B layout
 ====================
@@ -672,23 +689,25 @@ contents of a group are given below.
 The library has no 2:1 mux cell, so an AO22 with an inverter on the select
 stands in for one. The gates, the tie cells and their nets are marked
 don't-touch, so repair and sizing leave them alone, and an ECO must clear
-that mark before it connects a spare (section 12.3). The spare flops are scan flops like
+that mark before it connects a spare. The spare flops are scan flops like
 every other register. Each is spliced into the chain link nearest to it,
 with the chains kept within two flops of each other, and the flops are left
 free for the clock tree builder. Every spare instance is named
 ``spare_g<group>_<type>_<n>``, and every cell figure counts the spares apart
-from the function's cells. The integration notes list each group.
+from the function's cells. The integration notes list each group. Release
+3.0 keeps this plan, and all 686 spares are free again in it.
 
 11.2 Repair margins
 -------------------
 
-The block aims for +55 ps of setup slack at SS in mode ``func`` with
-extracted parasitics, against the 0 ps of the requirements. The aim is a
-goal of the sign-off configuration. Setup repair runs with a margin of
-70 ps, the aim and the loss between repair and extracted sign-off, and hold
-repair keeps its 20 ps margin. Global placement aims its routes at 75% of
-capacity, so that the later repair and the SRAM clock aim's hold buffers
-hand no overflow to detailed routing.
+Release 2.0 aimed for +55 ps of setup slack at SS in mode ``func`` with
+extracted parasitics, against the 0 ps of the requirements. The aim was a
+goal of the sign-off configuration. Setup repair ran with a margin of
+70 ps, the aim and 15 ps for the loss between repair and extracted
+sign-off, and hold repair kept its 20 ps margin. The setup aim of release
+3.0 is +20 ps (section 13). Global placement aims its routes at 75% of capacity,
+so that the later repair and the SRAM clock aim's hold buffers hand no
+overflow to detailed routing.
 
 11.3 Targets of the revision
 ----------------------------
@@ -712,41 +731,30 @@ the block. A miss of a limit of the requirements is.
    LEF pins, pin order and outline                 as in 1.2         equal                 equal
    ==============================================  ================  ====================  ====================
 
-12 Release 2.1 metal-only change
-================================
+12 Release 2.1
+==============
 
-Release 2.1 adds the refine-stopped interrupt to the routed release 2.0
-layout as a metal-only change. The base layers are those of release 2.0, with
-the same cells in the same places, fill included. Only the connections of
-spare cells and the routing of the nets that the change touches differ. The
-release 2.0 sources and flow are not edited, so ``make`` still rebuilds the
-2.0 database, and a scripted ECO stage applies the change to that database.
-The changes of the RTL, the reference model and the tests are held as
-patches, which ``make eco-tree`` applies to a copy of the tree. The testbench
-in the tree stays equal to the locked one.
+Release 2.1 added the refine-stopped interrupt to the routed release 2.0
+layout as a metal-only change. It connected 23 spare cells of section 11.1
+and routed 45 nets again, with no cell added, removed, moved or resized.
+Release 2.1 remains the 900 MHz part and is built from its own commits,
+5da4d71 for its sign-off build and a30883b for its release run. The
+patches, the spare mapping and the change's sign-off configuration are
+found there.
 
-12.1 Function
--------------
+The function of release 2.1 is now part of the sources: the RTL, the
+reference model, the unit benches and the testbench, which is the patched
+testbench of release 2.1. A pose sent with ``refine_stopped`` (status bit
+4) in its own status word sets IRQ_STATUS[2], and IRQ_ENABLE[2] lets that
+bit drive ``irq``. The bits, their set cycles, the requests that meet and
+the resets are given in the PRESTATYN-RANSAC interface specification,
+sections 4.2 Register map, 4.3 Interrupt, 5 Requests that meet and 6
+Resets. VERSION[31:8] is 0x000102.
 
-A pose sent with ``refine_stopped`` (status bit 4) in its own status word sets
-IRQ_STATUS[2], and IRQ_ENABLE[2] lets that bit drive ``irq``. Bit 2 is taken
-from the pose output's registered event in the same way as bit 1, is cleared
-by a write of 1 with ``apb_pstrb[0]`` = 1, and wins over a clear applied in
-its event cycle. VERSION[31:8] becomes 0x000102. The bits, their set cycles,
-the requests that meet and the resets are given in the PRESTATYN-RANSAC
-interface specification, sections 4.2 Register map, 4.3 Interrupt, 5 Requests
-that meet and 6 Resets.
+The function adds the three registers below. Each takes the synchronized
+core reset synchronously, like every other register of the block.
 
-Nothing else changes. Bits 0 and 1, every other register, the pose output,
-the correspondence input and all timing budgets are those of release 2.0.
-
-12.2 Logic
-----------
-
-The change adds the three registers below. Each takes the synchronized core
-reset synchronously, like every other register of the block.
-
-.. table:: Registers of release 2.1
+.. table:: Registers of the refine-stopped interrupt
 
    ===================  ================  =====================================================  =====
    Register             Unit              Next state                                             Reset
@@ -761,166 +769,153 @@ reset synchronously, like every other register of the block.
    ===================  ================  =====================================================  =====
 
 ``sent_stopped`` is loaded with ``sent`` and ``sent_failed`` on the edge that
-accepts the fourth beat, from beat 0, which holds the status word of the pose
-being sent at that edge. The top level wires it to the register block as
-``pose_sent_stopped``. The two interrupt registers are built as
-``irq_fail_status`` and ``irq_fail_enable`` are, with bit 2 of the write data
-in place of bit 1.
+accepts the fourth beat. It takes the status bit from beat 0 of the pose
+output's own shift register, which holds the status word of the pose being
+sent at that edge. The top level wires it to the register block as
+``pose_sent_stopped``. The layout of release 2.1 read the same bit from the
+net of ``pose_data[52]`` after its output buffer, because a 67 um branch on
+the beat register's own output had delayed ``pose_data[52]`` by 99 ps at
+SS. The two interrupt registers are built as ``irq_fail_status`` and
+``irq_fail_enable`` are, with bit 2 of the write data in place of bit 1. The ``irq`` register's next state gains the term
+``irq_stop_status_next & irq_stop_enable_next``, so ``irq`` still changes
+on the same edge as IRQ_STATUS.
 
-The ``irq`` register's next state gains the term
-``irq_stop_status_next & irq_stop_enable_next`` beside those of bits 0 and 1,
-so ``irq`` still changes on the same edge as IRQ_STATUS. The read data changes
-as given below.
+13 Release 3.0 speed grade
+==========================
 
-.. table:: Read data of release 2.1
+Release 3.0 runs ``clk`` at 1.000 ns (1 GHz) at SS, 0.63 V and 100 C, with
+5% OCV and the clock uncertainty of release 2.0, 35 ps for setup and 8 ps
+for hold. Its function is that of release 2.1, and it keeps the outline of
+414.72 x 106.92 um, the pins and the pin order. Every other target of the
+requirements stands. The port budgets stay in picoseconds (section 6).
 
-   ==========  ===================================================  ======================
-   Register    Release 2.1                                          Release 2.0
-   ==========  ===================================================  ======================
-   VERSION     ``{24'h000102, 8'(NUM_HYP)}``                        version 0x000101
-   IRQ_STATUS  ``{29'd0, irq_stop_status, irq_fail_status,          bits 31:2 zero
-               irq_status}``
-   IRQ_ENABLE  ``{29'd0, irq_stop_enable, irq_fail_enable,          bits 31:2 zero
-               irq_enable}``
-   ==========  ===================================================  ======================
+The tree holds one design. The testbench is the patched testbench of
+release 2.1, run at the new period through its period argument
+(``+period_ns=1.0``). VERSION stays 0x00010220, because the function is
+that of release 2.1 and software needs nothing from the speed grade.
 
-VERSION is a constant at the read-data mux, and only its bits 8 and 9 change,
-bit 8 from 1 to 0 and bit 9 from 0 to 1. The new next-state, read-data and
-``irq`` terms were estimated at 15 to 25 two-input-equivalent gates. A spare
-group holds two flops (section 11.1), so the three registers take the flops
-of at least two groups, chosen nearest the pose output registers and the
-register block.
+The floorplan, the power grid and the clock tree of revision B are kept
+(sections 6 to 8). These are the clock entry and the tree of section 7
+with its SRAM clock lead, the macros and the list macros in their places,
+the 8 um cell-free strip in front of the hypothesis macros' pin faces, the
+2 um strips free of via stacks in front of every macro pin face, and the
+two-row via stacks. The limits of 350 ps of insertion delay and 80 ps of
+skew are absolute, so they take a larger share of the shorter period, 35%
+and 8% of the cycle against 31.5% and 7.2% at 1.111 ns. The dynamic power
+of the logic rises by about 11% with the clock. The static drop is
+measured with the SRAM powers of section 8, and the run record also gives
+it, as an estimate, with those powers scaled by 1,000/900.
 
-12.3 Metal-only rules
----------------------
+13.1 Timing budget
+------------------
 
-The base layers stay as released. No cell is added, removed, moved or
-resized, and the change is made in the metal and via layers alone.
+A register-to-register path at SS that meets the aim of +20 ps has about
+810 ps for logic and wire. The derivation is given below. The data path,
+clock-to-Q included, is derated by 1.05.
 
-Every new gate and register is a spare cell of section 11.1. The ECO stage
-clears the don't-touch mark of each spare it takes and cuts each input it
-uses from the group's tie net.
+.. table:: Register-to-register budget at 1.000 ns
 
-The spare flop (SDFHx1_ASAP7_75t_R) has only the output QN and no reset.
-Each new register therefore stores its RTL value, with its next state gated
-by the synchronized core reset as every other register's is (section 2), and
-every reader takes QN as the inverted value. The register reads 0 after a
-core reset. The spare flops are already sinks of the clock tree and links of
-the scan chains, so the tree, the 12 chains and their lengths stay as in
-release 2.0.
+   ==========================================  ==============
+   Item                                        Value (ps)
+   ==========================================  ==============
+   clock period                                1,000
+   setup uncertainty                           -35
+   setup time of the capturing flop            about -20
+   clock-path derate                           about -10
+   aim of the revision                         -20
+   left for the derated data path              915
+   data path before derate, 915 / 1.05         871
+   clock-to-Q                                  about -55
+   logic and wire                              816, about 810
+   ==========================================  ==============
 
-New short paths, ``pose_ready`` into ``sent_stopped`` among them, are
-repaired for hold with spare buffers, spare inverter pairs or a longer route,
-never with a new cell. Setup keeps at least the +55 ps aim of section 11.2 at
-SS in mode ``func`` with extracted parasitics.
+13.2 Setup screen
+-----------------
 
-Register-block cells may sit in the west band, 50 um or more from the nearest
-spare group. A 155 um wire (about 28 fF) driven by a size-1 spare gate has a
-rise transition of about 400 ps at SS, over the 320 ps limit. Each
-connection's length is therefore listed with its spare, and a wire over about
-100 um is driven by a spare BUFx2.
+The worst paths of release 2.0 are over this budget. They are the FMA from
+its 77-bit sum to the leading-zero count, with 951 ps of data path through
+27 gates, and the scoring pipeline's depth products from stage 3 into
+stage 4. A path keeps the slack it had in the 2.0 sign-off less 111 ps for the
+period, so every path with less than 131 ps of slack there misses the aim
+as well. Paths from registers into SRAM inputs also lose the SRAM clock's
+lead of 20 to 30 ps (section 7), and their screen is raised by that lead.
 
-M8, M9 and their vias (V7 and V8) carry power only and are always frozen. M1
-is frozen too, unless the 2.0 layout has routed M1 shapes on a net that the
-change must cut, a spare's tie net included. The routed shapes per layer on
-those nets are therefore counted in the 2.0 layout before the frozen layers
-are set. A frozen M1 shape on such a net would forbid the cut, and the spare
-input would stay tied, which the equivalence check finds. The layers that
-the change alters are listed from a layer-by-layer comparison of the 2.0 and
-2.1 GDS.
+The first placed run at 1 GHz (run r24) is made on the RTL with the
+function of release 2.1 folded in and no other change. It lists every setup
+endpoint below +20 ps plus the loss between repair and extracted sign-off,
+by unit, logic depth and wire length. Until release 3.0 has measured that
+loss, the 15 ps that release 2.0 allowed for it is used, which puts the
+screen at +35 ps. The list decides the RTL changes. A path whose logic
+depth sets its delay is restructured in the RTL and is not left to
+threshold-voltage swaps.
 
-The 25 routed 2.0 nets that the change cuts or extends hold no M1 wire, but
-they reach their cell pins through 230 V1 cuts, and the sign-off command's
-frozen check reads the lower enclosure of a V1 cut as an M1 shape. Every
-new pin needs such a cut, so M1 is not frozen. The frozen layers are V7, M8,
-V8 and M9. In the merged GDS the new enclosures lie inside the cell pins,
-and M1 does not change.
+13.3 Cycle budgets
+------------------
 
-12.4 Mapping onto spare cells
------------------------------
+The cycle budgets below are fixed and must hold after every RTL change of
+release 3.0. The figures of release 2.1 are given beside them.
 
-The change takes 23 spare cells of six groups, next to the pose output
-registers (groups 8 and 22) and the register block (groups 2, 3, 4 and 7),
-as given below. The existing signals are found from register and port pins
-by the ECO stage (``eco/eco.tcl``): the next state of ``sent``, the net of
-``pose_data[52]`` after its output buffer, QN of ``req_wdata[2]`` and of
-``req_valid``, and, beside bit 1 of IRQ_STATUS and IRQ_ENABLE, the register
-block's synchronous reset, its write strobes of both registers and their
-read selects. A name ending in ``_n`` is the inverted value.
+.. table:: Cycle budgets of release 3.0
 
-The status bit of the sent beat is read from ``pose_data[52]`` because the
-output's buffer drives the branch with little delay. Read from the QN of
-its flop over 67 um, the branch delayed ``pose_data[52]`` by 99 ps at SS in
-a first layout of the change, and through a spare buffer beside the flop by
-35 ps. From the output's net it adds 3 ps.
+   ==========================================  ========================  ==============================
+   Budget                                      Limit                     Release 2.1
+   ==========================================  ========================  ==============================
+   ranking pass                                one cycle                 one cycle (section 3.3)
+   read request on correspondence port A to    at most 14 cycles, for    12 cycles (section 3.6)
+   the survivor's count written                any bank
+   FMA latency                                 may change, with the      six stages, results written 8
+                                               solver programs           cycles after fetch (sections
+                                               rescheduled               3.8 and 3.9)
+   cycles per 1,024-record problem,            at most 122,000           108,623
+   NUM_HYP = 32
+   ==========================================  ========================  ==============================
 
-.. table:: Spare cells of release 2.1
+A change of the FMA latency takes the solver programs through the compiler
+again and regenerates the sequence ROM, because the programs are statically
+scheduled for the pipeline latencies (section 3.9). The sustained run then
+measures the cycles per problem again.
 
-   ================  ========  ====================================================  ==========================
-   Spare cell        Function  Inputs                                                Output
-   ================  ========  ====================================================  ==========================
-   g22 inv_0         INV       ``pose_data[52]``, status bit 4 of the sent beat      its inverse
-   g08 inv_0         INV       ``sent`` next state                                   ``sent_next_n``
-   g08 nor2_0        NOR2      ``sent_next_n``, the inverse above                    ``sent_stopped`` next
-   g08 sdfh_0        SDFH      ``sent_stopped`` next                                 ``sent_stopped_n``
-   g03 inv_0         INV       write of IRQ_STATUS with strobe 0                     its inverse
-   g03 nor2_0        NOR2      that inverse, ``req_wdata[2]`` (QN)                   clear of bit 2
-   g03 ao22_0        AO22      ``sent_stopped_n`` with ``irq_stop_status_n``, and    ``irq_stop_status`` next,
-                               ``sent_stopped_n`` with the clear                     inverted
-   g03 nor2_1        NOR2      reset, the above                                      ``irq_stop_status`` next
-   g03 sdfh_0        SDFH      ``irq_stop_status`` next                              ``irq_stop_status_n``
-   g03 oai22_0       OAI22     write of IRQ_ENABLE and ``irq_stop_enable_n``, its    ``irq_stop_enable`` next,
-                               inverse and ``req_wdata[2]`` (QN)                     before the reset
-   g03 inv_1         INV       the above                                             its inverse
-   g02 nor2_0        NOR2      reset, the above                                      ``irq_stop_enable`` next
-   g03 sdfh_1        SDFH      ``irq_stop_enable`` next                              ``irq_stop_enable_n``
-   g07 ao22_0        AO22      both next states above, and the 2.0 next state of     next state of ``irq``
-                               ``irq`` on both inputs of its second pair
-   g02 nor2_1        NOR2      register read with no list data returning (inverted,  register read
-                               from bit 1), ``req_valid`` (QN)
-   g02 oai22_0       OAI22     IRQ_STATUS select (inverted) and                      bit 2 of the read data
-                               ``irq_stop_status_n``, IRQ_ENABLE select (inverted)
-                               and ``irq_stop_enable_n``
-   g02 ao22_0        AO22      register read and bit 2 above, and the 2.0 next       next state of
-                               state of ``resp_rdata[2]`` on its second pair         ``resp_rdata[2]``
-   g02 inv_0         INV       register read                                         its inverse
-   g07 nor2_0        NOR2      the above, VERSION select (inverted)                  read of VERSION
-   g07 nor2_1        NOR2      read of VERSION, 2.0 next state of ``resp_rdata[9]``  its inverse
-   g07 inv_0         INV       the above                                             next state of
-                                                                                     ``resp_rdata[9]``
-   g07 inv_1         INV       2.0 next state of ``resp_rdata[8]``                   its inverse
-   g04 nor2_0        NOR2      the above, read of VERSION                            next state of
-                                                                                     ``resp_rdata[8]``
-   ================  ========  ====================================================  ==========================
+13.4 Repair and threshold voltage
+---------------------------------
 
-The registers ``irq``, ``resp_rdata[2]``, ``resp_rdata[8]`` and
-``resp_rdata[9]`` keep their cells and take their next state from the spare
-cells, while the 2.0 next-state logic stays as it was and feeds them. The
-connections, their lengths, the timing of the new paths and the layers they
-use are given in the run record of the change.
+Setup repair runs with a margin of the aim, 20 ps, plus the measured loss
+between repair and extracted sign-off. SLVT cells stay under the 35% limit
+of the requirements, and the revision aims at no more than 20% of cells.
 
-12.5 Sign-off of the change
----------------------------
+The flow repairs hold at FF in both modes, ``func`` and ``shift``, from the
+one database. No fixed buffer is added in the ECO stage, and the two BUFx2
+that release 2.0 put on each of the 48 APB address, data and strobe inputs
+are removed.
 
-The change has its own sign-off configuration with the same locked limits as
-the block's. It judges the patched copy of the tree and the changed layout.
-The testbench in the tree stays equal to the locked one, and the patched
-copy's bench adds the tests of the change. Its frozen table starts from the 2.0
-final layout, keeps the base layers, the pins, the pin order, the outline and
-the clock tree, and freezes the layers of section 12.3. The patched bench
-must place a clear of IRQ_STATUS in the accept cycle and in the event cycle
-of a pose, and must write 0xFFFFFFFF to IRQ_ENABLE as older software does.
+13.5 Targets of the revision
+----------------------------
 
-The change's own goals are given below.
+The revision's own targets, beside those of the requirements, are given
+below. A miss of one of these aims is not a failure of the block. A miss of
+a limit of the requirements is.
 
-.. table:: Goals of the change
+.. table:: Targets of release 3.0
 
-   ==============================================  ==========================================
-   Goal                                            Aim
-   ==============================================  ==========================================
-   cells added, removed, moved or resized          none
-   nets routed again                               at most 51: the 45 nets whose pins the
-                                                   mapping changes, and two for each of up to
-                                                   three spare buffers of hold repair
-   setup slack at SS in mode func                  at least +55 ps, as in section 11.2
-   ==============================================  ==========================================
+   ==============================================  ==============================================
+   Target                                          Aim
+   ==============================================  ==============================================
+   setup slack at SS, func, extracted              at least +20 ps
+   hold in modes func and shift at FF              met by the flow's own repair
+   overflow handed to detailed routing             none
+   SLVT share of cells                             at most 20%
+   hold-buffer area, share of cell area            at most 3%
+   skew at SS, SRAM clock pins included            at most 40 ps
+   worst SRAM window at SS                         at most 35 ps
+   LEF pins, pin order and outline                 as in release 2.0
+   ==============================================  ==============================================
+
+The setup aim is a goal of the sign-off configuration.
+
+13.6 RTL freeze of release 3.0
+------------------------------
+
+The RTL of release 3.0 is frozen after the changes that run r24 decides,
+once placed timing at 1 GHz is within 5% of the period. The outline is not
+derived again, because it stays that of release 2.0. From the freeze on, the
+rules of section 10 apply, and every RTL change names its reason in its
+commit message.
