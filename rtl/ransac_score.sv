@@ -270,19 +270,23 @@ module ransac_score
   end
 
   // ------------------------------------------------------------------
-  // Stage 1: rotation products
+  // Stage 1: rotation products in two halves
   // ------------------------------------------------------------------
+  // Each point coordinate is split at bit 8, so a product is two short
+  // multiplies and the halves are summed apart in stage 2.
   logic                    s1_valid;
   logic                    s1_last;
   logic [INDEX_BITS-1:0]   s1_index;
   logic [15:0]             s1_id;
-  logic signed [31:0]      s1_product [9];
+  logic signed [23:0]      s1_high [9];
+  logic signed [23:0]      s1_low [9];
   logic signed [15:0]      s1_u;
   logic signed [15:0]      s1_v;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 9; k++) begin
-      s1_product[k] <= rot[k] * s0_point[k % 3];
+      s1_high[k] <= rot[k] * $signed(s0_point[k % 3][15:8]);
+      s1_low[k]  <= rot[k] * $signed({1'b0, s0_point[k % 3][7:0]});
     end
     s1_last  <= s0_last;
     s1_index <= s0_index;
@@ -292,20 +296,23 @@ module ransac_score
   end
 
   // ------------------------------------------------------------------
-  // Stage 2: row sums with translation and rounding
+  // Stage 2: half sums with translation and rounding
   // ------------------------------------------------------------------
+  // t 2^14 + 2^13 has no bits below 2^8, so it joins the high half.
   logic                    s2_valid;
   logic                    s2_last;
   logic [INDEX_BITS-1:0]   s2_index;
   logic [15:0]             s2_id;
-  logic signed [34:0]      s2_sum [3];
+  logic signed [25:0]      s2_high [3];
+  logic signed [25:0]      s2_low [3];
   logic signed [15:0]      s2_u;
   logic signed [15:0]      s2_v;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
-      s2_sum[i] <= 35'(s1_product[3*i]) + 35'(s1_product[3*i+1]) + 35'(s1_product[3*i+2])
-                 + 35'($signed({trans[i], 14'h2000}));
+      s2_high[i] <= 26'(s1_high[3*i]) + 26'(s1_high[3*i+1]) + 26'(s1_high[3*i+2])
+                  + 26'($signed({trans[i], 6'h20}));
+      s2_low[i]  <= 26'(s1_low[3*i]) + 26'(s1_low[3*i+1]) + 26'(s1_low[3*i+2]);
     end
     s2_last  <= s1_last;
     s2_index <= s1_index;
@@ -315,51 +322,78 @@ module ransac_score
   end
 
   // ------------------------------------------------------------------
-  // Stage 3: camera point, 18-bit saturated
+  // Stage 3: camera point, 18-bit saturated, and edge slopes
   // ------------------------------------------------------------------
+  // With z' > 0, |d| <= (THRESH z') >> 3 holds exactly when
+  // |8 d| <= THRESH z', so the bound needs no product of its own. The
+  // slopes 8u + THRESH and THRESH - 8u (and those of v) turn the four
+  // edges of the test into products with z' alone.
   logic                    s3_valid;
   logic                    s3_last;
   logic [INDEX_BITS-1:0]   s3_index;
   logic [15:0]             s3_id;
   logic signed [17:0]      s3_camera [3];
-  logic signed [15:0]      s3_u;
-  logic signed [15:0]      s3_v;
+  logic signed [19:0]      s3_slope [4];
+  logic signed [34:0]      acc [3];
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      acc[i] = 35'($signed({s2_high[i], 8'b0})) + 35'(s2_low[i]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
-      if (s2_sum[i][34:31] != {4{s2_sum[i][34]}}) begin
-        s3_camera[i] <= s2_sum[i][34] ? 18'sh20000 : 18'sh1FFFF;
+      if (acc[i][34:31] != {4{acc[i][34]}}) begin
+        s3_camera[i] <= acc[i][34] ? 18'sh20000 : 18'sh1FFFF;
       end else begin
-        s3_camera[i] <= s2_sum[i][31:14];
+        s3_camera[i] <= acc[i][31:14];
       end
     end
-    s3_last  <= s2_last;
-    s3_index <= s2_index;
-    s3_id    <= s2_id;
-    s3_u     <= s2_u;
-    s3_v     <= s2_v;
+    s3_slope[0] <= $signed({s2_u, 3'b0}) + $signed({4'b0, thresh});
+    s3_slope[1] <= $signed({4'b0, thresh}) - $signed({s2_u, 3'b0});
+    s3_slope[2] <= $signed({s2_v, 3'b0}) + $signed({4'b0, thresh});
+    s3_slope[3] <= $signed({4'b0, thresh}) - $signed({s2_v, 3'b0});
+    s3_last     <= s2_last;
+    s3_index    <= s2_index;
+    s3_id       <= s2_id;
   end
 
   // ------------------------------------------------------------------
-  // Stage 4: image products, bound and depth test
+  // Stage 4: edge products in two halves, depth test
   // ------------------------------------------------------------------
+  // Edge k passes when slope[k] z' -+ x' 2^16 >= 0 (y' for k = 2, 3).
+  // The slope is split at bit 10 and the offset joins the high half.
+  // The low half keeps only its bits from 2^10 up, which cannot change
+  // the sign of the sum.
   logic                    s4_valid;
   logic                    s4_last;
   logic [INDEX_BITS-1:0]   s4_index;
   logic [15:0]             s4_id;
-  logic signed [17:0]      s4_x;
-  logic signed [17:0]      s4_y;
-  logic signed [33:0]      s4_uz;
-  logic signed [33:0]      s4_vz;
-  logic [29:0]             s4_bound;
+  logic signed [27:0]      s4_high [4];
+  logic signed [17:0]      s4_low [4];
   logic                    s4_deep;
+  logic signed [18:0]      offset [4];
+  logic signed [27:0]      high_product [4];
+  logic signed [27:0]      low_product [4];
+
+  assign offset[0] = -19'(s3_camera[0]);
+  assign offset[1] = 19'(s3_camera[0]);
+  assign offset[2] = -19'(s3_camera[1]);
+  assign offset[3] = 19'(s3_camera[1]);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      high_product[k] = $signed(s3_slope[k][19:10]) * s3_camera[2];
+      low_product[k]  = $signed({1'b0, s3_slope[k][9:0]}) * s3_camera[2];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    s4_x     <= s3_camera[0];
-    s4_y     <= s3_camera[1];
-    s4_uz    <= s3_u * s3_camera[2];
-    s4_vz    <= s3_v * s3_camera[2];
-    s4_bound <= 30'((thresh * 33'(s3_camera[2][16:0])) >> 3);
+    for (int k = 0; k < 4; k++) begin
+      s4_high[k] <= high_product[k] + 28'($signed({offset[k], 6'b0}));
+      s4_low[k]  <= low_product[k][27:10];
+    end
     s4_deep  <= $signed({s3_camera[2][17], s3_camera[2]}) >= $signed({1'b0, zmin_floor});
     s4_last  <= s3_last;
     s4_index <= s3_index;
@@ -369,22 +403,18 @@ module ransac_score
   // ------------------------------------------------------------------
   // Stage 5: reprojection test
   // ------------------------------------------------------------------
-  logic signed [35:0]      bound;
-  logic signed [35:0]      x_scaled;
-  logic signed [35:0]      y_scaled;
-  logic                    x_fits;
-  logic                    y_fits;
+  logic signed [28:0]      edge_sum [4];
+  logic [3:0]              edge_fits;
 
-  assign bound    = $signed({6'b0, s4_bound});
-  assign x_scaled = 36'($signed({s4_x, 13'b0}));
-  assign y_scaled = 36'($signed({s4_y, 13'b0}));
-
-  // |x*2^13 - u*z| <= b as two comparisons, with no absolute value
-  assign x_fits = (bound + 36'(s4_uz) >= x_scaled) && (bound + x_scaled >= 36'(s4_uz));
-  assign y_fits = (bound + 36'(s4_vz) >= y_scaled) && (bound + y_scaled >= 36'(s4_vz));
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      edge_sum[k]  = 29'(s4_high[k]) + 29'(s4_low[k]);
+      edge_fits[k] = !edge_sum[k][28];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    res_inlier <= s4_deep && x_fits && y_fits;
+    res_inlier <= s4_deep && (&edge_fits);
     res_last   <= s4_last;
     res_index  <= s4_index;
     res_id     <= s4_id;

@@ -126,6 +126,65 @@ def threshold_edge(rng, thresh, offset):
     raise RuntimeError("no threshold edge record")
 
 
+def bound_edge(rng, thresh, depth, shift, offset, sign):
+    """Point x and u with (x + shift)*2^13 - u*depth = sign*(((thresh*depth) >> 3) + offset)."""
+    target = sign * (((thresh * depth) >> 3) + offset)
+    found = []
+    for u in range(score.S16_MIN, score.S16_MAX + 1):
+        if (target + u * depth) % Q13 == 0:
+            x = (target + u * depth) // Q13 - shift
+            if score.S16_MIN <= x <= score.S16_MAX:
+                found.append((x, u))
+    return rng.choice(found) if found else None
+
+
+def saturated_edges(rng):
+    """Records on the bound with z' saturated, x' at the ends and u at the ends."""
+    cases = []
+
+    # z' saturates high with the largest bound; the x translation takes x'
+    # down to the saturation end of its range
+    for trans in ([0, 0, 131071], [-98304, 0, 131071]):
+        pose = fixed_pose(IDENTITY, trans)
+        for thr in (0xFFFF, 0x0000, 0x8001):
+            records = []
+            expect = []
+            for offset in (0, 1, -1, 0, 1):
+                for sign in (1, -1):
+                    if ((thr * score.S18_MAX) >> 3) + offset < 0:
+                        continue
+                    found = bound_edge(rng, thr, score.S18_MAX, trans[0], offset, sign)
+                    if found is None:
+                        continue
+                    x, u = found
+                    records.append(record(x, 0, 32767, u, 0, 40 + len(records)))
+                    expect.append(offset <= 0)
+            cases.append((pose, records, thr, 16, expect))
+
+    # x' and y' saturated at both ends, u and v at and near both ends
+    pose = fixed_pose(IDENTITY, [-131072, 131071, 131071])
+    pairs = ((-8192, 8192), (-8224, 8192), (-8225, 8192), (-8160, 8192), (-8161, 8192),
+             (-8192, 8224), (-8192, 8225), (score.S16_MIN, score.S16_MAX), (0, 0))
+    records = [record(-1, 1, 1, u, v, 60 + k) for k, (u, v) in enumerate(pairs)]
+    cases.append((pose, records, 0x0100, 16, [True, True, False, False, True, True, False, False, False]))
+
+    # the slopes 8u +- THRESH at their extremes, on the bound of the y axis
+    pose = fixed_pose(IDENTITY, [0, 0, 0])
+    records = []
+    expect = []
+    for u in (score.S16_MAX, score.S16_MIN, score.S16_MIN + 1):
+        for offset in (0, 1, -1):
+            for sign in (1, -1):
+                for z in range(1, 32768):
+                    target = sign * (((0xFFFF * z) >> 3) + offset)
+                    if (target + u * z) % Q13 == 0 and score.S16_MIN <= (target + u * z) // Q13 <= score.S16_MAX:
+                        records.append(record(0, (target + u * z) // Q13, z, 0, u, 70 + len(records)))
+                        expect.append(offset <= 0)
+                        break
+    cases.append((pose, records, 0xFFFF, 1, expect))
+    return cases
+
+
 def directed_cases(rng):
     """(pose, records, thresh, zmin, expected inlier bits or None)."""
     cases = []
@@ -191,6 +250,7 @@ def directed_cases(rng):
     pose = pose_from_centre(axis_rotation("y", -45), (0, 0, 0))
     assert score.camera_point(pose["rot"], pose["trans"], (30000, 0, 30000))[2] > 32767
     cases.append((pose, [record(30000, 0, 30000, 0, 0, 11), record(30000, 100, 30000, 0, 19, 12)], thresh, 16, [True, True]))
+    cases.extend(saturated_edges(rng))
     return cases
 
 

@@ -123,9 +123,9 @@ done
 # A fault counts as caught only when its bench fails with the message of
 # the check that it aims at.
 faults=(
-  "round     ransac_score.sv  tb_score   ## 14'h2000 ## 14'h0000 ## got last"
-  "bound     ransac_score.sv  tb_score   ## 33'(s3_camera[2][16:0])) >> 3) ## 33'(s3_camera[2][16:0])) >> 2) ## got last"
-  "saturate  ransac_score.sv  tb_score   ## s2_sum[i][34:31] != {4{s2_sum[i][34]}} ## 1'b0 ## got last"
+  "round     ransac_score.sv  tb_score   ## 6'h20 ## 6'h00 ## got last"
+  "bound     ransac_score.sv  tb_score   ## s3_slope[1] <= ## s3_slope[1] <= 20'sd8 + ## got last"
+  "saturate  ransac_score.sv  tb_score   ## acc[i][34:31] != {4{acc[i][34]}} ## 1'b0 ## got last"
   "zmin      ransac_score.sv  tb_score   ## ? 18'd1 : score_zmin ## ? 18'd0 : score_zmin ## got last"
   "rotation  ransac_score.sv  tb_score   ## if (a_rvalid && tag_first) begin ## if (pose_taken) begin ## got last"
   "bubble    ransac_score.sv  tb_score   ## slot_pose && !req_run; ## slot_pose && !req_run && !a_req; ## request group"
