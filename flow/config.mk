@@ -87,9 +87,10 @@ export PLACE_PINS_ARGS               = -exclude right:*
 export PRE_RESIZE_TCL      = $(PROJECT_ROOT)/flow/scan_tree.tcl
 export POST_RESIZE_TCL     = $(PROJECT_ROOT)/flow/repair.tcl
 export TNS_END_PERCENT     = 100
-# 70 ps: the aim of +55 ps at sign-off and the loss from repair to the
-# extracted layout.
-export SETUP_SLACK_MARGIN  = 70
+# 40 ps: the aim of +20 ps at sign-off and 20 ps for the loss from repair
+# to the extracted layout. In a 1 GHz trial repaired at 40 ps the flow's
+# final report gave +66.5 ps and sign-off +74.1 ps, so no loss was seen.
+export SETUP_SLACK_MARGIN  = 40
 export HOLD_SLACK_MARGIN   = 20
 export SKIP_LAST_GASP      = 0
 

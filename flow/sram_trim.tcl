@@ -9,10 +9,12 @@
 
 # The lead is taken on the latest interface register. The skew check
 # counts every SRAM pin against the latest register of the whole tree,
-# so no target lies more than sram_tree_span_ps before that register
-# (80 ps limit less 25 ps for the routed tree and the trim steps).
+# so no target lies more than sram_tree_span_ps before that register:
+# the revision's skew aim of 40 ps less 5 ps for the routed tree and the
+# trim steps. With 55 ps the west macros' leads put the skew at 42 ps in
+# a 1 GHz trial, the registers themselves spreading over 32 ps.
 set ::sram_lead_ps       25.0
-set ::sram_tree_span_ps  55.0
+set ::sram_tree_span_ps  35.0
 set ::sram_flavours      {SL L R}
 
 proc sram_buffer_base {inst_name} {
