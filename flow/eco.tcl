@@ -82,7 +82,10 @@ proc eco_describe {net tag} {
 # than eco_trim_ps off its target gets the nearest pair of buffer
 # flavours that keeps eco_hold_floor_ps of hold slack into the SRAM.
 # The flavours share footprint and pins, so nothing is routed again.
-set eco_trim_ps       8.0
+# The span of sram_trim.tcl leaves 5 ps of the skew aim to the routed
+# tree, and a 1 GHz trial put a hypothesis macro 6 ps before its target,
+# so misses of more than 4 ps are trimmed.
+set eco_trim_ps       4.0
 set eco_hold_floor_ps 10.0
 
 source [file join [file dirname [info script]] sram_trim.tcl]
