@@ -28,12 +28,14 @@ test: unit formal bench
 
 unit:
 	set -e; for script in tests/unit/fma/run.sh tests/unit/programs/run.sh tests/unit/scoring/run.sh \
-	    tests/unit/datapath/run.sh tests/unit/apb/run.sh tests/unit/solver/run.sh; do \
+	    tests/unit/datapath/run.sh tests/unit/apb/run.sh tests/unit/solver/run.sh tests/unit/gating/run.sh; do \
 	  echo "== $$script"; bash $$script; done
 
 # The failure bit of a sent pose equals one taken from the controller's
 # last_status. The proof must pass, the witness must find its trace, and
-# both broken variants must fail.
+# both broken variants must fail. The list read address taken on every
+# edge changes no output of the register block: that proof must pass and
+# its four broken variants must each fail on their own assertion.
 FORMAL_BUILD := build/formal
 
 formal:
@@ -47,7 +49,21 @@ formal:
 	  fi; \
 	  grep -q "DONE (FAIL" $(FORMAL_BUILD)/$$task.log || { echo "formal: task $$task ended without a trace"; exit 1; }; \
 	done; \
-	echo "formal: prove PASS; reach, early and fault FAIL as they must"
+	echo "formal: prove PASS; reach, early and fault FAIL as they must"; \
+	for variant in raddr_always raddr_late rdata_always count_kept; do \
+	  patch -s -o - rtl/ransac_csr.sv tests/formal/csr_$$variant.patch > $(FORMAL_BUILD)/ransac_csr_$$variant.sv; \
+	done; \
+	sby -f -d $(FORMAL_BUILD)/csr_prove tests/formal/csr_list_address.sby prove > $(FORMAL_BUILD)/csr_prove.log; \
+	grep -q "DONE (PASS" $(FORMAL_BUILD)/csr_prove.log; \
+	for entry in port:register_port late:window rdata:outputs count:registers; do \
+	  task=$${entry%%:*}; assertion=$${entry#*:}; \
+	  if sby -f -d $(FORMAL_BUILD)/csr_$$task tests/formal/csr_list_address.sby $$task > $(FORMAL_BUILD)/csr_$$task.log; then \
+	    echo "formal: csr task $$task passed, but it must fail"; exit 1; \
+	  fi; \
+	  grep -q "failed assertion csr_list_address.$$assertion " $(FORMAL_BUILD)/csr_$$task.log \
+	    || { echo "formal: csr task $$task did not fail on $$assertion"; exit 1; }; \
+	done; \
+	echo "formal: csr prove PASS; port, late, rdata and count FAIL as they must"
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SO_BUILD)/bench
