@@ -213,7 +213,18 @@ saturated to 18 signed bits. With the camera point (x', y', z'), the bound
 b = (THRESH x z') >> 3 and the errors dx = x' 2^13 - u z' and
 dy = y' 2^13 - v z', a record is an inlier when z' >= max(ZMIN, 1), and the magnitudes
 of dx and dy are both at most b. A point at or behind the camera is therefore never
-an inlier. From a read request on correspondence port A the result leaves the
+an inlier.
+
+The pipeline has six stages. Stage 1 splits each point coordinate at bit 8
+and forms the rotation products as two short products, stage 2 sums the
+high and the low halves of each row apart, and stage 3 joins them,
+saturates the camera point and forms the four slopes 8u + THRESH,
+THRESH - 8u, 8v + THRESH and THRESH - 8v. Since z' > 0 for every inlier,
+the magnitude of dx is at most b exactly when that of 8 dx is at most
+THRESH z', so stage 4 multiplies
+each slope by z' and subtracts x' 2^16 or y' 2^16, in a high and a low half,
+and stage 5 tests the four signs. No product of the bound is formed.
+From a read request on correspondence port A the result leaves the
 pipeline 10 cycles later, and the survivor's count is written 12 cycles after
 the request, within the 14 of the requirements. The next survivor's
 hypothesis is read while the current one streams, so a change of survivor
@@ -252,9 +263,26 @@ model implements the same rules on integers.
   programs refine each seed with one third-order correction, which brings
   the result within 1 ulp.
 
-The FMA has six pipeline stages: operand decode, a carry-save product tree
-with addend alignment, a 77-bit add, the leading-zero count, normalization,
-and rounding.
+The FMA has six pipeline stages, given below.
+
+.. table:: FMA stages
+
+   =====  ===============================================================
+   Stage  Work
+   =====  ===============================================================
+   1      operand decode, radix-4 multiplier digits and three times the
+          multiplicand, exponent sum, alignment shift, addend trailing
+          zeros
+   2      carry-save product tree of 12 rows in five levels of 3:2
+          counters, addend aligned and complemented for a subtraction
+   3      77-bit sum and its negation, side by side
+   4      select of the magnitude by the sum's sign, leading-zero count
+   5      normalization
+   6      rounding and packing
+   =====  ===============================================================
+
+The negation of stage 3 uses -(h + 2c + 1) = ~h + 2 ~c + 2 on the
+carry-save pair, so no adder follows another in any stage.
 
 3.9 Solver machine and programs
 -------------------------------
@@ -843,9 +871,11 @@ lead of 20 to 30 ps (section 7), and their screen is raised by that lead.
 The first placed run at 1 GHz (run r24) is made on the RTL with the
 function of release 2.1 folded in and no other change. It lists every setup
 endpoint below +20 ps plus the loss between repair and extracted sign-off,
-by unit, logic depth and wire length. Until release 3.0 has measured that
-loss, the 15 ps that release 2.0 allowed for it is used, which puts the
-screen at +35 ps. The list decides the RTL changes. A path whose logic
+by unit, logic depth and wire length. Until release 3.0 had measured that
+loss, the 15 ps that release 2.0 allowed for it was used, which put the
+screen at +35 ps. The trials of run r25 measured no loss: repaired at a
+40 ps margin, a trial read +66.5 ps in the flow's final report and +74.1 ps
+at sign-off. The list decides the RTL changes. A path whose logic
 depth sets its delay is restructured in the RTL and is not left to
 threshold-voltage swaps.
 
@@ -914,8 +944,29 @@ The setup aim is a goal of the sign-off configuration.
 13.6 RTL freeze of release 3.0
 ------------------------------
 
-The RTL of release 3.0 is frozen after the changes that run r24 decides,
-once placed timing at 1 GHz is within 5% of the period. The outline is not
-derived again, because it stays that of release 2.0. From the freeze on, the
+The RTL of release 3.0 is frozen at commit 378e9f0, after the two
+changes that run r24 decided, the FMA of section 3.8 and the scoring
+pipeline of section 3.6. Placed timing at 1 GHz, with scan flops, clock
+gates, OCV and uncertainty in, was within 5% of the period (50 ps) before
+routing: the placed worst setup slack at SS was +52.4 ps in run r25 and
++20.9 ps in run r26, both with ideal clocks. The outline is not derived
+again, because it stays that of release 2.0. From the freeze on, the
 rules of section 10 apply, and every RTL change names its reason in its
 commit message.
+
+The changes kept every cycle budget of section 13.3, as the table shows.
+
+.. table:: Cycle budgets at the freeze of release 3.0
+
+   ==========================================  ==============  ==============
+   Budget                                      Release 2.1     Release 3.0
+   ==========================================  ==============  ==============
+   ranking pass                                one cycle       one cycle
+   port-A read request to result               10 cycles       10 cycles
+   port-A read request to count written        12 cycles       12 cycles
+   FMA latency                                 six stages      six stages
+   cycles per 1,024-record problem             108,623         108,623
+   ==========================================  ==============  ==============
+
+The FMA and the scoring pipeline hold 120 and 311 more flops than in
+release 2.1.
