@@ -59,7 +59,7 @@ reason = "scan flops are swapped and stitched after synthesis; test_mode selects
 # ------------------------------------------------------------------
 
 [power]
-workload = "test=workload,seed=1,verilator+seed+1,verilator+rand+reset+2"
+workload = "test=workload,seed=1,period_ns=1.0,verilator+seed+1,verilator+rand+reset+2"
 mode     = "func"
 
 # ------------------------------------------------------------------
