@@ -123,7 +123,7 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL $master_name]} {
     incr slvt_cells
   }
-  if {[regexp {^hold\d+$} [$inst getName]] && [string match BUF* $master_name]} {
+  if {[regexp {^hold\d+$} [$inst getName]] && ([string match BUF* $master_name] || [string match HB* $master_name])} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_cells
   }

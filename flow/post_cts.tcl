@@ -209,6 +209,12 @@ estimate_parasitics -placement
 # Repair
 # ================================================================
 
+# Hold is repaired here and in the test-path pass below with the kit's
+# hold cells, which give more delay for their area than a BUFx2. The
+# platform bars them with every fractional-drive cell.
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+
 repair_timing_helper
 
 # ================================================================
@@ -257,6 +263,8 @@ foreach port [get_ports -filter "direction == input"] {
     insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
   }
 }
+
+set_dont_use $hold_cells
 
 set kept {}
 foreach inst [[ord::get_db_block] getInsts] {
