@@ -16,7 +16,7 @@ include flow/handoff.mk
 include tools/xcheck.mk
 include tools/scan.mk
 
-.PHONY: test unit formal bench generated cases rom seeds ci ci-flow signoff block-signoff
+.PHONY: test unit formal bench generated cases rom seeds ci ci-flow signoff block-signoff drop-scaled
 
 # ================================================================
 # Tests
@@ -117,3 +117,12 @@ signoff: final
 block-signoff:
 	$(SIGNOFF) run $(CONFIG) --out $(SO_BUILD)/prestatyn_ransac $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory xcheck scan-check clock-check floorplan-check pin-check overflow-check
+
+# Static drop with the specification's SRAM powers scaled from 900 MHz to
+# 1 GHz, an estimate beside the signed-off drop. The scaled configuration
+# is written under build/ and is never the block's.
+SCALED_CONFIG := build/scaled/prestatyn_ransac_scaled.toml
+
+drop-scaled:
+	$(PYTHON) checks/scaled_sram_power.py --config $(CONFIG) --scale 1.1111111111 --out $(SCALED_CONFIG)
+	$(SIGNOFF) run $(SCALED_CONFIG) --only power,ir --out $(SO_BUILD)/scaled
