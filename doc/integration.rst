@@ -12,7 +12,7 @@ PRESTATYN-RANSAC integration notes
 =========
 
 ``prestatyn_ransac`` is one flat ASAP7 block with a core clock ``clk``
-(1.111 ns), an APB clock ``pclk`` (5 ns), 20 SRAM macros and 12 scan chains.
+(1.000 ns), an APB clock ``pclk`` (5 ns), 20 SRAM macros and 12 scan chains.
 It is a 4:1 strip placed between the feature matcher to the north and the
 sensor-fusion block to the south. The outline was fixed at RTL freeze, as
 derived in section 6 of the PRESTATYN-RANSAC block specification, and it never
@@ -20,14 +20,16 @@ grows: the sign-off limits hold the die area at or below 44,342 um2. The
 block is placed in orientation N, and every coordinate in this document is
 counted from the lower left corner of the die.
 
-Release 2.0 is revision B of the layout. It carries the function of release
-1.2 in the same outline and with the same pins. Every figure comes from the
-run that a table or sentence names, on its final layout after the ECO stage.
-Run r19 is the sign-off run of release 2.0, which builds revision B from an
-empty build folder. Figures of release 1.1 (r08) appear only where the text
-compares the two. The outline and the cells of r19 are given below.
+This document describes release 3.0, the 1 GHz speed grade. It carries the
+function of release 2.1 in the outline of release 2.0 and with its pins, and
+it is built from commit e38c687, which holds its hand-off views. Those views
+come from the final layout of run r28, after the ECO stage, and every figure
+in this document comes from that layout unless a sentence names another run.
+Releases 2.0 and 2.1 time ``clk`` at 1.111 ns and remain the 900 MHz part.
+Section 12 gives what changes for the SoC. The outline and the cells of r28
+are given below.
 
-.. table:: Outline and cells (r19)
+.. table:: Outline and cells (r28)
 
    ===========================  =============================================
    Item                         Value
@@ -35,10 +37,10 @@ compares the two. The outline and the cells of r19 are given below.
    die                          414.72 x 106.92 um (0, 0 to 414.72, 106.92)
    core                         410.40 x 102.60 um (2.16, 2.16 to 412.56, 104.76)
    margin, die edge to core     2.16 um on every side
-   function cells               72,084 placed, 10,482.5 um2
-   spare cells                  686 placed, 87.2 um2 (section 11)
+   function cells               76,787 placed, 10,878.9 um2
+   spare cells                  728 placed, 92.5 um2 (section 11)
    tap cells                    2,730, 79.6 um2
-   utilization of the core      54.4%, macros, tap cells and spare cells included
+   utilization of the core      55.3%, macros, tap cells and spare cells included
    ===========================  =============================================
 
 The hypothesis and correspondence macros sit at both ends of the strip,
@@ -46,11 +48,11 @@ flush with the north and south core edges. The inlier-list macros stand
 against the west core edge behind the hypothesis macros, with their pins
 facing east. The logic fills the middle, from the clock, reset and APB
 crossing logic in the band between the hypothesis macros to the scoring and
-load logic in the east. The placement of the macros in the r19 final DEF,
+load logic in the east. The placement of the macros in the r28 final DEF,
 with the soft placement blockage in front of the hypothesis pin faces, is
-given below.
+given below. It is that of releases 2.0 and 2.1.
 
-.. table:: Macro placement (r19)
+.. table:: Macro placement (r28)
 
    ==========================  ==================  =====  ================  ============================  ===============
    Item                        Master              Count  x (um)            y (um)                        Pins face
@@ -72,7 +74,10 @@ the list and hypothesis macros, 6.48 um inside each correspondence bank)
 carry placement blockages and hold only routing. A placement region keeps
 the clock entry, the test clock mux, the reset synchronizers and the APB
 crossing in the band between the two hypothesis macros (y 48.96 to
-57.936 um).
+57.936 um). A second region keeps the 384 gates that first read the
+correspondence macros' read data in the band between the two bank rows
+(x 286.32 to 412.56 um, y 44.16 to 62.736 um), where every bank's pin
+channel opens, so the north banks' read data does not cross the south row.
 
 The strip in front of the hypothesis pin faces, 8 um wide over the whole
 core height and the band included, is a soft placement blockage. It is
@@ -80,8 +85,8 @@ meant to keep the read mux of the two macros and the hold buffers of their
 shared write data off the pins' escape routes and off the vertical tracks
 that join the two faces, as section 6 of the PRESTATYN-RANSAC block
 specification gives. Because the blockage is soft, the tap and end cells of
-its rows stand in it. In the r19 final DEF, 378 hold buffers and 134 other
-cells also stand at least partly in it.
+its rows stand in it. In the r28 final DEF, 436 hold cells and buffers and
+197 other cells also stand at least partly in it.
 
 2 Pins
 ======
@@ -106,16 +111,18 @@ Every signal pin has a fixed position, set by name in the pin script and
 held by the floorplan check, so that neither a new netlist nor a new
 floorplan moves a pin. Release 1.1 moved every pin of release 1.0 except
 ``clk``, computing the positions from the outline and the macro edges of its
-floorplan. The pins, the pin order and the outline of release 2.0 are those
-of releases 1.1 and 1.2. Each bus runs in bit order, bit 0 at the west or
-south end, with its handshake at the west or south end of the bus, at a
-pitch of 0.384 um (eight tracks). The specification's floorplan section
-gives the reasons for each group's place.
+floorplan. Release 3.0 does not change the pins, the pin order or the
+outline of releases 1.1 to 2.1, and its LEF abstract is byte for byte that
+of release 2.0. Each bus runs in bit order, bit 0 at the west or south end,
+with its handshake at the west or south end of the bus, at a pitch of
+0.384 um (eight tracks). The specification's floorplan section gives the
+reasons for each group's place.
 
 The pin tables below are generated by ``flow/pin_table.py`` from the pin
-shapes of the r19 final DEF, and are replaced whole when it runs again. They
-are the same as those of r08. Positions are the centres of the pin shapes
-along their edge. The exact shape of every bit is in the LEF abstract
+shapes of the r28 final DEF, and are replaced whole when it runs again. They
+are the same as those of releases 1.1 to 2.1, and the pin check passes on
+all 266 pins of r28. Positions are the centres of the pin shapes along
+their edge. The exact shape of every bit is in the LEF abstract
 (section 10).
 
 .. Written by flow/pin_table.py FINAL_DEF --update on this file.
@@ -201,13 +208,13 @@ their extent in y.
 Every port delay in the constraints is a budget for the logic outside the
 block. It is counted from the clock arrival at one reference register: the
 register whose clock arrival, at every corner, lies nearest the mean arrival
-over all registers of that clock. The constraints pick it with a helper of
+over all registers of that clock. The constraints pick it with a procedure of
 the sign-off command (``at_mean_arrival``). It averages the early and late
 arrival at each register clock pin of the clock, leaves out the SRAM macros
 and the clock gates, and takes the mean at each corner. It then names the
 register whose largest deviation from the mean, over the corners, is the
 smallest. Before the clock tree is built it names none, and the budgets
-count from the ideal clock edge. The mean arrivals of r19 are given in
+count from the ideal clock edge. The mean arrivals of r28 are given in
 section 4. The hand-off constraints of section 10 carry every port delay
 with the reference register's arrival at their corner already added.
 
@@ -218,7 +225,8 @@ reference. Every minimum delay is 0 ps, so the outputs change no earlier
 than the clock edge at the reference, and the inputs must not either. Both
 modes use a clock uncertainty of 35 ps for setup and 8 ps for hold.
 
-The budgets of mode ``func`` are given below.
+The budgets of mode ``func`` are given below. They are those of releases
+2.0 and 2.1, in picoseconds.
 
 .. table:: Port budgets, mode func
 
@@ -241,6 +249,36 @@ asynchronous and are bounded to 1,100 ps from the pin to the clear pins of
 their synchronizers, with no removal check, because the synchronizers
 release them. ``clk`` and ``pclk`` are asynchronous to each other, so the
 SoC need not balance them.
+
+Because the budgets did not change with the period, the part of each
+``clk`` port path inside the block is 111 ps shorter than at 1.111 ns. Of
+the 1,000 ps cycle, a path from ``corr_*`` or to ``corr_ready`` has 550 ps
+inside the block, a path from ``pose_ready`` or to ``pose_*`` 500 ps, and a
+path to ``irq`` 450 ps. The APB budgets on ``pclk`` are unaffected. The
+worst slack of each ``clk`` interface is given below. It was measured by
+the port path check (``make port-paths``) on the r28 final layout with the
+parasitics of the flow's own extraction and the constraints of mode
+``func``, derates and uncertainty included.
+
+.. table:: Worst slack of the port paths, mode func (r28, port path check)
+
+   ==========================  =====  ==========  ===========  ==========  ==========  ==========  ==========
+   Ports                       Pins   Budget      Inside the   Setup SS    Hold SS     Setup FF    Hold FF
+                                      (ps)        block (ps)   (ps)        (ps)        (ps)        (ps)
+   ==========================  =====  ==========  ===========  ==========  ==========  ==========  ==========
+   ``corr_last``,              81     450 in      550          +155.2      +79.2       +330.3      +24.2
+   ``corr_data``
+   ``corr_valid``              1      450 in      550          +151.7      +77.0       +324.0      +29.2
+   ``corr_ready``              1      450 out     550          +159.9      +168.9      +311.4      +81.8
+   ``pose_last``,              65     500 out     500          +173.1      +146.1      +326.3      +63.6
+   ``pose_data``
+   ``pose_valid``              1      500 out     500          +180.1      +173.0      +302.9      +80.8
+   ``pose_ready``              1      500 in      500          +103.1      +65.4       +256.6      +25.1
+   ==========================  =====  ==========  ===========  ==========  ==========  ==========  ==========
+
+The worst setup path of the ports runs from ``pose_ready`` into a beat
+register of the pose output. The worst hold slack is that of the
+correspondence inputs at FF.
 
 In mode ``shift`` the tester drives and samples the ports on ``clk``, with a
 period of 10 ns. The budgets of that mode are given below.
@@ -273,70 +311,79 @@ of the PRESTATYN-RANSAC block specification. Each SRAM clock pin hangs on
 that tree through two buffers of its own, aimed 25 ps ahead of its latest
 interface register. The global-route stage aims each SRAM again on the
 global routes by trimming its two buffers between SLVT, LVT and RVT cells of
-one footprint. The ECO stage (``make eco``) then trims any SRAM that is more
-than 8 ps off its aim on the routed parasitics. In r19 it trimmed seven:
-the 256x32 macros of correspondence banks 0, 1 and 4, the 256x64 macro of
-bank 4, both hypothesis macros and inlier list 1. One SRAM stays more than
-8 ps behind its aim at SS, inlier list 0 by 13.0 ps, and its two buffers
-are already SLVT cells. ``pclk`` reaches the APB registers
-through the test clock mux in the west band.
+one footprint. The ECO stage (``make eco``) then trims, in the same way, any
+SRAM that is more than 4 ps off its aim on the routed parasitics, so nothing
+is routed again. In r28 it trimmed six: the 256x32 macros of banks 1, 4, 5
+and 7 and the 256x64 macros of banks 2 and 7. Four SRAMs stay 4.4 to 5.7 ps
+off their aim at SS. These are both macros of bank 0, whose buffers are
+already SLVT cells, the 256x32 macro of bank 1 and the 256x64 macro of
+bank 6, whose buffers are already RVT cells. ``pclk`` reaches the APB
+registers through the test clock mux in the west band.
 
-The ECO stage of r19 also puts two ``BUFx2_ASAP7_75t_R`` buffers in series on
-each of the 48 APB address, data and strobe inputs, 96 buffers in all, and
-routes the 144 nets they touch again. Run r14 missed hold in mode ``shift``
-at FF by up to 10.2 ps on 9 of the APB crossing's command registers, which
-sit in the west band behind the test clock mux. The flow repairs hold in mode
-``func`` only and does not reach these paths. The buffers stand in the rows just above inlier list 1,
-within 14 um of the west core edge (x 2.54 to 15.28 um, y 46.17 to 47.52 um),
-and none of them stands in the strip in front of the hypothesis pin faces.
+The flow repairs hold at FF in both modes from one database, with the kit's
+hold cells (HB1 to HB4) as well as buffers. After the tree is built it
+repairs mode ``func``, then makes one pass with ``test_mode`` at 1 and every
+input timed on ``clk``, which repairs the paths of mode ``shift``, those
+from the APB inputs into the crossing's registers included. The ECO stage
+adds no cell. In r28 the netlist holds 4,171 hold cells and buffers on
+279.5 um2, 2.57% of the function's cell area. Of these, 2,926 are hold cells
+(2,305 HB1, 325 HB2, 193 HB3 and 103 HB4) and 1,245 are buffers. With the
+hand-off views the worst hold slack at FF is +14.2 ps in mode ``func`` and
++13.0 ps in mode ``shift``.
 
 The mean arrival of each clock at its registers is the figure that the SoC's
-tree must balance against. Its value in r19, as the hand-off clock report
+tree must balance against. Its value in r28, as the hand-off clock report
 gives it, is given below. The SRAM clock pins and the clock gates are not
 part of this mean.
 
-.. table:: Mean clock arrival at the registers (r19, hand-off clock report)
+.. table:: Mean clock arrival at the registers (r28, hand-off clock report)
 
    =====  =====  ========  ========  ========
    Clock  Mode   SS (ps)   TT (ps)   FF (ps)
    =====  =====  ========  ========  ========
-   clk    func   237.6     181.7     151.5
-   clk    shift  237.6     181.7     151.5
-   pclk   func   117.0     86.1      69.4
+   clk    func   242.8     185.1     153.9
+   clk    shift  242.9     185.2     154.0
+   pclk   func   121.5     88.9      71.2
    =====  =====  ========  ========  ========
 
-The spread of the port registers about the mean comes from the sign-off
-clocks check of r19. The 314 port registers of ``clk`` lie within 12.3 ps
-of the mean at SS (11.5 ps at TT, 12.4 ps at FF), and the 87 of ``pclk``
-within 3.4 ps. The port
-budgets of section 3 hold as written when the SoC clocks the neighbours'
-interface registers at the block's mean arrival. The SoC's trees must
-therefore reach the ``clk`` and ``pclk`` pins earlier than those registers
-by the figures above. The hand-off constraints carry the mean resolved to
-numbers (section 10).
+The spread of the port registers of ``clk`` and ``pclk`` about the mean is
+measured by the sign-off clocks check of run r29. The port budgets of
+section 3 hold as written when the SoC clocks the neighbours' interface
+registers at the block's mean arrival. The SoC's trees must therefore reach
+the ``clk`` and ``pclk`` pins earlier than those registers by the figures
+above. The hand-off constraints carry the mean resolved to numbers
+(section 10).
+
+Every SRAM clock arrives within the specification's 80 ps of its interface
+registers. The widest window at SS is 26.9 ps, at inlier list 1, and at FF
+31.3 ps, at the 256x32 macro of bank 3, whose clock arrives 6.9 ps after
+its latest interface register there. The figures come from the SRAM clock
+check of the hand-off clock report.
 
 The spread of the whole tree, the 20 SRAM clock pins included, is given
 below against the specification's limits of 350 ps of insertion and 80 ps of
-skew. It comes from the project's clock tree check on the r19 final layout
-with the hand-off parasitics, across 11,552 clock sinks, as the hand-off
-clock report gives it. At SS the earliest sink is the clock pin of
-hypothesis macro 1 and the latest a register of the load unit. At FF both
-are registers, the latest a spare flop. The figures are estimates, because
-the SRAM clock pin load comes from the kit's typical-only abstract views.
+skew. It comes from the project's clock tree check on the r28 final layout
+with the hand-off parasitics, across 11,992 clock sinks, as the hand-off
+clock report gives it. At SS the earliest sink is a register of the
+solver's fetch unit and the latest a register of the pose output. At FF the
+latest sink is the clock pin of the 256x32 macro of bank 3 and the earliest
+a capture register of the hypothesis store. The figures are estimates,
+because the SRAM clock pin load comes from the kit's typical-only abstract
+views.
 
-.. table:: Clock tree of clk with the SRAM pins (r19, tree check, estimate)
+.. table:: Clock tree of clk with the SRAM pins (r28, tree check, estimate)
 
    ======  ================  ==================  =========
    Corner  Latest sink (ps)  Earliest sink (ps)  Skew (ps)
    ======  ================  ==================  =========
-   SS      272.8             244.0               28.8
-   FF      179.4             152.3               27.1
+   SS      291.0             252.8               38.1
+   FF      191.9             156.9               35.1
    ======  ================  ==================  =========
 
-The same check on the r19 final layout with the parasitics of the flow's
-own extraction, as ``make signoff`` runs it after the sign-off command,
-gives 267.7 ps of insertion and 31.0 ps of skew at SS, and 174.8 ps and
-27.1 ps at FF.
+The same check on the r28 final layout with the parasitics of the flow's
+own extraction (``make clock-check``), as ``make signoff`` runs it after the
+sign-off command, gives 289.3 ps of insertion and 39.2 ps of skew at SS, and
+184.2 ps and 30.2 ps at FF.
 
 5 Resets
 ========
@@ -405,47 +452,49 @@ banks (x 51.61 to 286.32 um) do the stacks stand on every other M8 strap of
 each net, as section 8 of the block specification gives. Over the logic
 and over the 256x64 macros of banks 0 and 4 the stacks keep the two middle
 of their six cut rows, so that their M6 and M7 pads take fewer M6 tracks.
-The M8 straps and the M9 pins are those of release 1.2. The SoC must connect every M9 shape
-of each net, because the drop analysis assumes an ideal supply at all of
-them.
+The grid, the M8 straps and the M9 pins are those of releases 2.0 and 2.1.
+The SoC must connect every M9 shape of each net, because the drop analysis
+assumes an ideal supply at all of them.
 
-The specification's static IR drop limit is 3%. The figures below come
-from the sign-off command's drop and power analysis of r19. They are
-estimates, because the SRAM power comes from the kit's abstract views and an
-assumed figure per instance. The block's own drop adds to the SoC's drop up
-to the M9 pins, so where the SoC keeps the 3% for the whole path to the
-cells, its grid may drop at most 0.81% at the block's pins.
+The specification's static IR drop limit is 3%. The drop and the power of
+release 3.0 are measured by the sign-off drop and power checks of run r29,
+the release build of commit e38c687. They are estimates, because the
+SRAM power comes from the kit's abstract views and an assumed figure per
+instance. The block's own drop adds to the SoC's drop up to the M9 pins, so
+where the SoC keeps the 3% for the whole path to the cells, its grid may
+drop at the block's pins only what the block's own drop leaves of the 3%.
 
-.. table:: Drop and power (r19, sign-off ir and power, estimate)
+.. table:: Drop and power (sign-off ir and power of run r29, estimate)
 
    ==========================  ==========================================================
    Figure                      Value
    ==========================  ==========================================================
-   static drop, VSS            2.19% (15.3 mV) at 357.80, 83.52, in the bank 2 256x64 SRAM
-   static drop, VDD            2.15% (15.0 mV) at 326.24, 23.33, in the bank 5 256x64 SRAM
-   power on the workload, TT   112.1 mW, of which 94.0 mW in the SRAMs, glitches left out
+   static drop, VSS            from the sign-off drop check of run r29
+   static drop, VDD            from the sign-off drop check of run r29
+   power on the workload, TT   from the sign-off power check of run r29, glitches left out
    ==========================  ==========================================================
 
 8 Keep-outs and routing layers
 ==============================
 
 The block's signals are routed on M2 to M7, and M8 and M9 carry its supply
-only. The signal wiring per layer of r19, summed over the signal routes of
-its final DEF, is given below. The total is 742,372 um. The router's own
-count at the end of the ECO stage's detailed routing agrees to within 1 um
-on every layer. Before the ECO stage the routed layout held 740,164 um.
+only. The signal wiring per layer of r28, summed over the signal routes of
+its final DEF, is given below. The total is 784,721 um. The router's own
+count at the end of detailed routing agrees to within 1 um on every layer.
+The ECO stage of r28 changed only the threshold voltage of SRAM clock
+buffers, so it routed nothing again.
 
-.. table:: Signal wiring per layer (r19, final DEF)
+.. table:: Signal wiring per layer (r28, final DEF)
 
    =====  ================  ====================================
    Layer  Direction         Signal wire (um)
    =====  ================  ====================================
-   M2     horizontal        89,175
-   M3     vertical          163,580
-   M4     horizontal        152,018
-   M5     vertical          119,521
-   M6     horizontal        157,459
-   M7     vertical          60,620
+   M2     horizontal        99,058
+   M3     vertical          172,815
+   M4     horizontal        164,278
+   M5     vertical          128,876
+   M6     horizontal        157,562
+   M7     vertical          62,132
    =====  ================  ====================================
 
 The 2.16 um margin between the die edge and the core holds no cells, and the
@@ -461,13 +510,13 @@ extraction and timing must cover any wire it routes there.
 ======
 
 Scan replaces every register but the four reset synchronizer flops and forms
-12 chains of 965 to 968 flops (11,603 in all), stitched by placement, from
-``scan_in[i]`` to ``scan_out[i]``. The chains hold the 11,505 flops of the
-function and the 98 spare flops of section 11, which were spliced into the
-shorter chains. The lengths are those of the r19 chain file, traced through
-the netlist (section 10). Because the stitching follows placement, the order
-of the flops changes with every layout, and the netlist and chain file of
-each hand-off give the chains of that layout.
+12 chains of 1,002 to 1,005 flops (12,043 in all), stitched by placement,
+from ``scan_in[i]`` to ``scan_out[i]``. The chains hold the 11,939 flops of
+the function and the 104 spare flops of section 11, which were spliced into
+the shorter chains. The lengths are those of the r28 chain file, traced
+through the netlist (section 10). Because the stitching follows placement,
+the order of the flops changes with every layout, and the netlist and chain
+file of each hand-off give the chains of that layout.
 
 ``test_mode`` must be 0 in functional operation, and ``scan_en`` must be 0
 whenever ``test_mode`` is 0. For test, the tester holds ``test_mode`` at 1
@@ -479,30 +528,29 @@ registers through the bypass and are timed as inputs on ``clk``, and the
 tester holds them static while it shifts and captures. The tester's budgets
 are those of mode ``shift`` in section 3.
 
-In r19 ``scan_en`` reaches its 11,607 loads, the scan-enable pins of the
-11,603 flops and the test enables of the four clock gates, through a
-planned tree of 638 buffers, built after global placement and kept from
-later repair. Every load is eight buffers from the pin. ``test_mode`` has a
+In r28 ``scan_en`` reaches its 12,047 loads, the scan-enable pins of the
+12,043 flops and the test enables of the four clock gates, through a
+planned tree of 623 buffers, built after global placement and kept from
+later repair. Every load is seven buffers from the pin. ``test_mode`` has a
 tree of the same kind. The delays below were measured with OpenROAD on the
-r19 final layout with its hand-off parasitics and the hand-off constraints
+r28 final layout with its hand-off parasitics and the hand-off constraints
 of mode ``shift`` at each corner, with their on-chip variation derates,
 from the pin to the earliest and the latest load.
 
-.. table:: Insertion delay of scan_en (r19, mode shift)
+.. table:: Insertion delay of scan_en (r28, mode shift)
 
    ======  ===================  =================
    Corner  Earliest load (ps)   Latest load (ps)
    ======  ===================  =================
-   SS      326.9                473.4
-   TT      237.5                351.4
-   FF      185.9                280.5
+   SS      296.3                455.2
+   TT      211.7                337.4
+   FF      163.5                270.6
    ======  ===================  =================
 
 The shift constraints time this delay inside the block, so the tester's
 budget for ``scan_en`` is the 2,000 ps of section 3 at the pin. The worst
-slew at a ``scan_en`` load in r19 is 111.3 ps at SS, at the test enable of
-the scoring pipeline's clock gate, against the 320 ps slew limit of
-sign-off.
+slew at a ``scan_en`` load in r28 is 120.3 ps at SS, at the test enable of
+the solver's clock gate, against the 320 ps slew limit of sign-off.
 
 10 Hand-off views
 =================
@@ -550,23 +598,23 @@ early arrival for setup and the late one for hold. A file must therefore be
 read at its own corner only. ``make handoff`` refuses a file that holds any
 Tcl construct, and reads each file at its corner beside the netlist and the
 Liberty files alone, where it must read without a warning. The arrivals of
-the reference registers in the r19 views are given below.
+the reference registers in the r28 views are given below.
 
-.. table:: Reference register arrivals in the hand-off constraints (r19)
+.. table:: Reference register arrivals in the hand-off constraints (r28)
 
    =====  =====  ================  ================  ================
    Clock  Mode   SS early, late    TT early, late    FF early, late
                  (ps)              (ps)              (ps)
    =====  =====  ================  ================  ================
-   clk    func   217.4, 257.8      168.4, 194.9      140.1, 162.9
-   pclk   func   107.6, 126.4      79.1, 93.2        63.9, 74.9
-   clk    shift  219.3, 256.0      167.3, 196.1      141.3, 161.8
+   clk    func   222.7, 263.0      169.9, 200.4      141.8, 166.0
+   pclk   func   111.8, 131.2      81.7, 96.1        65.7, 76.7
+   clk    shift  221.4, 264.4      170.6, 199.8      142.0, 165.9
    =====  =====  ================  ================  ================
 
 The models give the die area of the outline, 414.72 x 106.92 um or
 44,341.862 um2, as the cell area, because the SoC counts the block by its
-footprint. The model writer gives a smaller area of its own (22,548.080 um2
-for r19), which ``make handoff`` replaces with the die area of the final
+footprint. The model writer gives a smaller area of its own (22,949.861 um2
+for r28), which ``make handoff`` replaces with the die area of the final
 layout and then checks against the die area of the final DEF.
 
 The models and the constraints differ at ``rst_n`` and ``presetn``. The
@@ -576,246 +624,212 @@ relation, and they check no removal (section 3). The model writer drops
 these exceptions, because they end at the clear pins. It models the release
 (rising edge) of each reset instead as a synchronous input of its clock,
 with a setup and a hold arc, and gives the assertion (falling edge) no arc.
-The arcs of the SS model of r19 are given below, at the first table entry
+The arcs of the SS model of r28 are given below, at the first table entry
 (no slew at either pin) and over the whole table.
 
-.. table:: Reset arcs of the SS model (r19)
+.. table:: Reset arcs of the SS model (r28)
 
    ===========  =====  =====  ================  =================
    Pin          Clock  Arc    First entry (ps)  Table range (ps)
    ===========  =====  =====  ================  =================
-   ``rst_n``    clk    setup  -27.9             -46.1 to 34.9
-   ``rst_n``    clk    hold   122.6             64.2 to 142.7
-   ``presetn``  pclk   setup  32.6              17.7 to 95.2
-   ``presetn``  pclk   hold   10.1              -46.5 to 26.4
+   ``rst_n``    clk    setup  -36.4             -54.7 to 27.7
+   ``rst_n``    clk    hold   126.2             68.3 to 146.4
+   ``presetn``  pclk   setup  61.2              45.7 to 123.7
+   ``presetn``  pclk   hold   -8.0              -64.6 to 9.1
    ===========  =====  =====  ================  =================
 
 The delay of each reset inside the block was measured with OpenROAD on the
-r19 final layout with its hand-off parasitics and the hand-off constraints
+r28 final layout with its hand-off parasitics and the hand-off constraints
 of mode ``func`` at SS, to the clear pins of both synchronizer flops. The
-release of ``rst_n`` reaches them after at most 211.5 ps and the assertion
-after 221.7 ps. For ``presetn`` the figures are 182.2 ps and 200.7 ps, which
-leaves at least 878.3 ps of slack against the 1,100 ps bound. The models therefore err on the safe side. They ask the SoC
-for a release that is synchronous to the block's clock, with setup and
-removal margins the block does not need, and they leave out only the bound
-that the block meets by itself. An SoC that releases the resets
+release of ``rst_n`` reaches them after at most 196.2 ps and the assertion
+after 223.7 ps. For ``presetn`` the figures are 208.4 ps and 223.2 ps, which
+leaves at least 876.3 ps of slack against the 1,100 ps bound. The models
+therefore err on the safe side. They ask the SoC for a release that is
+synchronous to the block's clock, with setup and removal margins the block
+does not need, and they leave out only the bound that the block meets by
+itself. An SoC that releases the resets
 asynchronously should set a false path from its reset sources to these
 pins, as the constraints do, and the synchronizers then release the resets
 on the second edge of their clocks.
 
-The LEF abstract and the three Liberty models are also kept in the
-repository under ``views/``. The sign-off configuration holds them equal to
-the views that ``make handoff`` rebuilds, so a layout change that alters
-them fails sign-off until they are committed again.
+The LEF abstract and the three Liberty models of release 3.0 are also kept
+in the repository under ``views/3.0/``. The sign-off configuration holds
+them equal to the views that ``make handoff`` rebuilds, so a layout change
+that alters them fails sign-off until they are committed again.
 
 11 Spare cells
 ==============
 
 The layout carries spare cells for a metal-only change, in groups of 14
 placed after global placement in proportion to the logic around them, with
-none in the box kept out around the solver's sequence ROM, which in r19
-spans x 199.1 to 264.5 um and y 39.1 to 104.76 um. Every gate input of a
-group is tied to the group's own TIELO and every output is left open, and
-the gates, the tie cells and the tie nets are marked don't-touch, so a
-change must clear that flag before it takes a spare. The spare flops are SDFHx1 with D tied low, clocked on
-``clk`` and with their scan enable on ``scan_en``, and they sit in the scan
-chains (section 9).
+none in the box kept out around the solver's sequence ROM, which in r28
+spans x 202.1 to 266.2 um and y 41.5 to 104.76 um. Every gate input of a
+group is tied to the group's own TIELO and every gate output is left open,
+and the gates, the tie cells and the tie nets are marked don't-touch, so a
+change must clear that flag before it takes a spare. The spare flops are
+SDFHx1 with D tied low, clocked on ``clk`` and with their scan enable on
+``scan_en``, and they sit in the scan chains (section 9). The plan gives
+about 1% of the logic cells, so the number of groups follows the cell count.
+In r28 none of the 728 spare cells is taken.
 
 The library has no 2:1 mux, so an AO22 with one of the group's inverters on
 the select stands in for one. Section 11.1 of the PRESTATYN-RANSAC block
 specification gives the reasons for the plan. The SoC's netlist checks will
 find the open outputs of the spare cells, which are intended. The tables
 below are generated by ``flow/spare_table.py`` from the spare report of the
-r19 layout and, for the cells that release 2.1 takes (section 13), from the
-ECO stage's report of run r22, and are replaced whole when it runs again. Every spare instance
-is named ``spare_g<group>_<type>_<n>``, with the group in two digits.
+r28 layout, and are replaced whole when it runs again. The place of every
+group in the report agrees with its fixed cells in the r28 final DEF. Every
+spare instance is named ``spare_g<group>_<type>_<n>``, with the group in two
+digits.
 
-.. Written by flow/spare_table.py SPARES_REPORT --taken ECO_REPORT --update on this file.
+.. Written by flow/spare_table.py SPARES_REPORT --update on this file.
 
 .. spare tables begin
 
-The layout holds 686 spare cells in 49 groups. Their types, masters and totals
+The layout holds 728 spare cells in 52 groups. Their types, masters and totals
 are given below.
 
 .. table:: Spare cells by type
 
-   =====  ===================  =========  =====  ============  ====
-   Type   Master               Per group  Total  Taken in 2.1  Left
-   =====  ===================  =========  =====  ============  ====
-   tielo  TIELOx1_ASAP7_75t_L          1     49             0    49
-   inv    INVx1_ASAP7_75t_R            2     98             7    91
-   buf    BUFx2_ASAP7_75t_R            2     98             0    98
-   nand2  NAND2x1_ASAP7_75t_R          2     98             0    98
-   nor2   NOR2x1_ASAP7_75t_R           2     98             8    90
-   aoi22  AOI22x1_ASAP7_75t_R          1     49             0    49
-   oai22  OAI22x1_ASAP7_75t_R          1     49             2    47
-   ao22   AO22x1_ASAP7_75t_R           1     49             3    46
-   sdfh   SDFHx1_ASAP7_75t_R           2     98             3    95
-   all                                14    686            23   663
-   =====  ===================  =========  =====  ============  ====
+   =====  ===================  =========  =====
+   Type   Master               Per group  Total
+   =====  ===================  =========  =====
+   tielo  TIELOx1_ASAP7_75t_L          1     52
+   inv    INVx1_ASAP7_75t_R            2    104
+   buf    BUFx2_ASAP7_75t_R            2    104
+   nand2  NAND2x1_ASAP7_75t_R          2    104
+   nor2   NOR2x1_ASAP7_75t_R           2    104
+   aoi22  AOI22x1_ASAP7_75t_R          1     52
+   oai22  OAI22x1_ASAP7_75t_R          1     52
+   ao22   AO22x1_ASAP7_75t_R           1     52
+   sdfh   SDFHx1_ASAP7_75t_R           2    104
+   all                                14    728
+   =====  ===================  =========  =====
 
 Each group is given below by its index, which names its cells, and by the
 centre of its two rows.
 
-The column Taken names the cells of each group that release 2.1 uses.
-
 .. table:: Spare cell groups
 
-   =====  =======  ======  =====  ===  ===  =====  ====  =====  =====  ====  ====  ======================================================
-   Group  x (um)   y (um)  tielo  inv  buf  nand2  nor2  aoi22  oai22  ao22  sdfh  Taken
-   =====  =======  ======  =====  ===  ===  =====  ====  =====  =====  ====  ====  ======================================================
-       1   69.309  92.610      1    2    2      2     2      1      1     1     2  none
-       2   69.795  73.980      1    2    2      2     2      1      1     1     2  ao22_0 inv_0 nor2_0 nor2_1 oai22_0
-       3   71.307  54.540      1    2    2      2     2      1      1     1     2  ao22_0 inv_0 inv_1 nor2_0 nor2_1 oai22_0 sdfh_0 sdfh_1
-       4   74.061  31.320      1    2    2      2     2      1      1     1     2  nor2_0
-       5   88.425  90.180      1    2    2      2     2      1      1     1     2  none
-       6   89.613  33.480      1    2    2      2     2      1      1     1     2  none
-       7   89.883  52.650      1    2    2      2     2      1      1     1     2  ao22_0 inv_0 inv_1 nor2_0 nor2_1
-       8   90.855  73.710      1    2    2      2     2      1      1     1     2  inv_0 nor2_0 sdfh_0
-       9   91.125  13.770      1    2    2      2     2      1      1     1     2  none
-      10  109.539  12.960      1    2    2      2     2      1      1     1     2  none
-      11  109.863  32.940      1    2    2      2     2      1      1     1     2  none
-      12  109.971  74.250      1    2    2      2     2      1      1     1     2  none
-      13  110.187  89.640      1    2    2      2     2      1      1     1     2  none
-      14  110.457  53.460      1    2    2      2     2      1      1     1     2  none
-      15  130.221  12.690      1    2    2      2     2      1      1     1     2  none
-      16  130.221  91.800      1    2    2      2     2      1      1     1     2  none
-      17  130.221  73.710      1    2    2      2     2      1      1     1     2  none
-      18  130.221  32.940      1    2    2      2     2      1      1     1     2  none
-      19  130.221  59.130      1    2    2      2     2      1      1     1     2  none
-      20  130.761  49.140      1    2    2      2     2      1      1     1     2  none
-      21  146.205  13.230      1    2    2      2     2      1      1     1     2  none
-      22  147.501  73.170      1    2    2      2     2      1      1     1     2  inv_0
-      23  148.797  32.940      1    2    2      2     2      1      1     1     2  none
-      24  149.013  48.600      1    2    2      2     2      1      1     1     2  none
-      25  149.661  58.590      1    2    2      2     2      1      1     1     2  none
-      26  166.887  68.310      1    2    2      2     2      1      1     1     2  none
-      27  167.535  32.940      1    2    2      2     2      1      1     1     2  none
-      28  167.805  48.600      1    2    2      2     2      1      1     1     2  none
-      29  167.805  58.860      1    2    2      2     2      1      1     1     2  none
-      30  168.453  78.300      1    2    2      2     2      1      1     1     2  none
-      31  169.047  89.100      1    2    2      2     2      1      1     1     2  none
-      32  169.479  99.360      1    2    2      2     2      1      1     1     2  none
-      33  170.559  16.200      1    2    2      2     2      1      1     1     2  none
-      34  184.437  72.360      1    2    2      2     2      1      1     1     2  none
-      35  184.761  95.850      1    2    2      2     2      1      1     1     2  none
-      36  186.327  52.650      1    2    2      2     2      1      1     1     2  none
-      37  188.811  34.290      1    2    2      2     2      1      1     1     2  none
-      38  190.755  14.850      1    2    2      2     2      1      1     1     2  none
-      39  206.847  12.690      1    2    2      2     2      1      1     1     2  none
-      40  207.225  31.590      1    2    2      2     2      1      1     1     2  none
-      41  224.073  14.580      1    2    2      2     2      1      1     1     2  none
-      42  226.611  31.050      1    2    2      2     2      1      1     1     2  none
-      43  244.269  30.240      1    2    2      2     2      1      1     1     2  none
-      44  246.105  15.120      1    2    2      2     2      1      1     1     2  none
-      45  263.115  28.080      1    2    2      2     2      1      1     1     2  none
-      46  265.383  13.770      1    2    2      2     2      1      1     1     2  none
-      47  271.593  95.850      1    2    2      2     2      1      1     1     2  none
-      48  280.179  93.960      1    2    2      2     2      1      1     1     2  none
-      49  306.153  52.920      1    2    2      2     2      1      1     1     2  none
-   =====  =======  ======  =====  ===  ===  =====  ====  =====  =====  ====  ====  ======================================================
+   =====  =======  ======  =====  ===  ===  =====  ====  =====  =====  ====  ====
+   Group  x (um)   y (um)  tielo  inv  buf  nand2  nor2  aoi22  oai22  ao22  sdfh
+   =====  =======  ======  =====  ===  ===  =====  ====  =====  =====  ====  ====
+       1    8.883  52.920      1    2    2      2     2      1      1     1     2
+       2   69.903  74.250      1    2    2      2     2      1      1     1     2
+       3   70.821  91.530      1    2    2      2     2      1      1     1     2
+       4   71.091  53.460      1    2    2      2     2      1      1     1     2
+       5   71.361  32.400      1    2    2      2     2      1      1     1     2
+       6   87.885  89.100      1    2    2      2     2      1      1     1     2
+       7   89.721  48.060      1    2    2      2     2      1      1     1     2
+       8   89.775  58.590      1    2    2      2     2      1      1     1     2
+       9   89.937  32.940      1    2    2      2     2      1      1     1     2
+      10   90.963  73.980      1    2    2      2     2      1      1     1     2
+      11   91.449  13.770      1    2    2      2     2      1      1     1     2
+      12  109.755  12.420      1    2    2      2     2      1      1     1     2
+      13  109.809  74.250      1    2    2      2     2      1      1     1     2
+      14  110.079  54.270      1    2    2      2     2      1      1     1     2
+      15  110.133  31.860      1    2    2      2     2      1      1     1     2
+      16  110.187  88.290      1    2    2      2     2      1      1     1     2
+      17  130.221  17.280      1    2    2      2     2      1      1     1     2
+      18  130.221  48.600      1    2    2      2     2      1      1     1     2
+      19  130.221  73.710      1    2    2      2     2      1      1     1     2
+      20  130.221  28.080      1    2    2      2     2      1      1     1     2
+      21  130.221  38.070      1    2    2      2     2      1      1     1     2
+      22  130.221   7.560      1    2    2      2     2      1      1     1     2
+      23  130.221  94.230      1    2    2      2     2      1      1     1     2
+      24  130.221  59.130      1    2    2      2     2      1      1     1     2
+      25  146.529  12.690      1    2    2      2     2      1      1     1     2
+      26  146.745  73.440      1    2    2      2     2      1      1     1     2
+      27  148.473  28.080      1    2    2      2     2      1      1     1     2
+      28  148.797  92.880      1    2    2      2     2      1      1     1     2
+      29  149.013  58.050      1    2    2      2     2      1      1     1     2
+      30  149.769  48.060      1    2    2      2     2      1      1     1     2
+      31  149.931  38.340      1    2    2      2     2      1      1     1     2
+      32  168.561  54.270      1    2    2      2     2      1      1     1     2
+      33  168.723  34.020      1    2    2      2     2      1      1     1     2
+      34  170.073  17.550      1    2    2      2     2      1      1     1     2
+      35  170.451  72.360      1    2    2      2     2      1      1     1     2
+      36  170.721  92.340      1    2    2      2     2      1      1     1     2
+      37  184.113  95.040      1    2    2      2     2      1      1     1     2
+      38  186.867  73.170      1    2    2      2     2      1      1     1     2
+      39  187.623  53.190      1    2    2      2     2      1      1     1     2
+      40  189.459  33.210      1    2    2      2     2      1      1     1     2
+      41  191.133  14.040      1    2    2      2     2      1      1     1     2
+      42  206.145  32.670      1    2    2      2     2      1      1     1     2
+      43  206.307  13.230      1    2    2      2     2      1      1     1     2
+      44  225.531  14.310      1    2    2      2     2      1      1     1     2
+      45  226.611  31.590      1    2    2      2     2      1      1     1     2
+      46  246.861  31.320      1    2    2      2     2      1      1     1     2
+      47  247.617  15.390      1    2    2      2     2      1      1     1     2
+      48  261.225  36.450      1    2    2      2     2      1      1     1     2
+      49  271.323  50.220      1    2    2      2     2      1      1     1     2
+      50  272.457  95.310      1    2    2      2     2      1      1     1     2
+      51  280.395  95.310      1    2    2      2     2      1      1     1     2
+      52  280.719  53.460      1    2    2      2     2      1      1     1     2
+   =====  =======  ======  =====  ===  ===  =====  ====  =====  =====  ====  ====
 
 .. spare tables end
 
-12 Release 2.0
+12 Release 3.0
 ==============
 
-Release 2.0 is the layout of revision B, built from the sources that hold
-the function of release 1.2, the pose-failed interrupt included. Release
-1.2 was made by an ECO on the routed 1.1 layout, whose machinery is retired,
-and it remains buildable from the checkout of commit 3fc359e. What
-integration receives new with release 2.0 is given below, from the views of
-run r19 against those of release 1.2.
+Release 3.0 is a new layout of the block at 1 GHz, with ``clk`` at
+1.000 ns in mode ``func``. It carries the function of release 2.1 in the
+outline of release 2.0. Release 2.0 ran ``clk`` at 1.111 ns, and release
+2.1 added the refine-stopped interrupt to its layout as a metal-only change.
+What integration receives new with release 3.0 is given below, from the
+views of run r28 against those of release 2.1.
 
-.. table:: Release 2.0 against 1.2
+.. table:: Release 3.0 against 2.1
 
    ===================================  ====================================================================
    View                                 Change
    ===================================  ====================================================================
-   netlist, GDS                         a new placement and routing of the same function, with the
-                                        inlier-list macros at the west core edge and the spare cells
+   netlist, GDS                         a new placement and routing at 1 GHz, with the kit's hold cells
+                                        and 728 spare cells, none of them taken
    SPEF                                 extracted again from the new layout
-   Liberty models                       every arc measured again on the new layout (section 10)
-   plain constraints                    the same budgets, with the reference registers' arrivals of r19
+   Liberty models                       ``clk`` at 1.000 ns, every arc measured again on the new layout
                                         (section 10)
-   scan chains                          new order and lengths, spare flops included (section 9)
-   spare cells                          new, with the table of groups in section 11
-   LEF abstract                         none, equal to release 1.2 in its size, every pin and every
-                                        obstruction
-   ===================================  ====================================================================
-
-The LEF abstract does not change although the macros moved, because it
-closes M1 to M7 over the whole die and shows only the straps on M8. The
-pins, the pin order, the outline, the port budgets, the clocks with their
-periods and entry points, and the resets are unchanged. The APB behaviour is
-that of release 1.2, whose pose-failed interrupt (IRQ_STATUS[1] and
-IRQ_ENABLE[1], VERSION 0x000101) section 4 of the interface specification
-gives. The mean clock arrivals move with the new clock tree (section 4). At
-SS the mean of ``clk`` is 2.0 ps later and that of ``pclk`` 32.0 ps earlier
-than in release 1.1 (r08), so the SoC must balance its trees against those
-of r19. A SoC that placed and routed the 1.1 or 1.2 abstract keeps its
-floorplan and routing unchanged, and takes the 2.0 netlist, models,
-constraints, parasitics, chain file and GDS.
-
-13 Release 2.1
-==============
-
-Release 2.1 is a metal-only change on the release 2.0 layout. It adds the
-refine-stopped interrupt: IRQ_STATUS[2] is set when a pose is sent with
-``refine_stopped`` in its status word, IRQ_ENABLE[2] lets it drive ``irq``,
-and VERSION reads 0x00010220. Section 4.3 of the interface specification
-gives the cycles in which a pose sets bits 0 to 2 and which clear cycle the
-set wins over. Software must write reserved bits as 0 and may enable bit 2
-only when VERSION[31:8] is 0x000102 or more. A release 2.0 driver that
-writes 0xFFFFFFFF to IRQ_ENABLE would otherwise see ``irq`` held at 1 after
-the first pose with ``refine_stopped`` until it clears bit 2. Every other
-register, the pins and all port budgets are those of release 2.0.
-
-The base layers are those of release 2.0: every cell, fill included, in its
-place, with its master. The change takes 23 spare cells (section 11) and
-connects them in the metal layers, and only the 45 nets whose pins changed
-are routed again. The masks that differ from release 2.0, from a
-layer-by-layer comparison of the two GDS files of run r22, are given below.
-
-.. table:: Masks of release 2.1 against 2.0 (r22)
-
-   =====================================  ===================================================
-   Layers                                 Release 2.1
-   =====================================  ===================================================
-   wells, diffusion, gate, V0, M1         unchanged (M1 holds 20 more shapes, the lower
-                                          enclosures of new V1 cuts, each inside a cell pin,
-                                          and its merged geometry is that of 2.0)
-   V1, M2, V2, M3, V3, M4, V4, M5, V5,    changed, between x 42.3 and 149.1 um and y 31.1
-   M6, V6, M7                             and 81.0 um
-   V7, M8, V8, M9, pins and labels        unchanged
-   =====================================  ===================================================
-
-What integration receives new with release 2.1 is given below, from the
-views of run r22, which builds both releases and whose 2.0 layout is byte
-for byte that of r19.
-
-.. table:: Release 2.1 against 2.0
-
-   ===================================  ====================================================================
-   View                                 Change
-   ===================================  ====================================================================
-   netlist, GDS                         23 spare cells connected, 45 nets routed again; no cell added,
-                                        removed, moved or resized
-   SPEF                                 extracted again; 682 um more wire (743,054 um)
-   Liberty models                       measured again; most values move by less than 0.5 ps, none by
-                                        more than 6 ps
-   plain constraints                    the same budgets and reference registers
-   scan chains                          unchanged, the same order and lengths (965 to 968 flops)
-   spare cells                          23 taken, 663 left, marked in the tables of section 11
+   plain constraints                    ``clk`` at 1.000 ns, the same budgets in picoseconds, with the
+                                        reference registers' arrivals of r28 (section 10)
+   scan chains                          new order and lengths, 1,002 to 1,005 flops (section 9)
+   spare cells                          728 in 52 groups, all free (section 11)
    LEF abstract                         none, byte for byte that of release 2.0
    ===================================  ====================================================================
 
-The change reads the status bit of the sent beat from the net of
-``pose_data[52]``, after its output buffer, so the load that the SoC puts on
-that output also loads the event logic. The output leaves 3.2 ps later at
-SS than in release 2.0, and no other output moves by more than 1 ps. The
-three spare flops that the change takes stay in their scan chains,
-clocked as before, so the chain file and the test program of release 2.0
-hold. A SoC that integrated release 2.0 keeps its floorplan and routing,
-and takes the 2.1 netlist, models, parasitics and GDS, whose base layers
-are those it has.
+The pins, the pin order and the outline do not change, so a SoC that placed
+and routed the abstract of release 2.0 or 2.1 keeps its floorplan and
+routing. It takes the netlist, the models, the constraints, the parasitics,
+the chain file and the GDS of release 3.0. The clocks enter at the same
+pins, ``pclk`` keeps its 5 ns period and the resets are unchanged. The mean
+clock arrivals move with the new tree, so the SoC must balance its trees
+against those of section 4.
+
+The port budgets stay in picoseconds, so the part of each ``clk`` port path
+inside the block is 111 ps shorter than at 900 MHz, and the SoC's share of
+each path does not change. Section 3 gives the measured slack of every
+``clk`` interface. The worst is +103.1 ps of setup at SS on ``pose_ready``
+and +24.2 ps of hold at FF on the correspondence inputs.
+
+The dynamic power of the logic rises by about 11% with the clock. The
+measured power on the workload is that of the sign-off power check of run
+r29, and the static drop that of its sign-off drop check (section 7). Both
+rest on the kit's abstract SRAM views and are estimates.
+
+Hold is repaired by the flow in both modes, and the netlist holds the kit's
+hold cells ``HB1xp67_ASAP7_75t_R`` to ``HB4xp67_ASAP7_75t_R`` (and
+``HB1xp67_ASAP7_75t_SL``) beside buffers (section 4). They are standard
+cells of the kit's libraries, which the SoC's netlist, timing and physical
+views must include. The two fixed buffers that the ECO stage of release
+2.0 put on each of the 48 APB address, data and strobe inputs are gone.
+
+The refine-stopped interrupt has been part of the function since release
+2.1.
+IRQ_STATUS[2] is set when a pose is sent with ``refine_stopped`` in its
+status word, and IRQ_ENABLE[2] lets it drive ``irq``. VERSION reads
+0x00010220, as in release 2.1, because the function is that of release 2.1.
+Section 4.3 of the PRESTATYN-RANSAC interface specification gives the cycles
+in which a pose sets bits 0 to 2. Software must write reserved bits as 0
+and may enable bit 2 only when VERSION[31:8] is 0x000102 or more. The APB
+behaviour, the register map and every other register are those of release
+2.1.

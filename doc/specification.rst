@@ -723,7 +723,8 @@ with the chains kept within two flops of each other, and the flops are left
 free for the clock tree builder. Every spare instance is named
 ``spare_g<group>_<type>_<n>``, and every cell figure counts the spares apart
 from the function's cells. The integration notes list each group. Release
-3.0 keeps this plan, and all 686 spares are free again in it.
+3.0 keeps this plan. Its larger netlist gives 52 groups and 728 spares
+(686 in release 2.0), and every one of them is free.
 
 11.2 Repair margins
 -------------------
