@@ -139,6 +139,27 @@ the run did not reach.
    |     |         |         | 2.1 on the r22 |            |     |            |              |          |                |
    |     |         |         | build: PASS    |            |     |            |              |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r24 | 821c5d2 | 32      | placement at   | +47.2      | 0   | -          | -            | -        | 63,781 cells   |
+   |     |         |         | 1 GHz, folded  | (ideal     |     |            |              |          | synthesized    |
+   |     |         |         | RTL            | clocks)    |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r25 | 7162f18 | 32      | final layout,  | +66.5 flow | 0   | +6.8       | 0 to 2       | 0        | 73,759 to      |
+   |     | to      |         | four trials;   | (B), +74.1 |     | (shift FF, | edges        | (router) | 76,818 cells   |
+   |     | 449aaab |         | slack and      | sign-off   |     | B)         |              |          | placed         |
+   |     |         |         | electrical of  | (B)        |     |            |              |          |                |
+   |     |         |         | B              |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r26 | 98130ff | 32      | full sign-off: | +70.6      | 0   | +5.1 (FF,  | 0            | 0        | 11,059 um2     |
+   |     |         |         | 25 pass, 5     |            |     | both)      |              |          | cells, 3.44%   |
+   |     |         |         | fail           |            |     |            |              |          | hold buffers   |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r27 | 22ccb36 | 32      | stopped in its | -          | -   | -          | -            | -        | -              |
+   |     |         |         | layout         |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r28 | a0b0c67 | 32      | final layout,  | +80.3 flow | -   | -          | 0            | 0        | 2.57% hold     |
+   |     |         |         | views, hold    |            |     |            |              | (router) | cells          |
+   |     |         |         | cells          |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
 The sign-off figures of releases 2.0 and 2.1 (r22) are recorded in
 ``signoff.csv`` beside this table, written by the sign-off command's
