@@ -346,8 +346,8 @@ part of this mean.
    pclk   func   121.5     88.9      71.2
    =====  =====  ========  ========  ========
 
-The spread of the port registers of ``clk`` and ``pclk`` about the mean is
-measured by the sign-off clocks check of run r29. The port budgets of
+The port registers of ``clk`` lie within 24.6 ps of the mean arrival at
+their worst, as the sign-off clocks check of run r29 measured. The port budgets of
 section 3 hold as written when the SoC clocks the neighbours' interface
 registers at the block's mean arrival. The SoC's trees must therefore reach
 the ``clk`` and ``pclk`` pins earlier than those registers by the figures
@@ -462,16 +462,17 @@ the release build of commit e38c687. They are estimates, because the
 SRAM power comes from the kit's abstract views and an assumed figure per
 instance. The block's own drop adds to the SoC's drop up to the M9 pins, so
 where the SoC keeps the 3% for the whole path to the cells, its grid may
-drop at the block's pins only what the block's own drop leaves of the 3%.
+drop at the block's pins only what the block's own drop leaves of the 3%,
+0.70% with the figures below.
 
 .. table:: Drop and power (sign-off ir and power of run r29, estimate)
 
    ==========================  ==========================================================
    Figure                      Value
    ==========================  ==========================================================
-   static drop, VSS            from the sign-off drop check of run r29
-   static drop, VDD            from the sign-off drop check of run r29
-   power on the workload, TT   from the sign-off power check of run r29, glitches left out
+   static drop, VSS            2.30% (16.1 mV) at 357.80, 83.52, in the bank 2 256x64 SRAM
+   static drop, VDD            2.26% (15.8 mV) at 326.24, 23.33, in the bank 5 256x64 SRAM
+   power on the workload, TT   120.4 mW, of which 99.4 mW in the SRAMs, glitches left out
    ==========================  ==========================================================
 
 8 Keep-outs and routing layers
@@ -811,10 +812,13 @@ each path does not change. Section 3 gives the measured slack of every
 ``clk`` interface. The worst is +103.1 ps of setup at SS on ``pose_ready``
 and +24.2 ps of hold at FF on the correspondence inputs.
 
-The dynamic power of the logic rises by about 11% with the clock. The
-measured power on the workload is that of the sign-off power check of run
-r29, and the static drop that of its sign-off drop check (section 7). Both
-rest on the kit's abstract SRAM views and are estimates.
+The dynamic power of the logic rises by about 11% with the clock. On the
+workload the block draws 120.4 mW at TT (112.1 mW in release 2.1), and its
+worst static drop is 2.30% (2.19% in release 2.1), from the sign-off power
+and drop checks of run r29 (section 7). With the specification's SRAM
+powers scaled by 1,000/900 for the faster clock, the same checks give
+125.1 mW and 2.42% (``make drop-scaled`` on run r28's identical layout).
+All of these rest on the kit's abstract SRAM views and are estimates.
 
 Hold is repaired by the flow in both modes, and the netlist holds the kit's
 hold cells ``HB1xp67_ASAP7_75t_R`` to ``HB4xp67_ASAP7_75t_R`` (and
