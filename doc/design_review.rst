@@ -224,32 +224,31 @@ finding with its fix and its cover in runs r21 and r22.
 
 The plan of release 3.0, the 1 GHz speed grade, was reviewed as well. The
 table gives each finding with its fix and the test or run that covers it.
-No run of release 3.0 has been made yet, so the cover names each check
-without a result.
+The covers give the runs of release 3.0 that close each finding.
 
 .. table:: Review findings of release 3.0
 
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
    | No.  | Failing case                             | Severity | Fix                                  | Cover                          |
    +======+==========================================+==========+======================================+================================+
-   | R22  | The register-to-register budget and the  | medium   | The budget is about 810 ps           | Run r24, the first placed run  |
-   |      | slack screen are set for 0 ps, not for   |          | (specification section 13.1). Every  | at 1 GHz, with its endpoint    |
-   |      | the +20 ps aim. With 850 ps of logic and |          | path under 131 ps of slack in the    | list by unit, depth and wire;  |
-   |      | wire a path at SS arrives at (55 + 850)  |          | 2.0 sign-off is screened, and paths  | placed timing within 5% of the |
-   |      | x 1.05 = 950 ps, and with 20 ps of setup |          | into SRAM inputs with the SRAM       | period before the RTL freeze   |
-   |      | and 10 ps of clock derate it needs 980   |          | clock's lead added. The first placed | of 3.0; sign-off goal of at    |
-   |      | ps against the 965 ps available. It      |          | run lists every endpoint below +20   | least +20 ps setup slack.      |
-   |      | misses by 15 ps, 35 ps short of the aim. |          | ps plus the measured loss.           |                                |
-   |      | A path at +125 ps in the 2.0 sign-off    |          |                                      |                                |
-   |      | ends at +14 ps at 1.000 ns, is on no     |          |                                      |                                |
+   | R22  | The register-to-register budget and the  | medium   | The budget is about 810 ps           | Run r24 listed 180 endpoints   |
+   |      | slack screen are set for 0 ps, not for   |          | (specification section 13.1). Every  | under +35 ps on the 2.0 layout |
+   |      | the +20 ps aim. With 850 ps of logic and |          | path under 131 ps of slack in the    | timed at 1.000 ns, by unit,    |
+   |      | wire a path at SS arrives at (55 + 850)  |          | 2.0 sign-off is screened, and paths  | depth and wire, and decided    |
+   |      | x 1.05 = 950 ps, and with 20 ps of setup |          | into SRAM inputs with the SRAM       | the FMA and scoring changes.   |
+   |      | and 10 ps of clock derate it needs 980   |          | clock's lead added. The first placed | Placed slack was +52.4 ps      |
+   |      | ps against the 965 ps available. It      |          | run lists every endpoint below +20   | (r25) and +20.9 ps (r26)       |
+   |      | misses by 15 ps, 35 ps short of the aim. |          | ps plus the measured loss.           | before the freeze. The         |
+   |      | A path at +125 ps in the 2.0 sign-off    |          |                                      | sign-off goal of +20 ps holds  |
+   |      | ends at +14 ps at 1.000 ns, is on no     |          |                                      | at +86.4 ps (r29).             |
    |      | list of paths under 111 ps, and misses   |          |                                      |                                |
    |      | the aim too.                             |          |                                      |                                |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
-   | R23  | It is not said which strip is kept. Read | low      | Both strips are named: the 8 um      | Floorplan check in continuous  |
-   |      | as an 8 um via-free strip at every       |          | cell-free strip in front of the      | integration and in the         |
-   |      | macro, the 8 um strip would take up to   |          | hypothesis pin faces, and the 2 um   | sign-off build; static drop    |
-   |      | 16 um of strap via stacks from the east  |          | via-free strips in front of every    | against release 2.1 in the run |
-   |      | banks' shared pin channels, where 32 of  |          | macro pin face, as released in 2.0.  | record.                        |
+   | R23  | It is not said which strip is kept. Read | low      | Both strips are named: the 8 um      | The floorplan check passes in  |
+   |      | as an 8 um via-free strip at every       |          | cell-free strip in front of the      | continuous integration and in  |
+   |      | macro, the 8 um strip would take up to   |          | hypothesis pin faces, and the 2 um   | run r29. The static drop is    |
+   |      | 16 um of strap via stacks from the east  |          | via-free strips in front of every    | 2.30% in run r29 against 2.19% |
+   |      | banks' shared pin channels, where 32 of  |          | macro pin face, as released in 2.0.  | in release 2.1.                |
    |      | the 43 mW of SRAM power is drawn.        |          |                                      |                                |
    +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
    | R24  | A bound on the solver's cycles per       | low (no  | Section 5 of the specification       | None needed at NUM_HYP 32; the |

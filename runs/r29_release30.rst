@@ -53,7 +53,7 @@ command's, the clock figures those of the hand-off clock report, and power and d
    setup, func, SS                      +95.3 ps              +86.4 ps
    hold, func, FF                       +13.6 ps              +14.3 ps
    hold, shift, FF                      +13.6 ps              +13.0 ps
-   insertion delay, SS                  272.8 ps              291.0 ps
+   insertion delay, SS                  273.1 ps              291.0 ps
    skew, SRAM pins included, SS         28.8 ps               38.1 ps
    worst SRAM window, SS                25.4 ps               26.9 ps
    hold buffers, share of cell area     2.11% (2,699)         2.57% (4,171)
