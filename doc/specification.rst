@@ -569,12 +569,13 @@ few picoseconds of the routed lead, although the arrivals themselves read
 about 40 ps slow. For each SRAM the global-route stage compares the lead at
 SS with its target, trims the two clock buffers between SLVT, LVT and RVT,
 which share one footprint, and moves the far buffer to a later tree net only
-where the trim cannot reach. A target is never more than 55 ps ahead of the
-latest register of the tree, so that the SRAM pins cannot set the skew of
-the whole tree. The ECO stage then measures every SRAM on the extracted
-routed parasitics at SS and FF and trims, again by buffer Vt only, a macro
-that is more than 8 ps off its target, as long as 10 ps of hold into the
-SRAM remain. Both stages log every macro before and after.
+where the trim cannot reach. A target is never more than 35 ps ahead of the
+latest register of the tree (55 ps up to release 2.1), so that the SRAM
+pins keep the skew within the 40 ps aim of release 3.0. The ECO stage then
+measures every SRAM on the extracted routed parasitics at SS and FF and
+trims, again by buffer Vt only, a macro that is more than 4 ps off its
+target (8 ps up to release 2.1), as long as 10 ps of hold into the SRAM
+remain. Both stages log every macro before and after.
 
 8 Power grid
 ============
@@ -914,9 +915,19 @@ between repair and extracted sign-off. SLVT cells stay under the 35% limit
 of the requirements, and the revision aims at no more than 20% of cells.
 
 The flow repairs hold at FF in both modes, ``func`` and ``shift``, from the
-one database. No fixed buffer is added in the ECO stage, and the two BUFx2
-that release 2.0 put on each of the 48 APB address, data and strobe inputs
-are removed.
+one database. After the tree, one repair pass runs with ``test_mode`` at 1
+and every input that the tester drives timed on ``clk`` with no minimum
+delay, the APB inputs among them. No fixed buffer is added in the ECO
+stage, and the two BUFx2 that release 2.0 put on each of the 48 APB
+address, data and strobe inputs are removed. The hold repairs after the
+tree use the kit's hold cells (HB1 to HB4) beside buffers, since they give
+more delay for their area, and the own tree check counts them with the
+hold buffers.
+
+The gates that first read each correspondence macro's data are kept in the
+band between the two bank rows by a placement region, where every bank's
+pin channel opens. Left free they were placed west of bank 4 at the south
+edge, and global routing overflowed over that bank (run r25).
 
 13.5 Targets of the revision
 ----------------------------
