@@ -160,7 +160,16 @@ the run did not reach.
    |     |         |         | views, hold    |            |     |            |              | (router) | cells          |
    |     |         |         | cells          |            |     |            |              |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r29 | e38c687 | 32      | clean make     | +86.4      | 0   | +14.3      | 0            | 0        | 10,971 um2     |
+   |     |         |         | signoff: PASS, |            |     | (func FF), |              |          | cells, 65,882  |
+   |     |         |         | every own      |            |     | +13.0      |              |          | synthesized,   |
+   |     |         |         | check passes   |            |     | (shift FF) |              |          | 55.3%          |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r30 | c2d5a38 | 32      | release run of | as r29     | 0   | as r29     | as r29       | 0        | as r29         |
+   |     |         |         | 3.0 on the r29 |            |     |            |              |          |                |
+   |     |         |         | build: PASS    |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
-The sign-off figures of releases 2.0 and 2.1 (r22) are recorded in
-``signoff.csv`` beside this table, written by the sign-off command's
-``--record``.
+The sign-off figures of release 3.0 (r29) are recorded in ``signoff.csv``
+beside this table, written by the sign-off command's ``--record``. Those
+of releases 2.0 and 2.1 (r22) are in the same file at commit a30883b.
