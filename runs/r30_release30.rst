@@ -9,7 +9,7 @@ Run r30: release run of release 3.0
 ===================================
 
 Run r30 is ``signoff run signoff/prestatyn_ransac.toml --release`` in a
-worktree of the project's own checkout, checked out at commit c2d5a38,
+worktree beside the project's checkout, checked out at commit c2d5a38,
 which adds the figures that run r29 recorded and drops the bench's pending
 row, with ``build`` pointing at the build folder of r29. The commits
 between e38c687, which r29 built, and c2d5a38 add the own worst-path and

@@ -101,7 +101,9 @@ passes: the four-state reset check, the scan shift simulation through all
 12 chains, the SRAM clock and tree checks at SS and FF, the floorplan, pin
 and overflow checks. The release run r30 (`signoff run
 signoff/prestatyn_ransac.toml --release` at c2d5a38 on the r29 build, in
-the project's own checkout, where the lock is compared) gives SIGNOFF PASS with 31 checks passed, the lock, rebuilt, record and faults checks included.
+a worktree beside the project's checkout, where the lock is compared)
+gives SIGNOFF PASS with 31 checks passed, the lock, rebuilt, record and
+faults checks included.
 Continuous integration (`.ci/run` with an empty HOME) passed on a clean
 clone of 73226e1 in 8 minutes.
 
