@@ -67,9 +67,26 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # Synthesis
 # ================================================================
 
-# The inner stages guide the equivalence check and leave the netlist as it is.
+# Register groups that share an enable get a clock gate of the kit. The
+# gates' test enables are tied here and put on scan_en by the scan swap.
+set gating_except {}
+set handle [open $env(SYNTH_GATING_EXCEPT) r]
+foreach line [split [read $handle] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lappend gating_except $line "$line\[*\]"
+}
+close $handle
+if {[llength $gating_except] == 0} {
+  error "no registers read from $env(SYNTH_GATING_EXCEPT)"
+}
+set_clock_gating -cells $env(SYNTH_GATING_CELL) -min_bits $env(SYNTH_GATING_MIN_BITS) -except $gating_except
+
+# The inner stages and the gating hints guide the equivalence check and
+# leave the netlist as it is.
 file delete -force $reports/stages
 synthesize -effort medium -stages $reports/stages
+write_hints $reports/stages
 write_netlist $netlist
 
 report_results
