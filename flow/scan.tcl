@@ -66,6 +66,45 @@ proc scan_swap {} {
     incr swapped
   }
 
+  # Synthesis ties the test enable of every clock gate that it infers;
+  # scan needs it on scan_en, so that each chain shifts through the gate.
+  set ties {}
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm SE]
+    set tie [$iterm getNet]
+    if {$tie eq $scan_en} continue
+    $iterm disconnect
+    $iterm connect $scan_en
+    incr gates
+    if {$tie ne "NULL"} {
+      dict set ties [$tie getName] $tie
+    }
+  }
+
+  # tie cells left with no load
+  dict for {name tie} $ties {
+    if {[llength [$tie getBTerms]] > 0} continue
+    set drivers {}
+    set loads 0
+    foreach pin [$tie getITerms] {
+      if {[$pin isOutputSignal]} {
+        lappend drivers [$pin getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} continue
+    foreach driver $drivers {
+      if {[string match TIELO* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    odb::dbNet_destroy $tie
+  }
+  utl::info FLW 923 "scan: test enable of $gates clock gates put on scan_en"
+
   set left 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
