@@ -174,25 +174,29 @@ module ransac_fma (
   always_ff @(posedge clk) begin
     if (en) begin
       s1_valid           <= in_valid;
-      s1_op              <= in_op;
-      s1_multiplicand    <= a_significand;
-      s1_triple          <= a_triple;
-      s1_digit_one       <= digit_one;
-      s1_digit_two       <= digit_two;
-      s1_digit_three     <= digit_three;
-      s1_addend          <= c_significand;
-      s1_a_exponent      <= a_exponent;
-      s1_frame_exponent  <= frame_exponent;
-      s1_align_shift     <= align_shift;
-      s1_addend_trailing <= c_trailing;
-      s1_a_sign          <= a_sign;
-      s1_a_zero          <= a_zero;
-      s1_a_inf           <= a_inf;
-      s1_a_nan           <= a_nan;
-      s1_subtract        <= product_sign ^ c_sign;
-      s1_sign            <= product_sign;
-      s1_special         <= fma_special;
-      s1_special_value   <= fma_special_value;
+
+      // Data loads only with a valid operation, to save clock power.
+      if (in_valid) begin
+        s1_op              <= in_op;
+        s1_multiplicand    <= a_significand;
+        s1_triple          <= a_triple;
+        s1_digit_one       <= digit_one;
+        s1_digit_two       <= digit_two;
+        s1_digit_three     <= digit_three;
+        s1_addend          <= c_significand;
+        s1_a_exponent      <= a_exponent;
+        s1_frame_exponent  <= frame_exponent;
+        s1_align_shift     <= align_shift;
+        s1_addend_trailing <= c_trailing;
+        s1_a_sign          <= a_sign;
+        s1_a_zero          <= a_zero;
+        s1_a_inf           <= a_inf;
+        s1_a_nan           <= a_nan;
+        s1_subtract        <= product_sign ^ c_sign;
+        s1_sign            <= product_sign;
+        s1_special         <= fma_special;
+        s1_special_value   <= fma_special_value;
+      end
     end
   end
 
@@ -340,14 +344,18 @@ module ransac_fma (
   always_ff @(posedge clk) begin
     if (en) begin
       s2_valid          <= s1_valid;
-      s2_product_sum    <= product_sum;
-      s2_product_carry  <= product_carry;
-      s2_addend_term    <= addend_term;
-      s2_exponent       <= s1_frame_exponent;
-      s2_subtract       <= s1_subtract;
-      s2_sign           <= s1_sign;
-      s2_override       <= override;
-      s2_override_value <= override_value;
+
+      // valid operations only
+      if (s1_valid) begin
+        s2_product_sum    <= product_sum;
+        s2_product_carry  <= product_carry;
+        s2_addend_term    <= addend_term;
+        s2_exponent       <= s1_frame_exponent;
+        s2_subtract       <= s1_subtract;
+        s2_sign           <= s1_sign;
+        s2_override       <= override;
+        s2_override_value <= override_value;
+      end
     end
   end
 
@@ -391,12 +399,16 @@ module ransac_fma (
   always_ff @(posedge clk) begin
     if (en) begin
       s3_valid          <= s2_valid;
-      s3_sum            <= sum;
-      s3_negated        <= negated;
-      s3_exponent       <= s2_exponent;
-      s3_sign           <= s2_sign;
-      s3_override       <= s2_override;
-      s3_override_value <= s2_override_value;
+
+      // valid operations only
+      if (s2_valid) begin
+        s3_sum            <= sum;
+        s3_negated        <= negated;
+        s3_exponent       <= s2_exponent;
+        s3_sign           <= s2_sign;
+        s3_override       <= s2_override;
+        s3_override_value <= s2_override_value;
+      end
     end
   end
 
@@ -441,13 +453,17 @@ module ransac_fma (
   always_ff @(posedge clk) begin
     if (en) begin
       s4_valid          <= s3_valid;
-      s4_magnitude      <= magnitude;
-      s4_leading        <= leading_zeros({magnitude, {52{1'b1}}});
-      s4_zero           <= s3_sum == 77'd0;
-      s4_exponent       <= s3_exponent;
-      s4_sign           <= s3_sign ^ negative;
-      s4_override       <= s3_override;
-      s4_override_value <= s3_override_value;
+
+      // valid operations only
+      if (s3_valid) begin
+        s4_magnitude      <= magnitude;
+        s4_leading        <= leading_zeros({magnitude, {52{1'b1}}});
+        s4_zero           <= s3_sum == 77'd0;
+        s4_exponent       <= s3_exponent;
+        s4_sign           <= s3_sign ^ negative;
+        s4_override       <= s3_override;
+        s4_override_value <= s3_override_value;
+      end
     end
   end
 
@@ -476,14 +492,18 @@ module ransac_fma (
   always_ff @(posedge clk) begin
     if (en) begin
       s5_valid          <= s4_valid;
-      s5_fraction       <= normalized[74:52];
-      s5_guard          <= normalized[51];
-      s5_sticky         <= |normalized[50:0];
-      s5_exponent       <= result_exponent;
-      s5_zero           <= s4_zero;
-      s5_sign           <= s4_sign;
-      s5_override       <= s4_override;
-      s5_override_value <= s4_override_value;
+
+      // valid operations only
+      if (s4_valid) begin
+        s5_fraction       <= normalized[74:52];
+        s5_guard          <= normalized[51];
+        s5_sticky         <= |normalized[50:0];
+        s5_exponent       <= result_exponent;
+        s5_zero           <= s4_zero;
+        s5_sign           <= s4_sign;
+        s5_override       <= s4_override;
+        s5_override_value <= s4_override_value;
+      end
     end
   end
 
@@ -516,7 +536,11 @@ module ransac_fma (
   always_ff @(posedge clk) begin
     if (en) begin
       out_valid  <= s5_valid;
-      out_result <= result;
+
+      // valid operations only
+      if (s5_valid) begin
+        out_result <= result;
+      end
     end
   end
 

@@ -263,11 +263,15 @@ module ransac_solver
     x_ext        <= ir_ext;
     x_ctx        <= ir_ctx;
     x_dst        <= physical(ir_dst, ir_barrel, ir_ctx);
-    x_a          <= operand(rdata_a, ir_mod[1:0], ir_kmask[0], ir_ra);
-    x_b          <= operand(rdata_b, ir_mod[3:2], ir_kmask[1], ir_rb);
-    x_c          <= operand(rdata_c, ir_mod[5:4], ir_kmask[2], ir_rc);
     x_field      <= read_raw;
     x_field_frac <= read_frac;
+
+    // Operands load only with a valid instruction, to save clock power.
+    if (ir_valid) begin
+      x_a <= operand(rdata_a, ir_mod[1:0], ir_kmask[0], ir_ra);
+      x_b <= operand(rdata_b, ir_mod[3:2], ir_kmask[1], ir_rb);
+      x_c <= operand(rdata_c, ir_mod[5:4], ir_kmask[2], ir_rc);
+    end
   end
 
   // ================================================================
