@@ -140,6 +140,47 @@ foreach path $paths {
 # Report
 # ================================================================
 
+# ================================================================
+# Clock gate enables
+# ================================================================
+
+# An inferred gate's clock arrives ahead of its registers' by the gate
+# and the tree behind it, and its enable path loses that lead. Placed
+# layouts have ideal clocks, so the lead is taken off as a fixed figure;
+# routed ones time it with the tree.
+set gate_lead_ps 0.0
+if {![info exists ::env(CHECK_SPEF)]} {
+  set gate_lead_ps $::env(SCREEN_GATE_LEAD_PS)
+}
+set gate_rows {}
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set pin [get_pins -quiet "[$inst getName]/ENA"]
+  if {$pin eq ""} {
+    puts "FAIL gate [$inst getName] has no enable pin in the timer"
+    exit 1
+  }
+  set path [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1]
+  if {$path eq ""} {
+    puts "FAIL no setup path to [$inst getName]/ENA"
+    exit 1
+  }
+  set slack [expr {[get_property $path slack] - $gate_lead_ps}]
+  set start [get_full_name [get_property $path startpoint]]
+  set depth 0
+  foreach point [get_property $path points] {
+    if {[get_property [get_property $point pin] direction] eq "output"} {
+      incr depth
+    }
+  }
+  lappend gate_rows [list $slack [$inst getName] $depth $start]
+}
+set gate_rows [lsort -real -index 0 $gate_rows]
+
 set out [open $::env(SCREEN_REPORT) w]
 puts $out "Setup at SS in mode func, $parasitics, [llength $paths] endpoints of clk"
 puts $out "Slack histogram, 20 ps bins"
@@ -163,5 +204,19 @@ foreach row $rows {
 foreach pair [lsort [dict keys $pairs]] {
   puts $out [format "  %-50s %5d" $pair [dict get $pairs $pair]]
 }
+puts $out ""
+set gate_low 0
+foreach row $gate_rows {
+  if {[lindex $row 0] < $screen_ps} {
+    incr gate_low
+  }
+}
+puts $out "Clock gate enables: $gates gates, lead taken off $gate_lead_ps ps, $gate_low under $screen_ps ps"
+puts $out [format "%8s %5s  %s" slack depth "startpoint -> gate"]
+foreach row [lrange $gate_rows 0 19] {
+  lassign $row slack gate depth start
+  puts $out [format "%8.1f %5d  %s -> %s" $slack $depth [string map {\\ {}} $start] [string map {\\ {}} $gate]]
+}
 close $out
+puts "setup screen: $gate_low of $gates clock gate enables under $screen_ps ps"
 puts "setup screen: [llength $rows] of [llength $paths] endpoints under $screen_ps ps, report $::env(SCREEN_REPORT)"
