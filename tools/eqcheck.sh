@@ -79,7 +79,8 @@ cp -r "$EQ_STAGES" "$work/in/stages"
 
 # The placed netlist is proved against the synthesized one register by
 # register, and that against the RTL with the stages of synthesis as
-# hints. A single job from the RTL to the placed netlist passes too, but
+# hints, which also pair each inferred clock gate with the enable it
+# replaces (clock_gates: as_enables). A single job from the RTL to the placed netlist passes too, but
 # on a layout fault it searched for 15 minutes and ended with no answer,
 # where the paired job refutes the fault in seconds and names the cell.
 cat > "$work/rtl.yaml" <<JOB
@@ -96,6 +97,7 @@ clock: [clk, pclk]
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
 hints: ['in/stages']
+clock_gates: as_enables
 threads: $EQ_THREADS
 budget_wall_s: $EQ_WALL_S
 report_json: rtl.json
