@@ -16,7 +16,7 @@ bench=tests/unit/gating
 mkdir -p "$out"
 
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t models < <(python3 -c 'import json; print("\n".join(f for f in json.load(open("design.json"))["bench"]["files"] if "/models/" in f))')
+mapfile -t models < <(python3 -c 'import json; print("\n".join(f for f in json.load(open("design.json"))["bench"]["files"] if "/models/" in f or f.endswith("ransac_tb_apb.sv")))')
 
 cells=()
 for group in AO INVBUF SEQ; do
@@ -27,6 +27,7 @@ done
 build() {
   local name=$1 copy=$2
   local files=()
+  rm -f "$out/$name.log"
   for file in "${rtl[@]}"; do
     if [ -n "$copy" ]; then
       files+=("$copy/${file#rtl/}")
@@ -65,7 +66,7 @@ if build main ""; then
 else
   verdict="BUILD FAIL"
 fi
-grep -h -E '^(checked|[0-9]+ checks)' "$out/main.log" 2>/dev/null | sed 's/^/main: /'
+grep -h -E '^(checked|observed|[0-9]+ checks)' "$out/main.log" 2>/dev/null | sed 's/^/main: /'
 echo "main: $verdict"
 if [ "$verdict" = PASS ]; then
   passed=$((passed + 1))
@@ -80,6 +81,8 @@ fi
 
 # A fault counts as caught only when the first error of the run comes
 # from the check that it aims at. Lines with one name are planted together.
+# rank_gate_list_read opens the ranking gate on register reads of an
+# inlier list, so only APB traffic after a finished problem shows it.
 faults=(
   "rank_gate_open    prestatyn_ransac.sv  idle  ## .en      (rank_active | rounds_start | hyp_we | inlier_active | inlier_start), ## .en      (1'b1),"
   "rank_gate_no_sort prestatyn_ransac.sv  sort  ## .en      (rank_active | rounds_start | hyp_we | inlier_active | inlier_start), ## .en      (rounds_start | hyp_we | inlier_active | inlier_start),"
@@ -87,6 +90,7 @@ faults=(
   "gate_shut_in_reset ransac_clock_gate.sv reset ## assign enable = en | ~rst_n; ## assign enable = en;"
   "rank_wake_no_write prestatyn_ransac.sv  wake  ## .en      (rank_active | rounds_start | hyp_we | inlier_active | inlier_start), ## .en      (rank_active | rounds_start | inlier_active | inlier_start),"
   "rank_wake_no_write ransac_rank.sv       wake  ## || rounds_start || hyp_we; ## || rounds_start;"
+  "rank_gate_list_read prestatyn_ransac.sv idle  ## .en      (rank_active | rounds_start | hyp_we | inlier_active | inlier_start), ## .en      (rank_active | rounds_start | hyp_we | inlier_active | inlier_start | list_re1),"
 )
 
 # plant FILE ORIGINAL FAULTY: exactly one match, or a failure
