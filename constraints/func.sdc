@@ -96,8 +96,11 @@ set_output_delay {*}$pclk_ref -min 0    $apb_out
 # two-flop synchronizer, with its address, data and response held stable
 # in registers while it is up. Only the delay to the first stage is
 # bounded, and hold across the two asynchronous clocks means nothing.
-set_max_delay 1100 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
-set_max_delay 1100 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# The bound is the 1,000 ps clk period less the 35 ps setup uncertainty,
+# which a max-delay check does not apply. The timer itself takes off the
+# setup or recovery time of the flop.
+set_max_delay 965 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay 965 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
@@ -107,5 +110,5 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # names the clear pins, because a synthesis timer that does not carry
 # test_mode through the bypass mux would see paths to the ports as well.
 set reset_in [get_ports {rst_n presetn}]
-set_max_delay 1100 -ignore_clock_latency -from $reset_in -to [all_registers -async_pins]
+set_max_delay 965 -ignore_clock_latency -from $reset_in -to [all_registers -async_pins]
 set_false_path -hold -from $reset_in -to [all_registers -async_pins]

@@ -70,6 +70,48 @@ test mode the synchronizers are bypassed so that the resets stay controllable.
 Every clock gate is forced open while its domain's reset is asserted, so that
 gated registers see the clock edges that reset them.
 
+2.1 Crossing and reset bounds
+-----------------------------
+
+In mode ``func`` every path between ``clk`` and ``pclk``, and every path from
+``rst_n`` and ``presetn`` to the clear pins of their synchronizers, is bounded
+by a maximum delay with no clock latency, and its hold is not checked. A
+synchronizer input must settle within one destination period less setup and
+uncertainty, so that its first stage samples it at most one period after it
+leaves and has a full period to resolve before the second stage samples it.
+A word held stable while the request or acknowledge is up must reach its
+destination register before the synchronized request enables the capture,
+which is two destination edges after the first stage can sample the request.
+That budget does not count on the request's own delay, so it needs no early
+derate. The sets and their bounds at the 1.000 ns period of ``clk`` are given
+below.
+
+.. table:: Crossing and reset bounds at 1.000 ns
+
+   ====================  ===============================================  ===============  ==========
+   Set                   Paths                                            Budget           Bound (ps)
+   ====================  ===============================================  ===============  ==========
+   synchronizer inputs   request, acknowledge, core reset into the APB    one period       965
+                         domain, ``rst_n`` and ``presetn`` at their
+                         synchronizers
+   held words            ``command_*`` and ``held_*`` words               two periods      1,965
+   ====================  ===============================================  ===============  ==========
+
+The timer derates these paths by 1.05 and takes the capturing flop's setup
+time, or its recovery time at a clear pin, off the bound itself. It applies
+no clock uncertainty to a maximum-delay check, so each bound is its budget
+less the 35 ps of setup uncertainty. The constraints set the shorter bound,
+965 ps, on every exception, the paths into the ``pclk`` domain included,
+whose 5.0 ns period would allow more. The requirements limit the longest
+bound to 1.1 ns. Releases up to 3.0 used 1,100 ps, set just under the
+1.111 ns period, which at 1.000 ns would pass a path 100 ps longer than a
+period. The crossing path check (``make crossing-paths``) lists the worst
+path under each bound at SS and FF, and fails on a path over its bound or on
+a bound that no path reaches. On the routed layout of release 3.0 the worst
+crossing path, from the core reset synchronizer into its APB-side
+synchronizer, keeps 563.0 ps of slack at SS, and the worst reset path
+778.5 ps.
+
 3 Units and data flow
 =====================
 
