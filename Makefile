@@ -16,7 +16,7 @@ include flow/handoff.mk
 include tools/xcheck.mk
 include tools/scan.mk
 
-.PHONY: test unit formal bench generated cases rom seeds ci ci-flow signoff block-signoff drop-scaled
+.PHONY: test unit formal bench generated cases rom seeds ci ci-flow signoff block-signoff drop-scaled power-breakdown
 
 # ================================================================
 # Tests
@@ -117,6 +117,19 @@ signoff: final
 block-signoff:
 	$(SIGNOFF) run $(CONFIG) --out $(SO_BUILD)/prestatyn_ransac $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory xcheck scan-check clock-check floorplan-check pin-check overflow-check
+
+# Power breakdown of a signed-off layout on the sign-off power check's own
+# workload, netlist and parasitics.
+POWER_SIGNOFF_DIR ?= $(SO_BUILD)/prestatyn_ransac
+POWER_REPORT      ?= build/power/breakdown.txt
+POWER_WORK        ?= $(dir $(POWER_REPORT))work
+
+power-breakdown:
+	mkdir -p $(POWER_WORK)
+	TMPDIR=/tmp POWER_SIGNOFF_DIR=$(POWER_SIGNOFF_DIR) POWER_WORK=$(POWER_WORK) \
+	  openroad -no_splash -no_init -threads 4 -exit checks/power_breakdown.tcl
+	$(PYTHON) checks/power_breakdown.py --signoff $(POWER_SIGNOFF_DIR) --work $(POWER_WORK) \
+	  --limits signoff/prestatyn_ransac.limits.toml --report $(POWER_REPORT) --json $(POWER_REPORT:.txt=.json)
 
 # Static drop with the specification's SRAM powers scaled from 900 MHz to
 # 1 GHz, an estimate beside the signed-off drop. The scaled configuration
