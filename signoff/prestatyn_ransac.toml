@@ -165,7 +165,7 @@ names  = ["apb_penable"]
 reason = "the APB slave captures on PSEL and always inserts a wait state, so PENABLE carries no information"
 
 # ------------------------------------------------------------------
-# aims of the 1 GHz speed grade
+# aims of the 1 GHz speed grade and of the power recovery
 # ------------------------------------------------------------------
 
 # Setup margin at SS in mode func with extracted parasitics, against the
@@ -174,6 +174,13 @@ reason = "the APB slave captures on PSEL and always inserts a wait state, so PEN
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.020
+
+# Logic power on the sustained workload at TT at least 15% under that of
+# release 3.0 (20.964 mW beside an SRAM share of 99.392 mW in run r31),
+# with the SRAM share unchanged: 99.392 + 0.85 x 20.964 = 117.211 mW.
+[[goal]]
+figure = "power_mw"
+max    = 117.2
 
 # ------------------------------------------------------------------
 # faults of the failed-pose interrupt
@@ -222,17 +229,17 @@ fails = "bench"
 # The committed LEF abstract and timing models equal those that
 # 'make handoff' builds from the final layout.
 [[rebuilt]]
-committed = "views/3.0/prestatyn_ransac.lef"
+committed = "views/3.1/prestatyn_ransac.lef"
 built     = "build/handoff/prestatyn_ransac.lef"
 
 [[rebuilt]]
-committed = "views/3.0/prestatyn_ransac_SS.lib"
+committed = "views/3.1/prestatyn_ransac_SS.lib"
 built     = "build/handoff/prestatyn_ransac_SS.lib"
 
 [[rebuilt]]
-committed = "views/3.0/prestatyn_ransac_TT.lib"
+committed = "views/3.1/prestatyn_ransac_TT.lib"
 built     = "build/handoff/prestatyn_ransac_TT.lib"
 
 [[rebuilt]]
-committed = "views/3.0/prestatyn_ransac_FF.lib"
+committed = "views/3.1/prestatyn_ransac_FF.lib"
 built     = "build/handoff/prestatyn_ransac_FF.lib"
