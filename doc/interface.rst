@@ -13,43 +13,44 @@ PRESTATYN-RANSAC interface specification
 
 The block has the ports below. Delays are the budgets outside the block,
 counted from the mean clock arrival at the block's registers. Input minimum
-delays and output minimum delays are 0 ps. Release 2.1 is the 900 MHz part
-and release 3.0 the 1 GHz speed grade of the same function. Only the period
-of ``clk`` differs between them. The budgets are the same in picoseconds,
-so at 1 GHz each port path has 111 ps less inside the block.
+delays and output minimum delays are 0 ps. Release 2.1 is the 900 MHz part,
+and releases 3.0 and 3.1 are the 1 GHz speed grade of the same function.
+Only the period of ``clk`` differs between the two speeds. The budgets are
+the same in picoseconds, so at 1 GHz each port path has 111 ps less inside
+the block.
 
 .. table:: Ports
 
-   ==============  =====  =====  ======  ============  ============  ===========================================
-   Port            Dir    Width  Edge    Release 2.1   Release 3.0   Function
-   ==============  =====  =====  ======  ============  ============  ===========================================
-   clk             in     1      west    1.111 ns      1.000 ns      core clock, at the middle of the edge
-   rst_n           in     1      west    async         async         core reset, active low
-   pclk            in     1      west    5.0 ns        5.0 ns        APB clock, asynchronous to clk
-   presetn         in     1      west    async         async         APB reset, active low
-   corr_valid      in     1      north   450 ps, clk   450 ps, clk   correspondence beat valid
-   corr_ready      out    1      north   450 ps, clk   450 ps, clk   correspondence beat accepted
-   corr_data       in     80     north   450 ps, clk   450 ps, clk   correspondence bit stream
-   corr_last       in     1      north   450 ps, clk   450 ps, clk   last beat of a problem
-   pose_valid      out    1      south   500 ps, clk   500 ps, clk   pose beat valid
-   pose_ready      in     1      south   500 ps, clk   500 ps, clk   pose beat accepted
-   pose_data       out    64     south   500 ps, clk   500 ps, clk   pose beat
-   pose_last       out    1      south   500 ps, clk   500 ps, clk   fourth beat of a pose
-   apb_psel        in     1      west    2.5 ns, pclk  2.5 ns, pclk  APB select
-   apb_penable     in     1      west    2.5 ns, pclk  2.5 ns, pclk  APB enable
-   apb_pwrite      in     1      west    2.5 ns, pclk  2.5 ns, pclk  APB write
-   apb_paddr       in     12     west    2.5 ns, pclk  2.5 ns, pclk  APB byte address
-   apb_pwdata      in     32     west    2.5 ns, pclk  2.5 ns, pclk  APB write data
-   apb_pstrb       in     4      west    2.5 ns, pclk  2.5 ns, pclk  APB write strobes
-   apb_prdata      out    32     west    2.5 ns, pclk  2.5 ns, pclk  APB read data
-   apb_pready      out    1      west    2.5 ns, pclk  2.5 ns, pclk  APB ready
-   apb_pslverr     out    1      west    2.5 ns, pclk  2.5 ns, pclk  APB error
-   irq             out    1      west    550 ps, clk   550 ps, clk   interrupt, active high, level
-   test_mode       in     1      west    static        static        1 in scan test
-   scan_en         in     1      west    10 ns, clk    10 ns, clk    scan shift enable
-   scan_in         in     12     west    10 ns, clk    10 ns, clk    scan chain inputs
-   scan_out        out    12     west    10 ns, clk    10 ns, clk    scan chain outputs
-   ==============  =====  =====  ======  ============  ============  ===========================================
+   ==============  =====  =====  ======  ============  ================  ===========================================
+   Port            Dir    Width  Edge    Release 2.1   Release 3.0, 3.1  Function
+   ==============  =====  =====  ======  ============  ================  ===========================================
+   clk             in     1      west    1.111 ns      1.000 ns          core clock, at the middle of the edge
+   rst_n           in     1      west    async         async             core reset, active low
+   pclk            in     1      west    5.0 ns        5.0 ns            APB clock, asynchronous to clk
+   presetn         in     1      west    async         async             APB reset, active low
+   corr_valid      in     1      north   450 ps, clk   450 ps, clk       correspondence beat valid
+   corr_ready      out    1      north   450 ps, clk   450 ps, clk       correspondence beat accepted
+   corr_data       in     80     north   450 ps, clk   450 ps, clk       correspondence bit stream
+   corr_last       in     1      north   450 ps, clk   450 ps, clk       last beat of a problem
+   pose_valid      out    1      south   500 ps, clk   500 ps, clk       pose beat valid
+   pose_ready      in     1      south   500 ps, clk   500 ps, clk       pose beat accepted
+   pose_data       out    64     south   500 ps, clk   500 ps, clk       pose beat
+   pose_last       out    1      south   500 ps, clk   500 ps, clk       fourth beat of a pose
+   apb_psel        in     1      west    2.5 ns, pclk  2.5 ns, pclk      APB select
+   apb_penable     in     1      west    2.5 ns, pclk  2.5 ns, pclk      APB enable
+   apb_pwrite      in     1      west    2.5 ns, pclk  2.5 ns, pclk      APB write
+   apb_paddr       in     12     west    2.5 ns, pclk  2.5 ns, pclk      APB byte address
+   apb_pwdata      in     32     west    2.5 ns, pclk  2.5 ns, pclk      APB write data
+   apb_pstrb       in     4      west    2.5 ns, pclk  2.5 ns, pclk      APB write strobes
+   apb_prdata      out    32     west    2.5 ns, pclk  2.5 ns, pclk      APB read data
+   apb_pready      out    1      west    2.5 ns, pclk  2.5 ns, pclk      APB ready
+   apb_pslverr     out    1      west    2.5 ns, pclk  2.5 ns, pclk      APB error
+   irq             out    1      west    550 ps, clk   550 ps, clk       interrupt, active high, level
+   test_mode       in     1      west    static        static            1 in scan test
+   scan_en         in     1      west    10 ns, clk    10 ns, clk        scan shift enable
+   scan_in         in     12     west    10 ns, clk    10 ns, clk        scan chain inputs
+   scan_out        out    12     west    10 ns, clk    10 ns, clk        scan chain outputs
+   ==============  =====  =====  ======  ============  ================  ===========================================
 
 ``test_mode`` must be 0 in functional operation. ``scan_en`` must be 0
 whenever ``test_mode`` is 0.
@@ -186,11 +187,11 @@ part. Software recognizes the function by VERSION[31:8].
 
 .. table:: Register map
 
-   ==========  ============  ======  ===========  ===============================================  ========
+   ==========  ============  ======  ===========  ===============================================  =============
    Address     Name          Access  Reset        Fields                                           Release
-   ==========  ============  ======  ===========  ===============================================  ========
+   ==========  ============  ======  ===========  ===============================================  =============
    0x000       ID            RO      0x52414E53   block identification                             1.1
-   0x004       VERSION       RO      0x00010220   [7:0] NUM_HYP, [31:8] version 0x000102           2.1, 3.0
+   0x004       VERSION       RO      0x00010220   [7:0] NUM_HYP, [31:8] version 0x000102           2.1, 3.0, 3.1
                                      0x00010120   [7:0] NUM_HYP, [31:8] version 0x000101           1.2, 2.0
                                      0x00010020   [7:0] NUM_HYP, [31:8] version 0x000100           1.1
    0x008       THRESH        RW      0x00000029   [15:0] inlier threshold, unsigned Q0.16          1.1
@@ -210,12 +211,12 @@ part. Software recognizes the function by VERSION[31:8].
    0x024       LIST1_INFO    RO      0x00000000   as LIST0_INFO, for list 1                        1.1
    0x400       LIST0         RO      none         inlier list 0, entry k at 0x400 + 4k             1.1
    0x800       LIST1         RO      none         inlier list 1, entry k at 0x800 + 4k             1.1
-   ==========  ============  ======  ===========  ===============================================  ========
+   ==========  ============  ======  ===========  ===============================================  =============
 
-The reset values of VERSION are those at NUM_HYP 32. Release 3.0 keeps
-VERSION at 0x00010220, because its function is that of release 2.1.
-Software needs nothing from the speed grade, and no register tells the two
-releases apart.
+The reset values of VERSION are those at NUM_HYP 32. Releases 3.0 and 3.1
+keep VERSION at 0x00010220, because their function is that of release 2.1.
+Software needs nothing from the speed grade or from the power recovery of
+release 3.1, and no register tells the three releases apart.
 
 Reserved bits must be written 0. Software enables IRQ_ENABLE[2] only when
 VERSION[31:8] is 0x000102 or more.
@@ -265,7 +266,7 @@ alone. A set is never lost. A clear applied in cycle n+1 loses to the set. A
 clear applied in cycle n takes effect, and the pose sets the bit again from
 cycle n+2, so the bit reads 0 in cycle n+1 only. Where ``irq`` was 1 on that
 bit alone it drops to 0 for that one ``clk`` cycle (1.111 ns on release
-2.1, 1.000 ns on release 3.0).
+2.1, 1.000 ns on releases 3.0 and 3.1).
 
 ``irq`` is 1 while any of bits 0 to 2 of IRQ_STATUS and the same bit of
 IRQ_ENABLE are both 1. It is driven from a register and changes on the same
@@ -303,9 +304,10 @@ The outcome where two requests meet on one resource is given below.
    pose output stalled with a pose with            each pose sets IRQ_STATUS[2] from its own status word, two
    ``refine_stopped`` and one without, back to     cycles after its fourth beat is accepted, and the pose
    back, in either order                           without it never sets bit 2
-   0xFFFFFFFF written to IRQ_ENABLE by software    a release 2.0 part ignores bit 2, but a release 2.1 or 3.0
-   for release 2.0 or earlier                      part enables it, so the first pose with ``refine_stopped``
-                                                   holds ``irq`` at 1 until software writes 1 to IRQ_STATUS[2]
+   0xFFFFFFFF written to IRQ_ENABLE by software    a release 2.0 part ignores bit 2, but a release 2.1, 3.0 or
+   for release 2.0 or earlier                      3.1 part enables it, so the first pose with
+                                                   ``refine_stopped`` holds ``irq`` at 1 until software writes
+                                                   1 to IRQ_STATUS[2]
    APB read of a list while the inlier pass        the read returns the word before or after the write, and
    writes the same list                            the list's valid flag reads 0; the order is free
    APB read of the other list                      returns that list's entries, unaffected

@@ -22,7 +22,9 @@ programs, account for most of the difference (section 5).
 
 Release 3.0 is the 1 GHz speed grade of the block, with the function of
 release 2.1 in the outline and with the pins of release 2.0 (section 13).
-Release 2.1 remains the 900 MHz part.
+Release 2.1 remains the 900 MHz part. Release 3.1 recovers logic power at
+the 1 GHz speed grade, with the function, pins and outline of release 3.0
+(section 14).
 
 A problem arrives on the north edge from the feature matcher and is written
 into one of two correspondence buffers. While it is solved, the next problem
@@ -1024,3 +1026,186 @@ The changes kept every cycle budget of section 13.3, as the table shows.
 
 The FMA and the scoring pipeline hold 120 and 311 more flops than in
 release 2.1.
+
+14 Release 3.1 power recovery
+=============================
+
+Release 3.1 recovers logic power at the 1 GHz speed grade of release 3.0.
+The function, VERSION (0x00010220), the clocks and modes of section 2, the
+outline, the pins and pin order, the floorplan of revision B and the power
+grid are those of release 3.0. The crossing and reset bounds are those of
+section 2.1.
+
+14.1 Power of release 3.0
+-------------------------
+
+Run r31 breaks down the power of the release 3.0 layout (run r29) on the
+sign-off power check's own workload at TT. The total is the signed-off
+120.356 mW, of which the SRAM share is 99.392 mW, an estimate from the
+kit's abstract views and the assumed SRAM powers. The 20.964 mW of logic
+divide as below.
+
+.. table:: Logic power of release 3.0 (run r31)
+
+   ==========================================  ==========  ========
+   Class                                       Power (mW)  Of logic
+   ==========================================  ==========  ========
+   register clock pins, 12,047 registers       10.11       48%
+   clock tree buffers and inverters            5.86        28%
+   combinational logic                         4.20        20%
+   other register power, clock gates and mux   0.70        3%
+   leakage of the standard cells               0.09        0.4%
+   ==========================================  ==========  ========
+
+The clock network and the register clock pins take three quarters of the
+logic power. Of the 12,047 registers, 9,374 hold through an enable in their
+data path and see every edge of their clock. 183 register groups of 9,278 bits load
+in under a quarter of the cycles and spend 8.4 mW on their clock pins. The
+largest is the solver's register file, 4,096 bits loaded in 0.6% of the
+cycles.
+
+14.2 Register clock gating
+--------------------------
+
+Synthesis infers a clock gate of the kit's ICG cell for every group of at
+least 8 register bits that share an enable. A register's clock pin costs
+about 0.84 uW at 1 GHz (10.114 mW over 12,047 registers), and a gate whose
+clock runs costs about 1 uW, as the four unit gates take 0.004 mW. A bit
+loaded in a quarter of the cycles saves about 0.63 uW behind a gate, so a
+gate pays for itself from about 2 bits. The minimum is set at 8 bits to
+bound the number of gates, because each gate is a sink that the tree
+builder must balance. The first build of the release 3.1 RTL gave 1,099
+gates over 8,646 bits, about 8 registers to a gate.
+
+The four unit gates of section 9 stay, so a register can sit behind two
+gates in series. The scan swap puts the test enable of every inferred gate
+on ``scan_en``. A gate is derived from its registers' own enable, so the
+enable of a register with a synchronous reset includes the reset. The
+equivalence check proves the gated netlist equal to the RTL, with the
+gating hints of synthesis standing for the enables that the gates replace.
+
+14.3 SRAM interface registers
+-----------------------------
+
+The address, control, write data and read capture registers that the SRAM
+clock check pairs with each macro, in the 31 groups below, are kept out of
+inference. A gate in front of these registers alone would add its delay to
+the window between the macro's clock and its registers and to the SRAM
+clock's lead of section 7, because the SRAM clock pins are not gated.
+
+.. table:: Register groups kept out of inference
+
+   ==================  ======  ====================================================
+   Store               Groups  Registers
+   ==================  ======  ====================================================
+   correspondences     11      buffer, index and stage of read ports A and B, read
+                               data, and the load unit's write port
+   hypotheses          8       read port 0 and its capture, the solver's read and
+                               write ports
+   inlier lists        12      pending writes, read data of both lists, write port
+   ==================  ======  ====================================================
+
+14.4 Enable paths
+-----------------
+
+A gate's clock leads that of its registers, by 56 to 133 ps (66 ps at the
+median) over the 982 gates of the first tree built with inferred gates.
+The setup screen of section 13.2 therefore takes a fixed lead of 135 ps
+off the slack of every enable path on the placed layout with ideal clocks.
+The placed trial of the release 3.0 RTL with inferred gates had no enable
+path under the screen of 35 ps.
+
+14.5 Enables for power in the RTL
+---------------------------------
+
+The FMA's stage registers had no enable and loaded on every edge while the
+solver ran, also with no valid operation in the stage. In run r31 they
+drew 1.35 mW over 828 bits, and the FMA's valid chain was high in 61% of
+the cycles while the solver's clock ran in 93%, so about a third of their
+loads carried no valid operation. In release 3.1 they, the FMA's result and the
+solver's operand registers load only with a valid operation, so the
+inferred gates stop them. The groups hold 926 bits and are given below.
+
+.. table:: Register groups given an enable for power
+
+   ===================================  =========================================
+   Registers                            Loaded when
+   ===================================  =========================================
+   FMA stage 1 (``s1_*``)               the FMA's input holds a valid operation
+   FMA stages 2 to 5, ``out_result``    the stage before holds a valid operation
+   ``x_a``, ``x_b``, ``x_c``            the instruction register holds a valid
+                                        instruction
+   ===================================  =========================================
+
+No cycle changes, and a problem takes 108,623 cycles as in release 3.0. An
+enable added for power changes no output when it is held at 1, so the
+clock-gate bench asserts, for every one of these groups, that it holds its
+value in every cycle in which its enable is low.
+
+14.6 SRAM clocks
+----------------
+
+The SRAM clock pins are not gated. The global-route stage aims each SRAM
+clock and the ECO stage trims it by buffer threshold voltage, as in
+section 7. In the first gated trials the routed SRAM clocks arrived up to
+18 ps earlier than the global routes had foretold, beyond the reach of the
+trim. The ECO stage of release 3.1 therefore inserts a BUFx2 in RVT on the
+wire to the near buffer of any SRAM whose routed clock the trim leaves more
+than 4 ps early, and the trim runs again. Only the new buffer is legalized,
+beside the near buffer, and only its two nets are routed again. A trial
+that hung such macros on later tree nets routed those nets again and moved
+the latest register by 7 ps.
+
+14.7 Threshold-voltage recovery
+-------------------------------
+
+After closure, in the ECO stage, data-path cells move in place to a higher
+threshold voltage, from SLVT to LVT and from LVT to RVT, with the same
+footprint. A cell moves only where the worst setup path through it stays
+above a margin of 30 ps, the aim of +20 ps plus 10 ps. Sign-off read better
+than the flow's final report on the worst path in both 1 GHz records
+(+74.1 against +66.5 ps in trial B of run r25, +86.4 against +80.8 ps in
+release 3.0), so no loss is added to the aim. The 10 ps remain, because the
+swaps leave thousands of paths near the margin and the two timers were
+compared on the worst path alone.
+
+Every cell of the clock network, traced from ``clk`` and ``pclk``, stays
+as built, and so do the registers, the clock gates, the spare cells and
+every don't-touch cell. Setup at SS and hold at FF are timed again in modes
+``func`` and ``shift``, and a swap is undone where a path falls under 30 ps
+of setup or under the repair's hold margin of 20 ps. Leakage is 0.4% of
+the logic power at TT, so the gain in the sign-off figure is small.
+
+14.8 Hold cells
+---------------
+
+Hold cells take 0.046 mW in run r31, 0.22% of the logic power. The scan
+chains are therefore not reordered for power, and the 12 chains stay within
+10% of each other.
+
+14.9 Targets of the release
+---------------------------
+
+The targets of release 3.1 are given below. The power goal and the setup
+aim are goals of the sign-off configuration. A miss of one of these aims is
+not a failure of the block. A miss of a limit of the requirements is.
+
+.. table:: Targets of release 3.1
+
+   ==============================================  ==============================================
+   Target                                          Aim
+   ==============================================  ==============================================
+   logic power on the workload at TT               at least 15% under 20.964 mW, at most 17.82 mW
+   sign-off ``power_mw``, SRAM share unchanged     at most 117.2 mW
+   setup slack at SS, func, extracted              at least +20 ps
+   hold in modes func and shift at FF              met by the flow's own repair
+   overflow handed to detailed routing             none
+   SLVT share of cells                             at most 20%
+   hold-buffer area, share of cell area            at most 3%
+   skew at SS, SRAM clock pins included            at most 40 ps
+   worst SRAM window at SS                         at most 35 ps
+   clock insertion delay                           at most 350 ps
+   LEF pins, pin order and outline                 as in release 2.0
+   cycles per 1,024-record problem                 108,623, no cycle added
+   scan chains                                     12, within 10% of each other
+   ==============================================  ==============================================

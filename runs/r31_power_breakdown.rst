@@ -244,8 +244,11 @@ less the new gates' own power. The figure is an upper bound, because the
 enable activity rests on the independence assumption above.
 
 The pipeline registers loaded on every cycle are a smaller lever. Their
-clock pins take 1.44 mW in all. The FMA's stage registers toggle 15% to 40%
-of their bits per cycle and gain little from an enable. The 145 groups that
+clock pins take 1.44 mW in all. The FMA's stage registers (828 bits,
+1.35 mW) toggle 15% to 40% of their bits per cycle. The FMA's valid chain
+is high in 61% of the cycles while the solver's clock runs in 93%, so about
+a third of their loads carry no valid operation, and an enable on the
+stage's valid stops them then. The 145 groups that
 toggle under 5% of their bits per cycle (1,647 bits, among them
 ``u_load.wr_record``, ``u_load.beat_data`` and the FMA's override values)
 spend 0.47 mW on clock pins, which an enable written into the RTL and
