@@ -118,6 +118,117 @@ if {$trimmed ne {}} {
 }
 
 # ================================================================
+# SRAM clock delay
+# ================================================================
+
+# A macro that the trim leaves more than eco_delay_ps early has run out
+# of slower flavours: in the first gated trials a routed SRAM clock came
+# out up to 18 ps earlier than the global routes foretold. Such a macro
+# gets one more buffer beside its near buffer, on the long wire's end,
+# and the trim runs again. Only the two nets of the new buffer are routed
+# again. A trial that hung the macros on later tree nets instead routed
+# those tree nets again and moved the latest register by 7 ps. The
+# buffer added 16 to 37 ps in a trial, too much for misses of 4 to 6 ps.
+set eco_delay_cell  BUFx2_ASAP7_75t_R
+set eco_delay_ps    8.0
+
+set delayed {}
+foreach job $sram_jobs {
+  lassign $job name interface target
+  set error [expr {[sram_arrival $name/clk slow] - $target}]
+  if {$error >= -$eco_delay_ps} {
+    continue
+  }
+  lappend delayed [list $name $error]
+}
+
+if {$delayed ne {}} {
+  set block [ord::get_db_block]
+  set locations [dict create]
+  foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+
+  global_route -start_incremental
+  set touched {}
+  set added {}
+  foreach item $delayed {
+    lassign $item name error
+    lassign [sram_buffers $name] far near
+    set base [sram_buffer_base $name]
+    set wire_net [[$near findITerm A] getNet]
+    set kept [list [$far isDoNotTouch] [$near isDoNotTouch] [$wire_net isDoNotTouch]]
+    $far setDoNotTouch 0
+    $near setDoNotTouch 0
+    $wire_net setDoNotTouch 0
+    set inst [insert_buffer -net [$wire_net getName] -buffer_cell $eco_delay_cell \
+      -buffer_name ${base}_delay -net_name ${base}_delay_net]
+    $far setDoNotTouch [lindex $kept 0]
+    $near setDoNotTouch [lindex $kept 1]
+    $wire_net setDoNotTouch [lindex $kept 2]
+    lassign [$near getLocation] x y
+    $inst setLocation $x $y
+    $inst setDoNotTouch 1
+    lappend added [$inst getName]
+    lappend touched $wire_net [[$near findITerm A] getNet]
+    eco_log [format "delay %s: %+.1f ps from target, %s on the wire to %s" [string map {\\ {}} $name] $error \
+      [$inst getName] [$near getName]]
+  }
+
+  # Only the new buffers are legalized; every other cell stays locked.
+  set fillers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      lappend fillers [[$inst getMaster] getName]
+    }
+  }
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement [lsort -unique $fillers]
+  global_connect
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[eco_signal_net [$iterm getNet]]} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  eco_log "[llength $added] SRAM clocks delayed by a buffer, [llength $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc [file join $::env(REPORTS_DIR) eco_delay_drc.rpt] -verbose 1
+
+  eco_extract delayed
+  lassign [sram_jobs slow] tree_latest sram_jobs
+  set trimmed [concat $trimmed [sram_trim $sram_jobs slow $eco_trim_ps $eco_hold_floor_ps]]
+  eco_log [format "latest register of the tree %.1f ps at SS after the delays" $tree_latest]
+  eco_sram_table $sram_jobs delayed
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
+
+# ================================================================
 # Changes
 # ================================================================
 
@@ -280,5 +391,7 @@ if {[llength $eco_changes] > 0} {
 } elseif {$trimmed ne {}} {
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }
+
+source [file join [file dirname [info script]] vt_recovery.tcl]
 
 close $::eco_channel

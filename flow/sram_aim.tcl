@@ -9,7 +9,7 @@
 # after that, so the leads are measured again here. The lead on the
 # interface registers found here held within a few ps on the routed
 # layout, where the arrivals themselves moved by 40 ps.
-global aim_report aim_base_ps aim_ps_per_um
+global aim_report
 source [file join [file dirname [info script]] sram_trim.tcl]
 
 set_propagated_clock [all_clocks]
@@ -24,8 +24,6 @@ proc aim_log {text} {
 set aim_tolerance_ps 4.0
 set aim_rounds       4
 set aim_early_ps     8.0
-set aim_base_ps      45.0
-set aim_ps_per_um    0.4
 set aim_reach_um     200.0
 
 # ================================================================
@@ -48,61 +46,7 @@ foreach job $jobs {
 # Tree nets
 # ================================================================
 
-# Nets of the ungated tree, as at the tree stage. The SRAMs' own
-# buffers drive no tree net.
-set block [ord::get_db_block]
-set tree_nets {}
-set frontier [list [[$block findBTerm clk] getNet]]
-while {$frontier ne {}} {
-  set net [lindex $frontier 0]
-  set frontier [lrange $frontier 1 end]
-  lappend tree_nets $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    if {[string match *_clock_far [$inst getName]] || [string match *_clock_near [$inst getName]]} {
-      continue
-    }
-    lappend frontier [[$inst findITerm Y] getNet]
-  }
-}
-
-proc aim_candidates {nets} {
-  set candidates {}
-  foreach net $nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [$driver getAvgXY] found x y
-    set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-    lappend candidates [list $net [sram_arrival $pin slow] $x $y]
-  }
-  return $candidates
-}
-
-proc aim_distance_um {x0 y0 x1 y1} {
-  return [expr {(abs($x0 - $x1) + abs($y0 - $y1)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
-proc aim_model {candidate x y} {
-  lassign $candidate net arrival net_x net_y
-  return [expr {$arrival + $::aim_base_ps + $::aim_ps_per_um * [aim_distance_um $net_x $net_y $x $y]}]
-}
-
-proc aim_hang {far net x y} {
-  set kept [$far isDoNotTouch]
-  $far setDoNotTouch 0
-  set input [$far findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
-  }
-  $input connect $net
-  $far setLocation $x $y
-  $far setDoNotTouch $kept
-}
+set tree_nets [sram_tree_nets]
 
 # ================================================================
 # Picks and trim
@@ -118,7 +62,7 @@ set open_jobs $jobs
 set tried [dict create]
 set best  [dict create]
 for {set round 1} {$round <= $aim_rounds && $open_jobs ne {}} {incr round} {
-  set candidates [aim_candidates $tree_nets]
+  set candidates [sram_candidates $tree_nets]
   sram_trim $open_jobs slow 0.0 -1e9
 
   set moves {}
@@ -142,16 +86,16 @@ for {set round 1} {$round <= $aim_rounds && $open_jobs ne {}} {incr round} {
     sram_set_flavour $near SL
     lassign [[$near findITerm A] getAvgXY] found x y
     set present [lsearch -inline -index 0 $candidates $net]
-    set offset [expr {$present eq {} ? 0.0 : [sram_arrival $name/clk slow] - [aim_model $present $x $y]}]
+    set offset [expr {$present eq {} ? 0.0 : [sram_arrival $name/clk slow] - [sram_model $present $x $y]}]
     set pick {}
     set pick_cost 1e9
     foreach candidate $candidates {
       lassign $candidate candidate_net arrival net_x net_y
-      set distance [aim_distance_um $net_x $net_y $x $y]
+      set distance [sram_distance_um $net_x $net_y $x $y]
       if {$distance > $aim_reach_um || [$candidate_net getName] in [dict get $tried $name]} {
         continue
       }
-      set estimate [expr {[aim_model $candidate $x $y] + $offset}]
+      set estimate [expr {[sram_model $candidate $x $y] + $offset}]
       set cost [expr {abs($estimate - ($target - $aim_early_ps)) + 0.05 * $distance}]
       if {$cost < $pick_cost} {
         set pick_cost $cost
@@ -171,7 +115,7 @@ for {set round 1} {$round <= $aim_rounds && $open_jobs ne {}} {incr round} {
   global_route -start_incremental
   foreach move $moves {
     lassign $move far net arrival x y
-    aim_hang $far $net $x $y
+    sram_hang $far $net $x $y
   }
   detailed_placement
   global_route -end_incremental
@@ -195,7 +139,7 @@ foreach job $jobs {
 if {$moves ne {}} {
   global_route -start_incremental
   foreach move $moves {
-    aim_hang {*}$move
+    sram_hang {*}$move
   }
   detailed_placement
   global_route -end_incremental

@@ -230,3 +230,71 @@ proc sram_trim {jobs scene tolerance hold_floor} {
   }
   return $changed
 }
+
+# ================================================================
+# Tree nets and picks
+# ================================================================
+
+# A macro's clock is taken from a net of the ungated tree through two
+# buffers. Its arrival is modelled as the tree net's driver arrival, a
+# base for the two buffers and a delay for each micron of the long wire.
+set ::sram_base_ps   45.0
+set ::sram_ps_per_um 0.4
+
+# Nets of the ungated tree; the SRAMs' own buffers drive no tree net.
+proc sram_tree_nets {} {
+  set block [ord::get_db_block]
+  set tree_nets {}
+  set frontier [list [[$block findBTerm clk] getNet]]
+  while {$frontier ne {}} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[string match *_clock_far [$inst getName]] || [string match *_clock_near [$inst getName]]} {
+        continue
+      }
+      lappend frontier [[$inst findITerm Y] getNet]
+    }
+  }
+  return $tree_nets
+}
+
+proc sram_candidates {nets} {
+  set candidates {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    lappend candidates [list $net [sram_arrival $pin slow] $x $y]
+  }
+  return $candidates
+}
+
+proc sram_distance_um {x0 y0 x1 y1} {
+  return [expr {(abs($x0 - $x1) + abs($y0 - $y1)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc sram_model {candidate x y} {
+  lassign $candidate net arrival net_x net_y
+  return [expr {$arrival + $::sram_base_ps + $::sram_ps_per_um * [sram_distance_um $net_x $net_y $x $y]}]
+}
+
+proc sram_hang {far net x y} {
+  set kept [$far isDoNotTouch]
+  $far setDoNotTouch 0
+  set input [$far findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  $far setLocation $x $y
+  $far setDoNotTouch $kept
+}
