@@ -1124,7 +1124,7 @@ drew 1.35 mW over 828 bits, and the FMA's valid chain was high in 61% of
 the cycles while the solver's clock ran in 93%, so about a third of their
 loads carried no valid operation. In release 3.1 they, the FMA's result and the
 solver's operand registers load only with a valid operation, so the
-inferred gates stop them. The groups hold 926 bits and are given below.
+inferred gates stop them. The groups hold 925 bits and are given below.
 
 .. table:: Register groups given an enable for power
 

@@ -342,6 +342,208 @@ module gating_tb;
   end
 
   // ------------------------------------------------------------------
+  // Power enables of the solver registers
+  // ------------------------------------------------------------------
+
+  // These register groups load only with their enable, which saves clock
+  // power and changes no output. Every register of a group must hold
+  // across each rising edge of its clock at which the enable was low.
+  // Registers and enables belong to the solver's gated domain and are
+  // steady between its edges, so the bench samples them after the falling
+  // edge of clk and checks them a cycle later, if their clock gave an edge.
+  localparam int  HOLD_GROUPS    = 7;
+  localparam int  FMA_GROUPS     = 6;
+  localparam int  STAGES         = 5;
+  localparam int  HELD_REGISTERS = 52;
+  localparam int  HELD_BITS      = 128;
+  localparam real SCRAMBLE_NS    = 0.1;
+  localparam real SAMPLE_NS      = 0.2;
+
+  localparam string HOLD_NAME [HOLD_GROUPS] = '{"hold_s1", "hold_s2", "hold_s3", "hold_s4", "hold_s5",
+                                                "hold_out", "hold_operands"};
+
+  logic                 hold_enable   [HOLD_GROUPS];
+  logic                 stage_valid   [STAGES];
+  int                   group_edges   [HOLD_GROUPS];
+  logic                 enable_sample [HOLD_GROUPS];
+  longint               hold_cycles   [HOLD_GROUPS];
+  longint               load_cycles   [HOLD_GROUPS];
+  bit                   scramble      [HOLD_GROUPS];
+  bit                   held_sampled  = 1'b0;
+  logic [HELD_BITS-1:0] held_value    [HELD_REGISTERS];
+  logic [HELD_BITS-1:0] held_sample   [HELD_REGISTERS];
+  int                   held_group    [HELD_REGISTERS];
+  string                held_name     [HELD_REGISTERS];
+  int                   held_width    [HELD_REGISTERS];
+  logic [63:0]          scramble_state = 64'h2545_F491_4F6C_DD1D;
+
+  assign hold_enable[0] = dut.u_solver.u_fma.en && dut.u_solver.u_fma.in_valid;
+  assign hold_enable[1] = dut.u_solver.u_fma.en && dut.u_solver.u_fma.s1_valid;
+  assign hold_enable[2] = dut.u_solver.u_fma.en && dut.u_solver.u_fma.s2_valid;
+  assign hold_enable[3] = dut.u_solver.u_fma.en && dut.u_solver.u_fma.s3_valid;
+  assign hold_enable[4] = dut.u_solver.u_fma.en && dut.u_solver.u_fma.s4_valid;
+  assign hold_enable[5] = dut.u_solver.u_fma.en && dut.u_solver.u_fma.s5_valid;
+  assign hold_enable[6] = dut.u_solver.ir_valid;
+
+  assign stage_valid[0] = dut.u_solver.u_fma.s1_valid;
+  assign stage_valid[1] = dut.u_solver.u_fma.s2_valid;
+  assign stage_valid[2] = dut.u_solver.u_fma.s3_valid;
+  assign stage_valid[3] = dut.u_solver.u_fma.s4_valid;
+  assign stage_valid[4] = dut.u_solver.u_fma.s5_valid;
+
+  initial begin
+    for (int group = 0; group < HOLD_GROUPS; group++) begin
+      group_edges[group] = 0;
+      hold_cycles[group] = 0;
+      load_cycles[group] = 0;
+      scramble[group]    = 1'b0;
+    end
+  end
+
+  always @(posedge dut.u_solver.u_fma.clk) begin
+    for (int group = 0; group < FMA_GROUPS; group++) begin
+      group_edges[group]++;
+    end
+  end
+
+  always @(posedge dut.u_solver.clk) group_edges[FMA_GROUPS]++;
+
+  // xorshift, apart from $urandom so the APB traffic keeps its sequence
+  function automatic logic [HELD_BITS-1:0] scramble_bits();
+    logic [HELD_BITS-1:0] value;
+    value = '0;
+    for (int half = 0; half < 2; half++) begin
+      scramble_state ^= scramble_state << 13;
+      scramble_state ^= scramble_state >> 7;
+      scramble_state ^= scramble_state << 17;
+      value = {value[63:0], scramble_state};
+    end
+    return value;
+  endfunction
+
+  always @(negedge clk) begin
+    int group;
+
+    // holds across the last edge
+    if (held_sampled) begin
+      for (group = 0; group < HOLD_GROUPS; group++) begin
+        if (group_edges[group] != 0 && enable_sample[group]) begin
+          load_cycles[group]++;
+        end else if (group_edges[group] != 0) begin
+          hold_cycles[group]++;
+        end
+      end
+      for (int index = 0; index < HELD_REGISTERS; index++) begin
+        group = held_group[index];
+        if (group_edges[group] != 0 && !enable_sample[group]) begin
+          checks++;
+          if (held_value[index] !== held_sample[index]) begin
+            fail(HOLD_NAME[group], $sformatf("%s changed from %0h to %0h at the end of cycle %0d with its enable low (%s)",
+                                             held_name[index], held_sample[index], held_value[index], cycle, phase));
+          end
+        end
+      end
+    end
+    for (group = 0; group < HOLD_GROUPS; group++) begin
+      group_edges[group] = 0;
+    end
+
+    // A stage's data is dead while its valid bit is low, so the bench
+    // overwrites it with random bits. Otherwise the next stage would load
+    // the value it already holds, and a group clocked on every edge would
+    // pass the hold check. Data still in use would give a wrong pose.
+    for (group = 0; group < STAGES; group++) begin
+      scramble[group] = !stage_valid[group];
+    end
+
+    #(SAMPLE_NS);
+    held_sample   = held_value;
+    enable_sample = hold_enable;
+    held_sampled  = 1'b1;
+  end
+
+  // one register: sampled, and scrambled between the check and the sample
+  `define HELD_REGISTER(index, group, path) \
+    assign held_value[index] = HELD_BITS'($unsigned(dut.u_solver.path)); \
+    initial begin \
+      held_group[index] = group; \
+      held_name[index]  = `"path`"; \
+      held_width[index] = $bits(dut.u_solver.path); \
+    end \
+    always @(negedge clk) begin \
+      #(SCRAMBLE_NS); \
+      if (scramble[group]) begin \
+        dut.u_solver.path = scramble_bits(); \
+      end \
+    end
+
+  // stage 1
+  `HELD_REGISTER(0,  0, u_fma.s1_op)
+  `HELD_REGISTER(1,  0, u_fma.s1_multiplicand)
+  `HELD_REGISTER(2,  0, u_fma.s1_triple)
+  `HELD_REGISTER(3,  0, u_fma.s1_digit_one)
+  `HELD_REGISTER(4,  0, u_fma.s1_digit_two)
+  `HELD_REGISTER(5,  0, u_fma.s1_digit_three)
+  `HELD_REGISTER(6,  0, u_fma.s1_addend)
+  `HELD_REGISTER(7,  0, u_fma.s1_a_exponent)
+  `HELD_REGISTER(8,  0, u_fma.s1_frame_exponent)
+  `HELD_REGISTER(9,  0, u_fma.s1_align_shift)
+  `HELD_REGISTER(10, 0, u_fma.s1_addend_trailing)
+  `HELD_REGISTER(11, 0, u_fma.s1_a_sign)
+  `HELD_REGISTER(12, 0, u_fma.s1_a_zero)
+  `HELD_REGISTER(13, 0, u_fma.s1_a_inf)
+  `HELD_REGISTER(14, 0, u_fma.s1_a_nan)
+  `HELD_REGISTER(15, 0, u_fma.s1_subtract)
+  `HELD_REGISTER(16, 0, u_fma.s1_sign)
+  `HELD_REGISTER(17, 0, u_fma.s1_special)
+  `HELD_REGISTER(18, 0, u_fma.s1_special_value)
+
+  // stage 2
+  `HELD_REGISTER(19, 1, u_fma.s2_product_sum)
+  `HELD_REGISTER(20, 1, u_fma.s2_product_carry)
+  `HELD_REGISTER(21, 1, u_fma.s2_addend_term)
+  `HELD_REGISTER(22, 1, u_fma.s2_exponent)
+  `HELD_REGISTER(23, 1, u_fma.s2_subtract)
+  `HELD_REGISTER(24, 1, u_fma.s2_sign)
+  `HELD_REGISTER(25, 1, u_fma.s2_override)
+  `HELD_REGISTER(26, 1, u_fma.s2_override_value)
+
+  // stage 3
+  `HELD_REGISTER(27, 2, u_fma.s3_sum)
+  `HELD_REGISTER(28, 2, u_fma.s3_negated)
+  `HELD_REGISTER(29, 2, u_fma.s3_exponent)
+  `HELD_REGISTER(30, 2, u_fma.s3_sign)
+  `HELD_REGISTER(31, 2, u_fma.s3_override)
+  `HELD_REGISTER(32, 2, u_fma.s3_override_value)
+
+  // stage 4
+  `HELD_REGISTER(33, 3, u_fma.s4_magnitude)
+  `HELD_REGISTER(34, 3, u_fma.s4_leading)
+  `HELD_REGISTER(35, 3, u_fma.s4_zero)
+  `HELD_REGISTER(36, 3, u_fma.s4_exponent)
+  `HELD_REGISTER(37, 3, u_fma.s4_sign)
+  `HELD_REGISTER(38, 3, u_fma.s4_override)
+  `HELD_REGISTER(39, 3, u_fma.s4_override_value)
+
+  // stage 5
+  `HELD_REGISTER(40, 4, u_fma.s5_fraction)
+  `HELD_REGISTER(41, 4, u_fma.s5_guard)
+  `HELD_REGISTER(42, 4, u_fma.s5_sticky)
+  `HELD_REGISTER(43, 4, u_fma.s5_exponent)
+  `HELD_REGISTER(44, 4, u_fma.s5_zero)
+  `HELD_REGISTER(45, 4, u_fma.s5_sign)
+  `HELD_REGISTER(46, 4, u_fma.s5_override)
+  `HELD_REGISTER(47, 4, u_fma.s5_override_value)
+
+  // FMA result and solver operands
+  `HELD_REGISTER(48, 5, u_fma.out_result)
+  `HELD_REGISTER(49, 6, x_a)
+  `HELD_REGISTER(50, 6, x_b)
+  `HELD_REGISTER(51, 6, x_c)
+
+  `undef HELD_REGISTER
+
+  // ------------------------------------------------------------------
   // Cases
   // ------------------------------------------------------------------
 
@@ -482,6 +684,24 @@ module gating_tb;
     apb_counts[kind] = apb_counts.exists(kind) ? apb_counts[kind] + 1 : 1;
   endfunction
 
+  function automatic int group_bits(input int group);
+    int bits;
+    bits = 0;
+    for (int index = 0; index < HELD_REGISTERS; index++) begin
+      bits += held_group[index] == group ? held_width[index] : 0;
+    end
+    return bits;
+  endfunction
+
+  function automatic int group_registers(input int group);
+    int count;
+    count = 0;
+    for (int index = 0; index < HELD_REGISTERS; index++) begin
+      count += held_group[index] == group ? 1 : 0;
+    end
+    return count;
+  endfunction
+
   function automatic void finish_bench();
     foreach (run_cycles[name]) begin
       $display("checked %-17s %0d cycles with the gate running", name, run_cycles[name]);
@@ -499,6 +719,11 @@ module gating_tb;
     for (int gate = 0; gate < GATES; gate++) begin
       $display("observed %-10s running in %0d of %0d cycles out of reset", GATE_NAME[gate],
                open_cycles[gate], up_total);
+    end
+    for (int group = 0; group < HOLD_GROUPS; group++) begin
+      $display("checked %-13s %3d bits in %2d registers, %0d edges with the enable low, %0d with it high",
+               HOLD_NAME[group], group_bits(group), group_registers(group), hold_cycles[group],
+               load_cycles[group]);
     end
     $display("%0d checks, %0d errors, %0d cycles", checks, errors, cycle);
     if (errors == 0) begin
@@ -890,6 +1115,12 @@ module gating_tb;
     for (int gate = 0; gate < GATES; gate++) begin
       if (!run_cycles.exists({GATE_NAME[gate], " reset"})) begin
         fail("coverage", $sformatf("%s was never checked in reset", GATE_NAME[gate]));
+      end
+    end
+    for (int group = 0; group < HOLD_GROUPS; group++) begin
+      if (hold_cycles[group] == 0 || load_cycles[group] == 0) begin
+        fail("coverage", $sformatf("%s saw %0d edges with the enable low and %0d with it high",
+                                   HOLD_NAME[group], hold_cycles[group], load_cycles[group]));
       end
     end
     if (finished.size() != CASES) begin

@@ -83,6 +83,9 @@ fi
 # from the check that it aims at. Lines with one name are planted together.
 # rank_gate_list_read opens the ranking gate on register reads of an
 # inlier list, so only APB traffic after a finished problem shows it.
+# The *_load_always faults give a register group of the solver its 3.0
+# code, loaded on every edge, and s2_load_after_valid loads stage 2 also
+# in the cycle after its last valid operation.
 faults=(
   "rank_gate_open    prestatyn_ransac.sv  idle  ## .en      (rank_active | rounds_start | hyp_we | inlier_active | inlier_start), ## .en      (1'b1),"
   "rank_gate_no_sort prestatyn_ransac.sv  sort  ## .en      (rank_active | rounds_start | hyp_we | inlier_active | inlier_start), ## .en      (rounds_start | hyp_we | inlier_active | inlier_start),"
@@ -91,6 +94,14 @@ faults=(
   "rank_wake_no_write prestatyn_ransac.sv  wake  ## .en      (rank_active | rounds_start | hyp_we | inlier_active | inlier_start), ## .en      (rank_active | rounds_start | inlier_active | inlier_start),"
   "rank_wake_no_write ransac_rank.sv       wake  ## || rounds_start || hyp_we; ## || rounds_start;"
   "rank_gate_list_read prestatyn_ransac.sv idle  ## .en      (rank_active | rounds_start | hyp_we | inlier_active | inlier_start), ## .en      (rank_active | rounds_start | hyp_we | inlier_active | inlier_start | list_re1),"
+  "s1_load_always       ransac_fma.sv    hold_s1       ## if (in_valid) begin ## if (1'b1) begin"
+  "s2_load_always       ransac_fma.sv    hold_s2       ## if (s1_valid) begin ## if (1'b1) begin"
+  "s3_load_always       ransac_fma.sv    hold_s3       ## if (s2_valid) begin ## if (1'b1) begin"
+  "s4_load_always       ransac_fma.sv    hold_s4       ## if (s3_valid) begin ## if (1'b1) begin"
+  "s5_load_always       ransac_fma.sv    hold_s5       ## if (s4_valid) begin ## if (1'b1) begin"
+  "out_load_always      ransac_fma.sv    hold_out      ## if (s5_valid) begin ## if (1'b1) begin"
+  "operands_load_always ransac_solver.sv hold_operands ## if (ir_valid) begin ## if (1'b1) begin"
+  "s2_load_after_valid  ransac_fma.sv    hold_s2       ## if (s1_valid) begin ## if (s1_valid | s2_valid) begin"
 )
 
 # plant FILE ORIGINAL FAULTY: exactly one match, or a failure
