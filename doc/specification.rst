@@ -1074,8 +1074,8 @@ clock runs costs about 1 uW, as the four unit gates take 0.004 mW. A bit
 loaded in a quarter of the cycles saves about 0.63 uW behind a gate, so a
 gate pays for itself from about 2 bits. The minimum is set at 8 bits to
 bound the number of gates, because each gate is a sink that the tree
-builder must balance. The first build of the release 3.1 RTL gave 1,099
-gates over 8,646 bits, about 8 registers to a gate.
+builder must balance. The release build of 3.1 has 1,087 gates over 8,564
+bits, about 8 registers to a gate.
 
 The four unit gates of section 9 stay, so a register can sit behind two
 gates in series. The scan swap puts the test enable of every inferred gate
@@ -1084,8 +1084,8 @@ enable of a register with a synchronous reset includes the reset. The
 equivalence check proves the gated netlist equal to the RTL, with the
 gating hints of synthesis standing for the enables that the gates replace.
 
-14.3 SRAM interface registers
------------------------------
+14.3 Registers kept out of inference
+------------------------------------
 
 The address, control, write data and read capture registers that the SRAM
 clock check pairs with each macro, in the 31 groups below, are kept out of
@@ -1104,6 +1104,12 @@ clock's lead of section 7, because the SRAM clock pins are not gated.
                                write ports
    inlier lists        12      pending writes, read data of both lists, write port
    ==================  ======  ====================================================
+
+The registers of the APB crossing are kept out as well. They stand in the
+band between the hypothesis macros, the tightest place of the die for
+global routing, where a build with their gates handed one gcell edge of
+overflow to detailed routing (capacity 15, usage 16). They draw 0.13 mW of
+the 20.964 mW of logic, so their gates would save little.
 
 14.4 Enable paths
 -----------------
