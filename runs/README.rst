@@ -169,7 +169,24 @@ the run did not reach.
    |     |         |         | 3.0 on the r29 |            |     |            |              |          |                |
    |     |         |         | build: PASS    |            |     |            |              |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r31 | aa726f7 | 32      | power          | -          | -   | -          | -            | -        | 3.0 layout:    |
+   |     |         |         | breakdown of   |            |     |            |              |          | 20.96 mW of    |
+   |     |         |         | the 3.0 layout |            |     |            |              |          | logic          |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r32 | 8137ec6 | 32      | final layout,  | +30.0 flow | 0   | +17.1      | 0 (and one   | 0        | 53,841 to      |
+   |     | to      |         | six trials;    | (F), +63.8 |     | (func FF,  | edge in the  | (router) | 54,250 cells   |
+   |     | dfc3995 |         | power of A     | (A)        |     | E)         | seven-thread |          | synthesized;   |
+   |     |         |         |                |            |     |            | build of     |          | 112.42 mW (A)  |
+   |     |         |         |                |            |     |            | fad3a7b)     |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r33 | 63bd869 | 32      | clean make     | +35.9      | 0   | +16.5      | 0            | 0        | 10,463 um2     |
+   |     |         |         | signoff: PASS, |            |     | (func FF), |              |          | cells, 54,230  |
+   |     |         |         | every own      |            |     | +8.3       |              |          | synthesized,   |
+   |     |         |         | check passes   |            |     | (shift FF) |              |          | 54.1%;         |
+   |     |         |         |                |            |     |            |              |          | 112.72 mW      |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
-The sign-off figures of release 3.0 (r29) are recorded in ``signoff.csv``
+The sign-off figures of release 3.1 (r33) are recorded in ``signoff.csv``
 beside this table, written by the sign-off command's ``--record``. Those
-of releases 2.0 and 2.1 (r22) are in the same file at commit a30883b.
+of release 3.0 (r29) are in the same file at commit c2d5a38, and those of
+releases 2.0 and 2.1 (r22) at commit a30883b.
