@@ -74,7 +74,32 @@ and the later trials were judged on the clock aims of section 13.
    PASS  power        4 of 4 items passed, 1323 s
    figures: power_mw=112.42
 
-3 SRAM clocks after routing
+3 Clock gate enables at placement
+=================================
+
+The first placed run with inferred gates, trial A, was screened with the
+gate's clock lead over its registers taken off every enable path (135 ps,
+the largest lead measured after trial A's tree, specification section
+14.4), on placement parasitics with ideal clocks. No enable path is under
+the 35 ps screen. The worst are the pose output's gates, whose enables
+come from ``pose_ready``, an input port with 500 ps of input delay.
+
+.. code-block:: text
+
+   Clock gate enables: 986 gates, lead taken off 135 ps, 0 under 35 ps
+      slack depth  startpoint -> gate
+       60.3     7  pose_ready -> clockgate$_122
+       60.3     7  pose_ready -> clockgate$_105
+       60.3     7  pose_ready -> clockgate$_114
+   setup screen: 10 of 26328 endpoints under 35 ps
+
+The ten data endpoints under the screen were products of the scoring
+pipeline's first and fourth stages, +27.0 ps at worst, where release 3.0's
+first placed run (r24) had none under it. The repair after the tree closed
+them. On the final layout of r33, with the tree propagated, the worst
+enable path keeps +33.3 ps.
+
+4 SRAM clocks after routing
 ===========================
 
 In trials A and B the skew at SS missed the 40 ps aim by 6 to 7 ps and one
@@ -104,7 +129,7 @@ ps of hold into the macro). Trial E adds the buffer only beyond a miss of
    delay u_corr_store.g_bank[6].u_point.u_macro: -15.2 ps from target
    3 SRAM clocks delayed by a buffer, 6 nets routed again
 
-4 Overflow in the west band
+5 Overflow in the west band
 ===========================
 
 The first build at seven threads (commit fad3a7b) handed one gcell edge on,
@@ -116,7 +141,7 @@ crossing's registers draw 0.13 mW (run r31), so they were kept out of
 inference, and trial F hands no edge on, with its tightest place at 93% of
 what detailed routing can fill.
 
-5 Threshold-voltage recovery
+6 Threshold-voltage recovery
 ============================
 
 The ECO stage's recovery moved 6,744 data-path cells of trial E and 8,412
@@ -126,7 +151,7 @@ unchanged (+17.1 ps in E). The standard cells' leakage at SS fell from
 0.95 to 0.83 mW in E. At TT, where power is signed off, leakage is 0.4% of
 the logic power (run r31), so the recovery adds little there.
 
-6 Checks and what was not run
+7 Checks and what was not run
 =============================
 
 The equivalence check of trial A passed (rtl job 72 s, with the clock-gating
