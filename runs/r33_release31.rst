@@ -141,6 +141,23 @@ shift-mode hold of +8.3 ps is a port path (``apb_pstrb[2]`` into
 the 3% aim. The static drop is that of 3.0 to the hundredth, with its
 worst points at the 256x64 macros of banks 2 and 5.
 
+The ECO stage's threshold-voltage recovery gave the shares below. Its
+report counts the tap cells among the standard cells, so its shares differ
+a little from the tree check's.
+
+.. table:: Threshold-voltage recovery of r33 (ECO report)
+
+   ===============================  ====================  ====================
+   Figure                           before                after
+   ===============================  ====================  ====================
+   SLVT, LVT, RVT of 68,772 cells   8.7%, 15.1%, 76.2%    4.2%, 9.2%, 86.6%
+   setup, func, SS (flow's timing)  +76.2 ps              +30.0 ps
+   hold, func and shift, FF         +15.3 ps              +15.3 ps
+   leakage of standard cells, SS    1.060 mW              0.844 mW
+   ===============================  ====================  ====================
+
+8,412 cells moved, and no swap was undone for hold in either mode.
+
 3 Worst paths
 =============
 
