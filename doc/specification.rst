@@ -1157,10 +1157,11 @@ section 7. In the first gated trials the routed SRAM clocks arrived up to
 18 ps earlier than the global routes had foretold, beyond the reach of the
 trim. The ECO stage of release 3.1 therefore inserts a BUFx2 in RVT on the
 wire to the near buffer of any SRAM whose routed clock the trim leaves more
-than 4 ps early, and the trim runs again. Only the new buffer is legalized,
-beside the near buffer, and only its two nets are routed again. A trial
-that hung such macros on later tree nets routed those nets again and moved
-the latest register by 7 ps.
+than 8 ps early, and the trim runs again. Only the new buffer is legalized,
+beside the near buffer, and only its two nets are routed again. The buffer
+adds 16 to 37 ps, so smaller misses are left to the trim's 4 ps tolerance.
+A trial that hung such macros on later tree nets routed those nets again
+and moved the latest register by 7 ps.
 
 14.7 Threshold-voltage recovery
 -------------------------------
@@ -1179,7 +1180,8 @@ Every cell of the clock network, traced from ``clk`` and ``pclk``, stays
 as built, and so do the registers, the clock gates, the spare cells and
 every don't-touch cell. Setup at SS and hold at FF are timed again in modes
 ``func`` and ``shift``, and a swap is undone where a path falls under 30 ps
-of setup or under the repair's hold margin of 20 ps. Leakage is 0.4% of
+of setup or under the repair's hold margin of 20 ps (or under a path's
+hold slack before the swaps, where that is smaller). Leakage is 0.4% of
 the logic power at TT, so the gain in the sign-off figure is small.
 
 14.8 Hold cells
