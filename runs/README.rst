@@ -185,6 +185,10 @@ the run did not reach.
    |     |         |         | check passes   |            |     | (shift FF) |              |          | 54.1%;         |
    |     |         |         |                |            |     |            |              |          | 112.72 mW      |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r34 | cbc514a | 32      | release run of | as r33     | 0   | as r33     | as r33       | 0        | as r33         |
+   |     |         |         | 3.1 on the r33 |            |     |            |              |          |                |
+   |     |         |         | build: PASS    |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
 The sign-off figures of release 3.1 (r33) are recorded in ``signoff.csv``
 beside this table, written by the sign-off command's ``--record``. Those

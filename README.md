@@ -15,13 +15,14 @@ Gauss-Newton iterations. The pose leaves for the sensor-fusion block as four
 64-bit beats, and an interrupt tells software when a pose is sent, when
 relocalization has failed and when the refinement of a sent pose stopped
 early. It is one flat ASAP7 block, `prestatyn_ransac`, with a 1 GHz core
-clock, a 200 MHz APB clock, 20 SRAM macros and 65,882
-synthesized standard cells plus 728 spare cells, in a 4:1 strip
-between its two neighbours.
+clock, a 200 MHz APB clock, 20 SRAM macros and 54,230
+synthesized standard cells plus 588 spare cells, in a 4:1 strip
+between its two neighbours. Registers that share an enable sit behind
+1,087 clock gates that synthesis infers.
 
-![Routed block](runs/r29_final.png)
+![Routed block](runs/r33_final.png)
 
-The routed layout above (release 3.0, run r29) shows, from west to east,
+The routed layout above (release 3.1, run r33) shows, from west to east,
 the inlier-list macros at the west edge, the hypothesis macros with the
 APB crossing in the band between them, the solver, ranking and scoring
 logic, and the 16 correspondence macros at the east end, with the
@@ -31,6 +32,18 @@ macros, the pose pins on the south edge below the solver, and the APB,
 clock, reset and test pins on the west edge.
 
 ## Releases
+
+Release 3.1 recovers logic power at the 1 GHz speed grade. Synthesis
+infers clock gates of the kit's ICG cell for register groups of 8 bits or
+more that share an enable, with the SRAM interface registers and the APB
+crossing kept out, the FMA's stage registers and the solver's operand
+registers load only with a valid operation, and the ECO stage moves
+data-path cells to a higher threshold voltage where setup allows. The
+function, VERSION (0x00010220), clocks, modes, outline, pins and pin order
+are those of release 3.0, its LEF abstract is byte for byte that of 2.0
+and 3.0, and a problem still takes 108,623 cycles. The bound on the clock
+crossings and resets is derived again for 1.000 ns (965 ps). Release 3.0
+remains buildable from its commit.
 
 Release 3.0 is the 1 GHz speed grade: the function of release 2.1 with the
 core clock at 1.000 ns at SS, in the outline of release 2.0 with the same
@@ -50,82 +63,90 @@ it is built from. The repository has no release tags.
 | 2.0 | revision B layout of the 1.2 function | `make signoff` at f1366ab from an empty build folder (r19); again in r22 | r20 at be96dc0, on the r19 build |
 | 2.1 | refine-stopped interrupt, metal-only on 2.0, 900 MHz | `make signoff` at 5da4d71 from an empty build folder (r22) | r23 at a30883b, on the r22 build |
 | 3.0 | 1 GHz speed grade of the 2.1 function | `make signoff` at e38c687 from an empty build folder (r29) | r30 at c2d5a38, on the r29 build |
+| 3.1 | logic power recovery at 1 GHz | `make signoff` at 63bd869 from an empty build folder (r33) | r34 at cbc514a, on the r33 build |
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figures of release 3.0, from run r29 (`make signoff SIGNOFF_ARGS=--record`
-on commit e38c687 with a build folder that started empty), beside those of
-release 2.1 from run r22. Figures that rest on the kit's abstract SRAM
+figures of release 3.1, from run r33 (`make signoff SIGNOFF_ARGS=--record`
+on commit 63bd869 with a build folder that started empty), beside those of
+release 3.0 from run r29. Figures that rest on the kit's abstract SRAM
 views or the assumed SRAM power are marked as estimates.
 
-| Target | Limit | Release 2.1 (r22) | Release 3.0 (r29) | Source |
+| Target | Limit | Release 3.0 (r29) | Release 3.1 (r33) | Source |
 |---|---|---|---|---|
 | Cycles per 1,024-record problem | 122,000 at NUM_HYP 32 | 108,623 | 108,623 | bench run workload |
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 35 ps | 0 ps | +95.3 ps at 1.111 ns | +86.4 ps at 1.000 ns | sign-off slack |
-| Hold, both modes, SS/TT/FF, 8 ps | 0 ps | +13.6 ps (FF, both modes) | +14.3 ps func, +13.0 ps shift (FF) | sign-off slack |
-| Clock insertion delay | 350 ps | 273.1 ps at SS | 291.0 ps at SS (191.9 at FF) | hand-off clock report |
-| Clock skew, SRAM pins included | 80 ps | 28.8 ps at SS | 38.1 ps at SS, 35.1 ps at FF | hand-off clock report |
-| SRAM clock within 80 ps of its interface registers | 80 ps | all 20 pass, worst 25.4 ps at SS | all 20 pass, worst 26.9 ps at SS (31.3 at FF) | hand-off clock report |
-| Hold buffers | under 10% of cell area | 2.11% (2,699 buffers) | 2.57% (4,171 hold cells and buffers) | own tree check |
-| SLVT share of cells | 35% | 6.1% | 7.4% | own tree check |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 35 ps | 0 ps | +86.4 ps at 1.000 ns | +35.9 ps at 1.000 ns | sign-off slack |
+| Hold, both modes, SS/TT/FF, 8 ps | 0 ps | +14.3 ps func, +13.0 ps shift (FF) | +16.5 ps func, +8.3 ps shift (FF) | sign-off slack |
+| Clock insertion delay | 350 ps | 291.0 ps at SS (191.9 at FF) | 317.1 ps at SS (198.2 at FF) | hand-off clock report |
+| Clock skew, SRAM pins included | 80 ps | 38.1 ps at SS, 35.1 ps at FF | 38.7 ps at SS, 27.8 ps at FF | hand-off clock report |
+| SRAM clock within 80 ps of its interface registers | 80 ps | all 20 pass, worst 26.9 ps at SS (31.3 at FF) | all 20 pass, worst 28.0 ps at SS (24.1 at FF) | hand-off clock report |
+| Hold buffers | under 10% of cell area | 2.57% (4,171 hold cells and buffers) | 2.72% (4,311 hold cells and buffers) | own tree check |
+| SLVT share of cells | 35% | 7.4% | 4.4% | own tree check |
 | Die area, outline fixed at RTL freeze | 44,342 um2 | 44,342 um2 (414.72 x 106.92 um) | the same | sign-off goals |
-| Static IR drop | 3% | 2.19% on VSS, 2.15% on VDD (estimate) | 2.30% on VSS, 2.26% on VDD (estimate) | sign-off ir |
-| Slew, capacitance | kit and SDC | worst slew 241.4 ps, worst load 13.9 fF | worst slew 225.2 ps against 320 ps, worst load 14.0 fF against 23.0 | sign-off electrical |
+| Static IR drop | 3% | 2.30% on VSS, 2.26% on VDD (estimate) | 2.30% on VSS, 2.26% on VDD (estimate) | sign-off ir |
+| Slew, capacitance | kit and SDC | worst slew 225.2 ps against 320 ps, worst load 14.0 fF against 23.0 | worst slew 294.4 ps against 320 ps, worst load 12.8 fF against 23.0 | sign-off electrical |
 | DRC, LVS, routing | clean | 0 violations | 0 violations | sign-off drc, lvs, routing |
-| Scan | 12 chains within 10% | 12 chains of 965 to 968 flops | 12 chains of 1,002 to 1,005 flops, 104 spare flops among them | own scan shift simulation |
-| Standard cells | 100,000 ceiling, about 50,000 planned | 62,383 synthesized, 686 spares | 65,882 synthesized, 76,787 of the function and 728 spares placed | sign-off size; own tree check |
-| Power on the workload | none | 112.1 mW, 94.0 mW of it SRAM (estimate) | 120.4 mW, 99.4 mW of it SRAM (estimate) | sign-off power |
+| Scan | 12 chains within 10% | 12 chains of 1,002 to 1,005 flops, 104 spare flops among them | 12 chains of 1,000 to 1,003 flops, 84 spare flops among them | own scan shift simulation |
+| Standard cells | 100,000 ceiling, about 50,000 planned | 65,882 synthesized, 76,787 of the function and 728 spares placed | 54,230 synthesized, 65,454 of the function and 588 spares placed | sign-off size; own tree check |
+| Power on the workload | none | 120.4 mW, 99.4 mW of it SRAM (estimate) | 112.7 mW, 99.4 mW of it SRAM (estimate) | sign-off power |
 
-The revision's own aims, set in section 13 of the specification before
-its first layout, are given below. A miss of one of them is written down
-with its cause, and is not a miss of the specification.
+The release's own aims, set in sections 13 and 14 of the specification
+before its first layout, are given below. A miss of one of them would be
+written down with its cause, and would not be a miss of the
+specification.
 
-| Aim of release 3.0 | Aim | r29 |
+| Aim of release 3.1 | Aim | r33 |
 |---|---|---|
-| setup slack at SS in func, extracted | at least +20 ps (sign-off goal) | +86.4 ps |
-| hold in both modes at FF | met by the flow's own repair | +14.3 ps func, +13.0 ps shift, no fixed buffer |
+| logic power on the workload at TT (sign-off power less the SRAM share) | at least 15% under 3.0's 20.96 mW (goal power_mw at most 117.2 mW) | 13.33 mW, 36.4% under (power_mw 112.72 mW, estimate) |
+| setup slack at SS in func, extracted | at least +20 ps (sign-off goal) | +35.9 ps |
+| hold in both modes at FF | met by the flow's own repair | +16.5 ps func, +8.3 ps shift, no fixed buffer |
 | global-route overflow handed to detailed routing | none | none (own overflow check) |
-| SLVT share of cells | at most 20% | 7.4% |
-| hold-buffer area | at most 3% | 2.57% |
-| skew at SS, SRAM pins included | at most 40 ps | 38.1 ps (hand-off), 39.2 ps (flow extraction) |
-| every SRAM window at SS | at most 35 ps | 26.9 ps (hand-off), 30.4 ps (flow extraction) |
+| SLVT share of cells | at most 20% | 4.4% |
+| hold-buffer area | at most 3% | 2.72% |
+| skew at SS, SRAM pins included | at most 40 ps | 38.7 ps (hand-off), 39.1 ps (flow extraction) |
+| every SRAM window at SS | at most 35 ps | 28.0 ps (hand-off) |
+| insertion delay at SS | at most 350 ps | 317.1 ps |
 | LEF pins, pin order and outline | those of 2.0 | equal, the whole abstract byte for byte |
+| cycles per problem | 3.0's 108,623, no cycle added | 108,623 |
+| scan chains | 12 within 10% | 1,000 to 1,003 flops |
 
 ## Status
 
-Release 3.0 is signed off at 1 GHz. In run r29, `make signoff
-SIGNOFF_ARGS=--record` from an empty build folder on commit e38c687 gives
-SIGNOFF PASS with 29 checks passed, and every own check that it runs
-passes: the four-state reset check, the scan shift simulation through all
-12 chains, the SRAM clock and tree checks at SS and FF, the floorplan, pin
-and overflow checks. The release run r30 (`signoff run
-signoff/prestatyn_ransac.toml --release` at c2d5a38 on the r29 build, in
-a worktree beside the project's checkout, where the lock is compared)
-gives SIGNOFF PASS with 31 checks passed, the lock, rebuilt, record and
-faults checks included.
-Continuous integration (`.ci/run` with an empty HOME) passed on a clean
-clone of 73226e1 in 8 minutes.
+Release 3.1 is signed off at 1 GHz. In run r33, `make signoff
+SIGNOFF_ARGS=--record` from an empty build folder on commit 63bd869 gives
+SIGNOFF PASS with 29 checks passed, the goal on power among them, and
+every own check that it runs passes: the four-state reset check, the scan
+shift simulation through all 12 chains, the SRAM clock and tree checks at
+SS and FF, the floorplan, pin and overflow checks. The release run r34
+(`signoff run signoff/prestatyn_ransac.toml --release` at cbc514a on the
+r33 build, in a worktree beside the project's checkout, where the lock is
+compared) gives SIGNOFF PASS with 31 checks passed, the lock, rebuilt,
+record, goals and faults checks included.
 
-Run r24 (`runs/r24_first_look.rst`) is the first look at 1 GHz, which
-decided the FMA and scoring changes, run r25 (`runs/r25_trials.rst`) the
-layout trials that set the repair margin and found the causes of the skew
-and overflow misses, runs r26 to r28 (`runs/r26_candidate.rst`) the
-candidate layout, its full sign-off and the hold cells, and run r29
-(`runs/r29_release30.rst`) the release build with its before-and-after
-table against release 2.1, worst paths and picture.
+Run r31 (`runs/r31_power_breakdown.rst`) is the power breakdown of the
+3.0 layout (`make power-breakdown`), which decided the levers of 3.1, run
+r32 (`runs/r32_trials.rst`) the layout trials that found the causes of the
+SRAM clock and overflow misses, and run r33 (`runs/r33_release31.rst`) the
+release build with its before-and-after table against release 3.0, the
+power by class and unit, worst paths and picture, and run r34
+(`runs/r34_release31.rst`) the release run. The worst crossing and
+reset paths of the released 3.0 database against the new 965 ps bound are
+in the review table (row R29) and the specification's section 2.1.
 
-Open in release 3.0: the rtl check rests 705 of 37,566 compare points on
-random cycles, among them the scoring pipeline's result and split
-products; the
-kit has no device LVS deck and no antenna rules; power and drop rest on
-abstract, typical-only SRAM views; the drop with the SRAM powers scaled to
-1 GHz (2.42%, `make drop-scaled`) is an estimate beside the signed-off
-2.30%; the skew of 38.1 ps at SS leaves 1.9 ps of the revision's 40 ps aim;
-the clock-gate bench checks the ranking network's gate on one problem of
-eight records and not with scan or APB traffic; the proof of the list read
-address covers the register block alone, and its reach into the list store
-rests on two written facts about the store's read enable.
+Open in release 3.1: the rtl check rests 630 of 37,572 compare points on
+random cycles, among them the scoring pipeline's stage registers; the kit
+has no device LVS deck and no antenna rules; power and drop rest on
+abstract, typical-only SRAM views, and the drop with the SRAM powers scaled
+to 1 GHz was not run again for 3.1; the skew of 38.7 ps at SS leaves
+1.3 ps of the 40 ps aim, and shift-mode hold (+8.3 ps, an APB port path)
+has less margin than in 3.0; the threshold-voltage recovery saves little
+at TT, where leakage is under 1% of logic power, and the larger clock tree
+of the gated branches leaks more than it saved; the clock-gate bench
+checks the load, solver and scoring gates only in reset, since the
+specification states no exact rule for them outside it; the proof of the
+list read address covers the register block alone, and its reach into the
+list store rests on two written facts about the store's read enable.
 
 ## Hand-off views
 
@@ -134,10 +155,11 @@ rests on two written facts about the store's read enable.
 Liberty timing models at SS, TT and FF in mode func, the scan-inserted
 netlist with its chain order, one SPEF for all corners (the kit has one set
 of RC rules), plain SDCs of the modes func and shift at SS, TT and FF, and
-the clock report. The LEF abstract and the Liberty models of release 3.0
-are also committed under `views/3.0/`, and the sign-off configuration's
-rebuilt check holds them equal to the rebuilt ones. `views/2.0/` keeps the
-LEF abstract of release 2.0, which that of 3.0 equals byte for byte. The
+the clock report. The LEF abstract and the Liberty models of release 3.1
+are also committed under `views/3.1/`, and the sign-off configuration's
+rebuilt check holds them equal to the rebuilt ones. `views/3.0/` keeps
+those of release 3.0 and `views/2.0/` the LEF abstract of release 2.0,
+which those of 3.0 and 3.1 equal byte for byte. The
 integration notes (`doc/integration.rst`) say how to place, connect and
 time the block, and list the spare cells for a metal-only change.
 
@@ -153,7 +175,10 @@ then the top-level bench through the sign-off command. `make place` runs
 synthesis, floorplan and placement, `make setup-screen` lists the placed
 setup endpoints under a screen by unit, depth and wire, `make final` the
 layout through the ECO stage (`make eco`) to GDS, `make handoff` the
-hand-off views, `make ci` what continuous integration runs, and
+hand-off views, `make power-breakdown` the power of a signed-off layout by
+class, unit and threshold voltage, `make crossing-paths` the worst
+crossing and reset paths against their bound, `make ci` what continuous
+integration runs, and
 `make signoff` the layout, the views, the full sign-off and the own checks,
 the global-route overflow check (`make overflow-check`) among them.
 `make cases` and `make rom` regenerate the generated test problems and the
@@ -179,5 +204,5 @@ synthesis, layout, simulation and equivalence tools named in
 | tools/ | tool-specific scripts and their notes |
 | checks/ | the project's own checks of the layout |
 | signoff/ | sign-off configuration and limits |
-| views/ | committed hand-off LEF abstract and Liberty models of 3.0, and the LEF abstract of 2.0 |
+| views/ | committed hand-off LEF abstract and Liberty models of 3.1 and 3.0, and the LEF abstract of 2.0 |
 | runs/ | run table and run records |
