@@ -123,6 +123,8 @@ SS and FF, the floorplan, pin and overflow checks. The release run r34
 r33 build, in a worktree beside the project's checkout, where the lock is
 compared) gives SIGNOFF PASS with 31 checks passed, the lock, rebuilt,
 record, goals and faults checks included.
+Continuous integration (`.ci/run` with an empty HOME) passed on a clean
+clone of f895970 in 8 minutes.
 
 Run r31 (`runs/r31_power_breakdown.rst`) is the power breakdown of the
 3.0 layout (`make power-breakdown`), which decided the levers of 3.1, run
