@@ -514,6 +514,13 @@ drop at the block's pins only what the block's own drop leaves of the 3%,
    power on the workload, TT   112.7 mW, of which 99.4 mW in the SRAMs, glitches left out
    ==========================  ==========================================================
 
+The specification's SRAM powers are set for 900 MHz. With them scaled by
+1,000/900 (``make drop-scaled`` on the r33 layout, a copy of the sign-off
+configuration under the build folder, run through the power and drop
+checks) the block draws 117.5 mW and drops 2.42% on VSS and 2.37% on VDD,
+at the same two macros. These are estimates too, and leave the SoC's grid
+0.58% at the block's pins.
+
 8 Keep-outs and routing layers
 ==============================
 

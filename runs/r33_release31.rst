@@ -214,5 +214,7 @@ scaled).
 * The kit has no device LVS deck and no antenna rules, so LVS traces the
   metal to the cells' pins, and no antenna check ran.
 * Power and drop rest on the kit's abstract, typical-only SRAM views and the
-  specification's assumed SRAM powers (estimates). The drop with the SRAM
-  powers scaled to 1 GHz was not run again for 3.1.
+  specification's assumed SRAM powers (estimates). With the SRAM powers
+  scaled by 1,000/900 (``make drop-scaled`` on the r33 build, after the
+  release run) the block draws 117.5 mW and drops 2.42% on VSS and 2.37%
+  on VDD, as release 3.0 did, also an estimate.

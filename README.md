@@ -139,8 +139,9 @@ in the review table (row R29) and the specification's section 2.1.
 Open in release 3.1: the rtl check rests 630 of 37,572 compare points on
 random cycles, among them the scoring pipeline's stage registers; the kit
 has no device LVS deck and no antenna rules; power and drop rest on
-abstract, typical-only SRAM views, and the drop with the SRAM powers scaled
-to 1 GHz was not run again for 3.1; the skew of 38.7 ps at SS leaves
+abstract, typical-only SRAM views; the drop with the SRAM powers scaled
+to 1 GHz (2.42%, `make drop-scaled`) is an estimate beside the signed-off
+2.30%; the skew of 38.7 ps at SS leaves
 1.3 ps of the 40 ps aim, and shift-mode hold (+8.3 ps, an APB port path)
 has less margin than in 3.0; the threshold-voltage recovery saves little
 at TT, where leakage is under 1% of logic power, and the larger clock tree
