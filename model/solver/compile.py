@@ -342,7 +342,7 @@ class BlockCompiler:
         best = None
         last_error = None
         # the longest path first, then program order mixed in under a register limit
-        for weight, margin in ((None, None), (2.0, 4), (2.0, 8), (1.0, 8), (1.0, 16)):
+        for weight, margin in ((None, None), (2.0, 2), (2.0, 4), (2.0, 8), (1.0, 8), (1.0, 16)):
             if weight is None:
                 self.priority = dict(critical)
             else:

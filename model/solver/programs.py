@@ -18,6 +18,8 @@ Z_MIN = 1.0                 # map units; a depth at or below it is rejected
 COLLINEAR_SIN2 = 1.0e-4     # squared sine of the smallest accepted sample angle
 COPLANAR_RAYS = 1.0e-6      # smallest accepted volume of the three unit bearings
 CUBIC_STEPS = 5
+DEPTH_STEPS = 3             # Newton steps on the three distance equations
+DISTANCE_TOLERANCE = 2.0 ** -13   # residual of a kept root against sqrt(a_ij) (z_i + z_j)
 NO_FIT = 1.0e30             # error of a rejected candidate
 TINY = 2.0 ** -100          # floor under square-root operands
 PIVOT_RATIO = 1.0e-5        # Cholesky pivot against its own diagonal
@@ -89,6 +91,63 @@ def gate(b, low, high, value, rejected):
 # ------------------------------------------------------------------
 # P3P
 # ------------------------------------------------------------------
+PAIRS = ((0, 1), (0, 2), (1, 2))
+
+
+def distance_residuals(b, image, depths, squared):
+    """Differences P_i - P_j and |P_i - P_j|^2 - a_ij of the three pairs.
+
+    P_s = z_s (u_s, v_s, 1). The differences are formed before squaring, so
+    the residual keeps its precision when the points are far apart in depth
+    compared with their spacing.
+    """
+    scaled = {s: (b.mul(image[s][0], depths[s]), b.mul(image[s][1], depths[s]))
+              for s in (1, 2)}
+    differences = []
+    residuals = []
+    for (i, j), a in zip(PAIRS, squared):
+        difference = [b.fma(image[i][0], depths[i], b.neg(scaled[j][0])),
+                      b.fma(image[i][1], depths[i], b.neg(scaled[j][1])),
+                      b.sub(depths[i], depths[j])]
+        differences.append(difference)
+        residuals.append(b.fma(difference[0], difference[0],
+                               b.fma(difference[1], difference[1],
+                                     b.fma(difference[2], difference[2], b.neg(a)))))
+    return differences, residuals
+
+
+def depth_step(b, image, depths, squared):
+    """One Newton step on the depths z_s of the three distance equations.
+
+    The Jacobian is twice [[p, q, 0], [r, 0, s], [0, t, w]], with entries
+    +-(P_i - P_j) . (u_s, v_s, 1) of each end. It is inverted by its adjugate, and
+    the reciprocal seed is precise enough for a correction step.
+    """
+    differences, residuals = distance_residuals(b, image, depths, squared)
+
+    def along(difference, s):
+        return b.fma(difference[0], image[s][0], b.fma(difference[1], image[s][1], difference[2]))
+
+    p = along(differences[0], 0)
+    q = b.neg(along(differences[0], 1))
+    r = along(differences[1], 0)
+    s = b.neg(along(differences[1], 2))
+    t = along(differences[2], 1)
+    w = b.neg(along(differences[2], 2))
+    f12, f13, f23 = residuals
+
+    # adjugate of [[p, q, 0], [r, 0, s], [0, t, w]] times the residuals
+    st, qw, qs = b.mul(s, t), b.mul(q, w), b.mul(q, s)
+    rw, pw, ps = b.mul(r, w), b.mul(p, w), b.mul(p, s)
+    rt, pt, qr = b.mul(r, t), b.mul(p, t), b.mul(q, r)
+    steps = [b.fma(b.neg(st), f12, b.fma(b.neg(qw), f13, b.mul(qs, f23))),
+             b.fma(b.neg(rw), f12, b.fma(pw, f13, b.mul(b.neg(ps), f23))),
+             b.fma(rt, f12, b.fma(b.neg(pt), f13, b.mul(b.neg(qr), f23)))]
+    determinant = b.fma(p, st, b.mul(q, rw))
+    half_inverse = b.mul(b.rcp_seed(determinant), b.const(0.5))
+    return [b.fma(steps[k], half_inverse, depths[k]) for k in range(3)]
+
+
 def cubic_root(b, k2, k1, k0):
     """One real root of g^3 + k2 g^2 + k1 g + k0."""
     third = b.const(1.0 / 3.0)
@@ -141,6 +200,7 @@ def p3p(b, candidates=None):
     each of the four candidates, for inspection.
     """
     zero = b.const(0.0)
+    half = b.const(0.5)
     one = b.const(1.0)
     two = b.const(2.0)
     no_fit = b.const(NO_FIT)
@@ -172,6 +232,7 @@ def p3p(b, candidates=None):
     d13 = sub3(b, point[0], point[2])
     d23 = sub3(b, point[1], point[2])
     a12, a13, a23 = dot(b, d12, d12), dot(b, d13, d13), dot(b, d23, d23)
+    squared = (a12, a13, a23)
     normal = cross(b, d12, d13)
     normal_sq = dot(b, normal, normal)
 
@@ -249,6 +310,9 @@ def p3p(b, candidates=None):
         first_size = b.select_lt(size[0], size[1], size[1], size[0])
         return [b.select_lt(first_size, size[2], columns[2][i], first[i]) for i in range(3)]
 
+    # Eigenvalues of one sign leave the conic without a real line pair. The
+    # floor under their ratio only keeps the arithmetic finite, and the
+    # distance check of the refined root rejects what it yields.
     v1, v2 = eigenvector(e1), eigenvector(e2)
     ratio = b.mul(b.neg(e2), b.mul(inverse_e1, dot(b, v1, v1)))
     slope = sqrt_ratio(b, floor_tiny(b, ratio), dot(b, v2, v2))
@@ -311,7 +375,8 @@ def p3p(b, candidates=None):
             error = larger_magnitude(b, error_u, error_v)
 
             # reject impossible candidates
-            error = gate(b, b.const(Z_MIN), fourth[2], error, no_fit)
+            for depth in depths + [fourth[2]]:
+                error = gate(b, b.const(Z_MIN), depth, error, no_fit)
             error = gate(b, zero, tau, error, no_fit)
             error = gate(b, zero, ratio1, error, no_fit)
             error = gate(b, zero, den, error, no_fit)
@@ -323,8 +388,31 @@ def p3p(b, candidates=None):
                            for i in range(3)]
             best_error = b.select_lt(error, best_error, error, best_error)
 
-    # pose of the best candidate
-    ray1, yd1, yd2, yd3 = camera_points(best_depths)
+    # The depths of the root carry the rounding of the cubic and of the
+    # conic, up to a few percent, so they are refined on the distance
+    # equations. A candidate from a conic without a real line pair, or one
+    # that Newton cannot bring onto all three equations, fails the check.
+    depths = best_depths
+    for _ in range(DEPTH_STEPS):
+        depths = depth_step(b, image, depths, squared)
+    _, residuals = distance_residuals(b, image, depths, squared)
+    solved = one
+    for (i, j), residual, a in zip(PAIRS, residuals, squared):
+        reach = b.add(depths[i], depths[j])
+        bound = b.mul(b.mul(reach, b.mul(reach, b.const(DISTANCE_TOLERANCE ** 2))), a)
+        solved = gate(b, b.mul(residual, residual), bound, solved, zero)
+
+    # fit of the refined root on s3
+    ray1, yd1, yd2, yd3 = camera_points(depths)
+    fourth = [b.fma(frame4[0], yd1[i], b.fma(frame4[1], yd2[i], b.fma(frame4[2], yd3[i], ray1[i])))
+              for i in range(3)]
+    inverse_z = recip(b, fourth[2], 1)
+    fit = larger_magnitude(b, b.fma(fourth[0], inverse_z, b.neg(image[3][0])),
+                           b.fma(fourth[1], inverse_z, b.neg(image[3][1])))
+    for depth in depths + [fourth[2]]:
+        solved = gate(b, b.const(Z_MIN), depth, solved, zero)
+
+    # pose of the refined root
     rotation = []
     for i in range(3):
         for j in range(3):
@@ -339,17 +427,17 @@ def p3p(b, candidates=None):
 
     # validity
     valid = gate(b, best_error, no_fit, spread_ok, zero)
-    for value in rotation + translation + [best_error]:
+    valid = gate(b, half, solved, valid, zero)
+    for value in rotation + translation + [fit]:
         valid = b.select_finite(value, valid, zero)
 
     # an invalid hypothesis is written as zero
-    half = b.const(0.5)
     fields = [gate(b, half, valid, value, zero) for value in rotation + translation]
     for name, value in zip(ROTATION, fields[:9]):
         b.out_fixed(name, value, frac=14, width=16)
     for name, value in zip(TRANSLATION, fields[9:]):
         b.out_fixed(name, value, frac=0, width=18)
-    b.out_fixed("residual", gate(b, half, valid, best_error, no_fit), frac=16, width=16,
+    b.out_fixed("residual", gate(b, half, valid, fit, no_fit), frac=16, width=16,
                 signed=False)
     b.out_flag("valid", valid)
     return b

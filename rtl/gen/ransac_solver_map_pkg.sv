@@ -50,16 +50,16 @@ package ransac_solver_map_pkg;
   localparam int B_GN_FINISH        = 7;
 
   localparam logic [PC_BITS-1:0] BLOCK_ENTRY [NUM_BLOCKS] = '{
-    12'd0, 12'd1041, 12'd1241, 12'd1249, 12'd1283, 12'd1642, 12'd1782, 12'd2623
+    12'd0, 12'd1302, 12'd1502, 12'd1510, 12'd1544, 12'd1903, 12'd2043, 12'd2884
   };
   localparam logic [PC_BITS-1:0] BLOCK_LAST [NUM_BLOCKS] = '{
-    12'd1040, 12'd1240, 12'd1248, 12'd1282, 12'd1641, 12'd1781, 12'd2622, 12'd2842
+    12'd1301, 12'd1501, 12'd1509, 12'd1543, 12'd1902, 12'd2042, 12'd2883, 12'd3103
   };
   localparam logic [PC_BITS-1:0] BLOCK_TAIL [NUM_BLOCKS] = '{
     12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0
   };
   localparam logic [PC_BITS-1:0] BLOCK_RELEASE [NUM_BLOCKS] = '{
-    12'd759, 12'd0, 12'd0, 12'd0, 12'd1578, 12'd1656, 12'd0, 12'd0
+    12'd745, 12'd0, 12'd0, 12'd0, 12'd1839, 12'd1917, 12'd0, 12'd0
   };
   localparam logic [NUM_BLOCKS-1:0] BLOCK_BARREL       = 8'b00000001;
   localparam logic [NUM_BLOCKS-1:0] BLOCK_FIELDS       = 8'b00110001;
@@ -112,8 +112,9 @@ package ransac_solver_map_pkg;
       6'd14: solver_const = 32'hc0800000;
       6'd15: solver_const = 32'h40800000;
       6'd16: solver_const = 32'h7149f2ca;
-      6'd17: solver_const = 32'h3727c5ac;
-      6'd18: solver_const = 32'h0da24260;
+      6'd17: solver_const = 32'h32800000;
+      6'd18: solver_const = 32'h3727c5ac;
+      6'd19: solver_const = 32'h0da24260;
       default: solver_const = 32'h00000000;
     endcase
   endfunction

@@ -124,8 +124,8 @@ class CleanQuadrupleTest(unittest.TestCase):
             live = [e for e in errors if e < NO_FIT]
             several += len(live) > 1
             self.assertEqual(outputs["valid"], 1)
-            self.assertAlmostEqual(outputs["residual"] / 65536, min(live), delta=2 ** -16)
             fit = scene.image_error(rotation, translation, [3])[0]
+            self.assertLess(abs(outputs["residual"] / 65536 - fit), 5e-4)
             self.assertLess(abs(fit - min(live)), 5e-4)
             r_error, _ = pose_errors(scene, rotation, translation)
             if min(live) < 1e-3:

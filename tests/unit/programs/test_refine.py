@@ -9,6 +9,7 @@ import numpy as np
 from model import fp32, scenes
 from model.solver import programs
 from model.solver.builder import from_float, to_float
+from model.solver.compile import Program
 from tests.unit.programs.common import block, blocks, hypothesis_fields, matrix_of, refine, rms
 
 NOISE = 1e-3                # bearing sigma, normalized image units
@@ -208,10 +209,12 @@ class QuaternionTest(unittest.TestCase):
 class BudgetTest(unittest.TestCase):
 
     def test_blocks_fit_the_cycle_budget(self):
-        p3p = block("p3p").counts()["issued"]
+        # 122,000 cycles per problem less the 75,311 of the other phases
+        # (specification section 5), over 32 hypotheses
+        p3p = Program().compiled["p3p"].length
         accum = block("gn_accum").counts()["issued"]
         per_iteration = sum(block(n).counts()["issued"] for n in ("gn_init", "gn_solve", "gn_finish"))
-        self.assertLessEqual(p3p, 850)
+        self.assertLessEqual(p3p, (122000 - 75311) // 32)
         self.assertLessEqual(accum, 80)
         self.assertLessEqual(per_iteration, 1500)
         self.assertLessEqual(block("gn_solve").critical_path(6, 1), 1000)
