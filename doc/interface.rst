@@ -102,6 +102,10 @@ to the local anchor, in map units), u and v (signed 16-bit normalized image
 coordinates in Q2.13, so 8,192 is 1.0) and a 16-bit feature ID. The bearing
 of a record is the direction (u, v, 1) in the camera frame.
 
+The camera centre must lie within the range of the map coordinates (-32,768
+to 32,767 map units on each axis). For a camera beyond it, the pose is not
+defined.
+
 2.4 Buffering
 -------------
 
@@ -173,9 +177,26 @@ returns zero and a write has no effect. A write to a read-only register is
 ignored and completes without error. Writes honour ``apb_pstrb``. The slave
 samples an access when ``apb_psel`` is 1 and always inserts wait states, so
 ``apb_penable`` is not used. Each access is carried across to the core clock
-and back: a register access takes 5 to 8 ``pclk`` cycles from the setup phase
-to completion, and an inlier-list read 6 to 9. While the core is in reset
-every access completes with ``apb_pslverr`` = 1, within 8 ``pclk`` cycles.
+and back. A read of the list that the inlier pass is writing also waits one
+``clk`` cycle for each write in its way, up to 256. Access times are counted
+in ``pclk`` cycles from the setup cycle to the cycle in which ``apb_pready``
+is 1, both included, and are given below.
+
+.. table:: Access times
+
+   =================================================  ===========  ================
+   Access                                             Release 2.1  Release 3.0, 3.1
+   =================================================  ===========  ================
+   register access                                    5 to 8       5 to 8
+   inlier-list read                                   6 to 9       6 to 9
+   read of the list being written by the inlier pass  6 to 66      6 to 61
+   access that fails in the core reset                at most 8    at most 8
+   =================================================  ===========  ================
+
+The 256 ``clk`` cycles of writes last 284 ns on release 2.1 and 256 ns on
+releases 3.0 and 3.1, and add at most 57 and 52 ``pclk`` cycles to an
+inlier-list read. While the core is in reset every access completes with
+``apb_pslverr`` = 1.
 
 4.2 Register map
 ----------------
@@ -218,12 +239,33 @@ keep VERSION at 0x00010220, because their function is that of release 2.1.
 Software needs nothing from the speed grade or from the power recovery of
 release 3.1, and no register tells the three releases apart.
 
-Reserved bits must be written 0. Software enables IRQ_ENABLE[2] only when
-VERSION[31:8] is 0x000102 or more.
+Reserved bits read 0 and must be written 0. Software enables IRQ_ENABLE[2]
+only when VERSION[31:8] is 0x000102 or more.
 
-THRESH, ZMIN and SEED are captured when a problem starts, so a write takes
-effect at the next problem and never changes a problem in flight. A ZMIN
-below 1 is read as 1.
+THRESH, ZMIN and SEED are captured when the block takes a loaded problem to
+solve, which is after the previous problem's pose has been handed to the pose
+output. A write therefore takes effect at the next problem taken and never
+changes a problem in flight. A problem taken between two of these writes uses
+the values written so far. A ZMIN below 1 is read as 1.
+
+The fields of STATUS are given below.
+
+.. table:: STATUS fields
+
+   =====  =================  ==================================================================
+   Bits   Field              Meaning
+   =====  =================  ==================================================================
+   0      busy               1 from when a problem is taken to solve until its pose is handed
+                             to the pose output. A pose held at a stalled output does not
+                             count.
+   1      buffer 0 full      1 for a problem in buffer 0, set within three ``clk`` edges of
+                             the acceptance of its last beat and cleared when its pose is
+                             handed to the pose output
+   2      buffer 1 full      as bit 1, for buffer 1
+   7:3    reserved           zero
+   15:8   problems done      poses sent since the core reset, modulo 256
+   31:16  last status word   status word of the last pose handed to the pose output
+   =====  =================  ==================================================================
 
 An inlier-list entry holds the correspondence index in [9:0] and the feature
 ID in [25:10]; bits [31:26] are zero. Entries at and above the listed count
@@ -277,9 +319,13 @@ IRQ_ENABLE are both 1. It is driven from a register and changes on the same
 
 Problem number p writes list p mod 2. The valid flag of a list is cleared when
 the inlier pass of a problem starts writing it and set, with that problem's
-number and total, when the pass ends. Software reads a list, then reads its
-INFO register again: the list is consistent if the valid flag is 1 and the
-problem number is unchanged.
+number and total, when the pass ends. Software reads the list's INFO register,
+then the entries, then INFO again. The entries are consistent if both reads
+show the valid flag at 1 and the same problem number. This holds as long as
+the core is not reset between the two reads and fewer than 256 problems arrive
+between the problem that wrote the list and the second read. The problem
+number is counted modulo 256, so problem p + 256 writes list p mod 2 with the
+same number as problem p.
 
 5 Requests that meet
 ====================
@@ -291,8 +337,9 @@ The outcome where two requests meet on one resource is given below.
    ==============================================  ============================================================
    Case                                            Outcome
    ==============================================  ============================================================
-   APB write to THRESH, ZMIN or SEED while a       the problem in flight keeps its captured values; the next
-   problem runs                                    problem uses the new value
+   APB write to THRESH, ZMIN or SEED while a       the problem in flight keeps its captured values, and the
+   problem runs                                    next problem taken uses the new value, even one loaded
+                                                   before the write
    APB write of 1 to IRQ_STATUS applied in the     each bit that the pose sets reads 1 from cycle n+2 (set
    event cycle n+1 of a pose (section 4.3)         wins), and a written bit that the pose does not set is
                                                    cleared
@@ -359,6 +406,14 @@ as they are, bit 2 included, and a pose sent meanwhile still sets its bits.
 The first beat offered in the first cycle after the core reset ends is
 accepted within four ``clk`` edges, the reset synchronizer's release and the
 load unit's ready register. An APB access in the first ``pclk`` cycle after
-either reset ends completes normally: an access that starts while the
-``pclk`` side still sees the core in reset waits four cycles for the
-synchronized reset to clear before it decides.
+either reset ends completes normally.
+
+An access that starts while the ``pclk`` side still sees the core in reset
+waits up to five ``pclk`` cycles for the synchronized reset to clear, on top
+of the access times of section 4.1. It takes at most 13 ``pclk`` cycles as a
+register access and 14 as an inlier-list read. If the reset has not cleared
+within those five cycles, the access completes with ``apb_pslverr`` = 1.
+
+After an APB reset that abandoned an inlier-list read, the first access waits
+in the core until that read has completed. It can therefore take as long as a
+read of the list being written by the inlier pass (section 4.1).

@@ -176,8 +176,10 @@ The solver writes one 256-bit record per hypothesis. A camera centre near a
 corner of the map-point range gives a translation beyond 16 bits (for example
 (30000, 30000, 0) under a 45 degree rotation about z gives t = (0, -42426, 0)),
 so the translation and the camera-frame coordinates in the scoring pipeline
-are carried at 18 bits. Their magnitude is bounded by twice the largest map
-point, 2 x sqrt(3) x 32768 = 113,510, below 2^17.
+are carried at 18 bits. While the camera centre lies within the range of the
+map coordinates, as the interface specification requires, their magnitude
+is at most twice the largest map point, 2 x sqrt(3) x 32768 = 113,510, which
+is below 2^17.
 
 .. table:: Hypothesis record
 
@@ -360,16 +362,17 @@ RTL, are listed below.
    gn_finish   rotation to unit quaternion by Shepperd's method           220
    ==========  =========================================================  ===================
 
-P3P rejects a sample whose points are collinear or repeated, whose bearings are
-coplanar, which has no real root, or whose result is not finite, and then
+P3P rejects a sample whose points are collinear or repeated, whose bearings
+are coplanar, which has no real root, or whose result is not finite, and then
 writes the hypothesis as all zero with valid = 0. Every candidate root must
-place the sample points more than 1 map unit in front of the camera. The root
-with the smallest error on s3 is kept, and the residual field holds the larger
-of its two axis errors. In refinement a point at a depth of 1 map unit or less
-adds nothing, the pivot floor is 1e-5 of its own diagonal, and the pose is
-replaced only by an update that passes every check, so the pose state is also
-the last good pose. The solver's depth gate is the fixed 1 map unit, because
-ZMIN (at least 1) already keeps nearer points off the inlier list.
+place the four sample points s0 to s3 more than 1 map unit in front of the
+camera. The root with the smallest error on s3 is kept, and the residual field
+holds the larger of its two axis errors. In refinement a point at a depth of 1
+map unit or less adds nothing, the pivot floor is 1e-5 of its own diagonal,
+and the pose is replaced only by an update that passes every check, so the
+pose state is also the last good pose. The solver's depth gate is the fixed 1
+map unit, because ZMIN (at least 1) already keeps nearer points off the inlier
+list.
 
 4 Memories
 ==========
@@ -468,7 +471,11 @@ the unit benches.
    Total                                             108,623 measured
    ================================================  ==============
 
-The margin against the 122,000-cycle limit is 11%.
+The measured total is that of problems in which the sampler drops no draw
+while it fills the first two quadruples. The first pair of P3P starts once
+both are held, so a problem takes one cycle more for each draw that the
+sampler drops while it fills the first two quadruples. The margin against the
+122,000-cycle limit is 11%.
 
 6 Floorplan
 ===========
