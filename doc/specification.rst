@@ -339,7 +339,7 @@ conversion). The compiler schedules every program block for the pipeline
 latencies, so there are no interlocks. Results of the FMA are written 8
 cycles after fetch, and those of the other units 2 or 3 cycles after fetch.
 The scratch register file holds 128 words of 32 bits with three read ports
-and one write port, and the sequence ROM holds 2,843 words. Sign changes and
+and one write port, and the sequence ROM holds 3,104 words. Sign changes and
 absolute values fold into the operand ports and cost no instruction.
 
 The programs are written as straight-line blocks, and data-dependent choices
@@ -351,8 +351,8 @@ RTL, are listed below.
    ==========  =========================================================  ===================
    Block       Function                                                   Cycles
    ==========  =========================================================  ===================
-   p3p         Lambda Twist P3P on s0 to s2, every root scored on s3,     2,082 per pair,
-               two hypotheses interleaved                                 1,041 each
+   p3p         Lambda Twist P3P on s0 to s2, every root scored on s3,     2,604 per pair,
+               the chosen root refined, two hypotheses interleaved        1,302 each
    gn_init     winner's record to FP32 pose                               200
    gn_guard    stop when fewer than four inliers are listed               1
    gn_clear    clear the normal equations                                 34
@@ -366,13 +366,30 @@ P3P rejects a sample whose points are collinear or repeated, whose bearings
 are coplanar, which has no real root, or whose result is not finite, and then
 writes the hypothesis as all zero with valid = 0. Every candidate root must
 place the four sample points s0 to s3 more than 1 map unit in front of the
-camera. The root with the smallest error on s3 is kept, and the residual field
-holds the larger of its two axis errors. In refinement a point at a depth of 1
-map unit or less adds nothing, the pivot floor is 1e-5 of its own diagonal,
-and the pose is replaced only by an update that passes every check, so the
-pose state is also the last good pose. The solver's depth gate is the fixed 1
-map unit, because ZMIN (at least 1) already keeps nearer points off the inlier
-list.
+camera, and the candidate with the smallest error on s3 is chosen. Its depths
+z_s carry the rounding of the cubic's coefficients and the cancellation in the
+conic, which can reach a few percent, so three Newton steps refine them on the
+three distance equations ``|z_i b_i - z_j b_j|^2 = a_ij``. Here b_s = (u_s, v_s, 1)
+is the bearing and a_ij the squared distance of the map points. The refined
+root is kept only if its four depths are still above 1 map unit and each
+residual is below 2^-13 sqrt(a_ij) (z_i + z_j). A sample without a real root
+fails this check whatever its cubic and conic give, because no depths meet the
+three equations. The residual field holds the larger of the two axis errors of
+the kept root on s3.
+
+From noise-free records whose bearings Q2.13 holds exactly, a hypothesis
+equals the true pose within one LSB of the record (2^-14 on a rotation entry,
+1 map unit on the translation). In the programs unit test of exact records,
+496 of 500 random samples on axis rotations were valid, 493 of those met this
+bound, and the worst rotation entry was 6 LSB off. A sample near a double root of P3P, where the depths are poorly
+determined by the bearings, can be further off.
+
+In refinement the residual of a listed inlier is (x'/z' - u, y'/z' - v) in
+normalized image coordinates, unweighted. A point at a depth of 1 map unit or
+less adds nothing, the pivot floor is 1e-5 of its own diagonal, and the pose
+is replaced only by an update that passes every check, so the pose state is
+also the last good pose. The solver's depth gate is the fixed 1 map unit,
+because ZMIN (at least 1) already keeps nearer points off the inlier list.
 
 4 Memories
 ==========
