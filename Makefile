@@ -28,7 +28,8 @@ test: unit formal bench
 
 unit:
 	set -e; for script in tests/unit/fma/run.sh tests/unit/programs/run.sh tests/unit/scoring/run.sh \
-	    tests/unit/datapath/run.sh tests/unit/apb/run.sh tests/unit/solver/run.sh tests/unit/gating/run.sh; do \
+	    tests/unit/datapath/run.sh tests/unit/apb/run.sh tests/unit/solver/run.sh tests/unit/gating/run.sh \
+	    tests/unit/toplevel/run.sh; do \
 	  echo "== $$script"; bash $$script; done
 
 # The failure bit of a sent pose equals one taken from the controller's

@@ -29,6 +29,7 @@ import numpy as np
 
 from model import load, rank, ransac, sampler, scenes
 from model.solver.builder import to_float
+from model.solver.programs import Z_MIN
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -48,17 +49,22 @@ def scene_records(scene):
     return [scene.record(index) for index in range(len(scene))]
 
 
-def pose_error(result, scene):
-    """Rotation angle in radians and translation distance against the scene."""
+def sent_pose(result):
+    """Rotation matrix and translation of the pose beats."""
     values = {name: to_float(result.pose[name]) for name in ransac.POSE_FIELDS}
     w, x, y, z = (values[name] for name in ("qw", "qx", "qy", "qz"))
     rotation = np.array([
         [1 - 2 * (y * y + z * z), 2 * (x * y - w * z), 2 * (x * z + w * y)],
         [2 * (x * y + w * z), 1 - 2 * (x * x + z * z), 2 * (y * z - w * x)],
         [2 * (x * z - w * y), 2 * (y * z + w * x), 1 - 2 * (x * x + y * y)]])
+    return rotation, np.array([values["tx"], values["ty"], values["tz"]])
+
+
+def pose_error(result, scene):
+    """Rotation angle in radians and translation distance against the scene."""
+    rotation, translation = sent_pose(result)
     turn = rotation @ scene.rotation.T
     angle = math.acos(max(-1.0, min(1.0, (np.trace(turn) - 1.0) / 2.0)))
-    translation = np.array([values["tx"], values["ty"], values["tz"]])
     return angle, float(np.linalg.norm(translation - scene.translation))
 
 
@@ -283,6 +289,77 @@ def degenerate_cases():
     return cases
 
 
+# ------------------------------------------------------------------
+# P3P samples
+# ------------------------------------------------------------------
+# Records (x, y, z, u, v) in stream order. With SEED 0x1ACE2023 and N = 4,
+# hypothesis 0 draws records 0, 1, 3 and 2 as s0 to s3. ZMIN 0x3FFFF lies
+# above every camera-frame depth, so no record is an inlier, hypothesis 0
+# wins whenever it is valid, and its pose is sent as the solver wrote it.
+P3P_ZMIN = 0x3FFFF
+
+# samples exact on their pose (rotation, translation)
+P3P_EXACT = (
+    (((603, 2120, -5589, 192, 6176), (-5913, -4792, -5499, 2880, -7744),
+      (-6642, -3512, -5131, 2552, -5820), (-5789, -3768, -5251, 2368, -2752)),
+     ((0, 0, 1), (1, 0, 0), (0, 1, 0)), (5769, 5187, 5560)),
+    (((4642, 1790, 6790, 5296, -1996), (1698, 4663, 5306, -1600, 3456),
+      (4642, 2528, 7280, 3820, -2976), (2594, 4272, 5920, 664, -512)),
+     ((0, -1, 0), (0, 0, -1), (1, 0, 0)), (4438, 5792, -546)),
+)
+
+# three collinear points at depth 4,096 on R = I, and the camera centre
+P3P_CENTRE = ((3430, 262, 4033, 2656, 2340), (3615, -579, 4033, 3026, 658),
+              (3800, -1420, 4033, 3396, -1024), (2102, -908, -63, 0, 0))
+
+# no sample of these four has a root with positive depths
+P3P_NO_ROOT = ((-4258, -148, 1164, -6571, 182), (-4521, 7030, 6990, -2317, -8457),
+               (-6867, -3590, -1260, 5604, -839), (-7010, -7237, -5113, 239, 3084))
+
+
+def p3p_records(samples):
+    return [load.pack_record(*fields, index) for index, fields in enumerate(samples)]
+
+
+def p3p_cases():
+    samples, rotation, translation = P3P_EXACT[0]
+
+    # the pose within one step of the record, rotation Q2.14 and translation integer
+    def exact_pose(case, result):
+        assert result.winner == 0 and result.total == 0, case.name
+        assert result.status == ransac.ST_REFINE_STOPPED, f"{case.name}: status {result.status:#06x}"
+        sent_rotation, sent_translation = sent_pose(result)
+        assert np.abs(sent_rotation - np.array(rotation)).max() <= 2.0 ** -14, case.name
+        assert np.abs(sent_translation - np.array(translation)).max() < 1.0, case.name
+
+    # Every sample point in front, and s0 to s2 on their bearings within
+    # the rounding of the hypothesis record.
+    def centre_kept_out(case, result):
+        if result.status == ransac.ST_NO_HYPOTHESIS:
+            assert result.beats[:3] == [0, 0, 0], case.name
+            return
+        assert result.status == ransac.ST_REFINE_STOPPED, f"{case.name}: status {result.status:#06x}"
+        sent_rotation, sent_translation = sent_pose(result)
+        for slot, index in enumerate(result.quads[result.winner]):
+            point = np.array(P3P_CENTRE[index][:3], dtype=float)
+            bearing = np.array(P3P_CENTRE[index][3:]) / scenes.IMAGE_SCALE
+            camera = sent_rotation @ point + sent_translation
+            assert camera[2] > Z_MIN, f"{case.name}: record {index} at depth {camera[2]:.3f}"
+            if slot < 3:
+                fit = np.abs(camera[:2] / camera[2] - bearing).max()
+                assert fit <= (2.0 ** -14 * np.linalg.norm(point) + 1.0) / camera[2], case.name
+
+    def no_root(case, result):
+        assert result.status == ransac.ST_NO_HYPOTHESIS and result.beats[:3] == [0, 0, 0], case.name
+        assert not any(word >> 255 for word in result.hypotheses), case.name
+
+    return [
+        Case("p3p_imprecise", p3p_records(samples), zmin=P3P_ZMIN, expect=exact_pose),
+        Case("p3p_centre", p3p_records(P3P_CENTRE), zmin=P3P_ZMIN, expect=centre_kept_out),
+        Case("p3p_no_root", p3p_records(P3P_NO_ROOT), zmin=P3P_ZMIN, expect=no_root),
+    ]
+
+
 GROUPS = {
     "workload": workload_cases,
     "small": small_cases,
@@ -290,6 +367,7 @@ GROUPS = {
     "geometry": geometry_cases,
     "ranking": ranking_cases,
     "degenerate": degenerate_cases,
+    "p3p": p3p_cases,
 }
 
 

@@ -5,11 +5,13 @@
 import argparse
 import random
 import sys
+from functools import partial
 from pathlib import Path
 
 from model.solver import machine, programs
 from model.solver.compile import Program
-from model import scenes
+from model import gen_cases, scenes
+from tests.unit.programs import test_p3p
 
 
 def quad_of(indices):
@@ -28,6 +30,16 @@ def draw(rng, count):
     return quad_of(indices)
 
 
+def reported_samples():
+    """(records, checks) of the reported P3P samples, each drawn as records 0, 1, 3 and 2."""
+    samples = [(records, partial(test_p3p.exact_sample_faults, rotation=rotation, translation=translation))
+               for records, rotation, translation in gen_cases.P3P_EXACT]
+    samples.append((gen_cases.P3P_CENTRE, test_p3p.centre_sample_faults))
+    samples.append((gen_cases.P3P_NO_ROOT, test_p3p.rootless_sample_faults))
+    records = [record for records, _ in samples for record in records]
+    return records, [check for _, check in samples]
+
+
 def write_hex(path, values, width):
     digits = (width + 3) // 4
     path.write_text("".join(f"{v:0{digits}x}\n" for v in values) or f"{0:0{digits}x}\n")
@@ -40,6 +52,8 @@ def main():
     parser.add_argument("--hypotheses", type=int, default=8)
     parser.add_argument("--listed", type=int, default=9)
     parser.add_argument("--refine", type=int, default=0)
+    parser.add_argument("--reported", action="store_true",
+                        help="one hypothesis on each reported P3P sample instead of the scene")
     args = parser.parse_args()
     folder = Path(args.folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -52,6 +66,14 @@ def main():
         fields["id"] = index
         records[index] = machine.pack_record(fields)
     quads = [draw(rng, len(scene)) for _ in range(args.hypotheses)]
+    if args.reported:
+        sample_records, checks = reported_samples()
+        for index in range(1024):
+            fields = dict(zip("xyzuv", sample_records[index % len(sample_records)]))
+            fields["id"] = index
+            records[index] = machine.pack_record(fields)
+        quads = [quad_of((base, base + 1, base + 3, base + 2)) for base in range(0, len(sample_records), 4)]
+        args.hypotheses = len(quads)
     inlier_list = [i | (i << 10) for i in range(len(scene)) if scene.inlier[i]][:256]
     listed = min(args.listed, len(inlier_list))
 
@@ -75,6 +97,15 @@ def main():
     if len(env.writes) != args.hypotheses:
         print(f"model wrote {len(env.writes)} of {args.hypotheses} hypotheses")
         failures += 1
+    if args.reported:
+        for number, (quad, check) in enumerate(zip(quads, checks)):
+            fields = {slot: {name: machine.signed(records[(quad >> (10 * slot)) & 1023] >> (16 * k), 16)
+                             for k, name in enumerate(machine.FIELD_NAMES)} for slot in range(4)}
+            trace = {}
+            _, outputs = blocks["p3p"].evaluate(fields, {}, trace)
+            for fault in check(fields, outputs, trace):
+                print(f"reported sample {number}: {fault}")
+                failures += 1
     if args.refine:
         hyp_word = env.hyps[args.refine - 1]
         expected = machine.expected_refine(blocks, hyp_word, records, inlier_list, listed)

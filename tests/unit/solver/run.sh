@@ -6,7 +6,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/solver/bench"
+build=${SOLVER_BUILD:-$root/build/solver/bench}
 mkdir -p "$build"
 cd "$root"
 
@@ -27,14 +27,15 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   rtl/ransac_solver_seq.sv rtl/ransac_solver.sv tests/unit/solver/solver_tb.sv \
   > "$build/verilator.log" 2>&1 || { tail -20 "$build/verilator.log"; exit 1; }
 
-# cases: paired hypotheses, refinements on a few, on too few and on many inliers
+# cases: paired hypotheses, refinements on a few, on too few and on many inliers,
+# and the reported P3P samples with the refinement of the first on no inliers
 status=0
 run_case() {
   local name=$1
   shift
   local folder="$build/$name"
   if ! python3 -m tests.unit.solver.make_vectors "$folder" "$@" > "$build/$name.model.txt"; then
-    echo "FAIL $name: the model differs from the block IR"
+    echo "FAIL $name: the model differs from the block IR or breaks a P3P rule"
     cat "$build/$name.model.txt"
     status=1
     return
@@ -53,4 +54,5 @@ run_case pairs    --seed 1 --hypotheses 8
 run_case refine   --seed 2 --hypotheses 4 --refine 1 --listed 11
 run_case few      --seed 3 --hypotheses 2 --refine 2 --listed 3
 run_case long     --seed 4 --hypotheses 2 --refine 2 --listed 41
+run_case reported --reported --refine 1 --listed 0
 exit $status
