@@ -24,17 +24,19 @@ Release 3.0 is the 1 GHz speed grade of the block, with the function of
 release 2.1 in the outline and with the pins of release 2.0 (section 13).
 Release 2.1 remains the 900 MHz part. Release 3.1 recovers logic power at
 the 1 GHz speed grade, with the function, pins and outline of release 3.0
-(section 14).
+(section 14). Release 3.2 repairs the solver's P3P program and keeps the
+rest of release 3.1 (section 15).
 
 A problem arrives on the north edge from the feature matcher and is written
 into one of two correspondence buffers. While it is solved, the next problem
 loads into the other buffer. The sampler draws quadruples of correspondences,
 and the FP32 solver turns each quadruple into one pose hypothesis: it solves
-P3P from the first three and keeps the root that best fits the fourth. The
-scoring pipeline and the ranking network then halve the batch in every round
-until one hypothesis is left. The inlier pass lists the winner's inliers, the
-solver refines the pose with three Gauss-Newton iterations, and the result
-leaves on the south edge to the sensor-fusion block as four 64-bit beats.
+P3P from the first three, keeps the root that best fits the fourth, and
+refines and checks that root on the three distances. The scoring pipeline and
+the ranking network then halve the batch in every round until one hypothesis
+is left. The inlier pass lists the winner's inliers, the solver refines the
+pose with three Gauss-Newton iterations, and the result leaves on the south
+edge to the sensor-fusion block as four 64-bit beats.
 
 The ports, registers and reset rules are given in the PRESTATYN-RANSAC
 interface specification. This document gives the internal organization, the
@@ -460,15 +462,16 @@ at the slow corner.
    =======  =========  ===============  ========  ===============  =====================
    NUM_HYP  Limit      Model estimate   Measured  Cells            Result
    =======  =========  ===============  ========  ===============  =====================
-   32       122,000    108,491          108,623   62,015           chosen
-   64       154,000    143,942          144,094   66,206           meets, more cells
-   128      154,000    214,789          none      not synthesized  misses the limit
+   32       122,000    116,843          116,975   62,015           chosen
+   64       154,000    160,646          none      66,206           misses the limit
+   128      154,000    248,197          none      not synthesized  misses the limit
    =======  =========  ===============  ========  ===============  =====================
 
-NUM_HYP is 32. The measured figures are the testbench's sustained run at each
-size. Both sizes that meet the limit are well above 50,000 cells, because the
-solver alone takes about 37,500 cells with its FMA: its 128-word register file
-with three read ports and its 2,843-word sequence ROM are what the compiled
+NUM_HYP is 32, the only size that meets the limit. The measured figure is the
+testbench's sustained run, and the cell counts are those of the first
+synthesis at each size. The count is well above 50,000 cells, because the
+solver with its FMA, its 128-word register file with three read ports and its
+3,104-word sequence ROM takes most of them, and these are what the compiled
 programs need. The ranking network and the rounds are the only parts that
 scale with NUM_HYP. Function is the same at every size.
 
@@ -480,19 +483,19 @@ the unit benches.
    ================================================  ==============
    Phase                                             Cycles
    ================================================  ==============
-   Hypotheses, 32 x 1,041                            33,312
+   Hypotheses, 32 x 1,302                            41,664
    Scoring rounds and 5 sorts of 25 passes           2,209
    Inlier pass                                       1,041
    Refinement, 256 inliers, three iterations         72,017
-   Hand-over and sequencing, the remainder           4
-   Total                                             108,623 measured
+   Hand-over and sequencing, the remainder           44
+   Total                                             116,975 measured
    ================================================  ==============
 
 The measured total is that of problems in which the sampler drops no draw
 while it fills the first two quadruples. The first pair of P3P starts once
 both are held, so a problem takes one cycle more for each draw that the
 sampler drops while it fills the first two quadruples. The margin against the
-122,000-cycle limit is 11%.
+122,000-cycle limit is 4.1%.
 
 6 Floorplan
 ===========
@@ -953,22 +956,23 @@ threshold-voltage swaps.
 ------------------
 
 The cycle budgets below are fixed and must hold after every RTL change of
-release 3.0. The figures of release 2.1 are given beside them.
+release 3.0. The figures of release 2.1 and of the current design are given
+beside them.
 
 .. table:: Cycle budgets of release 3.0
 
-   ==========================================  ========================  ==============================
-   Budget                                      Limit                     Release 2.1
-   ==========================================  ========================  ==============================
-   ranking pass                                one cycle                 one cycle (section 3.3)
-   read request on correspondence port A to    at most 14 cycles, for    12 cycles (section 3.6)
+   ==========================================  ========================  ==============================  ================
+   Budget                                      Limit                     Release 2.1                     Current design
+   ==========================================  ========================  ==============================  ================
+   ranking pass                                one cycle                 one cycle (section 3.3)         one cycle
+   read request on correspondence port A to    at most 14 cycles, for    12 cycles (section 3.6)         12 cycles
    the survivor's count written                any bank
-   FMA latency                                 may change, with the      six stages, results written 8
+   FMA latency                                 may change, with the      six stages, results written 8   six stages
                                                solver programs           cycles after fetch (sections
                                                rescheduled               3.8 and 3.9)
-   cycles per 1,024-record problem,            at most 122,000           108,623
-   NUM_HYP = 32
-   ==========================================  ========================  ==============================
+   cycles per 1,024-record problem,            at most 122,000           108,623                         116,975
+   NUM_HYP = 32                                                                                          (section 5)
+   ==========================================  ========================  ==============================  ================
 
 A change of the FMA latency takes the solver programs through the compiler
 again and regenerates the sequence ROM, because the programs are statically
@@ -1167,10 +1171,9 @@ inferred gates stop them. The groups hold 925 bits and are given below.
                                         instruction
    ===================================  =========================================
 
-No cycle changes, and a problem takes 108,623 cycles as in release 3.0. An
-enable added for power changes no output when it is held at 1, so the
-clock-gate bench asserts, for every one of these groups, that it holds its
-value in every cycle in which its enable is low.
+No cycle changes. An enable added for power changes no output when it is held
+at 1, so the clock-gate bench asserts, for every one of these groups, that it
+holds its value in every cycle in which its enable is low.
 
 14.6 SRAM clocks
 ----------------
@@ -1238,6 +1241,22 @@ not a failure of the block. A miss of a limit of the requirements is.
    worst SRAM window at SS                         at most 35 ps
    clock insertion delay                           at most 350 ps
    LEF pins, pin order and outline                 as in release 2.0
-   cycles per 1,024-record problem                 108,623, no cycle added
+   cycles per 1,024-record problem                 those of release 3.0, no cycle added
    scan chains                                     12, within 10% of each other
    ==============================================  ==============================================
+
+15 Release 3.2 P3P repair
+=========================
+
+Release 3.2 is release 3.1 with the P3P program of section 3.9, which
+refines the chosen root on the distance equations and checks it. The solver
+machine, every other unit, the ports, the register map, VERSION and the
+interrupts are those of release 3.1. Only the compiled programs change: the
+P3P block takes 1,302 slots for each hypothesis of a pair, the sequence ROM
+holds 3,104 words, and a problem takes 116,975 cycles (section 5).
+
+The layout is built by the flow of release 3.1 from the new netlist, in the
+same outline and with the same pins. Its targets are those of release 3.1
+in section 14.9, except that the cycles per problem must stay within the
+limit of 122,000, and a miss of one of those aims is written down with its
+cause.
