@@ -189,8 +189,16 @@ the run did not reach.
    |     |         |         | 3.1 on the r33 |            |     |            |              |          |                |
    |     |         |         | build: PASS    |            |     |            |              |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r35 | 3561677 | 32      | clean make     | +34.7      | 0   | +11.4      | 0            | 0        | 10,630 um2     |
+   |     |         |         | signoff of 3.2 |            |     | (func FF), |              |          | cells, 55,773  |
+   |     |         |         | (P3P repair):  |            |     | +7.5       |              |          | synthesized,   |
+   |     |         |         | PASS, every    |            |     | (shift FF) |              |          | 54.5%;         |
+   |     |         |         | own check      |            |     |            |              |          | 112.88 mW      |
+   |     |         |         | passes         |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
-The sign-off figures of release 3.1 (r33) are recorded in ``signoff.csv``
+The sign-off figures of release 3.2 (r35) are recorded in ``signoff.csv``
 beside this table, written by the sign-off command's ``--record``. Those
-of release 3.0 (r29) are in the same file at commit c2d5a38, and those of
-releases 2.0 and 2.1 (r22) at commit a30883b.
+of release 3.1 (r33) are in the same file at commit cbc514a, those of
+release 3.0 (r29) at commit c2d5a38, and those of releases 2.0 and 2.1
+(r22) at commit a30883b.
