@@ -465,7 +465,7 @@ def hypothesis_pose(outputs):
 
 
 # ------------------------------------------------------------------
-# Reported samples
+# P3P case samples
 # ------------------------------------------------------------------
 FIRST_QUAD = (0, 1, 3, 2)
 
@@ -514,8 +514,8 @@ def rootless_sample_faults(fields, outputs, trace):
     return faults + zero_pose_faults(outputs)
 
 
-class ReportedSampleTest(unittest.TestCase):
-    """The p3p block on hypothesis 0 of the reported problems."""
+class CaseSampleTest(unittest.TestCase):
+    """The p3p block on hypothesis 0 of the P3P case problems."""
 
     def test_exact_samples_give_their_pose(self):
         for number, (samples, rotation, translation) in enumerate(gen_cases.P3P_EXACT):
@@ -535,8 +535,8 @@ class ReportedSampleTest(unittest.TestCase):
         self.assertEqual(rootless_sample_faults(fields, outputs, trace), [])
 
 
-class ReportedProblemTest(unittest.TestCase):
-    """The reported problems through the reference model, ZMIN 0x3FFFF."""
+class CaseProblemTest(unittest.TestCase):
+    """The P3P case problems through the reference model, ZMIN 0x3FFFF."""
 
     def solve_problem(self, samples):
         result = ransac.solve_records(gen_cases.p3p_records(samples), zmin=gen_cases.P3P_ZMIN)

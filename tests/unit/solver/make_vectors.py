@@ -30,8 +30,8 @@ def draw(rng, count):
     return quad_of(indices)
 
 
-def reported_samples():
-    """(records, checks) of the reported P3P samples, each drawn as records 0, 1, 3 and 2."""
+def case_samples():
+    """(records, checks) of the P3P case samples, each drawn as records 0, 1, 3 and 2."""
     samples = [(records, partial(test_p3p.exact_sample_faults, rotation=rotation, translation=translation))
                for records, rotation, translation in gen_cases.P3P_EXACT]
     samples.append((gen_cases.P3P_CENTRE, test_p3p.centre_sample_faults))
@@ -52,8 +52,8 @@ def main():
     parser.add_argument("--hypotheses", type=int, default=8)
     parser.add_argument("--listed", type=int, default=9)
     parser.add_argument("--refine", type=int, default=0)
-    parser.add_argument("--reported", action="store_true",
-                        help="one hypothesis on each reported P3P sample instead of the scene")
+    parser.add_argument("--p3p-cases", action="store_true",
+                        help="one hypothesis on each P3P case sample instead of the scene")
     args = parser.parse_args()
     folder = Path(args.folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -66,8 +66,8 @@ def main():
         fields["id"] = index
         records[index] = machine.pack_record(fields)
     quads = [draw(rng, len(scene)) for _ in range(args.hypotheses)]
-    if args.reported:
-        sample_records, checks = reported_samples()
+    if args.p3p_cases:
+        sample_records, checks = case_samples()
         for index in range(1024):
             fields = dict(zip("xyzuv", sample_records[index % len(sample_records)]))
             fields["id"] = index
@@ -97,14 +97,14 @@ def main():
     if len(env.writes) != args.hypotheses:
         print(f"model wrote {len(env.writes)} of {args.hypotheses} hypotheses")
         failures += 1
-    if args.reported:
+    if args.p3p_cases:
         for number, (quad, check) in enumerate(zip(quads, checks)):
             fields = {slot: {name: machine.signed(records[(quad >> (10 * slot)) & 1023] >> (16 * k), 16)
                              for k, name in enumerate(machine.FIELD_NAMES)} for slot in range(4)}
             trace = {}
             _, outputs = blocks["p3p"].evaluate(fields, {}, trace)
             for fault in check(fields, outputs, trace):
-                print(f"reported sample {number}: {fault}")
+                print(f"P3P case sample {number}: {fault}")
                 failures += 1
     if args.refine:
         hyp_word = env.hyps[args.refine - 1]

@@ -28,7 +28,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   > "$build/verilator.log" 2>&1 || { tail -20 "$build/verilator.log"; exit 1; }
 
 # cases: paired hypotheses, refinements on a few, on too few and on many inliers,
-# and the reported P3P samples with the refinement of the first on no inliers
+# and the P3P case samples with the refinement of the first on no inliers
 status=0
 run_case() {
   local name=$1
@@ -54,5 +54,5 @@ run_case pairs    --seed 1 --hypotheses 8
 run_case refine   --seed 2 --hypotheses 4 --refine 1 --listed 11
 run_case few      --seed 3 --hypotheses 2 --refine 2 --listed 3
 run_case long     --seed 4 --hypotheses 2 --refine 2 --listed 41
-run_case reported --reported --refine 1 --listed 0
+run_case p3p_cases --p3p-cases --refine 1 --listed 0
 exit $status
