@@ -196,6 +196,10 @@ the run did not reach.
    |     |         |         | own check      |            |     |            |              |          | 112.88 mW      |
    |     |         |         | passes         |            |     |            |              |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r36 | d4e04e0 | 32      | release run of | as r35     | 0   | as r35     | as r35       | 0        | as r35         |
+   |     |         |         | 3.2 on the r35 |            |     |            |              |          |                |
+   |     |         |         | build: PASS    |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
 The sign-off figures of release 3.2 (r35) are recorded in ``signoff.csv``
 beside this table, written by the sign-off command's ``--record``. Those
