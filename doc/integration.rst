@@ -20,19 +20,20 @@ grows: the sign-off limits hold the die area at or below 44,342 um2. The
 block is placed in orientation N, and every coordinate in this document is
 counted from the lower left corner of the die.
 
-This document describes release 3.1, the 1 GHz speed grade with the logic
-power recovered by register clock gating, enables for power in the FMA and
-threshold-voltage recovery. Its function, VERSION, clocks, modes, outline,
-pins and pin order are those of release 3.0. It is built from commit
-63bd869, which holds its hand-off views. Those views come from the final
-layout of that commit, after the ECO stage, as the release build of run r33
-makes it from an empty build folder, and every figure in this document comes
-from that layout unless a sentence names another run. Releases 2.0 and 2.1
-time ``clk`` at 1.111 ns and remain the 900 MHz part. Section 12 gives what
-changes for the SoC against release 3.0. The outline and the cells of r33
-are given below.
+This document describes release 3.2, the 1 GHz speed grade of release 3.1
+with a repaired P3P program in the solver. Release 3.1 recovered the logic
+power by register clock gating, enables for power in the FMA and
+threshold-voltage recovery. The VERSION, clocks, modes, outline, pins and pin
+order of release 3.2 are those of releases 3.0 and 3.1. It is built from
+commit 3561677, which holds its hand-off views. Those views come from the
+final layout of that commit, after the ECO stage, as the release build of run
+r35 makes it from an empty build folder, and every figure in this document
+comes from that layout unless a sentence names another run. Releases 2.0 and
+2.1 time ``clk`` at 1.111 ns and remain the 900 MHz part. Section 13 gives
+what changes for the SoC against release 3.1, and section 12 what release 3.1
+changed against release 3.0. The outline and the cells of r35 are given below.
 
-.. table:: Outline and cells (r33)
+.. table:: Outline and cells (r35)
 
    ===========================  =============================================
    Item                         Value
@@ -40,10 +41,10 @@ are given below.
    die                          414.72 x 106.92 um (0, 0 to 414.72, 106.92)
    core                         410.40 x 102.60 um (2.16, 2.16 to 412.56, 104.76)
    margin, die edge to core     2.16 um on every side
-   function cells               65,454 placed, 10,388.0 um2
-   spare cells                  588 placed, 74.7 um2 (section 11)
+   function cells               66,846 placed, 10,553.6 um2
+   spare cells                  602 placed, 76.5 um2 (section 11)
    tap cells                    2,730, 79.6 um2
-   utilization of the core      54.1%, macros, tap cells and spare cells included
+   utilization of the core      54.5%, macros, tap cells and spare cells included
    ===========================  =============================================
 
 The hypothesis and correspondence macros sit at both ends of the strip,
@@ -51,11 +52,11 @@ flush with the north and south core edges. The inlier-list macros stand
 against the west core edge behind the hypothesis macros, with their pins
 facing east. The logic fills the middle, from the clock, reset and APB
 crossing logic in the band between the hypothesis macros to the scoring and
-load logic in the east. The placement of the macros in the r33 final DEF,
+load logic in the east. The placement of the macros in the r35 final DEF,
 with the soft placement blockage in front of the hypothesis pin faces, is
-given below. It is that of releases 2.0 to 3.0.
+given below. It is that of releases 2.0 to 3.1.
 
-.. table:: Macro placement (r33)
+.. table:: Macro placement (r35)
 
    ==========================  ==================  =====  ================  ============================  ===============
    Item                        Master              Count  x (um)            y (um)                        Pins face
@@ -88,8 +89,8 @@ meant to keep the read mux of the two macros and the hold buffers of their
 shared write data off the pins' escape routes and off the vertical tracks
 that join the two faces, as section 6 of the PRESTATYN-RANSAC block
 specification gives. Because the blockage is soft, the tap and end cells of
-its rows stand in it. In the r33 final DEF, 400 hold cells and buffers and
-156 other cells also stand at least partly in it.
+its rows stand in it. In the r35 final DEF, 237 hold cells and buffers and
+161 other cells also stand at least partly in it.
 
 2 Pins
 ======
@@ -114,17 +115,17 @@ Every signal pin has a fixed position, set by name in the pin script and
 held by the floorplan check, so that neither a new netlist nor a new
 floorplan moves a pin. Release 1.1 moved every pin of release 1.0 except
 ``clk``, computing the positions from the outline and the macro edges of its
-floorplan. Releases 3.0 and 3.1 do not change the pins, the pin order or
-the outline of releases 1.1 to 2.1, and the LEF abstract of release 3.1 is
-byte for byte that of releases 2.0 and 3.0. Each bus runs in bit order, bit
-0 at the west or south end, with its handshake at the west or south end of
-the bus, at a pitch of 0.384 um (eight tracks). The specification's
+floorplan. Releases 3.0 to 3.2 do not change the pins, the pin order or
+the outline of releases 1.1 to 2.1, and the LEF abstract of release 3.2 is
+byte for byte that of releases 2.0, 3.0 and 3.1. Each bus runs in bit
+order, bit 0 at the west or south end, with its handshake at the west or
+south end of the bus, at a pitch of 0.384 um (eight tracks). The specification's
 floorplan section gives the reasons for each group's place.
 
 The pin tables below are generated by ``flow/pin_table.py`` from the pin
-shapes of the r33 final DEF, and are replaced whole when it runs again. They
-are the same as those of releases 1.1 to 3.0, and the pin check passes on
-all 266 pins of r33. Positions are the centres of the pin shapes along
+shapes of the r35 final DEF, and are replaced whole when it runs again. They
+are the same as those of releases 1.1 to 3.1, and the pin check passes on
+all 266 pins of r35. Positions are the centres of the pin shapes along
 their edge. The exact shape of every bit is in the LEF abstract
 (section 10).
 
@@ -217,7 +218,7 @@ arrival at each register clock pin of the clock, leaves out the SRAM macros
 and the clock gates, and takes the mean at each corner. It then names the
 register whose largest deviation from the mean, over the corners, is the
 smallest. Before the clock tree is built it names none, and the budgets
-count from the ideal clock edge. The mean arrivals of r33 are given in
+count from the ideal clock edge. The mean arrivals of r35 are given in
 section 4. The hand-off constraints of section 10 carry every port delay
 with the reference register's arrival at their corner already added.
 
@@ -229,7 +230,7 @@ than the clock edge at the reference, and the inputs must not either. Both
 modes use a clock uncertainty of 35 ps for setup and 8 ps for hold.
 
 The budgets of mode ``func`` are given below. They are those of releases
-2.0 to 3.0, in picoseconds.
+2.0 to 3.1, in picoseconds.
 
 .. table:: Port budgets, mode func
 
@@ -253,11 +254,11 @@ their synchronizers, with no removal check, because the synchronizers
 release them. ``clk`` and ``pclk`` are asynchronous to each other, so the
 SoC need not balance them. Every path between them is bounded to 965 ps as
 well, the bound of section 2.1 of the PRESTATYN-RANSAC block specification
-(releases up to 3.0 used 1,100 ps). On the r33 final layout the crossing
+(releases up to 3.0 used 1,100 ps). On the r35 final layout the crossing
 path check (``make crossing-paths``) finds the worst crossing path, from a
-held APB write-data register into the core, with 601.6 ps of slack at SS,
-and the worst reset path, from ``rst_n``, with 742.4 ps. At FF the slacks
-are 801.8 ps and 856.9 ps.
+held APB write-data register into the core, with 573.9 ps of slack at SS,
+and the worst reset path, from ``rst_n``, with 688.8 ps. At FF the slacks
+are 788.7 ps and 836.0 ps.
 
 Because the budgets did not change with the period, the part of each
 ``clk`` port path inside the block is 111 ps shorter than at 1.111 ns. Of
@@ -265,24 +266,24 @@ the 1,000 ps cycle, a path from ``corr_*`` or to ``corr_ready`` has 550 ps
 inside the block, a path from ``pose_ready`` or to ``pose_*`` 500 ps, and a
 path to ``irq`` 450 ps. The APB budgets on ``pclk`` are unaffected. The
 worst slack of each ``clk`` interface is given below. It was measured by
-the port path check (``make port-paths``) on the r33 final layout with the
+the port path check (``make port-paths``) on the r35 final layout with the
 parasitics of the flow's own extraction and the constraints of mode
 ``func``, derates and uncertainty included.
 
-.. table:: Worst slack of the port paths, mode func (r33, port path check)
+.. table:: Worst slack of the port paths, mode func (r35, port path check)
 
    ==========================  =====  ==========  ===========  ==========  ==========  ==========  ==========
    Ports                       Pins   Budget      Inside the   Setup SS    Hold SS     Setup FF    Hold FF
                                       (ps)        block (ps)   (ps)        (ps)        (ps)        (ps)
    ==========================  =====  ==========  ===========  ==========  ==========  ==========  ==========
-   ``corr_last``,              81     450 in      550          +85.7       +101.9      +309.6      +28.5
+   ``corr_last``,              81     450 in      550          +67.8       +99.2       +297.7      +29.4
    ``corr_data``
-   ``corr_valid``              1      450 in      550          +63.0       +125.9      +297.9      +43.1
-   ``corr_ready``              1      450 out     550          +65.9       +205.0      +273.1      +103.4
-   ``pose_last``,              65     500 out     500          +156.8      +131.8      +316.1      +65.7
+   ``corr_valid``              1      450 in      550          +64.5       +115.5      +293.3      +39.1
+   ``corr_ready``              1      450 out     550          +101.9      +235.1      +276.4      +112.6
+   ``pose_last``,              65     500 out     500          +159.2      +117.0      +311.5      +56.9
    ``pose_data``
-   ``pose_valid``              1      500 out     500          +78.0       +209.4      +254.3      +109.4
-   ``pose_ready``              1      500 in      500          +80.3       +94.2       +276.0      +33.8
+   ``pose_valid``              1      500 out     500          +116.1      +245.7      +265.6      +122.2
+   ``pose_ready``              1      500 in      500          +76.5       +125.8      +278.2      +42.5
    ==========================  =====  ==========  ===========  ==========  ==========  ==========  ==========
 
 The worst setup path of the ports runs from ``corr_valid`` into the ready
@@ -324,17 +325,17 @@ that tree through two buffers of its own, aimed 25 ps ahead of its latest
 interface register. The global-route stage aims each SRAM again on the
 global routes by trimming its two buffers between SLVT, LVT and RVT cells of
 one footprint. The ECO stage (``make eco``) then trims, in the same way, any
-SRAM that is more than 4 ps off its aim on the routed parasitics. In r33 it
-trimmed twelve: the 256x32 macros of banks 0, 4, 5, 6 and 7, the 256x64
-macros of banks 0, 4 and 7, both hypothesis macros and both inlier-list
-macros. The trim left the clock of the 256x64 macro of bank 6 10.8 ps early
-with its buffers already RVT cells, so the stage put a delay buffer
-(``BUFx2_ASAP7_75t_R``) on the wire to its near buffer, trimmed it again and
-routed only the two nets of that buffer again. Six SRAMs stay 4.1 to 4.6 ps
-off their aim at SS in the stage's report. Among them are the 256x64 macro
-of bank 0 and the 256x32 macro of bank 7, whose buffers are already SLVT
-cells, and the 256x32 macros of banks 2 and 3, whose buffers are already
-RVT cells. ``pclk`` reaches the APB registers through the test clock mux in
+SRAM that is more than 4 ps off its aim on the routed parasitics. In r35 it
+trimmed seven: the 256x32 macros of banks 2, 3 and 5, the 256x64 macros of
+banks 2, 6 and 7, and inlier list 0. The trim left the clocks of both macros
+of bank 7 more than 8 ps early (8.5 ps for the 256x32 macro and 9.8 ps for
+the 256x64 macro) with their buffers already RVT cells. The stage therefore
+put a delay buffer (``BUFx2_ASAP7_75t_R``) on the wire to the near buffer of
+each, trimmed again and routed only the four nets of those two buffers
+again. Three SRAMs stay 5.0 to 7.0 ps early at SS in the stage's report. They
+are the 256x32 macro of bank 6 (7.0 ps) and the 256x64 macro of bank 3
+(5.0 ps), whose buffers are already RVT cells, and the 256x32 macro of bank 3
+(5.0 ps). ``pclk`` reaches the APB registers through the test clock mux in
 the west band.
 
 Synthesis infers 1,087 clock gates of the kit's ``ICGx1_ASAP7_75t_R`` for
@@ -350,13 +351,14 @@ hold cells (HB1 to HB4) as well as buffers. After the tree is built it
 repairs mode ``func``, then makes one pass with ``test_mode`` at 1 and every
 input timed on ``clk``, which repairs the paths of mode ``shift``, those
 from the APB inputs into the crossing's registers included. The ECO stage
-adds no hold cell. In r33 the netlist holds 4,311 hold cells and buffers on
-282.3 um2, 2.72% of the function's cell area. Of these, 3,345 are hold cells
-(2,647 HB1, 337 HB2, 344 HB3 and 17 HB4) and 966 are buffers. With the
-hand-off views the worst hold slack at FF is +16.5 ps in mode ``func`` and
-+10.8 ps in mode ``shift``. The sign-off slack check of run r33 gives
-+16.5 ps and +8.3 ps, the latter from ``apb_pstrb[2]`` into the crossing's
-command register.
+adds no hold cell. In r35 the netlist holds 4,190 hold cells and buffers on
+269.0 um2, 2.55% of the function's cell area. Of these, 3,388 are hold cells
+(2,764 HB1, 404 HB2, 205 HB3 and 15 HB4) and 802 are buffers. With the
+hand-off views the worst hold slack at FF is +10.8 ps in mode ``func`` and
++7.6 ps in mode ``shift``. The sign-off slack check of run r35 gives
++11.4 ps and +7.5 ps. The former runs from ``scan_in[8]``, static in mode
+``func``, into the scan input of a hypothesis write-data register, and the
+latter from ``apb_paddr[3]`` into the crossing's command register.
 
 After hold repair and the SRAM trim, the ECO stage moves data-path cells in
 place to a higher threshold voltage of the same footprint, from SLVT to LVT
@@ -364,65 +366,67 @@ and from LVT to RVT, wherever the worst setup path through a cell keeps
 30 ps at SS. A move is undone where setup or hold falls under the stage's
 margins in mode ``func`` or ``shift``. The clock network, the registers, the
 clock gates, the spare cells and every don't-touch cell stay as built. In
-r33 the stage moved 8,412 cells, and the worst setup slack at SS in its own
-timing went from +76.2 ps to +30.0 ps.
+r35 the stage moved 11,881 cells, and the worst setup slack at SS in its own
+timing went from +67.6 ps to +30.2 ps.
 
 The mean arrival of each clock at its registers is the figure that the SoC's
-tree must balance against. Its value in r33, as the hand-off clock report
+tree must balance against. Its value in r35, as the hand-off clock report
 gives it, is given below. The SRAM clock pins and the clock gates are not
 part of this mean.
 
-.. table:: Mean clock arrival at the registers (r33, hand-off clock report)
+.. table:: Mean clock arrival at the registers (r35, hand-off clock report)
 
    =====  =====  ========  ========  ========
    Clock  Mode   SS (ps)   TT (ps)   FF (ps)
    =====  =====  ========  ========  ========
-   clk    func   267.8     202.8     167.6
-   clk    shift  267.9     202.9     167.7
-   pclk   func   121.0     88.7      71.1
+   clk    func   269.4     204.1     168.8
+   clk    shift  269.4     204.2     168.9
+   pclk   func   111.9     82.7      66.9
    =====  =====  ========  ========  ========
 
-The mean arrival of ``clk`` at SS is 25.0 ps later than in release 3.0
-(242.8 ps), with most registers now behind a clock gate. The port registers
-of ``clk`` lie within 16.9 ps of the mean arrival at SS in mode ``func``,
-as the sign-off clocks check of run r33 measured. The port budgets of section 3
-hold as written when the SoC clocks the neighbours' interface registers at
-the block's mean arrival. The SoC's trees must therefore reach
-the ``clk`` and ``pclk`` pins earlier than those registers by the figures
-above. The hand-off constraints carry the mean resolved to numbers
-(section 10).
+The mean arrival of ``clk`` at SS is 26.6 ps later than in release 3.0
+(242.8 ps), because since release 3.1 most registers stand behind a clock
+gate. The port registers of ``clk`` lie within 6.8 ps of the mean arrival at
+SS in mode ``func``, as the sign-off clocks check of run r35 measured. The
+port budgets of section 3 hold as written when the SoC clocks the
+neighbours' interface registers at the block's mean arrival. The SoC's trees
+must therefore reach the ``clk`` and ``pclk`` pins earlier than those
+registers by the figures above. The hand-off constraints carry the mean
+resolved to numbers (section 10).
 
 Every SRAM clock arrives within the specification's 80 ps of its interface
-registers. The widest window at SS is 28.0 ps, at the 256x32 macro of
-bank 3, and at FF 24.1 ps, at the 256x32 macro of bank 1. At FF the clock of
-the 256x32 macro of bank 7 arrives 1.1 ps after its latest interface
-register, within a window of 11.7 ps. The figures come from the SRAM clock
-check of the hand-off clock report.
+registers. The widest window at SS is 32.8 ps, at the 256x64 macro of
+bank 3, and at FF 21.5 ps, at the 256x64 macro of bank 5 and the 256x32
+macro of bank 6. Every SRAM clock arrives ahead of its latest interface
+register at both corners. The closest is the clock of the 256x64 macro of
+bank 7 at FF, which arrives 1.4 ps before its latest interface register,
+within a window of 4.3 ps. The figures come from the SRAM clock check of the
+hand-off clock report.
 
 The spread of the whole tree, the 20 SRAM clock pins included, is given
 below against the specification's limits of 350 ps of insertion and 80 ps of
-skew. It comes from the project's clock tree check on the r33 final layout
-with the hand-off parasitics, across 11,977 clock sinks, as the hand-off
-clock report gives it. At SS the earliest sink is the clock pin of inlier
-list 1 and the latest a register of the load unit. At FF the latest sink is
-the clock pin of the 256x32 macro of bank 7 and the earliest one of the
-solver's FMA operand registers. The figures are estimates,
+skew. It comes from the project's clock tree check on the r35 final layout
+with the hand-off parasitics, across 11,979 clock sinks, as the hand-off
+clock report gives it. At SS the earliest sink is the clock pin of the
+256x64 macro of bank 3 and the latest a register of the load unit. At FF
+the latest sink is a register of the problem sequencer and the earliest the
+clock pin of the 256x32 macro of bank 6. The figures are estimates,
 because the SRAM clock pin load comes from the kit's typical-only abstract
 views.
 
-.. table:: Clock tree of clk with the SRAM pins (r33, tree check, estimate)
+.. table:: Clock tree of clk with the SRAM pins (r35, tree check, estimate)
 
    ======  ================  ==================  =========
    Corner  Latest sink (ps)  Earliest sink (ps)  Skew (ps)
    ======  ================  ==================  =========
-   SS      317.1             278.4               38.7
-   FF      198.2             170.5               27.8
+   SS      309.8             268.6               41.2
+   FF      197.0             171.7               25.3
    ======  ================  ==================  =========
 
-The same check on the r33 final layout with the parasitics of the flow's
+The same check on the r35 final layout with the parasitics of the flow's
 own extraction (``make clock-check``), as ``make signoff`` runs it after the
-sign-off command, gives 313.6 ps of insertion and 39.1 ps of skew at SS, and
-193.9 ps and 26.3 ps at FF.
+sign-off command, gives 307.0 ps of insertion and 39.5 ps of skew at SS, and
+194.3 ps and 28.9 ps at FF.
 
 5 Resets
 ========
@@ -496,28 +500,28 @@ The SoC must connect every M9 shape of each net, because the drop analysis
 assumes an ideal supply at all of them.
 
 The specification's static IR drop limit is 3%. The drop and the power of
-release 3.1 are measured by the sign-off drop and power checks of run r33,
-the release build of commit 63bd869. They are estimates, because the
+release 3.2 are measured by the sign-off drop and power checks of run r35,
+the release build of commit 3561677. They are estimates, because the
 SRAM power comes from the kit's abstract views and an assumed figure per
 instance. The block's own drop adds to the SoC's drop up to the M9 pins, so
 where the SoC keeps the 3% for the whole path to the cells, its grid may
 drop at the block's pins only what the block's own drop leaves of the 3%,
 0.70% with the figures below.
 
-.. table:: Drop and power (sign-off ir and power of run r33, estimate)
+.. table:: Drop and power (sign-off ir and power of run r35, estimate)
 
    ==========================  ==========================================================
    Figure                      Value
    ==========================  ==========================================================
    static drop, VSS            2.30% (16.1 mV) at 357.80, 83.52, in the bank 2 256x64 SRAM
    static drop, VDD            2.26% (15.8 mV) at 326.24, 23.33, in the bank 5 256x64 SRAM
-   power on the workload, TT   112.7 mW, of which 99.4 mW in the SRAMs, glitches left out
+   power on the workload, TT   112.9 mW, of which 99.4 mW in the SRAMs, glitches left out
    ==========================  ==========================================================
 
 The specification's SRAM powers are set for 900 MHz. With them scaled by
-1,000/900 (``make drop-scaled`` on the r33 layout, a copy of the sign-off
+1,000/900 (``make drop-scaled`` on the r35 layout, a copy of the sign-off
 configuration under the build folder, run through the power and drop
-checks) the block draws 117.5 mW and drops 2.42% on VSS and 2.37% on VDD,
+checks) the block draws 117.7 mW and drops 2.42% on VSS and 2.37% on VDD,
 at the same two macros. These are estimates too, and leave the SoC's grid
 0.58% at the block's pins.
 
@@ -525,23 +529,24 @@ at the same two macros. These are estimates too, and leave the SoC's grid
 ==============================
 
 The block's signals are routed on M2 to M7, and M8 and M9 carry its supply
-only. The signal wiring per layer of r33, summed over the signal routes of
-its final DEF, is given below. The total is 675,772 um. The router's own
-count at the end of detailed routing agrees to within 1 um on every layer.
-The ECO stage of r33 changed the threshold voltage of cells in place and
-routed again only the two nets of its SRAM clock delay buffer (section 4).
+only. The signal wiring per layer of r35, summed over the signal routes of
+its final DEF, is given below. The total is 653,869 um. The router's own
+count at the end of detailed routing agrees to within 3 um on every layer.
+The ECO stage of r35 changed the threshold voltage of cells in place and
+routed again only the four nets of its two SRAM clock delay buffers
+(section 4).
 
-.. table:: Signal wiring per layer (r33, final DEF)
+.. table:: Signal wiring per layer (r35, final DEF)
 
    =====  ================  ====================================
    Layer  Direction         Signal wire (um)
    =====  ================  ====================================
-   M2     horizontal        87,396
-   M3     vertical          150,145
-   M4     horizontal        143,657
-   M5     vertical          106,771
-   M6     horizontal        139,779
-   M7     vertical          48,025
+   M2     horizontal        84,240
+   M3     vertical          149,320
+   M4     horizontal        136,121
+   M5     vertical          106,203
+   M6     horizontal        131,688
+   M7     vertical          46,297
    =====  ================  ====================================
 
 The 2.16 um margin between the die edge and the core holds no cells, and the
@@ -557,10 +562,10 @@ extraction and timing must cover any wire it routes there.
 ======
 
 Scan replaces every register but the four reset synchronizer flops and forms
-12 chains of 1,000 to 1,003 flops (12,028 in all), stitched by placement,
+12 chains of 1,000 to 1,003 flops (12,030 in all), stitched by placement,
 from ``scan_in[i]`` to ``scan_out[i]``. The chains hold the 11,944 flops of
-the function and the 84 spare flops of section 11, which were spliced into
-the shorter chains. The lengths are those of the r33 chain file, traced
+the function and the 86 spare flops of section 11, which were spliced into
+the shorter chains. The lengths are those of the r35 chain file, traced
 through the netlist (section 10). Because the stitching follows placement,
 the order of the flops changes with every layout, and the netlist and chain
 file of each hand-off give the chains of that layout.
@@ -575,28 +580,28 @@ registers through the bypass and are timed as inputs on ``clk``, and the
 tester holds them static while it shifts and captures. The tester's budgets
 are those of mode ``shift`` in section 3.
 
-In r33 ``scan_en`` reaches its 13,119 loads, the scan-enable pins of the
-12,028 flops and the test enables of the 1,091 clock gates, through a
-planned tree of 1,192 buffers, built after global placement and kept from
+In r35 ``scan_en`` reaches its 13,121 loads, the scan-enable pins of the
+12,030 flops and the test enables of the 1,091 clock gates, through a
+planned tree of 1,199 buffers, built after global placement and kept from
 later repair. Every load is eight buffers from the pin. ``test_mode`` has a
 tree of the same kind. The delays below were measured with OpenROAD on the
-r33 final layout with its hand-off parasitics and the hand-off constraints
+r35 final layout with its hand-off parasitics and the hand-off constraints
 of mode ``shift`` at each corner, with their on-chip variation derates,
 from the pin to the earliest and the latest load.
 
-.. table:: Insertion delay of scan_en (r33, mode shift)
+.. table:: Insertion delay of scan_en (r35, mode shift)
 
    ======  ===================  =================
    Corner  Earliest load (ps)   Latest load (ps)
    ======  ===================  =================
-   SS      296.3                422.9
-   TT      213.1                308.6
-   FF      165.6                243.9
+   SS      302.1                423.8
+   TT      217.4                307.9
+   FF      169.0                242.3
    ======  ===================  =================
 
 The shift constraints time this delay inside the block, so the tester's
 budget for ``scan_en`` is the 2,000 ps of section 3 at the pin. The worst
-slew at a ``scan_en`` load in r33 is 78.3 ps at SS, at the test enable of
+slew at a ``scan_en`` load in r35 is 92.5 ps at SS, at the test enable of
 an inferred clock gate, against the 320 ps slew limit of sign-off.
 
 10 Hand-off views
@@ -645,23 +650,23 @@ early arrival for setup and the late one for hold. A file must therefore be
 read at its own corner only. ``make handoff`` refuses a file that holds any
 Tcl construct, and reads each file at its corner beside the netlist and the
 Liberty files alone, where it must read without a warning. The arrivals of
-the reference registers in the r33 views are given below.
+the reference registers in the r35 views are given below.
 
-.. table:: Reference register arrivals in the hand-off constraints (r33)
+.. table:: Reference register arrivals in the hand-off constraints (r35)
 
    =====  =====  ================  ================  ================
    Clock  Mode   SS early, late    TT early, late    FF early, late
                  (ps)              (ps)              (ps)
    =====  =====  ================  ================  ================
-   clk    func   241.6, 294.0      184.7, 220.9      154.8, 180.5
-   pclk   func   111.3, 130.8      81.4, 96.0        65.6, 76.5
-   clk    shift  241.9, 293.9      186.5, 219.2      155.9, 179.6
+   clk    func   244.2, 294.6      185.6, 222.6      154.3, 183.3
+   pclk   func   102.3, 121.6      75.8, 89.6        61.7, 72.2
+   clk    shift  243.5, 295.3      185.7, 222.7      154.6, 183.3
    =====  =====  ================  ================  ================
 
 The models give the die area of the outline, 414.72 x 106.92 um or
 44,341.862 um2, as the cell area, because the SoC counts the block by its
-footprint. The model writer gives a smaller area of its own (22,441.150 um2
-for r33), which ``make handoff`` replaces with the die area of the final
+footprint. The model writer gives a smaller area of its own (22,608.572 um2
+for r35), which ``make handoff`` replaces with the die area of the final
 layout and then checks against the die area of the final DEF.
 
 The models and the constraints differ at ``rst_n`` and ``presetn``. The
@@ -671,26 +676,26 @@ relation, and they check no removal (section 3). The model writer drops
 these exceptions, because they end at the clear pins. It models the release
 (rising edge) of each reset instead as a synchronous input of its clock,
 with a setup and a hold arc, and gives the assertion (falling edge) no arc.
-The arcs of the SS model of r33 are given below, at the first table entry
+The arcs of the SS model of r35 are given below, at the first table entry
 (no slew at either pin) and over the whole table.
 
-.. table:: Reset arcs of the SS model (r33)
+.. table:: Reset arcs of the SS model (r35)
 
    ===========  =====  =====  ================  =================
    Pin          Clock  Arc    First entry (ps)  Table range (ps)
    ===========  =====  =====  ================  =================
-   ``rst_n``    clk    setup  -27.5             -45.8 to 36.9
-   ``rst_n``    clk    hold   132.4             74.2 to 152.5
-   ``presetn``  pclk   setup  91.3              75.6 to 154.0
-   ``presetn``  pclk   hold   -31.2             -87.9 to -14.0
+   ``rst_n``    clk    setup  27.1              8.8 to 90.9
+   ``rst_n``    clk    hold   91.0              33.3 to 111.1
+   ``presetn``  pclk   setup  105.9             90.9 to 168.1
+   ``presetn``  pclk   hold   -46.7             -103.0 to -30.3
    ===========  =====  =====  ================  =================
 
 The delay of each reset inside the block was measured with OpenROAD on the
-r33 final layout with its hand-off parasitics and the hand-off constraints
+r35 final layout with its hand-off parasitics and the hand-off constraints
 of mode ``func`` at SS, to the clear pins of both synchronizer flops. The
-release of ``rst_n`` reaches them after at most 252.2 ps and the assertion
-after 301.3 ps. For ``presetn`` the figures are 240.1 ps and 268.0 ps, so
-every edge arrives at least 663.7 ps inside the 965 ps bound. The models
+release of ``rst_n`` reaches them after at most 284.4 ps and the assertion
+after 321.8 ps. For ``presetn`` the figures are 250.8 ps and 275.2 ps, so
+every edge arrives at least 643.2 ps inside the 965 ps bound. The models
 therefore err on the safe side. They ask the SoC for a release that is
 synchronous to the block's clock, with setup and removal margins the block
 does not need, and they leave out only the bound that the block meets by
@@ -699,9 +704,9 @@ asynchronously should set a false path from its reset sources to these
 pins, as the constraints do, and the synchronizers then release the resets
 on the second edge of their clocks.
 
-The LEF abstract and the three Liberty models of release 3.1 are also kept
-in the repository under ``views/3.1/``, beside those of release 3.0 under
-``views/3.0/``. The sign-off configuration holds
+The LEF abstract and the three Liberty models of release 3.2 are also kept
+in the repository under ``views/3.2/``, beside those of releases 3.1 and 3.0
+under ``views/3.1/`` and ``views/3.0/``. The sign-off configuration holds
 them equal to the views that ``make handoff`` rebuilds, so a layout change
 that alters them fails sign-off until they are committed again.
 
@@ -710,26 +715,27 @@ that alters them fails sign-off until they are committed again.
 
 The layout carries spare cells for a metal-only change, in groups of 14
 placed after global placement in proportion to the logic around them, with
-none in the box kept out around the solver's sequence ROM, which in r33
-spans x 179.9 to 247.1 um and y 42.3 to 104.76 um. Every gate input of a
+none in the box kept out around the solver's sequence ROM, which in r35
+spans x 178.5 to 261.3 um and y 43.2 to 104.76 um. Every gate input of a
 group is tied to the group's own TIELO and every gate output is left open,
 and the gates, the tie cells and the tie nets are marked don't-touch, so a
 change must clear that flag before it takes a spare. The spare flops are
 SDFHx1 with D tied low, clocked on ``clk`` and with their scan enable on
 ``scan_en``, and they sit in the scan chains (section 9). The plan gives
 about 1% of the logic cells, so the number of groups follows the cell count.
-In r33 it gives 42 groups for the 58,682 logic cells at global placement,
-against 52 groups in release 3.0, because the clock gates replace the enable
-multiplexers of their registers (54,230 synthesized cells against 65,882).
-None of the 588 spare cells is taken.
+In r35 it gives 43 groups for the 60,545 logic cells at global placement
+(55,773 synthesized cells). Release 3.1 had 42 groups for 58,682 logic
+cells, and release 3.0 had 52, because there the enable multiplexers that
+the clock gates replaced still stood (65,882 synthesized cells). None of the
+602 spare cells is taken.
 
 The library has no 2:1 mux, so an AO22 with one of the group's inverters on
 the select stands in for one. Section 11.1 of the PRESTATYN-RANSAC block
 specification gives the reasons for the plan. The SoC's netlist checks will
 find the open outputs of the spare cells, which are intended. The tables
 below are generated by ``flow/spare_table.py`` from the spare report of the
-r33 layout, and are replaced whole when it runs again. The place of every
-group in the report agrees with its fixed cells in the r33 final DEF. Every
+r35 layout, and are replaced whole when it runs again. The place of every
+group in the report agrees with its fixed cells in the r35 final DEF. Every
 spare instance is named ``spare_g<group>_<type>_<n>``, with the group in two
 digits.
 
@@ -737,7 +743,7 @@ digits.
 
 .. spare tables begin
 
-The layout holds 588 spare cells in 42 groups. Their types, masters and totals
+The layout holds 602 spare cells in 43 groups. Their types, masters and totals
 are given below.
 
 .. table:: Spare cells by type
@@ -745,16 +751,16 @@ are given below.
    =====  ===================  =========  =====
    Type   Master               Per group  Total
    =====  ===================  =========  =====
-   tielo  TIELOx1_ASAP7_75t_L          1     42
-   inv    INVx1_ASAP7_75t_R            2     84
-   buf    BUFx2_ASAP7_75t_R            2     84
-   nand2  NAND2x1_ASAP7_75t_R          2     84
-   nor2   NOR2x1_ASAP7_75t_R           2     84
-   aoi22  AOI22x1_ASAP7_75t_R          1     42
-   oai22  OAI22x1_ASAP7_75t_R          1     42
-   ao22   AO22x1_ASAP7_75t_R           1     42
-   sdfh   SDFHx1_ASAP7_75t_R           2     84
-   all                                14    588
+   tielo  TIELOx1_ASAP7_75t_L          1     43
+   inv    INVx1_ASAP7_75t_R            2     86
+   buf    BUFx2_ASAP7_75t_R            2     86
+   nand2  NAND2x1_ASAP7_75t_R          2     86
+   nor2   NOR2x1_ASAP7_75t_R           2     86
+   aoi22  AOI22x1_ASAP7_75t_R          1     43
+   oai22  OAI22x1_ASAP7_75t_R          1     43
+   ao22   AO22x1_ASAP7_75t_R           1     43
+   sdfh   SDFHx1_ASAP7_75t_R           2     86
+   all                                14    602
    =====  ===================  =========  =====
 
 Each group is given below by its index, which names its cells, and by the
@@ -765,48 +771,49 @@ centre of its two rows.
    =====  =======  ======  =====  ===  ===  =====  ====  =====  =====  ====  ====
    Group  x (um)   y (um)  tielo  inv  buf  nand2  nor2  aoi22  oai22  ao22  sdfh
    =====  =======  ======  =====  ===  ===  =====  ====  =====  =====  ====  ====
-       1   69.957  54.810      1    2    2      2     2      1      1     1     2
-       2   71.253  73.440      1    2    2      2     2      1      1     1     2
-       3   71.793  90.180      1    2    2      2     2      1      1     1     2
-       4   73.359  31.050      1    2    2      2     2      1      1     1     2
-       5   88.533  88.830      1    2    2      2     2      1      1     1     2
-       6   89.289  53.730      1    2    2      2     2      1      1     1     2
-       7   89.505  75.330      1    2    2      2     2      1      1     1     2
-       8   89.829  32.940      1    2    2      2     2      1      1     1     2
-       9   90.639  14.580      1    2    2      2     2      1      1     1     2
-      10  108.675  74.520      1    2    2      2     2      1      1     1     2
-      11  109.323  12.420      1    2    2      2     2      1      1     1     2
-      12  109.593  52.920      1    2    2      2     2      1      1     1     2
-      13  109.971  32.670      1    2    2      2     2      1      1     1     2
-      14  126.819  34.830      1    2    2      2     2      1      1     1     2
-      15  128.655  52.380      1    2    2      2     2      1      1     1     2
-      16  130.221  12.420      1    2    2      2     2      1      1     1     2
-      17  130.221  73.980      1    2    2      2     2      1      1     1     2
-      18  131.301  92.610      1    2    2      2     2      1      1     1     2
-      19  145.773  12.420      1    2    2      2     2      1      1     1     2
-      20  147.339  92.880      1    2    2      2     2      1      1     1     2
-      21  147.879  73.440      1    2    2      2     2      1      1     1     2
-      22  149.283  34.020      1    2    2      2     2      1      1     1     2
-      23  149.985  48.330      1    2    2      2     2      1      1     1     2
-      24  150.417  57.780      1    2    2      2     2      1      1     1     2
-      25  165.429  92.880      1    2    2      2     2      1      1     1     2
-      26  165.753  72.900      1    2    2      2     2      1      1     1     2
-      27  168.345  52.920      1    2    2      2     2      1      1     1     2
-      28  168.453  33.480      1    2    2      2     2      1      1     1     2
-      29  188.109  31.860      1    2    2      2     2      1      1     1     2
-      30  190.215  15.390      1    2    2      2     2      1      1     1     2
-      31  206.685  31.860      1    2    2      2     2      1      1     1     2
-      32  207.981  13.230      1    2    2      2     2      1      1     1     2
-      33  226.341  11.610      1    2    2      2     2      1      1     1     2
-      34  226.611  37.260      1    2    2      2     2      1      1     1     2
-      35  226.611  27.540      1    2    2      2     2      1      1     1     2
-      36  246.375  34.830      1    2    2      2     2      1      1     1     2
-      37  249.993  54.000      1    2    2      2     2      1      1     1     2
-      38  261.819  39.150      1    2    2      2     2      1      1     1     2
-      39  264.951  50.220      1    2    2      2     2      1      1     1     2
-      40  270.405  94.230      1    2    2      2     2      1      1     1     2
-      41  280.233  94.770      1    2    2      2     2      1      1     1     2
-      42  280.233  52.920      1    2    2      2     2      1      1     1     2
+       1   70.551  55.080      1    2    2      2     2      1      1     1     2
+       2   73.035  72.090      1    2    2      2     2      1      1     1     2
+       3   73.089  34.560      1    2    2      2     2      1      1     1     2
+       4   73.359  90.990      1    2    2      2     2      1      1     1     2
+       5   88.695  89.640      1    2    2      2     2      1      1     1     2
+       6   89.181  74.250      1    2    2      2     2      1      1     1     2
+       7   89.775  53.730      1    2    2      2     2      1      1     1     2
+       8   89.883  33.210      1    2    2      2     2      1      1     1     2
+       9   90.693  13.770      1    2    2      2     2      1      1     1     2
+      10  107.973  33.210      1    2    2      2     2      1      1     1     2
+      11  109.269  12.690      1    2    2      2     2      1      1     1     2
+      12  109.755  74.790      1    2    2      2     2      1      1     1     2
+      13  109.917  53.190      1    2    2      2     2      1      1     1     2
+      14  111.105  93.690      1    2    2      2     2      1      1     1     2
+      15  126.819  92.070      1    2    2      2     2      1      1     1     2
+      16  126.819  13.770      1    2    2      2     2      1      1     1     2
+      17  129.465  54.000      1    2    2      2     2      1      1     1     2
+      18  130.221  74.520      1    2    2      2     2      1      1     1     2
+      19  130.221  32.670      1    2    2      2     2      1      1     1     2
+      20  146.853  50.220      1    2    2      2     2      1      1     1     2
+      21  147.393  37.800      1    2    2      2     2      1      1     1     2
+      22  147.501  27.810      1    2    2      2     2      1      1     1     2
+      23  148.851  74.250      1    2    2      2     2      1      1     1     2
+      24  151.767  17.010      1    2    2      2     2      1      1     1     2
+      25  155.169  92.880      1    2    2      2     2      1      1     1     2
+      26  165.915  92.340      1    2    2      2     2      1      1     1     2
+      27  166.293  74.790      1    2    2      2     2      1      1     1     2
+      28  166.995  31.860      1    2    2      2     2      1      1     1     2
+      29  168.021  12.960      1    2    2      2     2      1      1     1     2
+      30  169.047  51.300      1    2    2      2     2      1      1     1     2
+      31  185.949  14.040      1    2    2      2     2      1      1     1     2
+      32  188.973  32.400      1    2    2      2     2      1      1     1     2
+      33  207.441   6.750      1    2    2      2     2      1      1     1     2
+      34  207.765  27.270      1    2    2      2     2      1      1     1     2
+      35  208.197  37.530      1    2    2      2     2      1      1     1     2
+      36  208.251  17.550      1    2    2      2     2      1      1     1     2
+      37  222.021  16.470      1    2    2      2     2      1      1     1     2
+      38  230.013  31.590      1    2    2      2     2      1      1     1     2
+      39  245.133  18.090      1    2    2      2     2      1      1     1     2
+      40  245.727  38.340      1    2    2      2     2      1      1     1     2
+      41  245.835  27.270      1    2    2      2     2      1      1     1     2
+      42  279.909  94.770      1    2    2      2     2      1      1     1     2
+      43  281.097  53.460      1    2    2      2     2      1      1     1     2
    =====  =======  ======  =====  ===  ===  =====  ====  =====  =====  ====  ====
 
 .. spare tables end
@@ -835,8 +842,8 @@ run r33 against those of release 3.0 (run r28).
                                         cell area (section 10)
    plain constraints                    the same budgets, with the reference registers' arrivals of r33
                                         and the crossing and reset bound of 965 ps (sections 3 and 10)
-   scan chains                          new order and lengths, 1,000 to 1,003 flops (section 9)
-   spare cells                          588 in 42 groups, all free (section 11)
+   scan chains                          new order and lengths, 1,000 to 1,003 flops
+   spare cells                          588 in 42 groups, all free
    LEF abstract                         none, byte for byte that of releases 2.0 and 3.0
    ===================================  ====================================================================
 
@@ -849,7 +856,7 @@ hand-off constraints bound the crossing and reset paths to 965 ps, where
 those of release 3.0 gave 1,100 ps, so an SoC that copies the reset
 exceptions into its own constraints should take the new bound.
 
-Section 3 gives the measured slack of every ``clk`` interface. The worst is
+The port path check of r33 gave the worst slack of the ``clk`` interfaces as
 +63.0 ps of setup at SS on ``corr_valid`` (+103.1 ps on ``pose_ready`` in
 release 3.0) and +28.5 ps of hold at FF on the correspondence inputs
 (+24.2 ps). The threshold-voltage recovery may slow a port path down to its
@@ -857,8 +864,8 @@ release 3.0) and +28.5 ps of hold at FF on the correspondence inputs
 share of each path is unchanged.
 
 The clock gates stand between the tree and most registers, so the mean
-arrival of ``clk`` moves later and the SoC must balance its tree again
-against the figures of section 4. The clock figures of both releases are
+arrival of ``clk`` moves later and the SoC must balance its tree again. The
+clock figures of both releases are
 given below, from the hand-off clock reports of r28 and r33.
 
 .. table:: Clock figures of release 3.1 against 3.0
@@ -877,7 +884,7 @@ given below, from the hand-off clock reports of r28 and r33.
    ====================================  ================  ================
 
 On the workload the block draws 112.7 mW at TT (120.4 mW in release 3.0),
-from the sign-off power check of run r33 (section 7). The SRAM share is
+from the sign-off power check of run r33. The SRAM share is
 99.4 mW in both releases, so the logic's share falls from 21.0 mW to
 13.3 mW, 36% less. The worst static drop stays at 2.30% on VSS and 2.26% on
 VDD, at the same SRAMs as in release 3.0. These figures rest on the kit's
@@ -889,10 +896,87 @@ hold cells ``HB1xp67_ASAP7_75t_R`` to ``HB4xp67_ASAP7_75t_R`` (and
 ``HB1xp67`` in LVT and SLVT) and buffers. They are standard cells of the
 kit's libraries, which the SoC's netlist, timing and physical views must
 include. The test enable of every inferred gate is on ``scan_en``, which
-now reaches 13,119 loads through eight levels of buffers (section 9).
+in r33 reaches 13,119 loads through eight levels of buffers.
 
 VERSION reads 0x00010220, as in releases 2.1 and 3.0, because the function
-is unchanged, and a problem takes 108,623 cycles as before. The APB
+is unchanged, and a problem takes as many cycles as in release 3.0. The APB
 behaviour, the register map and the interrupts are those of release 3.0.
 Software must write reserved bits as 0 and may enable IRQ_ENABLE[2], the
 refine-stopped interrupt, only when VERSION[31:8] is 0x000102 or more.
+
+13 Release 3.2
+==============
+
+Release 3.2 is release 3.1 with the P3P program of the solver repaired, as
+section 15 of the PRESTATYN-RANSAC block specification gives. The chosen
+root is now refined and checked, and the regenerated sequence ROM holds the
+new programs. The new netlist is placed and routed by the flow of release
+3.1, in the same outline and with the same pins. What integration receives
+new with release 3.2 is given below, from the views of run r35 against those
+of release 3.1 (run r33).
+
+.. table:: Release 3.2 against 3.1
+
+   ===================================  ====================================================================
+   View                                 Change
+   ===================================  ====================================================================
+   netlist, GDS                         a new placement and routing of the new netlist, with 1,087
+                                        inferred clock gates as in release 3.1, 11,881 cells moved to a
+                                        higher threshold voltage and 602 spare cells, none of them taken
+   SPEF                                 extracted again from the new layout
+   Liberty models                       every arc measured again on the new layout, the same pins and
+                                        cell area (section 10)
+   plain constraints                    the same budgets and crossing and reset bound, with the reference
+                                        registers' arrivals of r35 (sections 3 and 10)
+   scan chains                          new order and lengths, 1,000 to 1,003 flops, 12,030 in all
+                                        (section 9)
+   spare cells                          602 in 43 groups, all free (section 11)
+   LEF abstract                         none, byte for byte that of releases 2.0, 3.0 and 3.1
+   ===================================  ====================================================================
+
+Nothing changes at the pins, in the outline, in the port budgets or in the
+bound of the crossing and reset paths, so a SoC that placed and routed the
+abstract of release 3.1 keeps its floorplan, its routing and its budgets. It
+takes the netlist, the models, the constraints, the parasitics, the chain
+file and the GDS of release 3.2. The clocks enter at the same pins with the
+same periods, and the resets are unchanged.
+
+The worst port path slack is +64.5 ps of setup at SS on ``corr_valid``
+(+63.0 ps in release 3.1) and +29.4 ps of hold at FF on the correspondence
+inputs (+28.5 ps). The sign-off slack check gives +34.7 ps of setup at SS
+(+35.9 ps) and +7.5 ps of hold at FF in mode ``shift`` (+8.3 ps). In the SS
+model the setup arc of ``rst_n`` at the first table entry rises from
+-27.5 ps to +27.1 ps (section 10), which concerns only an SoC that releases
+that reset synchronously.
+
+The mean arrival of ``clk`` moves 1.2 to 1.6 ps later and that of ``pclk``
+4.2 to 9.1 ps earlier, so the SoC should balance its trees again against
+section 4. The clock figures of both releases are given below, from the
+hand-off clock reports of r33 and r35.
+
+.. table:: Clock figures of release 3.2 against 3.1
+
+   ====================================  ================  ================
+   Figure                                3.1 (r33)         3.2 (r35)
+   ====================================  ================  ================
+   mean ``clk`` arrival, SS, TT, FF      267.8, 202.8,     269.4, 204.1,
+                                         167.6 ps          168.8 ps
+   mean ``pclk`` arrival, SS, TT, FF     121.0, 88.7,      111.9, 82.7,
+                                         71.1 ps           66.9 ps
+   insertion with SRAM pins, SS          317.1 ps          309.8 ps
+   skew with SRAM pins, SS and FF        38.7, 27.8 ps     41.2, 25.3 ps
+   widest SRAM window, SS and FF         28.0, 24.1 ps     32.8, 21.5 ps
+   hold cells and buffers                4,311, 2.72%      4,190, 2.55%
+   ====================================  ================  ================
+
+On the workload the block draws 112.9 mW at TT (112.7 mW in release 3.1),
+from the sign-off power check of run r35. The SRAM share is 99.4 mW in both
+releases, so the logic's share is 13.5 mW against 13.3 mW. The worst static
+drop is 2.30% on VSS and 2.26% on VDD in both releases, at the same SRAMs.
+These figures are estimates for the reasons given in section 7.
+
+VERSION reads 0x00010220 as in release 3.1, so software cannot tell the two
+releases apart by it. The register map, the interrupts and the APB
+behaviour are those of release 3.1. A problem takes 116,975 cycles, 8,352
+more than in release 3.1, and the poses differ from those of release 3.1
+wherever the refined P3P gives a different hypothesis.

@@ -147,5 +147,12 @@ in mode ``func`` at +11.4 ps on the ``scan_in[8]`` path above.
 
 The power breakdown by class and unit was not run again. The logic power
 above is the sign-off power less the SRAM share of the sign-off report.
-The drop with the SRAM powers scaled to 1 GHz was not run on r35 in this
-record.
+The drop with the SRAM powers scaled to 1 GHz (``make drop-scaled`` on the
+same layout) gives 2.42% on VSS and 2.37% on VDD at 117.7 mW, as the
+integration notes give.
+
+The timing session that writes the FF model reads the constraints without
+``set_driving_cell`` and prints a worst hold slack of -5.11 ps, where
+sign-off, which times the inputs through their driving cell, reads
++7.5 ps. That session's figure of r33 was not kept, and its path was not
+traced.
