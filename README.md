@@ -15,14 +15,14 @@ Gauss-Newton iterations. The pose leaves for the sensor-fusion block as four
 64-bit beats, and an interrupt tells software when a pose is sent, when
 relocalization has failed and when the refinement of a sent pose stopped
 early. It is one flat ASAP7 block, `prestatyn_ransac`, with a 1 GHz core
-clock, a 200 MHz APB clock, 20 SRAM macros and 54,230
-synthesized standard cells plus 588 spare cells, in a 4:1 strip
+clock, a 200 MHz APB clock, 20 SRAM macros and 55,773
+synthesized standard cells plus 602 spare cells, in a 4:1 strip
 between its two neighbours. Registers that share an enable sit behind
 1,087 clock gates that synthesis infers.
 
-![Routed block](runs/r33_final.png)
+![Routed block](runs/r35_final.png)
 
-The routed layout above (release 3.1, run r33) shows, from west to east,
+The routed layout above (release 3.2, run r35) shows, from west to east,
 the inlier-list macros at the west edge, the hypothesis macros with the
 APB crossing in the band between them, the solver, ranking and scoring
 logic, and the 16 correspondence macros at the east end, with the
@@ -33,6 +33,18 @@ clock, reset and test pins on the west edge.
 
 ## Releases
 
+Release 3.2 repairs the solver's P3P program. The chosen root's depths
+are refined by three Newton steps on the three distance equations, and
+the root is kept only if every sample point stays more than 1 map unit in
+front of the camera and the equations hold to FP32 precision, so a
+hypothesis from exact records is exact to the record's rounding and a
+sample without a real root gives no valid hypothesis. The solver machine
+and every other unit are unchanged, and so are the ports, registers,
+VERSION, interrupts, outline, pins and the LEF abstract. The P3P block
+takes 1,302 slots where it took 1,041, so a problem takes 116,975 cycles,
+4.1% under the limit of 122,000. The layout is a new build by the flow of
+release 3.1.
+
 Release 3.1 recovers logic power at the 1 GHz speed grade. Synthesis
 infers clock gates of the kit's ICG cell for register groups of 8 bits or
 more that share an enable, with the SRAM interface registers and the APB
@@ -41,7 +53,7 @@ registers load only with a valid operation, and the ECO stage moves
 data-path cells to a higher threshold voltage where setup allows. The
 function, VERSION (0x00010220), clocks, modes, outline, pins and pin order
 are those of release 3.0, its LEF abstract is byte for byte that of 2.0
-and 3.0, and a problem still takes 108,623 cycles. The bound on the clock
+and 3.0, and it adds no cycle to a problem. The bound on the clock
 crossings and resets is derived again for 1.000 ns (965 ps). Release 3.0
 remains buildable from its commit.
 
@@ -51,7 +63,7 @@ pins and pin order. Its LEF abstract is byte for byte that of release 2.0.
 The refine-stopped interrupt of 2.1 is part of the sources, and VERSION
 stays 0x00010220. The FMA and the scoring pipeline were restructured for
 the shorter cycle with their latencies kept, so every cycle budget and the
-108,623 cycles per problem are those of 2.1. Release 2.1 remains the
+cycles per problem are those of 2.1. Release 2.1 remains the
 900 MHz part, built from its commit. Each release is named by the commit
 it is built from. The repository has no release tags.
 
@@ -64,92 +76,104 @@ it is built from. The repository has no release tags.
 | 2.1 | refine-stopped interrupt, metal-only on 2.0, 900 MHz | `make signoff` at 5da4d71 from an empty build folder (r22) | r23 at a30883b, on the r22 build |
 | 3.0 | 1 GHz speed grade of the 2.1 function | `make signoff` at e38c687 from an empty build folder (r29) | r30 at c2d5a38, on the r29 build |
 | 3.1 | logic power recovery at 1 GHz | `make signoff` at 63bd869 from an empty build folder (r33) | r34 at cbc514a, on the r33 build |
+| 3.2 | P3P repair at 1 GHz | `make signoff` at 3561677 from an empty build folder (r35) | r36 at d4e04e0, on the r35 build |
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figures of release 3.1, from run r33 (`make signoff SIGNOFF_ARGS=--record`
-on commit 63bd869 with a build folder that started empty), beside those of
-release 3.0 from run r29. Figures that rest on the kit's abstract SRAM
+figures of release 3.2, from run r35 (`make signoff SIGNOFF_ARGS=--record`
+on commit 3561677 with a build folder that started empty), beside those of
+release 3.1 from run r33. Figures that rest on the kit's abstract SRAM
 views or the assumed SRAM power are marked as estimates.
 
-| Target | Limit | Release 3.0 (r29) | Release 3.1 (r33) | Source |
+| Target | Limit | Release 3.1 (r33) | Release 3.2 (r35) | Source |
 |---|---|---|---|---|
-| Cycles per 1,024-record problem | 122,000 at NUM_HYP 32 | 108,623 | 108,623 | bench run workload |
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 35 ps | 0 ps | +86.4 ps at 1.000 ns | +35.9 ps at 1.000 ns | sign-off slack |
-| Hold, both modes, SS/TT/FF, 8 ps | 0 ps | +14.3 ps func, +13.0 ps shift (FF) | +16.5 ps func, +8.3 ps shift (FF) | sign-off slack |
-| Clock insertion delay | 350 ps | 291.0 ps at SS (191.9 at FF) | 317.1 ps at SS (198.2 at FF) | hand-off clock report |
-| Clock skew, SRAM pins included | 80 ps | 38.1 ps at SS, 35.1 ps at FF | 38.7 ps at SS, 27.8 ps at FF | hand-off clock report |
-| SRAM clock within 80 ps of its interface registers | 80 ps | all 20 pass, worst 26.9 ps at SS (31.3 at FF) | all 20 pass, worst 28.0 ps at SS (24.1 at FF) | hand-off clock report |
-| Hold buffers | under 10% of cell area | 2.57% (4,171 hold cells and buffers) | 2.72% (4,311 hold cells and buffers) | own tree check |
-| SLVT share of cells | 35% | 7.4% | 4.4% | own tree check |
+| Cycles per 1,024-record problem | 122,000 at NUM_HYP 32 | 108,623 | 116,975 | bench run workload |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 35 ps | 0 ps | +35.9 ps at 1.000 ns | +34.7 ps at 1.000 ns | sign-off slack |
+| Hold, both modes, SS/TT/FF, 8 ps | 0 ps | +16.5 ps func, +8.3 ps shift (FF) | +11.4 ps func, +7.5 ps shift (FF) | sign-off slack |
+| Clock insertion delay | 350 ps | 317.1 ps at SS (198.2 at FF) | 309.8 ps at SS (197.0 at FF) | hand-off clock report |
+| Clock skew, SRAM pins included | 80 ps | 38.7 ps at SS, 27.8 ps at FF | 41.2 ps at SS, 25.3 ps at FF | hand-off clock report |
+| SRAM clock within 80 ps of its interface registers | 80 ps | all 20 pass, worst 28.0 ps at SS (24.1 at FF) | all 20 pass, worst 32.8 ps at SS (21.5 at FF) | hand-off clock report |
+| Hold buffers | under 10% of cell area | 2.72% (4,311 hold cells and buffers) | 2.55% (4,190 hold cells and buffers) | own tree check |
+| SLVT share of cells | 35% | 4.4% | 4.3% | own tree check |
 | Die area, outline fixed at RTL freeze | 44,342 um2 | 44,342 um2 (414.72 x 106.92 um) | the same | sign-off goals |
 | Static IR drop | 3% | 2.30% on VSS, 2.26% on VDD (estimate) | 2.30% on VSS, 2.26% on VDD (estimate) | sign-off ir |
-| Slew, capacitance | kit and SDC | worst slew 225.2 ps against 320 ps, worst load 14.0 fF against 23.0 | worst slew 294.4 ps against 320 ps, worst load 12.8 fF against 23.0 | sign-off electrical |
+| Slew, capacitance | kit and SDC | worst slew 294.4 ps against 320 ps, worst load 12.8 fF against 23.0 | worst slew 268.0 ps against 320 ps, worst load 11.5 fF against 23.0 | sign-off electrical |
 | DRC, LVS, routing | clean | 0 violations | 0 violations | sign-off drc, lvs, routing |
-| Scan | 12 chains within 10% | 12 chains of 1,002 to 1,005 flops, 104 spare flops among them | 12 chains of 1,000 to 1,003 flops, 84 spare flops among them | own scan shift simulation |
-| Standard cells | 100,000 ceiling, about 50,000 planned | 65,882 synthesized, 76,787 of the function and 728 spares placed | 54,230 synthesized, 65,454 of the function and 588 spares placed | sign-off size; own tree check |
-| Power on the workload | none | 120.4 mW, 99.4 mW of it SRAM (estimate) | 112.7 mW, 99.4 mW of it SRAM (estimate) | sign-off power |
+| Scan | 12 chains within 10% | 12 chains of 1,000 to 1,003 flops, 84 spare flops among them | 12 chains of 1,000 to 1,003 flops, 86 spare flops among them | own scan shift simulation |
+| Standard cells | 100,000 ceiling, about 50,000 planned | 54,230 synthesized, 65,454 of the function and 588 spares placed | 55,773 synthesized, 66,846 of the function and 602 spares placed | sign-off size; own tree check |
+| Power on the workload | none | 112.7 mW, 99.4 mW of it SRAM (estimate) | 112.9 mW, 99.4 mW of it SRAM (estimate) | sign-off power |
 
-The release's own aims, set in sections 13 and 14 of the specification
-before its first layout, are given below. A miss of one of them would be
-written down with its cause, and would not be a miss of the
-specification.
+Release 3.2 keeps the aims of release 3.1, set in section 14.9 of the
+specification, except that the cycles per problem are bound only by the
+limit. A miss of one of them is written down with its cause, and is not a
+miss of the specification.
 
-| Aim of release 3.1 | Aim | r33 |
+| Aim of releases 3.1 and 3.2 | Aim | r35 |
 |---|---|---|
-| logic power on the workload at TT (sign-off power less the SRAM share) | at least 15% under 3.0's 20.96 mW (goal power_mw at most 117.2 mW) | 13.33 mW, 36.4% under (power_mw 112.72 mW, estimate) |
-| setup slack at SS in func, extracted | at least +20 ps (sign-off goal) | +35.9 ps |
-| hold in both modes at FF | met by the flow's own repair | +16.5 ps func, +8.3 ps shift, no fixed buffer |
+| logic power on the workload at TT (sign-off power less the SRAM share) | at least 15% under 3.0's 20.96 mW (goal power_mw at most 117.2 mW) | 13.49 mW, 35.7% under (power_mw 112.88 mW, estimate) |
+| setup slack at SS in func, extracted | at least +20 ps (sign-off goal) | +34.7 ps |
+| hold in both modes at FF | met by the flow's own repair | +11.4 ps func, +7.5 ps shift, no fixed buffer |
 | global-route overflow handed to detailed routing | none | none (own overflow check) |
-| SLVT share of cells | at most 20% | 4.4% |
-| hold-buffer area | at most 3% | 2.72% |
-| skew at SS, SRAM pins included | at most 40 ps | 38.7 ps (hand-off), 39.1 ps (flow extraction) |
-| every SRAM window at SS | at most 35 ps | 28.0 ps (hand-off) |
-| insertion delay at SS | at most 350 ps | 317.1 ps |
+| SLVT share of cells | at most 20% | 4.3% |
+| hold-buffer area | at most 3% | 2.55% |
+| skew at SS, SRAM pins included | at most 40 ps | missed: 41.2 ps (hand-off), 39.5 ps (flow extraction) |
+| every SRAM window at SS | at most 35 ps | 32.8 ps (hand-off) |
+| insertion delay at SS | at most 350 ps | 309.8 ps |
 | LEF pins, pin order and outline | those of 2.0 | equal, the whole abstract byte for byte |
-| cycles per problem | 3.0's 108,623, no cycle added | 108,623 |
+| cycles per problem | within the limit of 122,000 | 116,975, 4.1% under |
 | scan chains | 12 within 10% | 1,000 to 1,003 flops |
+
+The skew aim is missed by 1.2 ps in the hand-off report. The earliest pin
+is the clock of correspondence bank 3's point macro, 5 ps before its
+target in the flow's extraction with both of its clock buffers already at
+RVT, which is too little a miss for the ECO stage's delay buffer of 16 to
+37 ps (run record r35).
 
 ## Status
 
-Release 3.1 is signed off at 1 GHz. In run r33, `make signoff
-SIGNOFF_ARGS=--record` from an empty build folder on commit 63bd869 gives
-SIGNOFF PASS with 29 checks passed, the goal on power among them, and
-every own check that it runs passes: the four-state reset check, the scan
-shift simulation through all 12 chains, the SRAM clock and tree checks at
-SS and FF, the floorplan, pin and overflow checks. The release run r34
-(`signoff run signoff/prestatyn_ransac.toml --release` at cbc514a on the
-r33 build, in a worktree beside the project's checkout, where the lock is
-compared) gives SIGNOFF PASS with 31 checks passed, the lock, rebuilt,
+Release 3.2 is signed off at 1 GHz. In run r35, `make signoff
+SIGNOFF_ARGS=--record` from an empty build folder on commit 3561677, in a
+worktree beside the project's checkout, gives SIGNOFF PASS with 30 checks
+passed, the lock, bench, rebuilt and goals checks among them, and every
+own check that it runs passes: the four-state reset check, the scan shift
+simulation through all 12 chains, the SRAM clock and tree checks at SS and
+FF, the floorplan, pin and overflow checks. The release run r36
+(`signoff run signoff/prestatyn_ransac.toml --release` at d4e04e0 on
+the r35 build) gives SIGNOFF PASS with 31 checks passed, the lock, rebuilt,
 record, goals and faults checks included.
-Continuous integration (`.ci/run` with an empty HOME) passed on a clean
-clone of f895970 in 8 minutes.
+`make test` passes: the unit benches, among them the P3P tests of the
+programs, the solver bench's run of the P3P case samples and the top-level
+bench of the three P3P cases, the proofs, and the top-level bench through
+the sign-off command (bench, coverage and mutants).
 
-Run r31 (`runs/r31_power_breakdown.rst`) is the power breakdown of the
-3.0 layout (`make power-breakdown`), which decided the levers of 3.1, run
-r32 (`runs/r32_trials.rst`) the layout trials that found the causes of the
-SRAM clock and overflow misses, and run r33 (`runs/r33_release31.rst`) the
-release build with its before-and-after table against release 3.0, the
-power by class and unit, worst paths and picture, and run r34
-(`runs/r34_release31.rst`) the release run. The worst crossing and
-reset paths of the released 3.0 database against the new 965 ps bound are
-in the review table (row R29) and the specification's section 2.1.
+Run r35 (`runs/r35_release32.rst`) is the release build with the cause and
+change of the P3P repair, its before-and-after table against release 3.1
+and its worst paths. Runs r31 to r34 are the power breakdown, trials,
+release build and release run of release 3.1.
 
-Open in release 3.1: the rtl check rests 630 of 37,572 compare points on
-random cycles, among them the scoring pipeline's stage registers; the kit
-has no device LVS deck and no antenna rules; power and drop rest on
-abstract, typical-only SRAM views; the drop with the SRAM powers scaled
-to 1 GHz (2.42%, `make drop-scaled`) is an estimate beside the signed-off
-2.30%; the skew of 38.7 ps at SS leaves
-1.3 ps of the 40 ps aim, and shift-mode hold (+8.3 ps, an APB port path)
-has less margin than in 3.0; the threshold-voltage recovery saves little
-at TT, where leakage is under 1% of logic power, and the larger clock tree
-of the gated branches leaks more than it saved; the clock-gate bench
-checks the load, solver and scoring gates only in reset, since the
-specification states no exact rule for them outside it; the proof of the
-list read address covers the register block alone, and its reach into the
-list store rests on two written facts about the store's read enable.
+Open in release 3.2: the skew at SS misses the 40 ps aim by 1.2 ps in the
+hand-off report (41.2 ps against the limit of 80), and shift-mode hold
+(+7.5 ps, an APB port path) has the least margin of the releases at 1 GHz;
+the P3P block rejects 5 of 3,000 noise-free four-point scenes of the
+scene generator (seeds 10,000 to 12,999); 3 of them have a real root at
+the true pose that no candidate of the cubic and conic comes near, and 2
+lie so near a double root that the rounded bearings may leave none; the
+same program in double precision rejects 4 of the 5, so the cause lies in
+the formulation rather than in FP32 (release 3.1 rejected 4 and sent a
+wrong pose for the fifth); NUM_HYP = 64 no longer meets its
+cycle limit with the refined P3P (160,646 cycles by the model against
+154,000), which matters only for a larger batch; the rtl check rests 482 of
+37,570 compare points on random cycles, among them the scoring pipeline's
+stage registers; the kit has no device LVS deck and no antenna rules; power
+and drop rest on abstract, typical-only SRAM views; the threshold-voltage
+recovery saves little at TT, where leakage is under 1% of logic power; the
+clock-gate bench checks the load, solver and scoring gates only in reset,
+since the specification states no exact rule for them outside it; the
+proof of the list read address covers the register block alone, and its
+reach into the list store rests on two written facts about the store's
+read enable. The scripts and patches of the metal-only change of release
+2.1 are kept under `eco/` and run from a checkout of commit 5da4d71.
 
 ## Hand-off views
 
@@ -158,11 +182,12 @@ list store rests on two written facts about the store's read enable.
 Liberty timing models at SS, TT and FF in mode func, the scan-inserted
 netlist with its chain order, one SPEF for all corners (the kit has one set
 of RC rules), plain SDCs of the modes func and shift at SS, TT and FF, and
-the clock report. The LEF abstract and the Liberty models of release 3.1
-are also committed under `views/3.1/`, and the sign-off configuration's
-rebuilt check holds them equal to the rebuilt ones. `views/3.0/` keeps
-those of release 3.0 and `views/2.0/` the LEF abstract of release 2.0,
-which those of 3.0 and 3.1 equal byte for byte. The
+the clock report. The LEF abstract and the Liberty models of release 3.2
+are also committed under `views/3.2/`, and the sign-off configuration's
+rebuilt check holds them equal to the rebuilt ones. `views/3.1/` and
+`views/3.0/` keep those of releases 3.1 and 3.0, and `views/2.0/` the LEF
+abstract of release 2.0, which those of 3.0, 3.1 and 3.2 equal byte for
+byte. The
 integration notes (`doc/integration.rst`) say how to place, connect and
 time the block, and list the spare cells for a metal-only change.
 
@@ -172,7 +197,8 @@ The test command is
 
     make test
 
-which runs the unit benches, the clock-gate bench, the proofs of the
+which runs the unit benches, the clock-gate bench, a top-level bench of
+the P3P cases at the ports (`tests/unit/toplevel`), the proofs of the
 interrupt's failure bit and of the list read address (`make formal`) and
 then the top-level bench through the sign-off command. `make place` runs
 synthesis, floorplan and placement, `make setup-screen` lists the placed
