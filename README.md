@@ -36,9 +36,10 @@ clock, reset and test pins on the west edge.
 Release 3.2 repairs the solver's P3P program. The chosen root's depths
 are refined by three Newton steps on the three distance equations, and
 the root is kept only if every sample point stays more than 1 map unit in
-front of the camera and the equations hold to FP32 precision, so a
-hypothesis from exact records is exact to the record's rounding and a
-sample without a real root gives no valid hypothesis. The solver machine
+front of the camera and the equations hold to FP32 precision. A hypothesis
+from exact records then lies within one LSB of the record from the true
+pose (493 of 496 valid random samples in the unit test), and a sample
+without a real root gives no valid hypothesis. The solver machine
 and every other unit are unchanged, and so are the ports, registers,
 VERSION, interrupts, outline, pins and the LEF abstract. The P3P block
 takes 1,302 slots where it took 1,041, so a problem takes 116,975 cycles,
@@ -158,8 +159,8 @@ Open in release 3.2: the skew at SS misses the 40 ps aim by 1.2 ps in the
 hand-off report (41.2 ps against the limit of 80), and shift-mode hold
 (+7.5 ps, an APB port path) has the least margin of the releases at 1 GHz;
 the P3P block rejects 5 of 3,000 noise-free four-point scenes of the
-scene generator (seeds 10,000 to 12,999); 3 of them have a real root at
-the true pose that no candidate of the cubic and conic comes near, and 2
+scene generator (seeds 10,000 to 12,999); 3 of them have a real root close
+to the true pose that no candidate of the cubic and conic comes near, and 2
 lie so near a double root that the rounded bearings may leave none; the
 same program in double precision rejects 4 of the 5, so the cause lies in
 the formulation rather than in FP32 (release 3.1 rejected 4 and sent a
