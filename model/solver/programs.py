@@ -2,7 +2,10 @@
 # programs.py
 # Solver blocks for P3P, Gauss-Newton refinement and output
 # ------------------------------------------------------------------
-"""p3p follows Lambda Twist, with selects in place of its branches.
+"""p3p follows Lambda Twist up to the lines of its degenerate conic, with
+selects in place of its branches. Each line is met with the pencil's gamma
+term through its largest component, and the chosen root is refined by
+Newton steps on the three distance equations.
 
 M. Persson and K. Nordberg, "Lambda Twist: An Accurate Fast Robust
 Perspective Three Point (P3P) Solver", ECCV 2018.
@@ -334,37 +337,72 @@ def p3p(b, candidates=None):
         yd2 = sub3(b, rays[0], rays[2])
         return rays[0], yd1, yd2, cross(b, yd1, yd2)
 
-    # candidates from both lines
-    d1312 = b.sub(a13, a12)
-    twice_d1312 = b.add(d1312, d1312)
-    k13 = b.mul(b.add(a12, a12), c13)
-    k12 = b.mul(b.add(a13, a13), c12)
-    minus_2c23 = b.mul(c23, b.const(-2.0))
+    # Each line is met with the conic G = a13 F23 - a23 F13, the gamma term of
+    # the conic matrix above. F_ij is the matrix of f_ij(l) = l_i^2 + l_j^2 -
+    # 2 c_ij l_i l_j, and l holds the depths along the unit bearings. On the
+    # line, the member of the pencil at gamma' is (gamma' - gamma) G, so G
+    # loses least to the rounding of gamma. A member near gamma, such as
+    # a13 F12 - a12 F13 at gamma = a12 / a13, nearly vanishes on the line and
+    # leaves its roots to rounding. G has g01 = 0.
+    g00 = b.neg(a23)
+    g02 = b.mul(a23, c13)
+    g11 = a13
+    g12 = b.mul(b.neg(a13), c23)
+    g22 = b.sub(a13, a23)
+
+    def form(x, y):
+        """x' G y"""
+        gy = [b.fma(g00, y[0], b.mul(g02, y[2])),
+              b.fma(g11, y[1], b.mul(g12, y[2])),
+              b.fma(g02, y[0], b.fma(g12, y[1], b.mul(g22, y[2])))]
+        return dot(b, x, gy)
+
+    # A direction l of the root is scaled to its depths by
+    # sqrt((a12 + a13 + a23) / (f12(l) + f13(l) + f23(l))).
+    total = b.add(b.add(a12, a13), a23)
+
     best_error = no_fit
     best_depths = [zero, zero, zero]
     for sign in (1, -1):
-        line = [b.fma(b.neg(slope) if sign > 0 else slope, v2[i], v1[i]) for i in range(3)]
-        inverse_m0 = recip(b, line[0])
-        w0 = b.mul(b.neg(line[1]), inverse_m0)
-        w1 = b.mul(b.neg(line[2]), inverse_m0)
+        raw = [b.fma(b.neg(slope) if sign > 0 else slope, v2[i], v1[i]) for i in range(3)]
 
-        # quadratic in tau = l3 / l2
-        qa = b.fma(b.fma(d1312, w1, k13), w1, b.neg(a12))
-        qb = b.fma(w0, b.fma(twice_d1312, w1, k13), b.neg(b.mul(k12, w1)))
-        qc = b.fma(b.fma(d1312, w0, b.neg(k12)), w0, a13)
-        qdisc = b.fma(qb, qb, b.neg(b.mul(b.mul(qa, b.const(4.0)), qc)))
+        # The plane line . l = 0 is spanned by two of the cross products of
+        # the line with the unit axes: the two that hold its largest
+        # component. They stay independent, and no component is divided by,
+        # so a small or zero component of the line loses no candidate. The
+        # eigenvectors come at any scale, so the line is first scaled to a
+        # largest component near 1, which keeps the products below in range.
+        size = [b.abs(x) for x in raw]
+        size01 = b.select_lt(size[0], size[1], size[1], size[0])
+        size12 = b.select_lt(size[1], size[2], size[2], size[1])
+        inverse_size = b.rcp_seed(b.select_lt(size01, size[2], size[2], size01))
+        line = [b.mul(x, inverse_size) for x in raw]
+        span01 = [b.neg(line[1]), line[0], zero]
+        span02 = [b.neg(line[2]), zero, line[0]]
+        span12 = [zero, b.neg(line[2]), line[1]]
+        first = [b.select_lt(size01, size[2], span02[i], span01[i]) for i in range(3)]
+        second = [b.select_lt(size[0], size12, span12[i], span02[i]) for i in range(3)]
+
+        # G(alpha first + beta second) = 0 gives the two directions
+        # (alpha, beta) without a division, each in the form that does not
+        # cancel.
+        qa = form(first, first)
+        qh = form(first, second)
+        qc = form(second, second)
+        qdisc = b.fma(qh, qh, b.neg(b.mul(qa, qc)))
         qroot = b.mul(qdisc, rsqrt(b, floor_tiny(b, qdisc)))
-        half_inverse = b.mul(recip(b, qa), b.const(0.5))
-        minus_b_half = b.mul(b.neg(qb), half_inverse)
+        far = b.neg(b.add(qh, b.select_lt(qh, zero, b.neg(qroot), qroot)))
 
-        for root_sign in (1, -1):
-            tau = b.fma(qroot if root_sign > 0 else b.neg(qroot), half_inverse, minus_b_half)
-            den = b.fma(tau, b.add(tau, minus_2c23), one)
-            l2 = sqrt_ratio(b, a23, den)
-            ratio1 = b.fma(w1, tau, w0)
-            depths = [b.mul(b.mul(ratio1, l2), norm[0]),
-                      b.mul(l2, norm[1]),
-                      b.mul(b.mul(tau, l2), norm[2])]
+        for alpha, beta in ((qc, far), (far, qa)):
+            direction = [b.fma(alpha, first[i], b.mul(beta, second[i])) for i in range(3)]
+            cross_sum = b.fma(direction[0], b.fma(c12, direction[1], b.mul(c13, direction[2])),
+                              b.mul(b.mul(c23, direction[1]), direction[2]))
+            half_sum = b.sub(dot(b, direction, direction), cross_sum)
+            length = sqrt_ratio(b, total, b.add(half_sum, half_sum))
+            # the sign that puts a root in front of the camera; its depths
+            # share one sign, so the first decides
+            length = b.select_lt(direction[0], zero, b.neg(length), length)
+            depths = [b.mul(b.mul(length, direction[s]), norm[s]) for s in range(3)]
             ray1, yd1, yd2, yd3 = camera_points(depths)
             fourth = [b.fma(frame4[0], yd1[i],
                             b.fma(frame4[1], yd2[i], b.fma(frame4[2], yd3[i], ray1[i])))
@@ -377,9 +415,6 @@ def p3p(b, candidates=None):
             # reject impossible candidates
             for depth in depths + [fourth[2]]:
                 error = gate(b, b.const(Z_MIN), depth, error, no_fit)
-            error = gate(b, zero, tau, error, no_fit)
-            error = gate(b, zero, ratio1, error, no_fit)
-            error = gate(b, zero, den, error, no_fit)
             error = b.select_lt(qdisc, zero, no_fit, error)
 
             if candidates is not None:
