@@ -317,8 +317,34 @@ P3P_NO_ROOT = ((-4258, -148, 1164, -6571, 182), (-4521, 7030, 6990, -2317, -8457
                (-6867, -3590, -1260, 5604, -839), (-7010, -7237, -5113, 239, 3084))
 
 
+# A noise-free scene with its camera centre at (4423, 2031, 508), bearings
+# rounded to Q2.13. A line of the degenerate conic of s0 to s2 has a small
+# first component here, yet the root is well conditioned.
+P3P_SMALL_COMPONENT = ((3836, 14397, 1697, 1294, -4005), (-1705, 11738, -4705, -423, 2055),
+                       (-3739, 12208, -10522, 240, 4771), (-518, 11153, 3005, -2888, -3242))
+P3P_SMALL_COMPONENT_POSE = ((0.5584, 0.7851, -0.0437, -0.2643), (-4013, 2799, -87))
+
+# stream positions of s0 to s3 among 32 records, drawn by hypothesis 0 alone
+P3P_SMALL_COMPONENT_INDICES = (3, 14, 29, 17)
+P3P_SMALL_COMPONENT_COUNT = 32
+
+
 def p3p_records(samples):
     return [load.pack_record(*fields, index) for index, fields in enumerate(samples)]
+
+
+def small_component_records():
+    records = []
+    filler = 0
+    for index in range(P3P_SMALL_COMPONENT_COUNT):
+        if index in P3P_SMALL_COMPONENT_INDICES:
+            fields = P3P_SMALL_COMPONENT[P3P_SMALL_COMPONENT_INDICES.index(index)]
+        else:
+            fields = (-20000 + 1301 * filler, 15000 - 977 * filler, -25000 + 1733 * filler,
+                      4000 - 311 * filler, -3000 + 211 * filler)
+            filler += 1
+        records.append(load.pack_record(*fields, index))
+    return records
 
 
 def p3p_cases():
@@ -353,10 +379,31 @@ def p3p_cases():
         assert result.status == ransac.ST_NO_HYPOTHESIS and result.beats[:3] == [0, 0, 0], case.name
         assert not any(word >> 255 for word in result.hypotheses), case.name
 
+    # The quaternion is given to four decimals, so it is held to 1e-4, and
+    # the sent pose must put every sample on its bearing within one Q2.13 LSB.
+    def small_component_kept(case, result):
+        indices = P3P_SMALL_COMPONENT_INDICES
+        assert result.quads[0] == list(indices), f"{case.name}: hypothesis 0 draws {result.quads[0]}"
+        assert all(len(set(quad) & set(indices)) < 3 for quad in result.quads[1:]), case.name
+        assert result.winner == 0 and result.total == 0, f"{case.name}: winner {result.winner}"
+        assert result.status == ransac.ST_REFINE_STOPPED, f"{case.name}: status {result.status:#06x}"
+
+        quaternion, translation = P3P_SMALL_COMPONENT_POSE
+        sent = np.array([to_float(result.pose[name]) for name in ("qw", "qx", "qy", "qz")])
+        assert np.abs(sent - np.array(quaternion)).max() <= 1e-4, f"{case.name}: q {sent}"
+        sent_rotation, sent_translation = sent_pose(result)
+        assert np.abs(sent_translation - np.array(translation)).max() <= 1.0, \
+            f"{case.name}: t {sent_translation}"
+        for fields in P3P_SMALL_COMPONENT:
+            camera = sent_rotation @ np.array(fields[:3], dtype=float) + sent_translation
+            fit = np.abs(camera[:2] / camera[2] * scenes.IMAGE_SCALE - np.array(fields[3:])).max()
+            assert fit <= 1.0, f"{case.name}: {fields} off its bearing by {fit:.2f} LSB"
+
     return [
         Case("p3p_imprecise", p3p_records(samples), zmin=P3P_ZMIN, expect=exact_pose),
         Case("p3p_centre", p3p_records(P3P_CENTRE), zmin=P3P_ZMIN, expect=centre_kept_out),
         Case("p3p_no_root", p3p_records(P3P_NO_ROOT), zmin=P3P_ZMIN, expect=no_root),
+        Case("p3p_small_component", small_component_records(), zmin=P3P_ZMIN, expect=small_component_kept),
     ]
 
 

@@ -13,5 +13,6 @@ python3 -m unittest -v \
   tests.unit.programs.test_builder \
   tests.unit.programs.test_p3p \
   tests.unit.programs.test_p3p_exact \
+  tests.unit.programs.test_p3p_lines \
   tests.unit.programs.test_refine \
   tests.unit.programs.test_scenes

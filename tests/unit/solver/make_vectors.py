@@ -11,7 +11,7 @@ from pathlib import Path
 from model.solver import machine, programs
 from model.solver.compile import Program
 from model import gen_cases, scenes
-from tests.unit.programs import test_p3p
+from tests.unit.programs import test_p3p, test_p3p_lines
 
 
 def quad_of(indices):
@@ -36,6 +36,12 @@ def case_samples():
                for records, rotation, translation in gen_cases.P3P_EXACT]
     samples.append((gen_cases.P3P_CENTRE, test_p3p.centre_sample_faults))
     samples.append((gen_cases.P3P_NO_ROOT, test_p3p.rootless_sample_faults))
+
+    # The block solves hypotheses in pairs, so the small-component sample goes in
+    # twice, as s0 to s3 and as s3, s1, s2, s0.
+    first, second, third, fourth = gen_cases.P3P_SMALL_COMPONENT
+    samples.append(((first, second, fourth, third), test_p3p_lines.small_component_faults))
+    samples.append(((fourth, second, first, third), test_p3p_lines.small_component_faults))
     records = [record for records, _ in samples for record in records]
     return records, [check for _, check in samples]
 
