@@ -341,7 +341,7 @@ conversion). The compiler schedules every program block for the pipeline
 latencies, so there are no interlocks. Results of the FMA are written 8
 cycles after fetch, and those of the other units 2 or 3 cycles after fetch.
 The scratch register file holds 128 words of 32 bits with three read ports
-and one write port, and the sequence ROM holds 3,104 words. Sign changes and
+and one write port, and the sequence ROM holds 3,188 words. Sign changes and
 absolute values fold into the operand ports and cost no instruction.
 
 The programs are written as straight-line blocks, and data-dependent choices
@@ -353,8 +353,8 @@ RTL, are listed below.
    ==========  =========================================================  ===================
    Block       Function                                                   Cycles
    ==========  =========================================================  ===================
-   p3p         Lambda Twist P3P on s0 to s2, every root scored on s3,     2,604 per pair,
-               the chosen root refined, two hypotheses interleaved        1,302 each
+   p3p         Lambda Twist P3P on s0 to s2, every root scored on s3,     2,772 per pair,
+               the chosen root refined, two hypotheses interleaved        1,386 each
    gn_init     winner's record to FP32 pose                               200
    gn_guard    stop when fewer than four inliers are listed               1
    gn_clear    clear the normal equations                                 34
@@ -366,25 +366,39 @@ RTL, are listed below.
 
 P3P rejects a sample whose points are collinear or repeated, whose bearings
 are coplanar, which has no real root, or whose result is not finite, and then
-writes the hypothesis as all zero with valid = 0. Every candidate root must
-place the four sample points s0 to s3 more than 1 map unit in front of the
-camera, and the candidate with the smallest error on s3 is chosen. Its depths
-z_s carry the rounding of the cubic's coefficients and the cancellation in the
-conic, which can reach a few percent, so three Newton steps refine them on the
-three distance equations ``|z_i b_i - z_j b_j|^2 = a_ij``. Here b_s = (u_s, v_s, 1)
-is the bearing and a_ij the squared distance of the map points. The refined
-root is kept only if its four depths are still above 1 map unit and each
-residual is below 2^-13 sqrt(a_ij) (z_i + z_j). A sample without a real root
-fails this check whatever its cubic and conic give, because no depths meet the
-three equations. The residual field holds the larger of the two axis errors of
-the kept root on s3.
+writes the hypothesis as all zero with valid = 0. The points count as
+collinear when the squared sine of the angle at s0 between s1 and s2 is below
+10^-4, an angle of about 0.57 degrees. Each line of the degenerate conic is
+spanned by the two of its cross products with the unit axes that hold its
+largest component, and it is intersected with the gamma term of the conic
+pencil, a13 F23 - a23 F13. A line with a small or zero component therefore
+loses no root, and neither does a line on which another member of the pencil
+nearly vanishes. Every candidate root must place the four sample points s0
+to s3 more than 1 map unit in front of the camera, and the candidate with the
+smallest error on s3 is chosen. Its depths z_s carry the rounding of the
+cubic's coefficients and the cancellation in the conic, which can reach a few
+percent, so three Newton steps refine them on the three distance equations
+``|z_i b_i - z_j b_j|^2 = a_ij``. Here b_s = (u_s, v_s, 1) is the bearing and
+a_ij the squared distance of the map points. The refined root is kept only if
+its four depths are still above 1 map unit and each residual is below 2^-13
+sqrt(a_ij) (z_i + z_j). A sample without a real root fails this check
+whatever its cubic and conic give, because no depths meet the three
+equations. Where the cubic has three roots close together, FP32 does not fix
+the lines of the conic, and a sample with a real root can then also be
+written invalid. The residual field holds the larger of the two axis errors
+of the kept root on s3.
 
-From noise-free records whose bearings Q2.13 holds exactly, a hypothesis
-equals the true pose within one LSB of the record (2^-14 on a rotation entry,
-1 map unit on the translation). In the programs unit test of exact records,
-496 of 500 random samples on axis rotations were valid, 493 of those met this
-bound, and the worst rotation entry was 6 LSB off. A sample near a double root of P3P, where the depths are poorly
-determined by the bearings, can be further off.
+From noise-free records whose bearings Q2.13 holds exactly, a hypothesis is
+within one LSB of the record from the true pose (2^-14 on a rotation entry,
+1 map unit on the translation) for nearly every sample. Where the distance
+equations are poorly conditioned at the root, and most of all near a double
+root of P3P, the Newton steps converge slowly and stop on the rounding of the
+residuals, so the hypothesis can be a few LSB off or more. In the programs
+unit test of exact records, 496 of 500 random samples on axis rotations were
+valid, 494 of those met the bound, and the worst rotation entry was 2 LSB
+off. Three of the four invalid samples lie near a double root, where the
+distance equations have condition numbers of 1,247 to 3,090, and the fourth
+has a cubic with three roots close together.
 
 In refinement the residual of a listed inlier is (x'/z' - u, y'/z' - v) in
 normalized image coordinates, unweighted. A point at a depth of 1 map unit or
@@ -462,16 +476,16 @@ at the slow corner.
    =======  =========  ===============  ========  ===============  =====================
    NUM_HYP  Limit      Model estimate   Measured  Cells            Result
    =======  =========  ===============  ========  ===============  =====================
-   32       122,000    116,843          116,975   62,015           chosen
-   64       154,000    160,646          none      66,206           misses the limit
-   128      154,000    248,197          none      not synthesized  misses the limit
+   32       122,000    119,531          119,663   62,015           chosen
+   64       154,000    166,022          none      66,206           misses the limit
+   128      154,000    258,949          none      not synthesized  misses the limit
    =======  =========  ===============  ========  ===============  =====================
 
 NUM_HYP is 32, the only size that meets the limit. The measured figure is the
 testbench's sustained run, and the cell counts are those of the first
 synthesis at each size. The count is well above 50,000 cells, because the
 solver with its FMA, its 128-word register file with three read ports and its
-3,104-word sequence ROM takes most of them, and these are what the compiled
+3,188-word sequence ROM takes most of them, and these are what the compiled
 programs need. The ranking network and the rounds are the only parts that
 scale with NUM_HYP. Function is the same at every size.
 
@@ -483,19 +497,19 @@ the unit benches.
    ================================================  ==============
    Phase                                             Cycles
    ================================================  ==============
-   Hypotheses, 32 x 1,302                            41,664
+   Hypotheses, 32 x 1,386                            44,352
    Scoring rounds and 5 sorts of 25 passes           2,209
    Inlier pass                                       1,041
    Refinement, 256 inliers, three iterations         72,017
    Hand-over and sequencing, the remainder           44
-   Total                                             116,975 measured
+   Total                                             119,663 measured
    ================================================  ==============
 
 The measured total is that of problems in which the sampler drops no draw
 while it fills the first two quadruples. The first pair of P3P starts once
 both are held, so a problem takes one cycle more for each draw that the
 sampler drops while it fills the first two quadruples. The margin against the
-122,000-cycle limit is 4.1%.
+122,000-cycle limit is 1.9%.
 
 6 Floorplan
 ===========
@@ -970,7 +984,7 @@ beside them.
    FMA latency                                 may change, with the      six stages, results written 8   six stages
                                                solver programs           cycles after fetch (sections
                                                rescheduled               3.8 and 3.9)
-   cycles per 1,024-record problem,            at most 122,000           108,623                         116,975
+   cycles per 1,024-record problem,            at most 122,000           108,623                         119,663
    NUM_HYP = 32                                                                                          (section 5)
    ==========================================  ========================  ==============================  ================
 
@@ -1245,17 +1259,20 @@ not a failure of the block. A miss of a limit of the requirements is.
    scan chains                                     12, within 10% of each other
    ==============================================  ==============================================
 
-15 Release 3.2 P3P repair
-=========================
+15 P3P repair, releases 3.2 and 3.3
+===================================
 
-Release 3.2 is release 3.1 with the P3P program of section 3.9, which
-refines the chosen root on the distance equations and checks it. The solver
-machine, every other unit, the ports, the register map, VERSION and the
-interrupts are those of release 3.1. Only the compiled programs change: the
-P3P block takes 1,302 slots for each hypothesis of a pair, the sequence ROM
-holds 3,104 words, and a problem takes 116,975 cycles (section 5).
+Releases 3.2 and 3.3 are release 3.1 with the P3P program of section 3.9.
+Release 3.2 refines the chosen root on the distance equations and checks
+it. Release 3.3 also spans each line of the degenerate conic through its
+largest component and intersects it with the gamma term of the pencil. The
+solver machine, every other unit, the ports, the register map, VERSION and
+the interrupts are those of release 3.1. Only the compiled programs change.
+In release 3.3 the P3P block takes 1,386 slots for each hypothesis of a
+pair, the sequence ROM holds 3,188 words, and a problem takes 119,663
+cycles (section 5).
 
-The layout is built by the flow of release 3.1 from the new netlist, in the
+Each layout is built by the flow of release 3.1 from the new netlist, in the
 same outline and with the same pins. Its targets are those of release 3.1
 in section 14.9, except that the cycles per problem must stay within the
 limit of 122,000, and a miss of one of those aims is written down with its
