@@ -200,9 +200,17 @@ the run did not reach.
    |     |         |         | 3.2 on the r35 |            |     |            |              |          |                |
    |     |         |         | build: PASS    |            |     |            |              |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r37 | 0050735 | 32      | clean make     | +36.1      | 0   | +15.6      | 0            | 0        | 10,644 um2     |
+   |     |         |         | signoff of 3.3 |            |     | (func FF), |              |          | cells, 56,607  |
+   |     |         |         | (P3P line      |            |     | +16.4      |              |          | synthesized,   |
+   |     |         |         | repair): PASS, |            |     | (shift FF) |              |          | 54.5%;         |
+   |     |         |         | every own      |            |     |            |              |          | 112.89 mW      |
+   |     |         |         | check passes   |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
-The sign-off figures of release 3.2 (r35) are recorded in ``signoff.csv``
+The sign-off figures of release 3.3 (r37) are recorded in ``signoff.csv``
 beside this table, written by the sign-off command's ``--record``. Those
-of release 3.1 (r33) are in the same file at commit cbc514a, those of
+of release 3.2 (r35) are in the same file at commit d4e04e0, those of
+release 3.1 (r33) at commit cbc514a, those of
 release 3.0 (r29) at commit c2d5a38, and those of releases 2.0 and 2.1
 (r22) at commit a30883b.
