@@ -207,6 +207,10 @@ the run did not reach.
    |     |         |         | every own      |            |     |            |              |          | 112.89 mW      |
    |     |         |         | check passes   |            |     |            |              |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r38 | c867f5b | 32      | release run of | as r37     | 0   | as r37     | as r37       | 0        | as r37         |
+   |     |         |         | 3.3 on the r37 |            |     |            |              |          |                |
+   |     |         |         | build: PASS    |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
 The sign-off figures of release 3.3 (r37) are recorded in ``signoff.csv``
 beside this table, written by the sign-off command's ``--record``. Those

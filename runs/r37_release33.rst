@@ -92,6 +92,14 @@ the top level. It, the programs tests of the reported sample and of 500
 samples with a zero line component, and the solver bench's run of the
 sample fail with the program of release 3.2.
 
+A probe of the cubic's root in the model compared the block's root with
+the nearest real root of its own FP32 cubic. It was at most 1% off on
+20,000 scene-generator quadruples, but 37% off on 1 of 5,000 samples with
+s0 on the axis. There the cubic's two stationary points nearly meet, its
+Newton start lies far beyond the root, and five steps do not bring it in.
+That sample still gave the exact pose. The start was not changed in this
+release.
+
 2 Before and after
 ==================
 
