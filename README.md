@@ -155,7 +155,9 @@ record, goals and faults checks included.
 `make test` passes: the unit benches, among them the P3P tests of the
 programs, the solver bench's run of the P3P case samples and the top-level
 bench of the four P3P cases, the proofs, and the top-level bench through
-the sign-off command (bench, coverage and mutants).
+the sign-off command (bench, coverage and mutants). Continuous integration
+(`.ci/run` with an empty HOME) passed on a clean clone of fa9cee4 in
+4 minutes.
 
 Run r37 (`runs/r37_release33.rst`) is the release build with the cause and
 change of the P3P line repair, its model figures and before-and-after table
