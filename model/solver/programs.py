@@ -3,8 +3,9 @@
 # Solver blocks for P3P, Gauss-Newton refinement and output
 # ------------------------------------------------------------------
 """p3p follows Lambda Twist up to the lines of its degenerate conic, with
-selects in place of its branches. Each line is met with the pencil's gamma
-term through its largest component, and the chosen root is refined by
+selects in place of its branches. The sample is taken in the cyclic order
+that keeps the cubic away from a triple root, each line is met with the
+pencil member that is largest on it, and the chosen root is refined by
 Newton steps on the three distance equations.
 
 M. Persson and K. Nordberg, "Lambda Twist: An Accurate Fast Robust
@@ -18,10 +19,11 @@ from model.solver.builder import Block
 # Program constants
 # ------------------------------------------------------------------
 Z_MIN = 1.0                 # map units; a depth at or below it is rejected
-COLLINEAR_SIN2 = 1.0e-4     # squared sine of the smallest accepted sample angle
+COLLINEAR_SIN2 = 1.0e-4     # squared sine of the sample's largest angle, collinear below it
 COPLANAR_RAYS = 1.0e-6      # smallest accepted volume of the three unit bearings
-CUBIC_STEPS = 5
-DEPTH_STEPS = 3             # Newton steps on the three distance equations
+CUBIC_STEPS = 6
+CANDIDATE_FLOOR = 2.0 ** -8   # of the sum of a candidate's depths
+DEPTH_STEPS = 2             # Newton steps on the three distance equations
 DISTANCE_TOLERANCE = 2.0 ** -13   # residual of a kept root against sqrt(a_ij) (z_i + z_j)
 NO_FIT = 1.0e30             # error of a rejected candidate
 TINY = 2.0 ** -100          # floor under square-root operands
@@ -156,7 +158,11 @@ def cubic_root(b, k2, k1, k0):
     third = b.const(1.0 / 3.0)
     zero = b.const(0.0)
 
-    # start beyond a stationary point
+    # A start beyond the root on its outer side, where Newton converges
+    # without overshoot. Past a stationary point t with c(t) = h, the root is
+    # within sqrt(|h| / p) of t (p = c''(t) / 2), and without stationary
+    # points within |h| / c'(t) of the inflection. In both it is also within
+    # the cube root of |h|, bounded above by |h|^(3/8) or |h|^(5/16).
     spread = b.fma(k2, k2, b.mul(k1, b.const(-3.0)))
     root_spread = b.mul(spread, rsqrt(b, floor_tiny(b, spread), 1))
     inflection = b.mul(k2, b.neg(third))
@@ -164,35 +170,36 @@ def cubic_root(b, k2, k1, k0):
     t2 = b.fma(root_spread, third, inflection)
     h1 = b.fma(b.fma(b.add(t1, k2), t1, k1), t1, k0)
     h2 = b.fma(b.fma(b.add(t2, k2), t2, k1), t2, k0)
-    inverse_spread = b.rcp_seed(root_spread)
-    left_sq = floor_tiny(b, b.mul(h1, inverse_spread))
-    right_sq = floor_tiny(b, b.mul(b.neg(h2), inverse_spread))
-    left = b.sub(t1, b.mul(left_sq, b.rsq_seed(left_sq)))
-    right = b.add(t2, b.mul(right_sq, b.rsq_seed(right_sq)))
-    start = b.select_lt(zero, h1, left, b.select_lt(h2, zero, right, inflection))
+    h0 = b.fma(b.fma(b.add(inflection, k2), inflection, k1), inflection, k0)
 
-    # Without stationary points the root lies within both |h|/p and the cube
-    # root of |h| of the inflection. max(h^1/2, h^1/4) stands in for the cube
-    # root, so the start stays on the outer side and Newton cannot overshoot.
-    h_inflection = b.fma(b.fma(b.add(inflection, k2), inflection, k1), inflection, k0)
-    magnitude = floor_tiny(b, b.abs(h_inflection))
-    slope_inflection = b.mul(spread, b.neg(third))
-    linear = b.mul(magnitude, b.rcp_seed(slope_inflection))
-    square_root = b.mul(magnitude, b.rsq_seed(magnitude))
-    fourth_root = b.mul(square_root, b.rsq_seed(square_root))
-    cubic = larger_magnitude(b, square_root, fourth_root)
-    distance = b.select_lt(linear, cubic, linear, cubic)
-    monotone = b.select_lt(zero, h_inflection, b.sub(inflection, distance),
-                           b.add(inflection, distance))
-    root = b.select_lt(spread, zero, monotone, start)
+    one = b.const(1.0)
+    stationary_base = b.select_lt(zero, h1, t1, b.select_lt(h2, zero, t2, inflection))
+    stationary_size = b.select_lt(zero, h1, h1, b.select_lt(h2, zero, b.neg(h2), zero))
+    stationary_side = b.select_lt(zero, h1, one, b.neg(one))
+    base = b.select_lt(spread, zero, inflection, stationary_base)
+    size = floor_tiny(b, b.select_lt(spread, zero, b.abs(h0), stationary_size))
+    side = b.select_lt(spread, zero, h0, stationary_side)
+
+    linear = b.mul(size, b.rcp_seed(b.mul(spread, b.neg(third))))
+    square_arg = b.mul(size, b.rcp_seed(root_spread))
+    square = b.mul(square_arg, b.rsq_seed(square_arg))
+    near = b.select_lt(spread, zero, linear, square)
+    root2 = b.mul(size, b.rsq_seed(size))
+    root4 = b.mul(root2, b.rsq_seed(root2))
+    root8 = b.mul(root4, b.rsq_seed(root4))
+    root16 = b.mul(root8, b.rsq_seed(root8))
+    cubic = larger_magnitude(b, b.mul(root4, root8), b.mul(root4, root16))
+    distance = b.select_lt(near, cubic, near, cubic)
+    root = b.select_lt(zero, side, b.sub(base, distance), b.add(base, distance))
 
     # Newton steps
     three = b.const(3.0)
     twice_k2 = b.add(k2, k2)
     for _ in range(CUBIC_STEPS):
-        value = b.fma(b.fma(b.add(root, k2), root, k1), root, k0)
-        slope = b.fma(b.fma(three, root, twice_k2), root, k1)
-        root = b.fma(b.neg(value), recip(b, slope, 1), root)
+        square = b.mul(root, root)
+        value = b.fma(square, b.add(root, k2), b.fma(k1, root, k0))
+        slope = b.fma(three, square, b.fma(twice_k2, root, k1))
+        root = b.fma(b.neg(value), b.rcp_seed(slope), root)
     return root
 
 
@@ -208,8 +215,35 @@ def p3p(b, candidates=None):
     two = b.const(2.0)
     no_fit = b.const(NO_FIT)
 
-    point = [[b.field(s, n) for n in "xyz"] for s in range(4)]
-    image = [[b.field(s, n) for n in "uv"] for s in range(4)]
+    raw_point = [[b.field(s, n) for n in "xyz"] for s in range(4)]
+    raw_image = [[b.field(s, n) for n in "uv"] for s in range(4)]
+
+    # Take s0 to s2 in the cyclic order that puts the longest side between
+    # the second and third point. With a short side there, the cubic nears
+    # a triple root and FP32 loses the degenerate conic's lines.
+    e01 = sub3(b, raw_point[0], raw_point[1])
+    e02 = sub3(b, raw_point[0], raw_point[2])
+    e12 = sub3(b, raw_point[1], raw_point[2])
+    side = [dot(b, e12, e12), dot(b, e02, e02), dot(b, e01, e01)]
+    longest01 = b.select_lt(side[0], side[1], side[1], side[0])
+
+    def pick(first, second, third):
+        return b.select_lt(longest01, side[2], third,
+                           b.select_lt(side[0], side[1], second, first))
+
+    def pick3(first, second, third):
+        return [pick(first[n], second[n], third[n]) for n in range(len(first))]
+
+    point = [pick3(raw_point[0], raw_point[1], raw_point[2])] + [None, None, raw_point[3]]
+    image = [pick3(raw_image[0], raw_image[1], raw_image[2]),
+             pick3(raw_image[1], raw_image[2], raw_image[0]),
+             pick3(raw_image[2], raw_image[0], raw_image[1]),
+             raw_image[3]]
+    d12 = pick3(e01, e12, [b.neg(x) for x in e02])
+    d13 = pick3(e02, [b.neg(x) for x in e01], [b.neg(x) for x in e12])
+    a12 = pick(side[2], side[0], side[1])
+    a13 = pick(side[1], side[2], side[0])
+    a23 = b.select_lt(longest01, side[2], side[2], longest01)
 
     # bearing norms and cosines
     norm = []
@@ -231,10 +265,6 @@ def p3p(b, candidates=None):
     rays_ok = gate(b, b.const(COPLANAR_RAYS), b.abs(volume), one, zero)
 
     # map-point geometry
-    d12 = sub3(b, point[0], point[1])
-    d13 = sub3(b, point[0], point[2])
-    d23 = sub3(b, point[1], point[2])
-    a12, a13, a23 = dot(b, d12, d12), dot(b, d13, d13), dot(b, d23, d23)
     squared = (a12, a13, a23)
     normal = cross(b, d12, d13)
     normal_sq = dot(b, normal, normal)
@@ -337,23 +367,24 @@ def p3p(b, candidates=None):
         yd2 = sub3(b, rays[0], rays[2])
         return rays[0], yd1, yd2, cross(b, yd1, yd2)
 
-    # Each line is met with the conic G = a13 F23 - a23 F13, the gamma term of
-    # the conic matrix above. F_ij is the matrix of f_ij(l) = l_i^2 + l_j^2 -
-    # 2 c_ij l_i l_j, and l holds the depths along the unit bearings. On the
-    # line, the member of the pencil at gamma' is (gamma' - gamma) G, so G
-    # loses least to the rounding of gamma. A member near gamma, such as
-    # a13 F12 - a12 F13 at gamma = a12 / a13, nearly vanishes on the line and
-    # leaves its roots to rounding. G has g01 = 0.
-    g00 = b.neg(a23)
+    # The conic matrix above is M = D0 + gamma G, with G = a13 F23 - a23 F13.
+    # F_ij is the matrix of f_ij(l) = l_i^2 + l_j^2 - 2 c_ij l_i l_j, and l
+    # holds the depths along the unit bearings. Each line is met with the
+    # member N = G - gamma D0, which is (1 + gamma^2) G on the line. A member
+    # near M nearly vanishes there and leaves its roots to rounding. G alone
+    # does so for a large gamma, where it is nearly degenerate itself, and
+    # D0 for a small one. N has the size of the larger of the two.
+    g00 = b.neg(b.fma(a23, gamma, a23))
+    g01 = b.mul(b.mul(a23, c12), gamma)
     g02 = b.mul(a23, c13)
-    g11 = a13
-    g12 = b.mul(b.neg(a13), c23)
-    g22 = b.sub(a13, a23)
+    g11 = b.fma(b.neg(gamma), b.sub(a23, a12), a13)
+    g12 = b.mul(b.neg(c23), b.fma(gamma, a12, a13))
+    g22 = b.fma(gamma, a12, b.sub(a13, a23))
 
     def form(x, y):
-        """x' G y"""
-        gy = [b.fma(g00, y[0], b.mul(g02, y[2])),
-              b.fma(g11, y[1], b.mul(g12, y[2])),
+        """x' N y"""
+        gy = [b.fma(g00, y[0], b.fma(g01, y[1], b.mul(g02, y[2]))),
+              b.fma(g01, y[0], b.fma(g11, y[1], b.mul(g12, y[2]))),
               b.fma(g02, y[0], b.fma(g12, y[1], b.mul(g22, y[2])))]
         return dot(b, x, gy)
 
@@ -407,14 +438,21 @@ def p3p(b, candidates=None):
             fourth = [b.fma(frame4[0], yd1[i],
                             b.fma(frame4[1], yd2[i], b.fma(frame4[2], yd3[i], ray1[i])))
                       for i in range(3)]
-            inverse_z = recip(b, fourth[2], 1)
-            error_u = b.fma(fourth[0], inverse_z, b.neg(image[3][0]))
-            error_v = b.fma(fourth[1], inverse_z, b.neg(image[3][1]))
-            error = larger_magnitude(b, error_u, error_v)
+            # The error on s3 is the offset of its camera point from its
+            # bearing's line, over the sum of the depths. It stays
+            # meaningful where s3 lies near the camera, where the
+            # candidate's rounding can move its image far.
+            reach = b.add(b.add(depths[0], depths[1]), depths[2])
+            offset_u = b.fma(b.neg(image[3][0]), fourth[2], fourth[0])
+            offset_v = b.fma(b.neg(image[3][1]), fourth[2], fourth[1])
+            error = b.mul(larger_magnitude(b, offset_u, offset_v), b.rcp_seed(reach))
 
-            # reject impossible candidates
+            # Reject candidates behind the camera. A depth far below the
+            # others carries the candidate's rounding, so the floor is a
+            # fraction of their sum; the refined root must clear Z_MIN.
+            floor = b.mul(reach, b.const(-CANDIDATE_FLOOR))
             for depth in depths + [fourth[2]]:
-                error = gate(b, b.const(Z_MIN), depth, error, no_fit)
+                error = gate(b, floor, depth, error, no_fit)
             error = b.select_lt(qdisc, zero, no_fit, error)
 
             if candidates is not None:

@@ -50,16 +50,16 @@ package ransac_solver_map_pkg;
   localparam int B_GN_FINISH        = 7;
 
   localparam logic [PC_BITS-1:0] BLOCK_ENTRY [NUM_BLOCKS] = '{
-    12'd0, 12'd1386, 12'd1586, 12'd1594, 12'd1628, 12'd1987, 12'd2127, 12'd2968
+    12'd0, 12'd1392, 12'd1592, 12'd1600, 12'd1634, 12'd1993, 12'd2133, 12'd2974
   };
   localparam logic [PC_BITS-1:0] BLOCK_LAST [NUM_BLOCKS] = '{
-    12'd1385, 12'd1585, 12'd1593, 12'd1627, 12'd1986, 12'd2126, 12'd2967, 12'd3187
+    12'd1391, 12'd1591, 12'd1599, 12'd1633, 12'd1992, 12'd2132, 12'd2973, 12'd3193
   };
   localparam logic [PC_BITS-1:0] BLOCK_TAIL [NUM_BLOCKS] = '{
     12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0
   };
   localparam logic [PC_BITS-1:0] BLOCK_RELEASE [NUM_BLOCKS] = '{
-    12'd856, 12'd0, 12'd0, 12'd0, 12'd1923, 12'd2001, 12'd0, 12'd0
+    12'd912, 12'd0, 12'd0, 12'd0, 12'd1929, 12'd2007, 12'd0, 12'd0
   };
   localparam logic [NUM_BLOCKS-1:0] BLOCK_BARREL       = 8'b00000001;
   localparam logic [NUM_BLOCKS-1:0] BLOCK_FIELDS       = 8'b00110001;
@@ -110,10 +110,11 @@ package ransac_solver_map_pkg;
       6'd12: solver_const = 32'h3eaaaaab;
       6'd13: solver_const = 32'h40400000;
       6'd14: solver_const = 32'hc0800000;
-      6'd15: solver_const = 32'h7149f2ca;
-      6'd16: solver_const = 32'h32800000;
-      6'd17: solver_const = 32'h3727c5ac;
-      6'd18: solver_const = 32'h0da24260;
+      6'd15: solver_const = 32'hbb800000;
+      6'd16: solver_const = 32'h7149f2ca;
+      6'd17: solver_const = 32'h32800000;
+      6'd18: solver_const = 32'h3727c5ac;
+      6'd19: solver_const = 32'h0da24260;
       default: solver_const = 32'h00000000;
     endcase
   endfunction
