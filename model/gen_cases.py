@@ -328,17 +328,34 @@ P3P_SMALL_COMPONENT_POSE = ((0.5584, 0.7851, -0.0437, -0.2643), (-4013, 2799, -8
 P3P_SMALL_COMPONENT_INDICES = (3, 14, 29, 17)
 P3P_SMALL_COMPONENT_COUNT = 32
 
+# Samples exact on their pose whose depths spread widely, each with a second
+# real root of s0 to s2 that misses s3. In stream order, as P3P_EXACT.
+P3P_FAR_ROOT = (
+    ((3128, -7050, 8810, 12943, 6939), (-4040, -559, -6025, -15136, 3584),
+     (-4808, -326, -4442, -9888, 6880), (-4040, -387, -5331, -9584, 2208)),
+    ((0, 0, 1), (0, -1, 0), (1, 0, 0)), (4133, -111, 5064))
+P3P_CUBIC_START = (
+    ((1850, -2145, -1843, 4992, -7424), (14480, -10273, -12963, -11081, -12688),
+     (2001, -6177, -7598, -11432, -418), (-3478, -6177, 3478, 10720, 10540)),
+    ((0, 0, 1), (-1, 0, 0), (0, -1, 0)), (1882, 1792, -2081))
+
+# s0 to s3, placed at P3P_SMALL_COMPONENT_INDICES among 32 records
+P3P_CLOSE_ROOTS = (
+    ((12042, 16960, 3081, -16316, 10255), (3591, 329, -3063, 1260, 7216),
+     (5103, 1508, -3063, -3456, 13264), (5579, 3771, -3063, -12508, 15168)),
+    ((0, -1, 0), (1, 0, 0), (0, 0, 1)), (644, -1787, 5111))
+
 
 def p3p_records(samples):
     return [load.pack_record(*fields, index) for index, fields in enumerate(samples)]
 
 
-def small_component_records():
+def small_component_records(sample=P3P_SMALL_COMPONENT):
     records = []
     filler = 0
     for index in range(P3P_SMALL_COMPONENT_COUNT):
         if index in P3P_SMALL_COMPONENT_INDICES:
-            fields = P3P_SMALL_COMPONENT[P3P_SMALL_COMPONENT_INDICES.index(index)]
+            fields = sample[P3P_SMALL_COMPONENT_INDICES.index(index)]
         else:
             fields = (-20000 + 1301 * filler, 15000 - 977 * filler, -25000 + 1733 * filler,
                       4000 - 311 * filler, -3000 + 211 * filler)
@@ -347,16 +364,28 @@ def small_component_records():
     return records
 
 
-def p3p_cases():
-    samples, rotation, translation = P3P_EXACT[0]
-
-    # the pose within one step of the record, rotation Q2.14 and translation integer
-    def exact_pose(case, result):
-        assert result.winner == 0 and result.total == 0, case.name
+def exact_pose(rotation, translation):
+    """The pose within one step of the record, rotation Q2.14 and translation integer."""
+    def check(case, result):
+        assert result.winner == 0 and result.total == 0, f"{case.name}: winner {result.winner}"
         assert result.status == ransac.ST_REFINE_STOPPED, f"{case.name}: status {result.status:#06x}"
         sent_rotation, sent_translation = sent_pose(result)
-        assert np.abs(sent_rotation - np.array(rotation)).max() <= 2.0 ** -14, case.name
-        assert np.abs(sent_translation - np.array(translation)).max() < 1.0, case.name
+        rotation_error = np.abs(sent_rotation - np.array(rotation)).max()
+        assert rotation_error <= 2.0 ** -14, \
+            f"{case.name}: rotation {rotation_error * 2 ** 14:.1f} LSB from the exact pose"
+        assert np.abs(sent_translation - np.array(translation)).max() < 1.0, \
+            f"{case.name}: t {sent_translation.tolist()} against {list(translation)}"
+    return check
+
+
+def p3p_cases():
+    # the only hypothesis that draws three records of the sample, and the exact pose
+    def close_roots_kept(case, result):
+        indices = P3P_SMALL_COMPONENT_INDICES
+        assert result.quads[0] == list(indices), f"{case.name}: hypothesis 0 draws {result.quads[0]}"
+        assert all(len(set(quad) & set(indices)) < 3 for quad in result.quads[1:]), case.name
+        assert result.hypotheses[0] >> 255, f"{case.name}: hypothesis 0 is invalid"
+        exact_pose(*P3P_CLOSE_ROOTS[1:])(case, result)
 
     # Every sample point in front, and s0 to s2 on their bearings within
     # the rounding of the hypothesis record.
@@ -399,11 +428,17 @@ def p3p_cases():
             fit = np.abs(camera[:2] / camera[2] * scenes.IMAGE_SCALE - np.array(fields[3:])).max()
             assert fit <= 1.0, f"{case.name}: {fields} off its bearing by {fit:.2f} LSB"
 
+    samples, rotation, translation = P3P_EXACT[0]
     return [
-        Case("p3p_imprecise", p3p_records(samples), zmin=P3P_ZMIN, expect=exact_pose),
+        Case("p3p_imprecise", p3p_records(samples), zmin=P3P_ZMIN, expect=exact_pose(rotation, translation)),
         Case("p3p_centre", p3p_records(P3P_CENTRE), zmin=P3P_ZMIN, expect=centre_kept_out),
         Case("p3p_no_root", p3p_records(P3P_NO_ROOT), zmin=P3P_ZMIN, expect=no_root),
         Case("p3p_small_component", small_component_records(), zmin=P3P_ZMIN, expect=small_component_kept),
+        Case("p3p_far_root", p3p_records(P3P_FAR_ROOT[0]), zmin=P3P_ZMIN, expect=exact_pose(*P3P_FAR_ROOT[1:])),
+        Case("p3p_cubic_start", p3p_records(P3P_CUBIC_START[0]), zmin=P3P_ZMIN,
+             expect=exact_pose(*P3P_CUBIC_START[1:])),
+        Case("p3p_close_roots", small_component_records(P3P_CLOSE_ROOTS[0]), zmin=P3P_ZMIN,
+             expect=close_roots_kept),
     ]
 
 

@@ -12,6 +12,7 @@ cd "$root"
 python3 -m unittest -v \
   tests.unit.programs.test_builder \
   tests.unit.programs.test_p3p \
+  tests.unit.programs.test_p3p_depths \
   tests.unit.programs.test_p3p_exact \
   tests.unit.programs.test_p3p_lines \
   tests.unit.programs.test_refine \

@@ -48,12 +48,32 @@ def pose_errors(scene, rotation, translation):
 
 
 def candidate_values(fields):
-    """(error, fourth-point depth) of the four candidates, FP32."""
+    """(error, depths, fourth point) of the four candidates, FP32.
+
+    The depths are those of s0 to s2 in the block's cyclic order.
+    """
     candidates = []
     b = programs.p3p(Block("p3p"), candidates).prune()
     trace = {}
     b.evaluate(fields, {}, trace)
-    return [(to_float(trace[error]), to_float(trace[fourth[2]])) for error, _, fourth in candidates]
+    return [(to_float(trace[error]), [to_float(trace[d]) for d in depths],
+             [to_float(trace[c]) for c in fourth]) for error, depths, fourth in candidates]
+
+
+def below_floor(depths, fourth):
+    """Whether a depth of s0 to s3 lies below the candidate floor.
+
+    The depth sum is rounded to FP32 in the block's order of additions.
+    """
+    reach = np.float32(np.float32(depths[0]) + np.float32(depths[1])) + np.float32(depths[2])
+    return min(depths + [fourth[2]]) < -programs.CANDIDATE_FLOOR * float(reach)
+
+
+def image_fit(fields, fourth):
+    """Larger image axis error of a camera point against the bearing of s3."""
+    x, y, z = fourth
+    u, v = (fields[3][n] / scenes.IMAGE_SCALE for n in "uv")
+    return max(abs(x / z - u), abs(y / z - v))
 
 
 class HelperTest(unittest.TestCase):
@@ -121,15 +141,20 @@ class CleanQuadrupleTest(unittest.TestCase):
             scene = scenes.make_scene(3000 + seed, count=4)
             fields = {slot: scene.fields(slot) for slot in range(4)}
             outputs, rotation, translation, _ = solve(scene, fields=fields)
-            errors = [error for error, _ in candidate_values(fields)]
-            live = [e for e in errors if e < NO_FIT]
+            live = [(error, image_fit(fields, fourth))
+                    for error, _, fourth in candidate_values(fields) if error < NO_FIT]
             several += len(live) > 1
             self.assertEqual(outputs["valid"], 1)
+
+            # on clean scenes the least error on s3 is also the best image fit
+            _, chosen_fit = min(live, key=lambda candidate: candidate[0])
+            self.assertEqual(chosen_fit, min(image for _, image in live))
+
             fit = scene.image_error(rotation, translation, [3])[0]
             self.assertLess(abs(outputs["residual"] / 65536 - fit), 5e-4)
-            self.assertLess(abs(fit - min(live)), 5e-4)
+            self.assertLess(abs(fit - chosen_fit), 5e-4)
             r_error, _ = pose_errors(scene, rotation, translation)
-            if min(live) < 1e-3:
+            if chosen_fit < 1e-3:
                 self.assertLess(r_error, 1e-2)
         self.assertGreater(several, 5)
 
@@ -173,7 +198,7 @@ class RejectedSampleTest(unittest.TestCase):
             for slot in range(4):
                 fields[slot]["u"] = bearings.fields(slot)["u"]
                 fields[slot]["v"] = bearings.fields(slot)["v"]
-            live = [error for error, _ in candidate_values(fields) if error < NO_FIT]
+            live = [error for error, _, _ in candidate_values(fields) if error < NO_FIT]
             outputs, _, _, trace = solve(None, fields=fields)
             self.assertTrue(all_finite(sink_values("p3p", trace)))
             if not live:
@@ -189,17 +214,19 @@ class RejectedSampleTest(unittest.TestCase):
             mirrored = scene.rotation.T @ (-camera - scene.translation)
             fields = {slot: scene.fields(slot) for slot in range(4)}
             fields[3].update(zip("xyz", (int(round(c)) for c in mirrored)))
-            for error, depth in candidate_values(fields):
-                if not depth > programs.Z_MIN:
+            for error, depths, fourth in candidate_values(fields):
+                if below_floor(depths, fourth):
                     self.assertEqual(error, NO_FIT)
+
             outputs, rotation, translation, trace = solve(scene, fields=fields)
             self.assertTrue(all_finite(sink_values("p3p", trace)))
             rejected += outputs["valid"] == 0
             if outputs["valid"]:
-                self.assertGreater((rotation @ mirrored + translation)[2], 0.0)
+                self.assertGreater((rotation @ mirrored + translation)[2], programs.Z_MIN)
         self.assertGreater(rejected, 0)
 
     def test_fourth_point_at_camera_centre(self):
+        rejected = 0
         for seed in range(8):
             rng = np.random.default_rng(seed)
             centre = rng.integers(-6000, 6000, size=3)
@@ -207,15 +234,26 @@ class RejectedSampleTest(unittest.TestCase):
             fields = {slot: scene.fields(slot) for slot in range(4)}
             fields[3].update(zip("xyz", (int(c) for c in centre)))
             values = candidate_values(fields)
-            for error, depth in values:
-                self.assertFalse(np.isnan(error) or np.isnan(depth))
-                if not depth > programs.Z_MIN:
+            for error, depths, fourth in values:
+                self.assertFalse(np.isnan([error] + depths + fourth).any())
+                if below_floor(depths, fourth):
                     self.assertEqual(error, NO_FIT)
-            # the true root leaves the fourth point near z = 0
-            nearest = min(abs(depth) for _, depth in values)
-            self.assertLess(nearest, 0.01 * np.linalg.norm(scene.camera(0)))
-            outputs, _, _, trace = solve(scene, fields=fields)
+
+            # The true root leaves s3 near z = 0, well inside the floor, so
+            # its candidate stays in the choice. The check of the refined
+            # root must then keep s3 out of a valid hypothesis.
+            error, _, fourth = min(values, key=lambda candidate: abs(candidate[2][2]))
+            self.assertLess(abs(fourth[2]), 0.01 * np.linalg.norm(scene.camera(0)))
+            self.assertLess(error, NO_FIT)
+
+            outputs, rotation, translation, trace = solve(scene, fields=fields)
             self.assertTrue(all_finite(sink_values("p3p", trace)))
+            rejected += outputs["valid"] == 0
+            if outputs["valid"]:
+                block_rotation, block_translation = fp32_pose(trace)
+                self.assertGreater((block_rotation @ centre + block_translation)[2], programs.Z_MIN)
+                self.assertGreater((rotation @ centre + translation)[2], programs.Z_MIN)
+        self.assertGreater(rejected, 0)
 
 
 class RandomRecordTest(unittest.TestCase):

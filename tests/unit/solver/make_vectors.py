@@ -11,7 +11,7 @@ from pathlib import Path
 from model.solver import machine, programs
 from model.solver.compile import Program
 from model import gen_cases, scenes
-from tests.unit.programs import test_p3p, test_p3p_lines
+from tests.unit.programs import test_p3p, test_p3p_depths, test_p3p_lines
 
 
 def quad_of(indices):
@@ -42,6 +42,17 @@ def case_samples():
     first, second, third, fourth = gen_cases.P3P_SMALL_COMPONENT
     samples.append(((first, second, fourth, third), test_p3p_lines.small_component_faults))
     samples.append(((fourth, second, first, third), test_p3p_lines.small_component_faults))
+
+    # Exact samples with widely spread depths. The cubic-start sample goes in
+    # twice to fill the last pair, the second time as s1, s0, s2, s3.
+    def exact(sample):
+        return partial(test_p3p_depths.exact_pose_faults, rotation=sample[1], translation=sample[2])
+
+    far, cubic, close = gen_cases.P3P_FAR_ROOT, gen_cases.P3P_CUBIC_START, gen_cases.P3P_CLOSE_ROOTS
+    first, second, third, fourth = close[0]
+    samples += [(far[0], exact(far)), (cubic[0], exact(cubic)), ((first, second, fourth, third), exact(close))]
+    first, second, fourth, third = cubic[0]
+    samples.append(((second, first, fourth, third), exact(cubic)))
     records = [record for records, _ in samples for record in records]
     return records, [check for _, check in samples]
 

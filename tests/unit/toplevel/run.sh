@@ -15,7 +15,7 @@ mkdir -p "$out/log"
 
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=(p3p_imprecise p3p_centre p3p_no_root p3p_small_component)
+  cases=(p3p_imprecise p3p_centre p3p_no_root p3p_small_component p3p_far_root p3p_cubic_start p3p_close_roots)
 fi
 
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
