@@ -231,6 +231,11 @@ repair_timing_helper
 # repairs those paths at both corners, and its cells are kept from later
 # repair, which can't see why they are there. The functional constraints
 # are then read again.
+#
+# The pass keeps 30 ps where the rest of repair keeps 20. In the first
+# build of release 3.4 the APB address paths left here at 20 ps or more
+# and came out at -0.9 to +6.2 ps on the routed layout.
+set test_hold_margin 30
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1
@@ -244,7 +249,7 @@ repair_design -slew_margin 25
 set_case_analysis 1 [get_ports test_mode]
 set_input_delay {*}$clk_ref -min 0 $test_inputs
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $test_hold_margin
 report_worst_slack -min
 
 # every input port meets a buffer first
