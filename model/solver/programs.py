@@ -173,9 +173,13 @@ def cubic_root(b, k2, k1, k0):
     h0 = b.fma(b.fma(b.add(inflection, k2), inflection, k1), inflection, k0)
 
     one = b.const(1.0)
-    stationary_base = b.select_lt(zero, h1, t1, b.select_lt(h2, zero, t2, inflection))
-    stationary_size = b.select_lt(zero, h1, h1, b.select_lt(h2, zero, b.neg(h2), zero))
-    stationary_side = b.select_lt(zero, h1, one, b.neg(one))
+    # With three real roots the right one is taken where the left lies far
+    # out, since a large gamma leaves too little of D0 in the conic.
+    left = b.select_lt(b.mul(b.abs(t2), b.const(16.0)), b.abs(t1),
+                       b.select_lt(h2, zero, b.neg(one), h1), h1)
+    stationary_base = b.select_lt(zero, left, t1, b.select_lt(h2, zero, t2, inflection))
+    stationary_size = b.select_lt(zero, left, h1, b.select_lt(h2, zero, b.neg(h2), zero))
+    stationary_side = b.select_lt(zero, left, one, b.neg(one))
     base = b.select_lt(spread, zero, inflection, stationary_base)
     size = floor_tiny(b, b.select_lt(spread, zero, b.abs(h0), stationary_size))
     side = b.select_lt(spread, zero, h0, stationary_side)

@@ -50,16 +50,16 @@ package ransac_solver_map_pkg;
   localparam int B_GN_FINISH        = 7;
 
   localparam logic [PC_BITS-1:0] BLOCK_ENTRY [NUM_BLOCKS] = '{
-    12'd0, 12'd1392, 12'd1592, 12'd1600, 12'd1634, 12'd1993, 12'd2133, 12'd2974
+    12'd0, 12'd1397, 12'd1597, 12'd1605, 12'd1639, 12'd1998, 12'd2138, 12'd2979
   };
   localparam logic [PC_BITS-1:0] BLOCK_LAST [NUM_BLOCKS] = '{
-    12'd1391, 12'd1591, 12'd1599, 12'd1633, 12'd1992, 12'd2132, 12'd2973, 12'd3193
+    12'd1396, 12'd1596, 12'd1604, 12'd1638, 12'd1997, 12'd2137, 12'd2978, 12'd3198
   };
   localparam logic [PC_BITS-1:0] BLOCK_TAIL [NUM_BLOCKS] = '{
     12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0
   };
   localparam logic [PC_BITS-1:0] BLOCK_RELEASE [NUM_BLOCKS] = '{
-    12'd912, 12'd0, 12'd0, 12'd0, 12'd1929, 12'd2007, 12'd0, 12'd0
+    12'd917, 12'd0, 12'd0, 12'd0, 12'd1934, 12'd2012, 12'd0, 12'd0
   };
   localparam logic [NUM_BLOCKS-1:0] BLOCK_BARREL       = 8'b00000001;
   localparam logic [NUM_BLOCKS-1:0] BLOCK_FIELDS       = 8'b00110001;
@@ -108,13 +108,14 @@ package ransac_solver_map_pkg;
       6'd10: solver_const = 32'h0d800000;
       6'd11: solver_const = 32'hbeaaaaab;
       6'd12: solver_const = 32'h3eaaaaab;
-      6'd13: solver_const = 32'h40400000;
-      6'd14: solver_const = 32'hc0800000;
-      6'd15: solver_const = 32'hbb800000;
-      6'd16: solver_const = 32'h7149f2ca;
-      6'd17: solver_const = 32'h32800000;
-      6'd18: solver_const = 32'h3727c5ac;
-      6'd19: solver_const = 32'h0da24260;
+      6'd13: solver_const = 32'h41800000;
+      6'd14: solver_const = 32'h40400000;
+      6'd15: solver_const = 32'hc0800000;
+      6'd16: solver_const = 32'hbb800000;
+      6'd17: solver_const = 32'h7149f2ca;
+      6'd18: solver_const = 32'h32800000;
+      6'd19: solver_const = 32'h3727c5ac;
+      6'd20: solver_const = 32'h0da24260;
       default: solver_const = 32'h00000000;
     endcase
   endfunction
