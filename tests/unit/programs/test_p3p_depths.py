@@ -42,10 +42,20 @@ FP32_UNIT = 2.0 ** -23
 DEPTHS = tuple(2 ** power for power in range(1, 14))
 SAMPLES = 2000
 
+# s0 to s3 in this order. The cubic of the degenerate conic has three real
+# roots, one of them far out, and every other root of s0 to s2 puts a point
+# behind the camera.
+THREE_CUBIC_ROOTS = (
+    ((4434, 7978, 3685, 8480, -3864), (-1612, 14122, -8331, -9896, -7012),
+     (8089, 14122, -7523, -9088, 2689), (6089, 7978, 4344, 11116, 2756)),
+    ((0, 0, 1), (1, 0, 0), (0, 1, 0)), (-1565, -5400, -5930))
+
+# name, fields, pose, count of other positive roots of s0 to s2
 EXAMPLES = (
-    ("far root", quad_fields(gen_cases.P3P_FAR_ROOT[0]), gen_cases.P3P_FAR_ROOT[1:]),
-    ("cubic start", quad_fields(gen_cases.P3P_CUBIC_START[0]), gen_cases.P3P_CUBIC_START[1:]),
-    ("close roots", quad_fields(gen_cases.P3P_CLOSE_ROOTS[0], range(4)), gen_cases.P3P_CLOSE_ROOTS[1:]),
+    ("far root", quad_fields(gen_cases.P3P_FAR_ROOT[0]), gen_cases.P3P_FAR_ROOT[1:], 1),
+    ("cubic start", quad_fields(gen_cases.P3P_CUBIC_START[0]), gen_cases.P3P_CUBIC_START[1:], 1),
+    ("close roots", quad_fields(gen_cases.P3P_CLOSE_ROOTS[0], range(4)), gen_cases.P3P_CLOSE_ROOTS[1:], 1),
+    ("three cubic roots", quad_fields(THREE_CUBIC_ROOTS[0], range(4)), THREE_CUBIC_ROOTS[1:], 0),
 )
 
 
@@ -182,24 +192,24 @@ def exact_pose_faults(fields, outputs, trace, rotation, translation):
 
 
 # ------------------------------------------------------------------
-# Three exact samples with a second root
+# Four exact samples with a hard choice of root
 # ------------------------------------------------------------------
 class ExampleTest(unittest.TestCase):
-    """Three samples, each exact on its pose, with a second root that misses s3."""
+    """Samples exact on their pose, whose other positive roots miss s3."""
 
     def test_samples_are_well_determined(self):
-        for name, fields, (rotation, translation) in EXAMPLES:
+        for name, fields, (rotation, translation), other_roots in EXAMPLES:
             depths = true_depths(fields, rotation, translation)
             self.assertGreater(depths.min(), 1.0, name)
             self.assertFalse(spec_rejects(fields), name)
             self.assertTrue(well_determined(fields, rotation, translation), name)
             fits = other_root_fits(fields, rotation, translation, positive_roots(fields, [depths[:3]]))
-            self.assertGreaterEqual(len(fits), 1, name)
-            self.assertGreater(min(fits), FIT_MARGIN, name)
+            self.assertEqual(len(fits), other_roots, name)
+            self.assertGreater(min(fits, default=math.inf), FIT_MARGIN, name)
 
     def test_block_gives_exact_pose(self):
         failures = {}
-        for name, fields, (rotation, translation) in EXAMPLES:
+        for name, fields, (rotation, translation), _ in EXAMPLES:
             outputs, _, _, trace = solve(None, fields=fields)
             faults = exact_pose_faults(fields, outputs, trace, rotation, translation)
             if faults:
