@@ -232,10 +232,11 @@ repair_timing_helper
 # repair, which can't see why they are there. The functional constraints
 # are then read again.
 #
-# The pass keeps 30 ps where the rest of repair keeps 20. In the first
-# build of release 3.4 the APB address paths left here at 20 ps or more
-# and came out at -0.9 to +6.2 ps on the routed layout.
-set test_hold_margin 30
+# The APB inputs are repaired against 10 ps more, as if the tester drove
+# them 10 ps early. In the first build of release 3.4 the APB address
+# paths left this pass at 20 ps or more and came out at -0.9 to +6.2 ps
+# on the routed layout. A margin of 30 ps for the whole pass instead made
+# two pose_data port buffers hold cells, and their slew missed at SS.
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1
@@ -248,8 +249,10 @@ unset_path_exceptions -hold -from $reset_in -to [all_registers -async_pins]
 repair_design -slew_margin 25
 set_case_analysis 1 [get_ports test_mode]
 set_input_delay {*}$clk_ref -min 0 $test_inputs
+set_input_delay {*}$clk_ref -min -10 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]
+                                                 apb_pstrb[*]}]
 report_worst_slack -min
-repair_timing -hold -hold_margin $test_hold_margin
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_worst_slack -min
 
 # every input port meets a buffer first
