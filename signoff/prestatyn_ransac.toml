@@ -229,17 +229,17 @@ fails = "bench"
 # The committed LEF abstract and timing models equal those that
 # 'make handoff' builds from the final layout.
 [[rebuilt]]
-committed = "views/3.3/prestatyn_ransac.lef"
+committed = "views/3.4/prestatyn_ransac.lef"
 built     = "build/handoff/prestatyn_ransac.lef"
 
 [[rebuilt]]
-committed = "views/3.3/prestatyn_ransac_SS.lib"
+committed = "views/3.4/prestatyn_ransac_SS.lib"
 built     = "build/handoff/prestatyn_ransac_SS.lib"
 
 [[rebuilt]]
-committed = "views/3.3/prestatyn_ransac_TT.lib"
+committed = "views/3.4/prestatyn_ransac_TT.lib"
 built     = "build/handoff/prestatyn_ransac_TT.lib"
 
 [[rebuilt]]
-committed = "views/3.3/prestatyn_ransac_FF.lib"
+committed = "views/3.4/prestatyn_ransac_FF.lib"
 built     = "build/handoff/prestatyn_ransac_FF.lib"
