@@ -212,7 +212,7 @@ part. Software recognizes the function by VERSION[31:8].
    Address     Name          Access  Reset        Fields                                           Release
    ==========  ============  ======  ===========  ===============================================  =============
    0x000       ID            RO      0x52414E53   block identification                             1.1
-   0x004       VERSION       RO      0x00010220   [7:0] NUM_HYP, [31:8] version 0x000102           2.1, 3.0-3.3
+   0x004       VERSION       RO      0x00010220   [7:0] NUM_HYP, [31:8] version 0x000102           2.1, 3.0-3.4
                                      0x00010120   [7:0] NUM_HYP, [31:8] version 0x000101           1.2, 2.0
                                      0x00010020   [7:0] NUM_HYP, [31:8] version 0x000100           1.1
    0x008       THRESH        RW      0x00000029   [15:0] inlier threshold, unsigned Q0.16          1.1
@@ -234,11 +234,11 @@ part. Software recognizes the function by VERSION[31:8].
    0x800       LIST1         RO      none         inlier list 1, entry k at 0x800 + 4k             1.1
    ==========  ============  ======  ===========  ===============================================  =============
 
-The reset values of VERSION are those at NUM_HYP 32. Releases 3.0 to 3.3
+The reset values of VERSION are those at NUM_HYP 32. Releases 3.0 to 3.4
 keep VERSION at 0x00010220, because their registers, ports and interrupts
 are those of release 2.1. Software needs nothing from the speed grade, from
 the power recovery of release 3.1 or from the P3P repairs of releases 3.2
-and 3.3, and no register tells these releases apart.
+to 3.4, and no register tells these releases apart.
 
 Reserved bits read 0 and must be written 0. Software enables IRQ_ENABLE[2]
 only when VERSION[31:8] is 0x000102 or more.

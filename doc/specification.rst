@@ -24,8 +24,8 @@ Release 3.0 is the 1 GHz speed grade of the block, with the function of
 release 2.1 in the outline and with the pins of release 2.0 (section 13).
 Release 2.1 remains the 900 MHz part. Release 3.1 recovers logic power at
 the 1 GHz speed grade, with the function, pins and outline of release 3.0
-(section 14). Release 3.2 repairs the solver's P3P program and keeps the
-rest of release 3.1 (section 15).
+(section 14). Releases 3.2 to 3.4 repair the solver's P3P program and keep
+the rest of release 3.1 (section 15).
 
 A problem arrives on the north edge from the feature matcher and is written
 into one of two correspondence buffers. While it is solved, the next problem
@@ -341,7 +341,7 @@ conversion). The compiler schedules every program block for the pipeline
 latencies, so there are no interlocks. Results of the FMA are written 8
 cycles after fetch, and those of the other units 2 or 3 cycles after fetch.
 The scratch register file holds 128 words of 32 bits with three read ports
-and one write port, and the sequence ROM holds 3,188 words. Sign changes and
+and one write port, and the sequence ROM holds 3,199 words. Sign changes and
 absolute values fold into the operand ports and cost no instruction.
 
 The programs are written as straight-line blocks, and data-dependent choices
@@ -353,8 +353,8 @@ RTL, are listed below.
    ==========  =========================================================  ===================
    Block       Function                                                   Cycles
    ==========  =========================================================  ===================
-   p3p         Lambda Twist P3P on s0 to s2, every root scored on s3,     2,772 per pair,
-               the chosen root refined, two hypotheses interleaved        1,386 each
+   p3p         Lambda Twist P3P on s0 to s2, every root scored on s3,     2,794 per pair,
+               the chosen root refined, two hypotheses interleaved        1,397 each
    gn_init     winner's record to FP32 pose                               200
    gn_guard    stop when fewer than four inliers are listed               1
    gn_clear    clear the normal equations                                 34
@@ -367,38 +367,54 @@ RTL, are listed below.
 P3P rejects a sample whose points are collinear or repeated, whose bearings
 are coplanar, which has no real root, or whose result is not finite, and then
 writes the hypothesis as all zero with valid = 0. The points count as
-collinear when the squared sine of the angle at s0 between s1 and s2 is below
-10^-4, an angle of about 0.57 degrees. Each line of the degenerate conic is
-spanned by the two of its cross products with the unit axes that hold its
-largest component, and it is intersected with the gamma term of the conic
-pencil, a13 F23 - a23 F13. A line with a small or zero component therefore
-loses no root, and neither does a line on which another member of the pencil
-nearly vanishes. Every candidate root must place the four sample points s0
-to s3 more than 1 map unit in front of the camera, and the candidate with the
-smallest error on s3 is chosen. Its depths z_s carry the rounding of the
-cubic's coefficients and the cancellation in the conic, which can reach a few
-percent, so three Newton steps refine them on the three distance equations
-``|z_i b_i - z_j b_j|^2 = a_ij``. Here b_s = (u_s, v_s, 1) is the bearing and
-a_ij the squared distance of the map points. The refined root is kept only if
-its four depths are still above 1 map unit and each residual is below 2^-13
-sqrt(a_ij) (z_i + z_j). A sample without a real root fails this check
-whatever its cubic and conic give, because no depths meet the three
-equations. Where the cubic has three roots close together, FP32 does not fix
-the lines of the conic, and a sample with a real root can then also be
-written invalid. The residual field holds the larger of the two axis errors
-of the kept root on s3.
+collinear when the squared sine of the largest angle of their triangle is
+below 10^-4, an angle within about 0.57 degrees of 180.
+
+The solver takes s0 to s2 in the cyclic order that places the longest side of
+their triangle opposite the first point. With a short side in that place the
+cubic of the degenerate conic nears a triple root, and the rounding of its
+coefficients then moves the root too far for the lines of the conic. Six
+Newton steps find the cubic's root from a start on its outer side, which is
+bounded by the cubic's growth from the nearest stationary point, or from the
+inflection where there is none. Of three real roots the left one is taken,
+unless the left stationary point lies more than 16 times as far from zero as
+the right one, since a large gamma leaves too little of D0 in the conic. Each line of the degenerate conic D0 + gamma
+G, with G = a13 F23 - a23 F13, is spanned by the two of its cross products
+with the unit axes that hold its largest component. It is intersected with
+the member G - gamma D0 of the pencil, which equals (1 + gamma^2) G on the
+line and is as large as the larger of G and gamma D0, so that the
+intersection keeps its precision for every gamma and for a small or zero
+component of the line.
+
+A candidate root is dropped when a depth of s0 to s3 lies below -2^-8 times
+the sum of its depths of s0 to s2, a margin for the rounding of the
+candidate. Of the others, the candidate with the smallest error on s3 is
+chosen. This error is the larger of the two axis offsets of s3's camera
+point from the line of its bearing, x - u z and y - v z, divided by the same
+sum of depths, and unlike the image error it does not grow without bound
+for a point close to the camera. The depths z_s of the chosen root carry the
+rounding of the cubic and the conic, so two Newton steps refine them on the
+three distance equations ``|z_i b_i - z_j b_j|^2 = a_ij``. Here b_s = (u_s,
+v_s, 1) is the bearing and a_ij the squared distance of the map points. The
+refined root is kept only if its four depths are above 1 map unit and each
+residual is below 2^-13 sqrt(a_ij) (z_i + z_j). A sample without a real root
+fails this check whatever its cubic and conic give, because no depths meet
+the three equations. The residual field holds the larger of the two image
+axis errors of the kept root on s3.
 
 From noise-free records whose bearings Q2.13 holds exactly, a hypothesis is
 within one LSB of the record from the true pose (2^-14 on a rotation entry,
-1 map unit on the translation) for nearly every sample. Where the distance
-equations are poorly conditioned at the root, and most of all near a double
-root of P3P, the Newton steps converge slowly and stop on the rounding of the
-residuals, so the hypothesis can be a few LSB off or more. In the programs
-unit test of exact records, 496 of 500 random samples on axis rotations were
-valid, 494 of those met the bound, and the worst rotation entry was 2 LSB
-off. Three of the four invalid samples lie near a double root, where the
-distance equations have condition numbers of 1,247 to 3,090, and the fourth
-has a cubic with three roots close together.
+1 map unit on the translation) for nearly every sample. Where the pose is
+poorly determined by the records, most of all near a double root of P3P,
+the Newton steps stop on the rounding of the residuals or between the two
+roots, so the hypothesis can be a few LSB off or more. In the programs unit
+tests, all 500 random samples on axis rotations with depths of 2,048 to
+8,192 map units were valid and 498 met the bound. The other two lie near a
+double root, where the pose moves by more than 10,000 times a relative
+change of the records, and were 3 and 299 LSB off on a rotation entry. Of 2,000 samples with
+depths from 2 to 8,192 map units, the 1,309 that are not rejected and whose
+pose moves by less than 1,000 times a relative change of the records were
+all valid, on their true root, and within the bound.
 
 In refinement the residual of a listed inlier is (x'/z' - u, y'/z' - v) in
 normalized image coordinates, unweighted. A point at a depth of 1 map unit or
@@ -476,16 +492,16 @@ at the slow corner.
    =======  =========  ===============  ========  ===============  =====================
    NUM_HYP  Limit      Model estimate   Measured  Cells            Result
    =======  =========  ===============  ========  ===============  =====================
-   32       122,000    119,531          119,663   62,015           chosen
-   64       154,000    166,022          none      66,206           misses the limit
-   128      154,000    258,949          none      not synthesized  misses the limit
+   32       122,000    119,883          120,015   62,015           chosen
+   64       154,000    166,726          none      66,206           misses the limit
+   128      154,000    260,357          none      not synthesized  misses the limit
    =======  =========  ===============  ========  ===============  =====================
 
 NUM_HYP is 32, the only size that meets the limit. The measured figure is the
 testbench's sustained run, and the cell counts are those of the first
 synthesis at each size. The count is well above 50,000 cells, because the
 solver with its FMA, its 128-word register file with three read ports and its
-3,188-word sequence ROM takes most of them, and these are what the compiled
+3,199-word sequence ROM takes most of them, and these are what the compiled
 programs need. The ranking network and the rounds are the only parts that
 scale with NUM_HYP. Function is the same at every size.
 
@@ -497,19 +513,19 @@ the unit benches.
    ================================================  ==============
    Phase                                             Cycles
    ================================================  ==============
-   Hypotheses, 32 x 1,386                            44,352
+   Hypotheses, 32 x 1,397                            44,704
    Scoring rounds and 5 sorts of 25 passes           2,209
    Inlier pass                                       1,041
    Refinement, 256 inliers, three iterations         72,017
    Hand-over and sequencing, the remainder           44
-   Total                                             119,663 measured
+   Total                                             120,015 measured
    ================================================  ==============
 
 The measured total is that of problems in which the sampler drops no draw
 while it fills the first two quadruples. The first pair of P3P starts once
 both are held, so a problem takes one cycle more for each draw that the
 sampler drops while it fills the first two quadruples. The margin against the
-122,000-cycle limit is 1.9%.
+122,000-cycle limit is 1.6%.
 
 6 Floorplan
 ===========
@@ -984,7 +1000,7 @@ beside them.
    FMA latency                                 may change, with the      six stages, results written 8   six stages
                                                solver programs           cycles after fetch (sections
                                                rescheduled               3.8 and 3.9)
-   cycles per 1,024-record problem,            at most 122,000           108,623                         119,663
+   cycles per 1,024-record problem,            at most 122,000           108,623                         120,015
    NUM_HYP = 32                                                                                          (section 5)
    ==========================================  ========================  ==============================  ================
 
@@ -1003,8 +1019,10 @@ of the requirements, and the revision aims at no more than 20% of cells.
 The flow repairs hold at FF in both modes, ``func`` and ``shift``, from the
 one database. After the tree, one repair pass runs with ``test_mode`` at 1
 and every input that the tester drives timed on ``clk`` with no minimum
-delay, the APB inputs among them. No fixed buffer is added in the ECO
-stage, and the two BUFx2 that release 2.0 put on each of the 48 APB
+delay, the APB inputs among them. Since release 3.4 the APB inputs are
+repaired in that pass as if the tester drove them 10 ps early, because
+their routed hold came out up to 21 ps below this pass's estimate (section
+15). No fixed buffer is added in the ECO stage, and the two BUFx2 that release 2.0 put on each of the 48 APB
 address, data and strobe inputs are removed. The hold repairs after the
 tree use the kit's hold cells (HB1 to HB4) beside buffers, since they give
 more delay for their area, and the own tree check counts them with the
@@ -1259,21 +1277,27 @@ not a failure of the block. A miss of a limit of the requirements is.
    scan chains                                     12, within 10% of each other
    ==============================================  ==============================================
 
-15 P3P repair, releases 3.2 and 3.3
-===================================
+15 P3P repair, releases 3.2 to 3.4
+==================================
 
-Releases 3.2 and 3.3 are release 3.1 with the P3P program of section 3.9.
+Releases 3.2 to 3.4 are release 3.1 with the P3P program of section 3.9.
 Release 3.2 refines the chosen root on the distance equations and checks
 it. Release 3.3 also spans each line of the degenerate conic through its
-largest component and intersects it with the gamma term of the pencil. The
-solver machine, every other unit, the ports, the register map, VERSION and
-the interrupts are those of release 3.1. Only the compiled programs change.
-In release 3.3 the P3P block takes 1,386 slots for each hypothesis of a
-pair, the sequence ROM holds 3,188 words, and a problem takes 119,663
-cycles (section 5).
+largest component. Release 3.4 takes s0 to s2 in the order of their longest
+side, bounds the start of the cubic's root by its cubic growth, meets each
+line with the pencil member G - gamma D0, screens the candidates against a
+floor relative to their depths and chooses them by the offset of s3 from its
+bearing line. The solver machine, every other unit, the ports, the register
+map, VERSION and the interrupts are those of release 3.1. Only the compiled
+programs change. In release 3.4 the P3P block takes 1,397 slots for each
+hypothesis of a pair, the sequence ROM holds 3,199 words, and a problem
+takes 120,015 cycles (section 5).
 
 Each layout is built by the flow of release 3.1 from the new netlist, in the
-same outline and with the same pins. Its targets are those of release 3.1
+same outline and with the same pins. For release 3.4 the flow's hold pass of
+the test paths gives the APB inputs 10 ps more (section 13.4), since the
+first build of the new netlist missed hold in mode ``shift`` at FF by
+0.9 ps on an APB address input. Its targets are those of release 3.1
 in section 14.9, except that the cycles per problem must stay within the
 limit of 122,000, and a miss of one of those aims is written down with its
 cause.
