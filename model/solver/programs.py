@@ -196,13 +196,14 @@ def cubic_root(b, k2, k1, k0):
     distance = b.select_lt(near, cubic, near, cubic)
     root = b.select_lt(zero, side, b.sub(base, distance), b.add(base, distance))
 
-    # Newton steps
+    # Newton steps on the reciprocal seed alone. Its error slows only the
+    # last step, and each step is two FMA latencies shorter.
     three = b.const(3.0)
     twice_k2 = b.add(k2, k2)
     for _ in range(CUBIC_STEPS):
-        square = b.mul(root, root)
-        value = b.fma(square, b.add(root, k2), b.fma(k1, root, k0))
-        slope = b.fma(three, square, b.fma(twice_k2, root, k1))
+        power2 = b.mul(root, root)
+        value = b.fma(power2, b.add(root, k2), b.fma(k1, root, k0))
+        slope = b.fma(three, power2, b.fma(twice_k2, root, k1))
         root = b.fma(b.neg(value), b.rcp_seed(slope), root)
     return root
 
