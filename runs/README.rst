@@ -211,10 +211,19 @@ the run did not reach.
    |     |         |         | 3.3 on the r37 |            |     |            |              |          |                |
    |     |         |         | build: PASS    |            |     |            |              |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r39 | 9da994a | 32      | clean make     | +36.2      | 0   | +16.8      | 23 tracks on | 0        | 10,744 um2     |
+   |     |         |         | signoff of 3.4 |            |     | (func and  | 16 gcell     |          | cells, 57,728  |
+   |     |         |         | (P3P repair    |            |     | shift FF)  | edges to     |          | synthesized,   |
+   |     |         |         | for spread     |            |     |            | detailed     |          | 54.8%;         |
+   |     |         |         | depths): PASS; |            |     |            | routing      |          | 112.93 mW      |
+   |     |         |         | own overflow   |            |     |            |              |          |                |
+   |     |         |         | check fails    |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
-The sign-off figures of release 3.3 (r37) are recorded in ``signoff.csv``
+The sign-off figures of release 3.4 (r39) are recorded in ``signoff.csv``
 beside this table, written by the sign-off command's ``--record``. Those
-of release 3.2 (r35) are in the same file at commit d4e04e0, those of
+of release 3.3 (r37) are in the same file at commit c867f5b, those of
+release 3.2 (r35) at commit d4e04e0, those of
 release 3.1 (r33) at commit cbc514a, those of
 release 3.0 (r29) at commit c2d5a38, and those of releases 2.0 and 2.1
 (r22) at commit a30883b.
