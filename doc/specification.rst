@@ -1296,7 +1296,7 @@ takes 120,015 cycles (section 5).
 Each layout is built by the flow of release 3.1 from the new netlist, in the
 same outline and with the same pins. For release 3.4 the flow's hold pass of
 the test paths gives the APB inputs 10 ps more (section 13.4), since the
-first build of the new netlist missed hold in mode ``shift`` at FF by
+first build of the repaired program missed hold in mode ``shift`` at FF by
 0.9 ps on an APB address input. Its targets are those of release 3.1
 in section 14.9, except that the cycles per problem must stay within the
 limit of 122,000, and a miss of one of those aims is written down with its

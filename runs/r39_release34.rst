@@ -122,7 +122,8 @@ collinearity rule at s0 (11,170 and 11,488) are now solved.
 2 Layout
 ========
 
-The first build of the new netlist, with the flow of release 3.3, missed
+The first build of the repaired program (commit 16a1fab, before the choice
+among three real roots), with the flow of release 3.3, missed
 hold in mode ``shift`` at FF by 0.9 ps from ``apb_paddr[8]`` into the
 crossing's command register, whose clock comes through the test clock mux
 46 ps after the ports' reference. The APB address paths had left the
@@ -131,15 +132,18 @@ pass now repairs the APB inputs against 10 ps more. A margin of 30 ps for
 the whole pass, tried first, made two ``pose_data`` port buffers hold cells
 whose slew missed at SS (335 and 327 ps against 320 ps).
 
-The extra hold cells sit in front of the hypothesis macros' pins, where the
-band between those macros meets the solver. Global routing there handed
-23 tracks over capacity on 16 gcell edges (x 50.2 to 53.6 um, y 50.7 to
-58.1 um) to detailed routing, which routed them with no violation, but the
-own overflow check fails. Three trials of the route stage that gave the
-extra 10 or 5 ps to the address inputs only, or used only the larger hold
-cells in that pass, left 18, 11 and 22 edges over. The first build with the
-unchanged flow had one edge over, above the north row of correspondence
-macros. The overflow is open.
+Global routing handed 23 tracks over capacity on 16 gcell edges to
+detailed routing, at x 50.2 to 53.6 um and y 50.7 to 58.1 um, where the
+band between the hypothesis macros meets the solver and the hold cells of
+the test paths crowd in front of the hypothesis pins. Detailed routing
+routed them with no violation, but the own overflow check fails. A trial of
+the route stage with the flow of release 3.3 on the same netlist left 20
+edges over at the same place, so the overflow comes with the new
+placement and not with the APB inputs' extra margin. Three trials that gave
+the extra 10 or 5 ps to the address inputs only, or used only the larger
+hold cells in that pass, left 18, 11 and 22 edges over. The first build of
+the earlier netlist at 16a1fab had one edge over, above the north row of
+correspondence macros. The overflow is open.
 
 The table compares release 3.4 (r39) with release 3.3 (r37). Slacks,
 electrical and power figures are the sign-off command's, the clock figures
