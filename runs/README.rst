@@ -219,6 +219,10 @@ the run did not reach.
    |     |         |         | own overflow   |            |     |            |              |          |                |
    |     |         |         | check fails    |            |     |            |              |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r40 | d026490 | 32      | release run of | as r39     | 0   | as r39     | as r39       | 0        | as r39         |
+   |     |         |         | 3.4 on the r39 |            |     |            |              |          |                |
+   |     |         |         | build: PASS    |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
 The sign-off figures of release 3.4 (r39) are recorded in ``signoff.csv``
 beside this table, written by the sign-off command's ``--record``. Those

@@ -15,14 +15,14 @@ Gauss-Newton iterations. The pose leaves for the sensor-fusion block as four
 64-bit beats, and an interrupt tells software when a pose is sent, when
 relocalization has failed and when the refinement of a sent pose stopped
 early. It is one flat ASAP7 block, `prestatyn_ransac`, with a 1 GHz core
-clock, a 200 MHz APB clock, 20 SRAM macros and 56,607
+clock, a 200 MHz APB clock, 20 SRAM macros and 57,728
 synthesized standard cells plus 616 spare cells, in a 4:1 strip
 between its two neighbours. Registers that share an enable sit behind
 1,087 clock gates that synthesis infers.
 
-![Routed block](runs/r37_final.png)
+![Routed block](runs/r39_final.png)
 
-The routed layout above (release 3.3, run r37) shows, from west to east,
+The routed layout above (release 3.4, run r39) shows, from west to east,
 the inlier-list macros at the west edge, the hypothesis macros with the
 APB crossing in the band between them, the solver, ranking and scoring
 logic, and the 16 correspondence macros at the east end, with the
@@ -33,22 +33,32 @@ clock, reset and test pins on the west edge.
 
 ## Releases
 
-Release 3.3 repairs the solver's P3P program a second time. Each line of
-the degenerate conic is now spanned through its largest component and met
-with the gamma term of the conic pencil, so a line with a small or zero
-component, or one on which another member of the pencil nearly vanishes,
-loses no root. A well-conditioned sample that release 3.2 wrote invalid
-(the four-point scene of seed 12,448 in two of its 24 orders) now gives its
-hypothesis, and so do samples with s0 on the optical axis and s1 and s2 at
-one depth. From exact records, 494 of 496 valid random samples of the unit
-test land within one LSB of the true pose, the worst 2 LSB off. The P3P
-block takes 1,386 slots where it took 1,302, so a problem takes 119,663
-cycles, 1.9% under the limit of 122,000. Everything else is as in release
-3.2, and the layout is a new build by the flow of release 3.1.
+Release 3.4 repairs the solver's P3P program a third time, so that a sample
+whose pose is well determined by its records gives its root whatever the
+spread of its depths. The solver takes s0 to s2 in the order that keeps the
+cubic of the degenerate conic away from a triple root, bounds the start of
+the cubic's Newton iteration by its cubic growth, meets each line of the
+conic with the pencil member that stays large on it, screens the candidates
+against a floor relative to their own depths, and chooses among them by the
+offset of s3 from its bearing line. The points count as collinear by the
+largest angle of their triangle. In the programs unit test of 2,000 exact
+samples with depths from 2 to 8,192 map units, the 1,309 that are well
+determined are all valid and on their true root, where release 3.3 wrote
+95 of them invalid and sent 5 on another root. The P3P block takes 1,397
+slots where it took 1,386, with two Newton steps on the distance equations
+instead of three, so a problem takes 120,015 cycles, 1.6% under the limit
+of 122,000. The flow's hold pass of the test paths gives the APB inputs
+10 ps more, since the first build of the repaired program missed hold in mode
+shift by 0.9 ps on one of them. Everything else is as in release 3.3.
+
+Release 3.3 repaired the P3P program a second time. Each line of the
+degenerate conic was spanned through its largest component and met with
+the gamma term of the conic pencil, so a line with a small or zero
+component lost no root.
 
 Release 3.2 repaired the P3P program first. The chosen root's depths are
-refined by three Newton steps on the three distance equations, and the
-root is kept only if every sample point stays more than 1 map unit in
+refined by Newton steps on the three distance equations, and the root is
+kept only if every sample point stays more than 1 map unit in
 front of the camera and the equations hold to FP32 precision, so a sample
 without a real root gives no valid hypothesis. The solver machine and
 every other unit are unchanged, and so are the ports, registers, VERSION,
@@ -87,106 +97,115 @@ it is built from. The repository has no release tags.
 | 3.1 | logic power recovery at 1 GHz | `make signoff` at 63bd869 from an empty build folder (r33) | r34 at cbc514a, on the r33 build |
 | 3.2 | P3P repair at 1 GHz | `make signoff` at 3561677 from an empty build folder (r35) | r36 at d4e04e0, on the r35 build |
 | 3.3 | P3P line repair at 1 GHz | `make signoff` at 0050735 from an empty build folder (r37) | r38 at c867f5b, on the r37 build |
+| 3.4 | P3P repair for widely spread depths at 1 GHz | `make signoff` at 9da994a from an empty build folder (r39) | r40 at d026490, on the r39 build |
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figures of release 3.3, from run r37 (`make signoff SIGNOFF_ARGS=--record`
-on commit 0050735 with a build folder that started empty), beside those of
-release 3.2 from run r35. Figures that rest on the kit's abstract SRAM
+figures of release 3.4, from run r39 (`make signoff SIGNOFF_ARGS=--record`
+on commit 9da994a with a build folder that started empty), beside those of
+release 3.3 from run r37. Figures that rest on the kit's abstract SRAM
 views or the assumed SRAM power are marked as estimates.
 
-| Target | Limit | Release 3.2 (r35) | Release 3.3 (r37) | Source |
+| Target | Limit | Release 3.3 (r37) | Release 3.4 (r39) | Source |
 |---|---|---|---|---|
-| Cycles per 1,024-record problem | 122,000 at NUM_HYP 32 | 116,975 | 119,663 | bench run workload |
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 35 ps | 0 ps | +34.7 ps at 1.000 ns | +36.1 ps at 1.000 ns | sign-off slack |
-| Hold, both modes, SS/TT/FF, 8 ps | 0 ps | +11.4 ps func, +7.5 ps shift (FF) | +15.6 ps func, +16.4 ps shift (FF) | sign-off slack |
-| Clock insertion delay | 350 ps | 309.8 ps at SS (197.0 at FF) | 309.4 ps at SS (195.9 at FF) | hand-off clock report |
-| Clock skew, SRAM pins included | 80 ps | 41.2 ps at SS, 25.3 ps at FF | 34.9 ps at SS, 27.1 ps at FF | hand-off clock report |
-| SRAM clock within 80 ps of its interface registers | 80 ps | all 20 pass, worst 32.8 ps at SS (21.5 at FF) | all 20 pass, worst 27.8 ps at SS (24.1 at FF) | hand-off clock report |
-| Hold buffers | under 10% of cell area | 2.55% (4,190 hold cells and buffers) | 2.73% (4,354 hold cells and buffers) | own tree check |
-| SLVT share of cells | 35% | 4.3% | 4.2% | own tree check |
+| Cycles per 1,024-record problem | 122,000 at NUM_HYP 32 | 119,663 | 120,015 | bench run workload |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 35 ps | 0 ps | +36.1 ps at 1.000 ns | +36.2 ps at 1.000 ns | sign-off slack |
+| Hold, both modes, SS/TT/FF, 8 ps | 0 ps | +15.6 ps func, +16.4 ps shift (FF) | +16.8 ps func, +16.8 ps shift (FF) | sign-off slack |
+| Clock insertion delay | 350 ps | 309.4 ps at SS (195.9 at FF) | 330.7 ps at SS (205.1 at FF) | hand-off clock report |
+| Clock skew, SRAM pins included | 80 ps | 34.9 ps at SS, 27.1 ps at FF | 46.5 ps at SS, 32.7 ps at FF | hand-off clock report |
+| SRAM clock within 80 ps of its interface registers | 80 ps | all 20 pass, worst 27.8 ps at SS (24.1 at FF) | all 20 pass, worst 26.9 ps at SS (21.6 at FF) | hand-off clock report |
+| Hold buffers | under 10% of cell area | 2.73% (4,354 hold cells and buffers) | 2.77% (4,467 hold cells and buffers) | own tree check |
+| SLVT share of cells | 35% | 4.2% | 3.9% | own tree check |
 | Die area, outline fixed at RTL freeze | 44,342 um2 | 44,342 um2 (414.72 x 106.92 um) | the same | sign-off goals |
 | Static IR drop | 3% | 2.30% on VSS, 2.26% on VDD (estimate) | 2.30% on VSS, 2.26% on VDD (estimate) | sign-off ir |
-| Slew, capacitance | kit and SDC | worst slew 268.0 ps against 320 ps, worst load 11.5 fF against 23.0 | worst slew 286.6 ps against 320 ps, worst load 12.4 fF against 23.0 | sign-off electrical |
+| Slew, capacitance | kit and SDC | worst slew 286.6 ps against 320 ps, worst load 12.4 fF against 23.0 | worst slew 313.5 ps against 320 ps, worst load 13.6 fF against 23.0 | sign-off electrical |
 | DRC, LVS, routing | clean | 0 violations | 0 violations | sign-off drc, lvs, routing |
-| Scan | 12 chains within 10% | 12 chains of 1,000 to 1,003 flops, 86 spare flops among them | 12 chains of 1,001 to 1,004 flops, 88 spare flops among them | own scan shift simulation |
-| Standard cells | 100,000 ceiling, about 50,000 planned | 55,773 synthesized, 66,846 of the function and 602 spares placed | 56,607 synthesized, 67,628 of the function and 616 spares placed | sign-off size; own tree check |
+| Scan | 12 chains within 10% | 12 chains of 1,001 to 1,004 flops, 88 spare flops among them | 12 chains of 1,001 to 1,004 flops | own scan shift simulation |
+| Standard cells | 100,000 ceiling, about 50,000 planned | 56,607 synthesized, 67,628 of the function and 616 spares placed | 57,728 synthesized, 68,874 of the function and 616 spares placed | sign-off size; own tree check |
 | Power on the workload | none | 112.9 mW, 99.4 mW of it SRAM (estimate) | 112.9 mW, 99.4 mW of it SRAM (estimate) | sign-off power |
 
-Release 3.3 keeps the aims of release 3.1, set in section 14.9 of the
+Release 3.4 keeps the aims of release 3.1, set in section 14.9 of the
 specification, except that the cycles per problem are bound only by the
 limit. A miss of one of them is written down with its cause, and is not a
-miss of the specification. Release 3.3 meets all of them.
+miss of the specification. Release 3.4 misses two of them, the skew at SS
+and the overflow handed to detailed routing.
 
-| Aim of releases 3.1 to 3.3 | Aim | r37 |
+| Aim of releases 3.1 to 3.4 | Aim | r39 |
 |---|---|---|
-| logic power on the workload at TT (sign-off power less the SRAM share) | at least 15% under 3.0's 20.96 mW (goal power_mw at most 117.2 mW) | 13.50 mW, 35.6% under (power_mw 112.89 mW, estimate) |
-| setup slack at SS in func, extracted | at least +20 ps (sign-off goal) | +36.1 ps |
-| hold in both modes at FF | met by the flow's own repair | +15.6 ps func, +16.4 ps shift, no fixed buffer |
-| global-route overflow handed to detailed routing | none | none (own overflow check) |
-| SLVT share of cells | at most 20% | 4.2% |
-| hold-buffer area | at most 3% | 2.73% |
-| skew at SS, SRAM pins included | at most 40 ps | 34.9 ps (hand-off), 38.8 ps (flow extraction) |
-| every SRAM window at SS | at most 35 ps | 27.8 ps (hand-off) |
-| insertion delay at SS | at most 350 ps | 309.4 ps |
+| logic power on the workload at TT (sign-off power less the SRAM share) | at least 15% under 3.0's 20.96 mW (goal power_mw at most 117.2 mW) | 13.54 mW, 35.4% under (power_mw 112.93 mW, estimate) |
+| setup slack at SS in func, extracted | at least +20 ps (sign-off goal) | +36.2 ps |
+| hold in both modes at FF | met by the flow's own repair | +16.8 ps func, +16.8 ps shift, no fixed buffer |
+| global-route overflow handed to detailed routing | none | **missed**: 23 tracks on 16 gcell edges (own overflow check fails) |
+| SLVT share of cells | at most 20% | 3.9% |
+| hold-buffer area | at most 3% | 2.77% |
+| skew at SS, SRAM pins included | at most 40 ps | **missed**: 46.5 ps (hand-off), 44.3 ps (flow extraction) |
+| every SRAM window at SS | at most 35 ps | 26.9 ps (hand-off) |
+| insertion delay at SS | at most 350 ps | 330.7 ps |
 | LEF pins, pin order and outline | those of 2.0 | equal, the whole abstract byte for byte |
-| cycles per problem | within the limit of 122,000 | 119,663, 1.9% under |
+| cycles per problem | within the limit of 122,000 | 120,015, 1.6% under |
 | scan chains | 12 within 10% | 1,001 to 1,004 flops |
 
-Release 3.2 missed the skew aim by 1.2 ps (41.2 ps in the hand-off report
-of r35), because bank 3's point macro stayed 5 ps early with its clock
-buffers already at RVT. In r37 the ECO stage trimmed five SRAM clocks and
-needed no delay buffer, and the two clocks that stay early, both of bank 6,
-are 6.1 and 6.4 ps early (run record r37).
+The skew misses its aim because the routed tree puts the latest register,
+`u_corr_store.a_record[83]`, at 330.7 ps at SS, 21 ps later than the
+latest sink of r37, while the earliest moves only from 274.5 to 284.2 ps.
+The overflow
+lies where the band between the hypothesis macros meets the solver, at
+x 50 to 54 um and y 51 to 58 um, where the hold cells of the test paths
+crowd in front of the hypothesis pins. Detailed routing routed it with no
+violation. A trial of the route stage with the flow of release 3.3 on the
+same netlist left 20 edges over at the same place, so it comes with the
+new placement, not with the APB inputs' extra margin. Trials with that
+margin on the address inputs only (10 or 5 ps), or with only the larger
+hold cells in that pass, left 11 to 22 edges over (run record r39).
 
 ## Status
 
-Release 3.3 is signed off at 1 GHz. In run r37, `make signoff
-SIGNOFF_ARGS=--record` from an empty build folder on commit 0050735, in a
-worktree beside the project's checkout, gives SIGNOFF PASS with 30 checks
-passed, the lock, bench, rebuilt and goals checks among them, and every
-own check that it runs passes: the four-state reset check, the scan shift
-simulation through all 12 chains, the SRAM clock and tree checks at SS and
-FF, the floorplan, pin and overflow checks. The release run r38
-(`signoff run signoff/prestatyn_ransac.toml --release` at c867f5b on
-the r37 build) gives SIGNOFF PASS with 31 checks passed, the lock, rebuilt,
-record, goals and faults checks included.
+Release 3.4 is signed off at 1 GHz by the sign-off command, with one own
+check failing. In run r39, `make signoff SIGNOFF_ARGS=--record` from an
+empty build folder on commit 9da994a, in a worktree beside the project's
+checkout, gives SIGNOFF PASS with 30 checks passed, the lock, bench and
+goals checks among them. Of the own checks that `make signoff` runs after
+it, the four-state reset check, the scan shift simulation through all 12
+chains, the SRAM clock and tree checks at SS and FF, the floorplan and the
+pin checks pass, and the overflow check fails with 23 tracks on 16 gcell
+edges handed to detailed routing. The release run r40 (`signoff run
+signoff/prestatyn_ransac.toml --release` at d026490 on the r39 build)
+gives SIGNOFF PASS with 31 checks passed, the lock, rebuilt, record, goals
+and faults checks included.
 `make test` passes: the unit benches, among them the P3P tests of the
-programs, the solver bench's run of the P3P case samples and the top-level
-bench of the four P3P cases, the proofs, and the top-level bench through
-the sign-off command (bench, coverage and mutants). Continuous integration
-(`.ci/run` with an empty HOME) passed on a clean clone of fa9cee4 in
-4 minutes.
+programs (the depth-spread property test and the four exact samples among
+them), the solver bench's run of the P3P case samples and the top-level
+bench of the seven P3P cases, the proofs, and the top-level bench through
+the sign-off command (bench, coverage and mutants), on commit c527c72.
 
-Run r37 (`runs/r37_release33.rst`) is the release build with the cause and
-change of the P3P line repair, its model figures and before-and-after table
-against release 3.2 and its worst paths. Runs r35 and r36 are the release
-build and release run of release 3.2, and runs r31 to r34 the power
-breakdown, trials, release build and release run of release 3.1.
+Run r39 (`runs/r39_release34.rst`) is the release build with the causes
+and changes of the P3P repair, its figures against release 3.3 and the
+layout's misses, and run r40 (`runs/r40_release34.rst`) its release run. Runs
+r37 and r38 are the release build and release run of
+release 3.3, and runs r35 and r36 those of release 3.2.
 
-Open in release 3.3:
+Open in release 3.4:
 
-- P3P rejects 4 of the 3,000 noise-free four-point scenes of the scene
-  generator (seeds 10,000 to 12,999). Two fall under the collinearity
-  rule of specification section 3.9, at 0.25 and 0.41 degrees at s0,
-  although the second has a well-conditioned root (condition number 289).
-  The other two have no real root once their bearings are rounded to
-  Q2.13.
-- Where the cubic of the degenerate conic has three roots close together,
-  FP32 does not fix the conic's lines, and a sample with a real root can
-  still be written invalid: 1 of 19,770 scene-generator quadruples with
-  exact bearings and a condition number up to 1,000 in the model, and 1
-  of the 500 samples of the exact-record unit test. Where the distance
-  equations are poorly conditioned, a hypothesis from exact records can be
-  a few LSB off (2 LSB at worst in that test).
-- The Newton start of the cubic's root can lie far beyond the root where
-  the cubic's two stationary points nearly meet, and five steps then leave
-  it well short: 37% off in 1 of 5,000 model samples with s0 on the axis,
-  which still gave the exact pose.
-- NUM_HYP = 64 misses its cycle limit (166,022 cycles by the model against
+- The own overflow check fails: global routing hands 23 tracks over
+  capacity on 16 gcell edges to detailed routing, at the west band's
+  boundary with the solver (see above). Detailed routing, DRC and LVS are
+  clean.
+- The skew at SS is 46.5 ps against the 40 ps aim of release 3.1 (see
+  above), within the specification's 80 ps.
+- Near a double root of P3P the refined root can stop between the two
+  roots. In the exact-record unit test 2 of 500 samples, whose pose moves
+  by more than 10,000 times a relative change of the records, are 3 and
+  299 LSB off, where release 3.3 wrote them invalid. Two Newton steps on
+  the distance equations leave such samples further off than three did,
+  and a third step would take the cycles past the limit.
+- P3P rejects 3 of the 3,000 noise-free four-point scenes of the scene
+  generator (seeds 10,000 to 12,999). Two have no real root once their
+  bearings are rounded to Q2.13, and one (seed 10,237) lies near a double
+  root, with a condition figure of 4,659 by the unit test's measure.
+- NUM_HYP = 64 misses its cycle limit (166,726 cycles by the model against
   154,000), which matters only for a larger batch.
-- The rtl check rests 475 of 37,568 compare points on random cycles, among
+- The rtl check rests 604 of 37,569 compare points on random cycles, among
   them the scoring pipeline's stage registers.
 - The kit has no device LVS deck and no antenna rules, and power and drop
   rest on abstract, typical-only SRAM views.
@@ -208,12 +227,12 @@ under `eco/` and run from a checkout of commit 5da4d71.
 Liberty timing models at SS, TT and FF in mode func, the scan-inserted
 netlist with its chain order, one SPEF for all corners (the kit has one set
 of RC rules), plain SDCs of the modes func and shift at SS, TT and FF, and
-the clock report. The LEF abstract and the Liberty models of release 3.3
-are also committed under `views/3.3/`, and the sign-off configuration's
-rebuilt check holds them equal to the rebuilt ones. `views/3.2/`,
-`views/3.1/` and `views/3.0/` keep those of releases 3.2, 3.1 and 3.0, and
-`views/2.0/` the LEF abstract of release 2.0, which those of 3.0 to 3.3
-equal byte for byte. The
+the clock report. The LEF abstract and the Liberty models of release 3.4
+are also committed under `views/3.4/`, and the sign-off configuration's
+rebuilt check holds them equal to the rebuilt ones. `views/3.3/`,
+`views/3.2/`, `views/3.1/` and `views/3.0/` keep those of releases 3.3,
+3.2, 3.1 and 3.0, and `views/2.0/` the LEF abstract of release 2.0, which
+those of 3.0 to 3.4 equal byte for byte. The
 integration notes (`doc/integration.rst`) say how to place, connect and
 time the block, and list the spare cells for a metal-only change.
 
@@ -259,5 +278,5 @@ synthesis, layout, simulation and equivalence tools named in
 | tools/ | tool-specific scripts and their notes |
 | checks/ | the project's own checks of the layout |
 | signoff/ | sign-off configuration and limits |
-| views/ | committed hand-off LEF abstract and Liberty models of 3.3, 3.2, 3.1 and 3.0, and the LEF abstract of 2.0 |
+| views/ | committed hand-off LEF abstract and Liberty models of 3.4, 3.3, 3.2, 3.1 and 3.0, and the LEF abstract of 2.0 |
 | runs/ | run table and run records |
