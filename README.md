@@ -178,6 +178,8 @@ programs (the depth-spread property test and the four exact samples among
 them), the solver bench's run of the P3P case samples and the top-level
 bench of the seven P3P cases, the proofs, and the top-level bench through
 the sign-off command (bench, coverage and mutants), on commit c527c72.
+Continuous integration (`.ci/run` with an empty HOME) passed on a clean
+clone of c2027eb in 4 minutes.
 
 Run r39 (`runs/r39_release34.rst`) is the release build with the causes
 and changes of the P3P repair, its figures against release 3.3 and the
