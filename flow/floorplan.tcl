@@ -193,9 +193,11 @@ foreach bank [lsort -integer [dict keys $pairs]] {
 # the faces: about 500 nets cross the level of the band, fewer further out.
 # With a strip of 4 um, global routing found the vertical tracks in front
 # of both pin fields full and left one edge over; at 8 um the tightest
-# place there is at 93% and none is over.
+# place there is at 93% and none is over. The netlist of release 3.4 puts
+# more hold cells in front of the pins, and at 8 um it left 16 edges over
+# where the band meets the solver; at 10 um none is over.
 # The strip is soft, since the tap and end cells of its rows stand in it.
-set hyp_escape 8.0
+set hyp_escape 10.0
 set strip [odb::dbBlockage_create $block $hyp_face $core_y0 [expr {$hyp_face + [um $hyp_escape]}] $core_y1]
 $strip setSoft
 
