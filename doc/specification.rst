@@ -570,9 +570,11 @@ their pin faces, beside the hold buffers of the write data that both
 macros share. Since one bit's read and write wiring joins a pin of one
 face to the same bit's pin of the other, about 500 nets run upright in
 front of the faces across the level of the band. A soft placement
-blockage 8 um wide in front of both faces, the band included, keeps that
-logic off the pins' escape routes and off those vertical tracks; at 4 um
-the tracks were full and global routing handed one edge on (run r17). The
+blockage 10 um wide in front of both faces, the band included, keeps that
+logic off the pins' escape routes and off those vertical tracks. At 4 um
+the tracks were full and global routing handed one edge on (run r17), and
+at 8 um the netlist of release 3.4, with more hold cells in front of the
+pins, left 16 edges over where the band meets the solver (run r39). The
 solver's sequence ROM, about 7,200 cells of one wide case table, is found
 as the fan-in of the instruction register and padded by 4 sites a side in
 global and detailed placement, which spreads it to about 29% cell density
@@ -1297,7 +1299,8 @@ Each layout is built by the flow of release 3.1 from the new netlist, in the
 same outline and with the same pins. For release 3.4 the flow's hold pass of
 the test paths gives the APB inputs 10 ps more (section 13.4), since the
 first build of the repaired program missed hold in mode ``shift`` at FF by
-0.9 ps on an APB address input. Its targets are those of release 3.1
+0.9 ps on an APB address input, and the strip in front of the hypothesis
+pin faces widens from 8 to 10 um (section 6). Its targets are those of release 3.1
 in section 14.9, except that the cycles per problem must stay within the
 limit of 122,000, and a miss of one of those aims is written down with its
 cause.
