@@ -272,6 +272,20 @@ foreach port [get_ports -filter "direction == input"] {
   }
 }
 
+# An output port that the pass left on a hold cell gets a buffer after it.
+# In a release 3.4 trial two pose_data ports driven by HB1 cells missed
+# the 320 ps slew limit at SS in mode shift.
+foreach port [get_ports -filter "direction == output"] {
+  set net [[ord::get_db_block] findNet [get_full_name $port]]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match HB* [[[$driver getInst] getMaster] getName]]} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
+  }
+}
+
 set_dont_use $hold_cells
 
 set kept {}
