@@ -1024,7 +1024,8 @@ and every input that the tester drives timed on ``clk`` with no minimum
 delay, the APB inputs among them. Since release 3.4 the APB inputs are
 repaired in that pass as if the tester drove them 10 ps early, because
 their routed hold came out up to 21 ps below this pass's estimate (section
-15). No fixed buffer is added in the ECO stage, and the two BUFx2 that release 2.0 put on each of the 48 APB
+15), and an output port that the pass leaves on a hold cell gets a buffer
+after it, which keeps the port's slew within its limit. No fixed buffer is added in the ECO stage, and the two BUFx2 that release 2.0 put on each of the 48 APB
 address, data and strobe inputs are removed. The hold repairs after the
 tree use the kit's hold cells (HB1 to HB4) beside buffers, since they give
 more delay for their area, and the own tree check counts them with the
@@ -1299,8 +1300,9 @@ Each layout is built by the flow of release 3.1 from the new netlist, in the
 same outline and with the same pins. For release 3.4 the flow's hold pass of
 the test paths gives the APB inputs 10 ps more (section 13.4), since the
 first build of the repaired program missed hold in mode ``shift`` at FF by
-0.9 ps on an APB address input, and the strip in front of the hypothesis
-pin faces widens from 8 to 10 um (section 6). Its targets are those of release 3.1
+0.9 ps on an APB address input, the pass buffers an output port that it
+leaves on a hold cell, and the strip in front of the hypothesis pin faces
+widens from 8 to 10 um (section 6). Its targets are those of release 3.1
 in section 14.9, except that the cycles per problem must stay within the
 limit of 122,000, and a miss of one of those aims is written down with its
 cause.
