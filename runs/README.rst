@@ -223,10 +223,23 @@ the run did not reach.
    |     |         |         | 3.4 on the r39 |            |     |            |              |          |                |
    |     |         |         | build: PASS    |            |     |            |              |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r41 | c0987a2 | 32      | clean make     | +35.9      | 0   | +15.1      | 0            | 0        | 10,778 um2     |
+   |     |         |         | signoff of 3.4 |            |     | (func FF), |              |          | cells, 57,728  |
+   |     |         |         | with the 10 um |            |     | +6.3       |              |          | synthesized,   |
+   |     |         |         | strip: 29      |            |     | (shift FF) |              |          | 54.9%;         |
+   |     |         |         | checks pass,   |            |     |            |              |          | 112.96 mW      |
+   |     |         |         | faults out of  |            |     |            |              |          |                |
+   |     |         |         | disk space,    |            |     |            |              |          |                |
+   |     |         |         | then alone     |            |     |            |              |          |                |
+   |     |         |         | PASS; every    |            |     |            |              |          |                |
+   |     |         |         | own check      |            |     |            |              |          |                |
+   |     |         |         | passes         |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
-The sign-off figures of release 3.4 (r39) are recorded in ``signoff.csv``
+The sign-off figures of release 3.4 (r41) are recorded in ``signoff.csv``
 beside this table, written by the sign-off command's ``--record``. Those
-of release 3.3 (r37) are in the same file at commit c867f5b, those of
+of r39 are in the same file at commit d026490, those of release 3.3 (r37)
+at commit c867f5b, those of
 release 3.2 (r35) at commit d4e04e0, those of
 release 3.1 (r33) at commit cbc514a, those of
 release 3.0 (r29) at commit c2d5a38, and those of releases 2.0 and 2.1

@@ -8,7 +8,8 @@
 Run r39: release 3.4 signed off at 1 GHz
 =============================================
 
-Run r39 is the release build of release 3.4, the third P3P repair: ``make
+Run r39 was the first release build of release 3.4, the third P3P repair,
+and run r41 replaced its layout to close the overflow below. It is ``make
 signoff SIGNOFF_ARGS=--record`` on commit 9da994a in a worktree beside the
 project's checkout, with a build folder that started empty, at the flow's
 seven threads. It took 46 minutes, with a second sign-off run and the
