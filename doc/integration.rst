@@ -25,17 +25,17 @@ with the P3P program of the solver repaired a third time. Release 3.1
 recovered the logic power by register clock gating, enables for power in the
 FMA and threshold-voltage recovery. The VERSION, clocks, modes, outline, pins
 and pin order of release 3.4 are those of releases 3.0 to 3.3. It is built
-from commit 9da994a, which holds its hand-off views. Those views come from
+from commit c0987a2, which holds its hand-off views. Those views come from
 the final layout of that commit, after the ECO stage, as the release build of
-run r39 makes it from an empty build folder, and every figure in this
+run r41 makes it from an empty build folder, and every figure in this
 document comes from that layout unless a sentence names another run.
 Releases 2.0 and 2.1 time ``clk`` at 1.111 ns and remain the 900 MHz part.
 Section 15 gives what changes for the SoC against release 3.3, section 14
 what release 3.3 changed against release 3.2, section 13 what release 3.2
 changed against release 3.1, and section 12 what release 3.1 changed against
-release 3.0. The outline and the cells of r39 are given below.
+release 3.0. The outline and the cells of r41 are given below.
 
-.. table:: Outline and cells (r39)
+.. table:: Outline and cells (r41)
 
    ===========================  =============================================
    Item                         Value
@@ -43,10 +43,10 @@ release 3.0. The outline and the cells of r39 are given below.
    die                          414.72 x 106.92 um (0, 0 to 414.72, 106.92)
    core                         410.40 x 102.60 um (2.16, 2.16 to 412.56, 104.76)
    margin, die edge to core     2.16 um on every side
-   function cells               68,874 placed, 10,666.1 um2
+   function cells               69,311 placed, 10,699.4 um2
    spare cells                  616 placed, 78.3 um2 (section 11)
    tap cells                    2,730, 79.6 um2
-   utilization of the core      54.8%, macros, tap cells and spare cells included
+   utilization of the core      54.9%, macros, tap cells and spare cells included
    ===========================  =============================================
 
 The hypothesis and correspondence macros sit at both ends of the strip,
@@ -54,11 +54,12 @@ flush with the north and south core edges. The inlier-list macros stand
 against the west core edge behind the hypothesis macros, with their pins
 facing east. The logic fills the middle, from the clock, reset and APB
 crossing logic in the band between the hypothesis macros to the scoring and
-load logic in the east. The placement of the macros in the r39 final DEF,
+load logic in the east. The placement of the macros in the r41 final DEF,
 with the soft placement blockage in front of the hypothesis pin faces, is
-given below. It is that of releases 2.0 to 3.3.
+given below. The macros stand where they stood in releases 2.0 to 3.3, and
+the blockage is 2 um wider than in those releases.
 
-.. table:: Macro placement (r39)
+.. table:: Macro placement (r41)
 
    ==========================  ==================  =====  ================  ============================  ===============
    Item                        Master              Count  x (um)            y (um)                        Pins face
@@ -71,7 +72,7 @@ given below. It is that of releases 2.0 to 3.3.
                                fakeram7_256x32                              on the north edge), 2.16 to   west (256x32)
                                                                             44.16 (buffer 1 on the south
                                                                             edge)
-   hypothesis pin field strip  soft placement      1      51.61 to 59.61    2.16 to 104.76 (the whole     none
+   hypothesis pin field strip  soft placement      1      51.61 to 61.61    2.16 to 104.76 (the whole     none
                                blockage                                     core height)
    ==========================  ==================  =====  ================  ============================  ===============
 
@@ -85,14 +86,14 @@ correspondence macros' read data in the band between the two bank rows
 (x 286.32 to 412.56 um, y 44.16 to 62.736 um), where every bank's pin
 channel opens, so the north banks' read data does not cross the south row.
 
-The strip in front of the hypothesis pin faces, 8 um wide over the whole
+The strip in front of the hypothesis pin faces, 10 um wide over the whole
 core height and the band included, is a soft placement blockage. It is
 meant to keep the read mux of the two macros and the hold buffers of their
 shared write data off the pins' escape routes and off the vertical tracks
 that join the two faces, as section 6 of the PRESTATYN-RANSAC block
 specification gives. Because the blockage is soft, the tap and end cells of
-its rows stand in it. In the r39 final DEF, 498 hold cells and buffers and
-353 other cells also stand at least partly in it.
+its rows stand in it. In the r41 final DEF, 511 hold cells and buffers and
+275 other cells also stand at least partly in it.
 
 2 Pins
 ======
@@ -125,9 +126,9 @@ south end of the bus, at a pitch of 0.384 um (eight tracks). The
 specification's floorplan section gives the reasons for each group's place.
 
 The pin tables below are generated by ``flow/pin_table.py`` from the pin
-shapes of the r39 final DEF, and are replaced whole when it runs again. They
+shapes of the r41 final DEF, and are replaced whole when it runs again. They
 are the same as those of releases 1.1 to 3.3, and the pin check passes on
-all 266 pins of r39. Positions are the centres of the pin shapes along
+all 266 pins of r41. Positions are the centres of the pin shapes along
 their edge. The exact shape of every bit is in the LEF abstract
 (section 10).
 
@@ -220,7 +221,7 @@ arrival at each register clock pin of the clock, leaves out the SRAM macros
 and the clock gates, and takes the mean at each corner. It then names the
 register whose largest deviation from the mean, over the corners, is the
 smallest. Before the clock tree is built it names none, and the budgets
-count from the ideal clock edge. The mean arrivals of r39 are given in
+count from the ideal clock edge. The mean arrivals of r41 are given in
 section 4. The hand-off constraints of section 10 carry every port delay
 with the reference register's arrival at their corner already added.
 
@@ -256,11 +257,11 @@ their synchronizers, with no removal check, because the synchronizers
 release them. ``clk`` and ``pclk`` are asynchronous to each other, so the
 SoC need not balance them. Every path between them is bounded to 965 ps as
 well, the bound of section 2.1 of the PRESTATYN-RANSAC block specification
-(releases up to 3.0 used 1,100 ps). On the r39 final layout the crossing
+(releases up to 3.0 used 1,100 ps). On the r41 final layout the crossing
 path check (``make crossing-paths``) finds the worst crossing path, from the
 core reset synchronizer into the first stage of its APB-side synchronizer,
-with 390.2 ps of slack at SS, and the worst reset path, from ``rst_n``, with
-691.6 ps. At FF the slacks are 669.7 ps and 831.3 ps.
+with 473.5 ps of slack at SS, and the worst reset path, from ``rst_n``, with
+685.7 ps. At FF the slacks are 716.4 ps and 836.0 ps.
 
 Because the budgets did not change with the period, the part of each
 ``clk`` port path inside the block is 111 ps shorter than at 1.111 ns. Of
@@ -268,33 +269,33 @@ the 1,000 ps cycle, a path from ``corr_*`` or to ``corr_ready`` has 550 ps
 inside the block, a path from ``pose_ready`` or to ``pose_*`` 500 ps, and a
 path to ``irq`` 450 ps. The APB budgets on ``pclk`` are unaffected. The
 worst slack of each ``clk`` interface is given below. It was measured by
-the port path check (``make port-paths``) on the r39 final layout with the
+the port path check (``make port-paths``) on the r41 final layout with the
 parasitics of the flow's own extraction and the constraints of mode
 ``func``, derates and uncertainty included.
 
-.. table:: Worst slack of the port paths, mode func (r39, port path check)
+.. table:: Worst slack of the port paths, mode func (r41, port path check)
 
    ==========================  =====  ==========  ===========  ==========  ==========  ==========  ==========
    Ports                       Pins   Budget      Inside the   Setup SS    Hold SS     Setup FF    Hold FF
                                       (ps)        block (ps)   (ps)        (ps)        (ps)        (ps)
    ==========================  =====  ==========  ===========  ==========  ==========  ==========  ==========
-   ``corr_last``,              81     450 in      550          +78.9       +117.6      +308.1      +36.2
+   ``corr_last``,              81     450 in      550          +119.1      +104.8      +315.7      +36.1
    ``corr_data``
-   ``corr_valid``              1      450 in      550          +57.4       +128.5      +295.2      +45.0
-   ``corr_ready``              1      450 out     550          +99.5       +222.3      +284.4      +105.7
-   ``pose_last``,              65     500 out     500          +147.7      +144.8      +314.0      +70.9
+   ``corr_valid``              1      450 in      550          +73.5       +126.1      +294.1      +51.1
+   ``corr_ready``              1      450 out     550          +77.5       +185.8      +282.1      +88.2
+   ``pose_last``,              65     500 out     500          +131.2      +151.9      +309.7      +70.9
    ``pose_data``
-   ``pose_valid``              1      500 out     500          +112.1      +276.6      +268.8      +140.5
-   ``pose_ready``              1      500 in      500          +60.7       +128.2      +262.4      +49.6
+   ``pose_valid``              1      500 out     500          +156.4      +244.6      +301.5      +122.3
+   ``pose_ready``              1      500 in      500          +43.3       +142.4      +255.0      +50.1
    ==========================  =====  ==========  ===========  ==========  ==========  ==========  ==========
 
-The worst setup path of the ports runs from ``corr_valid`` into the ready
-register of the load unit. The output ``corr_ready`` is timed from the core
-reset synchronizer, and ``pose_valid`` from the busy register of the pose
-output unit at SS and from the core reset synchronizer at FF. The worst hold
-slack is that of the correspondence inputs at FF. The setup slack at SS is
-smaller than in release 3.0, because the threshold-voltage recovery of the
-ECO stage may slow any path down to its margin of 30 ps (section 4).
+The worst setup path of the ports runs from ``pose_ready`` into the enable
+of a clock gate of the pose output unit's beat registers. The outputs
+``corr_ready`` and ``pose_valid`` are timed from the core reset synchronizer
+at both corners. The worst hold slack is that of the correspondence inputs
+at FF. The setup slack at SS is smaller than in release 3.0, because the
+threshold-voltage recovery of the ECO stage may slow any path down to its
+margin of 30 ps (section 4).
 
 In mode ``shift`` the tester drives and samples the ports on ``clk``, with a
 period of 10 ns. The budgets of that mode are given below.
@@ -331,16 +332,16 @@ one footprint. The ECO stage (``make eco``) then trims, in the same way, any
 SRAM that is more than 4 ps off its aim on the routed parasitics. A clock
 left more than 8 ps early with its buffers already RVT cells gets a delay
 buffer (``BUFx2_ASAP7_75t_R``) on the wire to its near buffer, and only the
-nets of that buffer are routed again. In r39 the stage trimmed ten: the
-256x32 macros of banks 1, 3, 4, 5 and 7, the 256x64 macros of banks 1, 3 and
-5, hypothesis macro 1 and inlier list 1. Three clocks were left more than
-8 ps early with RVT buffers, the 256x32 and 256x64 macros of bank 2 (15.3
-and 11.8 ps) and the 256x64 macro of bank 6 (9.2 ps). Each got a delay
-buffer, and the stage routed their six nets again. After the delays no SRAM
-clock is more than 4 ps early at SS in the stage's report. The 256x32 and
-256x64 macros of bank 0 stay 12.2 and 11.6 ps late, with their buffers
-already SLVT cells. ``pclk`` reaches the APB registers through the test
-clock mux in the west band.
+nets of that buffer are routed again. In r41 the stage trimmed eight: the
+256x32 macros of banks 0, 4, 5 and 7, the 256x64 macros of banks 3 and 7,
+and both inlier lists. Two clocks were left more than 8 ps early with RVT
+buffers, the 256x32 and 256x64 macros of bank 6 (12.0 and 8.5 ps). Each got
+a delay buffer, and the stage routed their four nets again. After the delays
+no SRAM clock is more than 4.0 ps late at SS in the stage's report. Two stay
+more than 4 ps early, the 256x32 macro of bank 2 (5.1 ps) and the 256x64
+macro of bank 5 (4.4 ps), which the trim left on the cells they had.
+``pclk`` reaches the APB registers through the test clock mux in the west
+band.
 
 Synthesis infers 1,087 clock gates of the kit's ``ICGx1_ASAP7_75t_R`` for
 the register groups of at least 8 bits that share an enable, as section 14
@@ -356,14 +357,18 @@ repairs mode ``func``, then makes one pass with ``test_mode`` at 1 and every
 input timed on ``clk``, which repairs the paths of mode ``shift``, those
 from the APB inputs into the crossing's registers included. Since release
 3.4 that pass repairs the APB inputs against 10 ps more, as if the tester
-drove them 10 ps early. The ECO stage adds no hold cell. In r39 the netlist
-holds 4,467 hold cells and buffers on 294.9 um2, 2.77% of the function's
-cell area. Of these, 3,301 are hold cells (2,739 HB1, 276 HB2, 253 HB3 and
-33 HB4) and 1,166 are buffers. With the hand-off views the worst hold slack
-at FF is +16.8 ps in both modes, and the sign-off slack check of run r39
-gives the same. Both find the same path in both modes, from a result index
-register of the scoring pipeline into the scan input of a hypothesis valid
-register of the ranking network.
+drove them 10 ps early, and puts a ``BUFx2_ASAP7_75t_R`` after every output
+port that it leaves on a hold cell, to keep the port's slew within its
+limit. In r41 that gave 39 such buffers, on ``pose_last`` and 38 bits of
+``pose_data``. The ECO stage adds no hold cell. In r41 the netlist holds
+4,896 hold cells and buffers on 331.5 um2, 3.10% of the function's cell
+area, the output port buffers not counted. Of these, 3,461 are hold cells
+(2,767 HB1, 395 HB2, 219 HB3 and 80 HB4) and 1,435 are buffers. With the
+hand-off views the worst hold slack at FF is +15.1 ps in mode ``func``, from
+a response data register of the register block into the scan input of a held
+read data register of the APB crossing, and +6.4 ps in mode ``shift``, from
+``apb_paddr[6]`` into the crossing's address register. The sign-off slack
+check of run r41 finds the same paths, with +15.1 ps and +6.3 ps.
 
 After hold repair and the SRAM trim, the ECO stage moves data-path cells in
 place to a higher threshold voltage of the same footprint, from SLVT to LVT
@@ -371,28 +376,28 @@ and from LVT to RVT, wherever the worst setup path through a cell keeps
 30 ps at SS. A move is undone where setup or hold falls under the stage's
 margins in mode ``func`` or ``shift``. The clock network, the registers, the
 clock gates, the spare cells and every don't-touch cell stay as built. In
-r39 the stage moved 6,965 cells, and the worst setup slack at SS in its own
-timing went from +56.5 ps to +30.2 ps.
+r41 the stage moved 8,543 cells, and the worst setup slack at SS in its own
+timing went from +63.4 ps to +30.1 ps.
 
 The mean arrival of each clock at its registers is the figure that the SoC's
-tree must balance against. Its value in r39, as the hand-off clock report
+tree must balance against. Its value in r41, as the hand-off clock report
 gives it, is given below. The SRAM clock pins and the clock gates are not
 part of this mean.
 
-.. table:: Mean clock arrival at the registers (r39, hand-off clock report)
+.. table:: Mean clock arrival at the registers (r41, hand-off clock report)
 
    =====  =====  ========  ========  ========
    Clock  Mode   SS (ps)   TT (ps)   FF (ps)
    =====  =====  ========  ========  ========
-   clk    func   270.8     204.6     168.9
-   clk    shift  270.8     204.7     169.0
-   pclk   func   117.1     85.9      69.1
+   clk    func   273.2     205.8     169.7
+   clk    shift  273.2     205.9     169.8
+   pclk   func   120.0     88.0      70.7
    =====  =====  ========  ========  ========
 
-The mean arrival of ``clk`` at SS is 28.0 ps later than in release 3.0
+The mean arrival of ``clk`` at SS is 30.4 ps later than in release 3.0
 (242.8 ps), because since release 3.1 most registers stand behind a clock
-gate. The port registers of ``clk`` lie within 15.5 ps of the mean arrival
-at SS in mode ``func``, as the sign-off clocks check of run r39 measured.
+gate. The port registers of ``clk`` lie within 21.2 ps of the mean arrival
+at SS in mode ``func``, as the sign-off clocks check of run r41 measured.
 The port budgets of section 3 hold as written when the SoC clocks the
 neighbours' interface registers at the block's mean arrival. The SoC's trees
 must therefore reach the ``clk`` and ``pclk`` pins earlier than those
@@ -400,35 +405,37 @@ registers by the figures above. The hand-off constraints carry the mean
 resolved to numbers (section 10).
 
 Every SRAM clock arrives within the specification's 80 ps of its interface
-registers. The widest window at SS is 26.9 ps, at the 256x64 macro of
-bank 6, and at FF 21.6 ps, at the 256x32 macro of bank 4. At both corners
-every SRAM clock arrives ahead of its latest interface register, at FF by
-2.8 ps or more. The figures come from the SRAM clock check of the hand-off
-clock report.
+registers. The widest window is 28.0 ps at SS and 21.3 ps at FF, both at
+the 256x64 macro of bank 2. At SS every SRAM clock arrives ahead of its
+latest interface register, by 17.9 ps or more. At FF the clock of the
+256x32 macro of bank 3 arrives 1.6 ps after its latest interface register,
+one that captures its read data, and every other SRAM clock arrives ahead of
+its latest one by 2.1 ps or more. The figures come from the SRAM clock check
+of the hand-off clock report.
 
 The spread of the whole tree, the 20 SRAM clock pins included, is given
 below against the specification's limits of 350 ps of insertion and 80 ps of
-skew. It comes from the project's clock tree check on the r39 final layout
+skew. It comes from the project's clock tree check on the r41 final layout
 with the hand-off parasitics, across 11,981 clock sinks, as the hand-off
-clock report gives it. At both corners the latest sink is a register of the
-correspondence buffers and the earliest a register of the solver, in its
-register file at SS and in its fetch unit at FF. The figures are estimates,
-because the SRAM clock pin load comes from the kit's typical-only abstract
-views.
+clock report gives it. At SS the latest sink is a read data register of the
+hypothesis store and the earliest the clock pin of inlier list 0. At FF the
+latest sink is the clock pin of the 256x32 macro of bank 3 and the earliest
+a register of the solver's FMA. The figures are estimates, because the SRAM
+clock pin load comes from the kit's typical-only abstract views.
 
-.. table:: Clock tree of clk with the SRAM pins (r39, tree check, estimate)
+.. table:: Clock tree of clk with the SRAM pins (r41, tree check, estimate)
 
    ======  ================  ==================  =========
    Corner  Latest sink (ps)  Earliest sink (ps)  Skew (ps)
    ======  ================  ==================  =========
-   SS      330.7             284.2               46.5
-   FF      205.1             172.4               32.7
+   SS      321.3             285.2               36.1
+   FF      201.1             171.2               29.9
    ======  ================  ==================  =========
 
-The same check on the r39 final layout with the parasitics of the flow's
+The same check on the r41 final layout with the parasitics of the flow's
 own extraction (``make clock-check``), as ``make signoff`` runs it after the
-sign-off command, gives 327.6 ps of insertion and 44.3 ps of skew at SS, and
-202.6 ps and 31.5 ps at FF.
+sign-off command, gives 319.7 ps of insertion and 38.2 ps of skew at SS, and
+198.5 ps and 28.8 ps at FF.
 
 5 Resets
 ========
@@ -502,26 +509,26 @@ The SoC must connect every M9 shape of each net, because the drop analysis
 assumes an ideal supply at all of them.
 
 The specification's static IR drop limit is 3%. The drop and the power of
-release 3.4 are measured by the sign-off drop and power checks of run r39,
-the release build of commit 9da994a. They are estimates, because the SRAM
+release 3.4 are measured by the sign-off drop and power checks of run r41,
+the release build of commit c0987a2. They are estimates, because the SRAM
 power comes from the kit's abstract views and an assumed figure per
 instance. The block's own drop adds to the SoC's drop up to the M9 pins, so
 where the SoC keeps the 3% for the whole path to the cells, its grid may
 drop at the block's pins only what the block's own drop leaves of the 3%,
 0.70% with the figures below.
 
-.. table:: Drop and power (sign-off ir and power of run r39, estimate)
+.. table:: Drop and power (sign-off ir and power of run r41, estimate)
 
    ==========================  ==========================================================
    Figure                      Value
    ==========================  ==========================================================
    static drop, VSS            2.30% (16.1 mV) at 357.80, 83.52, in the bank 2 256x64 SRAM
    static drop, VDD            2.26% (15.8 mV) at 326.24, 23.33, in the bank 5 256x64 SRAM
-   power on the workload, TT   112.9 mW, of which 99.4 mW in the SRAMs, glitches left out
+   power on the workload, TT   113.0 mW, of which 99.4 mW in the SRAMs, glitches left out
    ==========================  ==========================================================
 
 The specification's SRAM powers are set for 900 MHz. With them scaled by
-1,000/900 (``make drop-scaled`` on the r39 layout, a copy of the sign-off
+1,000/900 (``make drop-scaled`` on the r41 layout, a copy of the sign-off
 configuration under the build folder, run through the power and drop
 checks) the block draws 117.7 mW and drops 2.42% on VSS and 2.37% on VDD,
 at the same two macros. These are estimates too, and leave the SoC's grid
@@ -531,23 +538,23 @@ at the same two macros. These are estimates too, and leave the SoC's grid
 ==============================
 
 The block's signals are routed on M2 to M7, and M8 and M9 carry its supply
-only. The signal wiring per layer of r39, summed over the signal routes of
-its final DEF, is given below. The total is 673,535 um. The ECO stage of r39
-routed again the six nets of its three SRAM clock delay buffers (section 4),
+only. The signal wiring per layer of r41, summed over the signal routes of
+its final DEF, is given below. The total is 675,534 um. The ECO stage of r41
+routed again the four nets of its two SRAM clock delay buffers (section 4),
 and the router's own count at the end of that routing agrees to within 1 um
 on every layer.
 
-.. table:: Signal wiring per layer (r39, final DEF)
+.. table:: Signal wiring per layer (r41, final DEF)
 
    =====  ================  ====================================
    Layer  Direction         Signal wire (um)
    =====  ================  ====================================
-   M2     horizontal        87,070
-   M3     vertical          151,459
-   M4     horizontal        140,952
-   M5     vertical          107,433
-   M6     horizontal        137,889
-   M7     vertical          48,731
+   M2     horizontal        86,356
+   M3     vertical          157,237
+   M4     horizontal        138,004
+   M5     vertical          111,221
+   M6     horizontal        133,519
+   M7     vertical          49,197
    =====  ================  ====================================
 
 The 2.16 um margin between the die edge and the core holds no cells, and the
@@ -563,10 +570,10 @@ extraction and timing must cover any wire it routes there.
 ======
 
 Scan replaces every register but the four reset synchronizer flops and forms
-12 chains of 1,001 to 1,004 flops (12,032 in all), stitched by placement,
+12 chains of 1,001 to 1,003 flops (12,032 in all), stitched by placement,
 from ``scan_in[i]`` to ``scan_out[i]``. The chains hold the 11,944 flops of
 the function and the 88 spare flops of section 11, which were spliced into
-the shorter chains. The lengths are those of the r39 chain file, traced
+the shorter chains. The lengths are those of the r41 chain file, traced
 through the netlist (section 10). Because the stitching follows placement,
 the order of the flops changes with every layout, and the netlist and chain
 file of each hand-off give the chains of that layout.
@@ -581,28 +588,28 @@ registers through the bypass and are timed as inputs on ``clk``, and the
 tester holds them static while it shifts and captures. The tester's budgets
 are those of mode ``shift`` in section 3.
 
-In r39 ``scan_en`` reaches its 13,123 loads, the scan-enable pins of the
+In r41 ``scan_en`` reaches its 13,123 loads, the scan-enable pins of the
 12,032 flops and the test enables of the 1,091 clock gates, through a
-planned tree of 1,204 buffers, built after global placement and kept from
+planned tree of 1,213 buffers, built after global placement and kept from
 later repair. Every load is eight buffers from the pin. ``test_mode`` has a
 tree of the same kind. The delays below were measured with OpenROAD on the
-r39 final layout with its hand-off parasitics and the hand-off constraints
+r41 final layout with its hand-off parasitics and the hand-off constraints
 of mode ``shift`` at each corner, with their on-chip variation derates,
 from the pin to the earliest and the latest load.
 
-.. table:: Insertion delay of scan_en (r39, mode shift)
+.. table:: Insertion delay of scan_en (r41, mode shift)
 
    ======  ===================  =================
    Corner  Earliest load (ps)   Latest load (ps)
    ======  ===================  =================
-   SS      303.0                438.2
-   TT      219.0                322.0
-   FF      171.1                254.9
+   SS      304.7                433.1
+   TT      217.4                313.1
+   FF      167.9                245.3
    ======  ===================  =================
 
 The shift constraints time this delay inside the block, so the tester's
 budget for ``scan_en`` is the 2,000 ps of section 3 at the pin. The worst
-slew at a ``scan_en`` load in r39 is 88.7 ps at SS, at the test enable of
+slew at a ``scan_en`` load in r41 is 79.8 ps at SS, at the test enable of
 an inferred clock gate, against the 320 ps slew limit of sign-off.
 
 10 Hand-off views
@@ -651,23 +658,23 @@ early arrival for setup and the late one for hold. A file must therefore be
 read at its own corner only. ``make handoff`` refuses a file that holds any
 Tcl construct, and reads each file at its corner beside the netlist and the
 Liberty files alone, where it must read without a warning. The arrivals of
-the reference registers in the r39 views are given below.
+the reference registers in the r41 views are given below.
 
-.. table:: Reference register arrivals in the hand-off constraints (r39)
+.. table:: Reference register arrivals in the hand-off constraints (r41)
 
    =====  =====  ================  ================  ================
    Clock  Mode   SS early, late    TT early, late    FF early, late
                  (ps)              (ps)              (ps)
    =====  =====  ================  ================  ================
-   clk    func   244.3, 297.3      188.0, 221.3      155.1, 182.7
-   pclk   func   107.2, 126.9      78.9, 93.0        63.5, 74.4
-   clk    shift  244.6, 296.9      187.7, 221.7      155.8, 182.1
+   clk    func   246.9, 299.5      187.1, 224.5      156.1, 183.2
+   pclk   func   110.0, 129.9      80.9, 95.1        65.1, 76.2
+   clk    shift  248.7, 297.7      188.4, 223.4      156.4, 183.1
    =====  =====  ================  ================  ================
 
 The models give the die area of the outline, 414.72 x 106.92 um or
 44,341.862 um2, as the cell area, because the SoC counts the block by its
-footprint. The model writer gives a smaller area of its own (22,722.763 um2
-for r39), which ``make handoff`` replaces with the die area of the final
+footprint. The model writer gives a smaller area of its own (22,756.092 um2
+for r41), which ``make handoff`` replaces with the die area of the final
 layout and then checks against the die area of the final DEF.
 
 The models and the constraints differ at ``rst_n`` and ``presetn``. The
@@ -677,26 +684,26 @@ relation, and they check no removal (section 3). The model writer drops
 these exceptions, because they end at the clear pins. It models the release
 (rising edge) of each reset instead as a synchronous input of its clock,
 with a setup and a hold arc, and gives the assertion (falling edge) no arc.
-The arcs of the SS model of r39 are given below, at the first table entry
+The arcs of the SS model of r41 are given below, at the first table entry
 (no slew at either pin) and over the whole table.
 
-.. table:: Reset arcs of the SS model (r39)
+.. table:: Reset arcs of the SS model (r41)
 
    ===========  =====  =====  ================  =================
    Pin          Clock  Arc    First entry (ps)  Table range (ps)
    ===========  =====  =====  ================  =================
-   ``rst_n``    clk    setup  13.6              -4.7 to 77.4
-   ``rst_n``    clk    hold   83.5              25.7 to 103.6
-   ``presetn``  pclk   setup  83.9              68.2 to 145.7
-   ``presetn``  pclk   hold   -29.6             -85.6 to -12.4
+   ``rst_n``    clk    setup  25.1              6.8 to 88.9
+   ``rst_n``    clk    hold   87.1              29.4 to 107.2
+   ``presetn``  pclk   setup  99.1              83.3 to 161.5
+   ``presetn``  pclk   hold   -38.4             -94.9 to -21.1
    ===========  =====  =====  ================  =================
 
 The delay of each reset inside the block was measured with OpenROAD on the
-r39 final layout with its hand-off parasitics and the hand-off constraints
+r41 final layout with its hand-off parasitics and the hand-off constraints
 of mode ``func`` at SS, to the clear pins of both synchronizer flops. The
-release of ``rst_n`` reaches them after at most 302.3 ps and the assertion
-after 357.3 ps. For ``presetn`` the figures are 231.0 ps and 247.6 ps, so
-every edge arrives at least 607.7 ps inside the 965 ps bound. The models
+release of ``rst_n`` reaches them after at most 291.3 ps and the assertion
+after 333.3 ps. For ``presetn`` the figures are 245.7 ps and 267.7 ps, so
+every edge arrives at least 631.7 ps inside the 965 ps bound. The models
 therefore err on the safe side. They ask the SoC for a release that is
 synchronous to the block's clock, with setup and removal margins the block
 does not need, and they leave out only the bound that the block meets by
@@ -717,15 +724,15 @@ sign-off until they are committed again.
 
 The layout carries spare cells for a metal-only change, in groups of 14
 placed after global placement in proportion to the logic around them, with
-none in the box kept out around the solver's sequence ROM, which in r39
-spans x 176.8 to 273.9 um and y 33.1 to 104.76 um. Every gate input of a
+none in the box kept out around the solver's sequence ROM, which in r41
+spans x 188.2 to 277.5 um and y 31.7 to 104.76 um. Every gate input of a
 group is tied to the group's own TIELO and every gate output is left open,
 and the gates, the tie cells and the tie nets are marked don't-touch, so a
 change must clear that flag before it takes a spare. The spare flops are
 SDFHx1 with D tied low, clocked on ``clk`` and with their scan enable on
 ``scan_en``, and they sit in the scan chains (section 9). The plan gives
 about 1% of the logic cells, so the number of groups follows the cell count.
-In r39 it gives 44 groups for the 62,183 logic cells at global placement
+In r41 it gives 44 groups for the 62,293 logic cells at global placement
 (57,728 synthesized cells). Release 3.3 had 44 groups for 61,592 logic
 cells, release 3.2 had 43 for 60,545, release 3.1 had 42 for 58,682, and
 release 3.0 had 52, because there the enable multiplexers that the clock
@@ -737,8 +744,8 @@ the select stands in for one. Section 11.1 of the PRESTATYN-RANSAC block
 specification gives the reasons for the plan. The SoC's netlist checks will
 find the open outputs of the spare cells, which are intended. The tables
 below are generated by ``flow/spare_table.py`` from the spare report of the
-r39 layout, and are replaced whole when it runs again. The place of every
-group in the report agrees with its fixed cells in the r39 final DEF. Every
+r41 layout, and are replaced whole when it runs again. The place of every
+group in the report agrees with its fixed cells in the r41 final DEF. Every
 spare instance is named ``spare_g<group>_<type>_<n>``, with the group in two
 digits.
 
@@ -774,50 +781,50 @@ centre of its two rows.
    =====  =======  ======  =====  ===  ===  =====  ====  =====  =====  ====  ====
    Group  x (um)   y (um)  tielo  inv  buf  nand2  nor2  aoi22  oai22  ao22  sdfh
    =====  =======  ======  =====  ===  ===  =====  ====  =====  =====  ====  ====
-       1   70.281  18.630      1    2    2      2     2      1      1     1     2
-       2   70.497  55.350      1    2    2      2     2      1      1     1     2
-       3   70.659  31.590      1    2    2      2     2      1      1     1     2
-       4   71.091  73.440      1    2    2      2     2      1      1     1     2
-       5   72.387  90.720      1    2    2      2     2      1      1     1     2
-       6   89.667  33.210      1    2    2      2     2      1      1     1     2
-       7   90.045  91.800      1    2    2      2     2      1      1     1     2
-       8   90.423  74.520      1    2    2      2     2      1      1     1     2
-       9   90.477  53.460      1    2    2      2     2      1      1     1     2
-      10   91.719  14.580      1    2    2      2     2      1      1     1     2
-      11  108.081  89.370      1    2    2      2     2      1      1     1     2
-      12  109.647  12.690      1    2    2      2     2      1      1     1     2
-      13  109.755  33.210      1    2    2      2     2      1      1     1     2
-      14  109.809  54.000      1    2    2      2     2      1      1     1     2
-      15  109.863  74.250      1    2    2      2     2      1      1     1     2
-      16  126.819  88.290      1    2    2      2     2      1      1     1     2
-      17  130.221  33.750      1    2    2      2     2      1      1     1     2
-      18  130.221  73.710      1    2    2      2     2      1      1     1     2
-      19  130.221  12.150      1    2    2      2     2      1      1     1     2
-      20  130.653  47.520      1    2    2      2     2      1      1     1     2
-      21  131.409  57.780      1    2    2      2     2      1      1     1     2
-      22  145.071  49.140      1    2    2      2     2      1      1     1     2
-      23  145.665  15.120      1    2    2      2     2      1      1     1     2
-      24  146.259  32.670      1    2    2      2     2      1      1     1     2
-      25  146.745  69.390      1    2    2      2     2      1      1     1     2
-      26  147.339  58.860      1    2    2      2     2      1      1     1     2
-      27  148.635  79.110      1    2    2      2     2      1      1     1     2
-      28  149.553  92.070      1    2    2      2     2      1      1     1     2
-      29  165.159  90.720      1    2    2      2     2      1      1     1     2
-      30  165.861  75.060      1    2    2      2     2      1      1     1     2
-      31  166.563  53.460      1    2    2      2     2      1      1     1     2
-      32  168.993  30.510      1    2    2      2     2      1      1     1     2
-      33  171.963  14.580      1    2    2      2     2      1      1     1     2
-      34  187.083   7.830      1    2    2      2     2      1      1     1     2
-      35  187.515  17.550      1    2    2      2     2      1      1     1     2
-      36  188.217  28.080      1    2    2      2     2      1      1     1     2
-      37  206.415   8.370      1    2    2      2     2      1      1     1     2
-      38  207.225  17.820      1    2    2      2     2      1      1     1     2
-      39  207.549  27.810      1    2    2      2     2      1      1     1     2
-      40  226.503  27.810      1    2    2      2     2      1      1     1     2
-      41  226.611  17.010      1    2    2      2     2      1      1     1     2
-      42  240.165  29.700      1    2    2      2     2      1      1     1     2
-      43  279.963  94.770      1    2    2      2     2      1      1     1     2
-      44  281.961  50.220      1    2    2      2     2      1      1     1     2
+       1   66.825  14.310      1    2    2      2     2      1      1     1     2
+       2   71.091  52.650      1    2    2      2     2      1      1     1     2
+       3   74.439  74.520      1    2    2      2     2      1      1     1     2
+       4   75.195  34.830      1    2    2      2     2      1      1     1     2
+       5   89.073  53.730      1    2    2      2     2      1      1     1     2
+       6   89.181  32.670      1    2    2      2     2      1      1     1     2
+       7   89.991  74.250      1    2    2      2     2      1      1     1     2
+       8   90.477  93.960      1    2    2      2     2      1      1     1     2
+       9  109.323  34.020      1    2    2      2     2      1      1     1     2
+      10  109.377  53.190      1    2    2      2     2      1      1     1     2
+      11  109.647  73.710      1    2    2      2     2      1      1     1     2
+      12  110.673  93.960      1    2    2      2     2      1      1     1     2
+      13  112.131  15.660      1    2    2      2     2      1      1     1     2
+      14  126.819  32.940      1    2    2      2     2      1      1     1     2
+      15  128.655  55.350      1    2    2      2     2      1      1     1     2
+      16  130.221  93.150      1    2    2      2     2      1      1     1     2
+      17  130.221  73.170      1    2    2      2     2      1      1     1     2
+      18  130.221  12.150      1    2    2      2     2      1      1     1     2
+      19  147.177  53.190      1    2    2      2     2      1      1     1     2
+      20  148.041  73.710      1    2    2      2     2      1      1     1     2
+      21  148.095  27.270      1    2    2      2     2      1      1     1     2
+      22  148.581   7.290      1    2    2      2     2      1      1     1     2
+      23  148.743  37.260      1    2    2      2     2      1      1     1     2
+      24  148.797  17.550      1    2    2      2     2      1      1     1     2
+      25  149.229  93.690      1    2    2      2     2      1      1     1     2
+      26  167.427  74.790      1    2    2      2     2      1      1     1     2
+      27  167.481  16.740      1    2    2      2     2      1      1     1     2
+      28  168.129  38.880      1    2    2      2     2      1      1     1     2
+      29  168.237   7.020      1    2    2      2     2      1      1     1     2
+      30  168.615  93.150      1    2    2      2     2      1      1     1     2
+      31  168.885  48.060      1    2    2      2     2      1      1     1     2
+      32  169.155  58.590      1    2    2      2     2      1      1     1     2
+      33  169.587  28.620      1    2    2      2     2      1      1     1     2
+      34  181.845  91.530      1    2    2      2     2      1      1     1     2
+      35  182.007  53.730      1    2    2      2     2      1      1     1     2
+      36  184.059  74.520      1    2    2      2     2      1      1     1     2
+      37  185.139  30.240      1    2    2      2     2      1      1     1     2
+      38  191.079  12.960      1    2    2      2     2      1      1     1     2
+      39  207.549  17.010      1    2    2      2     2      1      1     1     2
+      40  208.413   7.290      1    2    2      2     2      1      1     1     2
+      41  209.061  27.000      1    2    2      2     2      1      1     1     2
+      42  222.777  13.770      1    2    2      2     2      1      1     1     2
+      43  225.099  27.270      1    2    2      2     2      1      1     1     2
+      44  280.395  97.200      1    2    2      2     2      1      1     1     2
    =====  =======  ======  =====  ===  ===  =====  ====  =====  =====  ====  ====
 
 .. spare tables end
@@ -1077,11 +1084,15 @@ G - gamma D0 of the pencil. It drops the candidates with a depth under a floor
 relative to their depths and chooses among the others by the offset of the
 fourth point from its bearing line. The regenerated sequence ROM holds the
 new programs. The new netlist is placed and routed by the flow of release
-3.1, in the same outline and with the same pins. The one change to the flow
-is in the hold pass of the test paths, which repairs the APB inputs against
-10 ps more (section 4). What integration receives new with release 3.4 is
-given below, from the views of run r39 against those of release 3.3 (run
-r37).
+3.1, in the same outline and with the same pins, with two changes. The soft
+placement blockage in front of the hypothesis pin faces (section 1) is
+10 um wide (8 um in release 3.3). At 8 um, global routing of the new
+netlist left gcell edges over capacity where the band between the
+hypothesis macros meets the solver, and in r41 none is over. The hold pass
+of the test paths repairs the APB inputs against 10 ps more, and it puts a
+buffer after each output port that it leaves on a hold cell (section 4).
+What integration receives new with release 3.4 is given below, from the
+views of run r41 against those of release 3.3 (run r37).
 
 .. table:: Release 3.4 against 3.3
 
@@ -1089,15 +1100,15 @@ r37).
    View                                 Change
    ===================================  ====================================================================
    netlist, GDS                         a new placement and routing of the new netlist, with 1,087
-                                        inferred clock gates as in release 3.1, 6,965 cells moved to a
-                                        higher threshold voltage, three SRAM clock delay buffers and 616
-                                        spare cells, none of them taken
+                                        inferred clock gates as in release 3.1, 8,543 cells moved to a
+                                        higher threshold voltage, two SRAM clock delay buffers, 39
+                                        output port buffers and 616 spare cells, none of them taken
    SPEF                                 extracted again from the new layout
    Liberty models                       every arc measured again on the new layout, the same pins and
                                         cell area (section 10)
    plain constraints                    the same budgets and crossing and reset bound, with the reference
-                                        registers' arrivals of r39 (sections 3 and 10)
-   scan chains                          new order and lengths, 1,001 to 1,004 flops, 12,032 in all
+                                        registers' arrivals of r41 (sections 3 and 10)
+   scan chains                          new order and lengths, 1,001 to 1,003 flops, 12,032 in all
                                         (section 9)
    spare cells                          616 in 44 groups at new places, all free (section 11)
    LEF abstract                         none, byte for byte that of releases 2.0, 3.0, 3.1, 3.2 and 3.3
@@ -1110,43 +1121,44 @@ takes the netlist, the models, the constraints, the parasitics, the chain
 file and the GDS of release 3.4. The clocks enter at the same pins with the
 same periods, and the resets are unchanged.
 
-The worst port path slack is +57.4 ps of setup at SS on ``corr_valid``
-(+41.3 ps on ``pose_ready`` in release 3.3) and +36.2 ps of hold at FF on
-the correspondence inputs (+39.7 ps). The sign-off slack check gives
-+36.2 ps of setup at SS (+36.1 ps), +16.8 ps of hold at FF in mode ``func``
-(+15.6 ps) and +16.8 ps in mode ``shift`` (+16.4 ps). The worst crossing
-path has 390.2 ps of slack against its 965 ps bound at SS (453.1 ps). In the
-SS model the arcs of ``rst_n`` at the first table entry move from a setup of
--61.6 ps and a hold of 147.0 ps to +13.6 ps and 83.5 ps (section 10), which
-concerns only an SoC that releases that reset synchronously.
+The worst port path slack is +43.3 ps of setup at SS on ``pose_ready``
+(+41.3 ps, also on ``pose_ready``, in release 3.3) and +36.1 ps of hold at
+FF on the correspondence inputs (+39.7 ps). The sign-off slack check gives
++35.9 ps of setup at SS (+36.1 ps), +15.1 ps of hold at FF in mode ``func``
+(+15.6 ps) and +6.3 ps in mode ``shift`` (+16.4 ps), the latter on the APB
+address input ``apb_paddr[6]``. The worst crossing path has 473.5 ps of
+slack against its 965 ps bound at SS (453.1 ps). In the SS model the arcs
+of ``rst_n`` at the first table entry move from a setup of -61.6 ps and a
+hold of 147.0 ps to +25.1 ps and 87.1 ps (section 10), which concerns only
+an SoC that releases that reset synchronously.
 
-The mean arrival of ``clk`` moves 1.6 to 3.2 ps later and that of ``pclk``
-0.9 to 3.0 ps earlier, so the SoC should balance its trees again against
-section 4. The clock figures of both releases are given below, from the
-hand-off clock reports of r37 and r39. The skew at SS grows to 46.5 ps,
-within the specification's 80 ps, and the insertion to 330.7 ps, within its
+The mean arrival of ``clk`` moves 2.4 to 5.6 ps later, so the SoC should
+balance its ``clk`` tree again against section 4. That of ``pclk`` moves by
+0.7 ps at most. The clock figures of both releases are given below, from
+the hand-off clock reports of r37 and r41. The skew at SS grows to 36.1 ps,
+within the specification's 80 ps, and the insertion to 321.3 ps, within its
 350 ps.
 
 .. table:: Clock figures of release 3.4 against 3.3
 
    ====================================  ================  ================
-   Figure                                3.3 (r37)         3.4 (r39)
+   Figure                                3.3 (r37)         3.4 (r41)
    ====================================  ================  ================
-   mean ``clk`` arrival, SS, TT, FF      267.6, 202.4,     270.8, 204.6,
-                                         167.3 ps          168.9 ps
-   mean ``pclk`` arrival, SS, TT, FF     120.1, 87.7,      117.1, 85.9,
-                                         70.0 ps           69.1 ps
-   insertion with SRAM pins, SS          309.4 ps          330.7 ps
-   skew with SRAM pins, SS and FF        34.9, 27.1 ps     46.5, 32.7 ps
-   widest SRAM window, SS and FF         27.8, 24.1 ps     26.9, 21.6 ps
-   hold cells and buffers                4,354, 2.73%      4,467, 2.77%
+   mean ``clk`` arrival, SS, TT, FF      267.6, 202.4,     273.2, 205.8,
+                                         167.3 ps          169.7 ps
+   mean ``pclk`` arrival, SS, TT, FF     120.1, 87.7,      120.0, 88.0,
+                                         70.0 ps           70.7 ps
+   insertion with SRAM pins, SS          309.4 ps          321.3 ps
+   skew with SRAM pins, SS and FF        34.9, 27.1 ps     36.1, 29.9 ps
+   widest SRAM window, SS and FF         27.8, 24.1 ps     28.0, 21.3 ps
+   hold cells and buffers                4,354, 2.73%      4,896, 3.10%
    ====================================  ================  ================
 
-On the workload the block draws 112.9 mW at TT in both releases, from the
-sign-off power checks of runs r37 and r39, of which 99.4 mW in the SRAMs and
-13.5 mW in the logic. The worst static drop is 2.30% on VSS and 2.26% on VDD
-in both releases, at the same SRAMs. These figures are estimates for the
-reasons given in section 7.
+On the workload the block draws 113.0 mW at TT (112.9 mW in release 3.3),
+from the sign-off power checks of runs r37 and r41, of which 99.4 mW in the
+SRAMs in both releases and 13.6 mW in the logic (13.5 mW). The worst static
+drop is 2.30% on VSS and 2.26% on VDD in both releases, at the same SRAMs.
+These figures are estimates for the reasons given in section 7.
 
 VERSION reads 0x00010220 as in releases 3.1 to 3.3, so software cannot tell
 the four releases apart by it. The register map, the interrupts and the APB
