@@ -235,6 +235,10 @@ the run did not reach.
    |     |         |         | own check      |            |     |            |              |          |                |
    |     |         |         | passes         |            |     |            |              |          |                |
    +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
+   | r42 | 664ae05 | 32      | release run of | as r41     | 0   | as r41     | as r41       | 0        | as r41         |
+   |     |         |         | 3.4 on the r41 |            |     |            |              |          |                |
+   |     |         |         | build: PASS    |            |     |            |              |          |                |
+   +-----+---------+---------+----------------+------------+-----+------------+--------------+----------+----------------+
 
 The sign-off figures of release 3.4 (r41) are recorded in ``signoff.csv``
 beside this table, written by the sign-off command's ``--record``. Those

@@ -20,9 +20,9 @@ synthesized standard cells plus 616 spare cells, in a 4:1 strip
 between its two neighbours. Registers that share an enable sit behind
 1,087 clock gates that synthesis infers.
 
-![Routed block](runs/r39_final.png)
+![Routed block](runs/r41_final.png)
 
-The routed layout above (release 3.4, run r39) shows, from west to east,
+The routed layout above (release 3.4, run r41) shows, from west to east,
 the inlier-list macros at the west edge, the hypothesis macros with the
 APB crossing in the band between them, the solver, ranking and scoring
 logic, and the 16 correspondence macros at the east end, with the
@@ -47,9 +47,10 @@ determined are all valid and on their true root, where release 3.3 wrote
 95 of them invalid and sent 5 on another root. The P3P block takes 1,397
 slots where it took 1,386, with two Newton steps on the distance equations
 instead of three, so a problem takes 120,015 cycles, 1.6% under the limit
-of 122,000. The flow's hold pass of the test paths gives the APB inputs
-10 ps more, since the first build of the repaired program missed hold in mode
-shift by 0.9 ps on one of them. Everything else is as in release 3.3.
+of 122,000. In the layout, the hold pass of the test paths gives the APB
+inputs 10 ps more and buffers an output port that it leaves on a hold
+cell, and the cell-free strip in front of the hypothesis pins widens from
+8 to 10 um. Everything else is as in release 3.3.
 
 Release 3.3 repaired the P3P program a second time. Each line of the
 degenerate conic was spanned through its largest component and met with
@@ -97,104 +98,95 @@ it is built from. The repository has no release tags.
 | 3.1 | logic power recovery at 1 GHz | `make signoff` at 63bd869 from an empty build folder (r33) | r34 at cbc514a, on the r33 build |
 | 3.2 | P3P repair at 1 GHz | `make signoff` at 3561677 from an empty build folder (r35) | r36 at d4e04e0, on the r35 build |
 | 3.3 | P3P line repair at 1 GHz | `make signoff` at 0050735 from an empty build folder (r37) | r38 at c867f5b, on the r37 build |
-| 3.4 | P3P repair for widely spread depths at 1 GHz | `make signoff` at 9da994a from an empty build folder (r39) | r40 at d026490, on the r39 build |
+| 3.4 | P3P repair for widely spread depths at 1 GHz | `make signoff` at c0987a2 from an empty build folder (r41) | r42 at 664ae05, on the r41 build |
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figures of release 3.4, from run r39 (`make signoff SIGNOFF_ARGS=--record`
-on commit 9da994a with a build folder that started empty), beside those of
+figures of release 3.4, from run r41 (`make signoff SIGNOFF_ARGS=--record`
+on commit c0987a2 with a build folder that started empty), beside those of
 release 3.3 from run r37. Figures that rest on the kit's abstract SRAM
 views or the assumed SRAM power are marked as estimates.
 
-| Target | Limit | Release 3.3 (r37) | Release 3.4 (r39) | Source |
+| Target | Limit | Release 3.3 (r37) | Release 3.4 (r41) | Source |
 |---|---|---|---|---|
 | Cycles per 1,024-record problem | 122,000 at NUM_HYP 32 | 119,663 | 120,015 | bench run workload |
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 35 ps | 0 ps | +36.1 ps at 1.000 ns | +36.2 ps at 1.000 ns | sign-off slack |
-| Hold, both modes, SS/TT/FF, 8 ps | 0 ps | +15.6 ps func, +16.4 ps shift (FF) | +16.8 ps func, +16.8 ps shift (FF) | sign-off slack |
-| Clock insertion delay | 350 ps | 309.4 ps at SS (195.9 at FF) | 330.7 ps at SS (205.1 at FF) | hand-off clock report |
-| Clock skew, SRAM pins included | 80 ps | 34.9 ps at SS, 27.1 ps at FF | 46.5 ps at SS, 32.7 ps at FF | hand-off clock report |
-| SRAM clock within 80 ps of its interface registers | 80 ps | all 20 pass, worst 27.8 ps at SS (24.1 at FF) | all 20 pass, worst 26.9 ps at SS (21.6 at FF) | hand-off clock report |
-| Hold buffers | under 10% of cell area | 2.73% (4,354 hold cells and buffers) | 2.77% (4,467 hold cells and buffers) | own tree check |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 35 ps | 0 ps | +36.1 ps at 1.000 ns | +35.9 ps at 1.000 ns | sign-off slack |
+| Hold, both modes, SS/TT/FF, 8 ps | 0 ps | +15.6 ps func, +16.4 ps shift (FF) | +15.1 ps func, +6.3 ps shift (FF) | sign-off slack |
+| Clock insertion delay | 350 ps | 309.4 ps at SS (195.9 at FF) | 321.3 ps at SS (201.1 at FF) | hand-off clock report |
+| Clock skew, SRAM pins included | 80 ps | 34.9 ps at SS, 27.1 ps at FF | 36.1 ps at SS, 29.9 ps at FF | hand-off clock report |
+| SRAM clock within 80 ps of its interface registers | 80 ps | all 20 pass, worst 27.8 ps at SS (24.1 at FF) | all 20 pass, worst 28.0 ps at SS (21.3 at FF) | hand-off clock report |
+| Hold buffers | under 10% of cell area | 2.73% (4,354 hold cells and buffers) | 3.10% (4,896 hold cells and buffers) | own tree check |
 | SLVT share of cells | 35% | 4.2% | 3.9% | own tree check |
 | Die area, outline fixed at RTL freeze | 44,342 um2 | 44,342 um2 (414.72 x 106.92 um) | the same | sign-off goals |
 | Static IR drop | 3% | 2.30% on VSS, 2.26% on VDD (estimate) | 2.30% on VSS, 2.26% on VDD (estimate) | sign-off ir |
-| Slew, capacitance | kit and SDC | worst slew 286.6 ps against 320 ps, worst load 12.4 fF against 23.0 | worst slew 313.5 ps against 320 ps, worst load 13.6 fF against 23.0 | sign-off electrical |
+| Slew, capacitance | kit and SDC | worst slew 286.6 ps against 320 ps, worst load 12.4 fF against 23.0 | worst slew 301.5 ps against 320 ps, worst load 12.8 fF against 23.0 | sign-off electrical |
 | DRC, LVS, routing | clean | 0 violations | 0 violations | sign-off drc, lvs, routing |
-| Scan | 12 chains within 10% | 12 chains of 1,001 to 1,004 flops, 88 spare flops among them | 12 chains of 1,001 to 1,004 flops | own scan shift simulation |
-| Standard cells | 100,000 ceiling, about 50,000 planned | 56,607 synthesized, 67,628 of the function and 616 spares placed | 57,728 synthesized, 68,874 of the function and 616 spares placed | sign-off size; own tree check |
-| Power on the workload | none | 112.9 mW, 99.4 mW of it SRAM (estimate) | 112.9 mW, 99.4 mW of it SRAM (estimate) | sign-off power |
+| Scan | 12 chains within 10% | 12 chains of 1,001 to 1,004 flops, 88 spare flops among them | 12 chains of 1,001 to 1,003 flops | own scan shift simulation |
+| Standard cells | 100,000 ceiling, about 50,000 planned | 56,607 synthesized, 67,628 of the function and 616 spares placed | 57,728 synthesized, 69,311 of the function and 616 spares placed | sign-off size; own tree check |
+| Power on the workload | none | 112.9 mW, 99.4 mW of it SRAM (estimate) | 113.0 mW, 99.4 mW of it SRAM (estimate) | sign-off power |
 
 Release 3.4 keeps the aims of release 3.1, set in section 14.9 of the
 specification, except that the cycles per problem are bound only by the
 limit. A miss of one of them is written down with its cause, and is not a
-miss of the specification. Release 3.4 misses two of them, the skew at SS
-and the overflow handed to detailed routing.
+miss of the specification. Release 3.4 misses one of them, the area of the
+hold buffers, by 0.10 points.
 
-| Aim of releases 3.1 to 3.4 | Aim | r39 |
+| Aim of releases 3.1 to 3.4 | Aim | r41 |
 |---|---|---|
-| logic power on the workload at TT (sign-off power less the SRAM share) | at least 15% under 3.0's 20.96 mW (goal power_mw at most 117.2 mW) | 13.54 mW, 35.4% under (power_mw 112.93 mW, estimate) |
-| setup slack at SS in func, extracted | at least +20 ps (sign-off goal) | +36.2 ps |
-| hold in both modes at FF | met by the flow's own repair | +16.8 ps func, +16.8 ps shift, no fixed buffer |
-| global-route overflow handed to detailed routing | none | **missed**: 23 tracks on 16 gcell edges (own overflow check fails) |
+| logic power on the workload at TT (sign-off power less the SRAM share) | at least 15% under 3.0's 20.96 mW (goal power_mw at most 117.2 mW) | 13.57 mW, 35.3% under (power_mw 112.96 mW, estimate) |
+| setup slack at SS in func, extracted | at least +20 ps (sign-off goal) | +35.9 ps |
+| hold in both modes at FF | met by the flow's own repair | +15.1 ps func, +6.3 ps shift, no fixed buffer |
+| global-route overflow handed to detailed routing | none | none (own overflow check) |
 | SLVT share of cells | at most 20% | 3.9% |
-| hold-buffer area | at most 3% | 2.77% |
-| skew at SS, SRAM pins included | at most 40 ps | **missed**: 46.5 ps (hand-off), 44.3 ps (flow extraction) |
-| every SRAM window at SS | at most 35 ps | 26.9 ps (hand-off) |
-| insertion delay at SS | at most 350 ps | 330.7 ps |
+| hold-buffer area | at most 3% | **missed**: 3.10% |
+| skew at SS, SRAM pins included | at most 40 ps | 36.1 ps (hand-off) |
+| every SRAM window at SS | at most 35 ps | 28.0 ps (hand-off) |
+| insertion delay at SS | at most 350 ps | 321.3 ps |
 | LEF pins, pin order and outline | those of 2.0 | equal, the whole abstract byte for byte |
 | cycles per problem | within the limit of 122,000 | 120,015, 1.6% under |
-| scan chains | 12 within 10% | 1,001 to 1,004 flops |
+| scan chains | 12 within 10% | 1,001 to 1,003 flops |
 
-The skew misses its aim because the routed tree puts the latest register,
-`u_corr_store.a_record[83]`, at 330.7 ps at SS, 21 ps later than the
-latest sink of r37, while the earliest moves only from 274.5 to 284.2 ps.
-The overflow
-lies where the band between the hypothesis macros meets the solver, at
-x 50 to 54 um and y 51 to 58 um, where the hold cells of the test paths
-crowd in front of the hypothesis pins. Detailed routing routed it with no
-violation. A trial of the route stage with the flow of release 3.3 on the
-same netlist left 20 edges over at the same place, so it comes with the
-new placement, not with the APB inputs' extra margin. Trials with that
-margin on the address inputs only (10 or 5 ps), or with only the larger
-hold cells in that pass, left 11 to 22 edges over (run record r39).
+The first release build of 3.4, run r39, kept the strip in front of the
+hypothesis pins at 8 um. Its global routing handed 23 tracks on 16 gcell
+edges to detailed routing where the band between the hypothesis macros
+meets the solver, where the new netlist puts more hold cells, and its skew
+at SS was 46.5 ps. With the strip at 10 um (run r41) nothing overflows and
+the skew is 36.1 ps, but the layout holds 429 more hold cells and buffers,
+3.10% of the cell area against the aim of 3%.
 
 ## Status
 
-Release 3.4 is signed off at 1 GHz by the sign-off command, with one own
-check failing. In run r39, `make signoff SIGNOFF_ARGS=--record` from an
-empty build folder on commit 9da994a, in a worktree beside the project's
-checkout, gives SIGNOFF PASS with 30 checks passed, the lock, bench and
-goals checks among them. Of the own checks that `make signoff` runs after
-it, the four-state reset check, the scan shift simulation through all 12
-chains, the SRAM clock and tree checks at SS and FF, the floorplan and the
-pin checks pass, and the overflow check fails with 23 tracks on 16 gcell
-edges handed to detailed routing. The release run r40 (`signoff run
-signoff/prestatyn_ransac.toml --release` at d026490 on the r39 build)
+Release 3.4 is signed off at 1 GHz. In run r41, `make signoff
+SIGNOFF_ARGS=--record` from an empty build folder on commit c0987a2, in a
+worktree beside the project's checkout, 29 checks passed, the lock, bench
+and goals checks among them. The faults check could not copy the project
+for lack of disk space. With old build folders removed it passed alone
+(8 of 8 faults caught), and the own checks, run after the sign-off on the
+same build, all pass: the four-state reset check, the scan shift
+simulation through all 12 chains, the SRAM clock and tree checks at SS and
+FF, the floorplan, pin and overflow checks. The release run r42 (`signoff
+run signoff/prestatyn_ransac.toml --release` at 664ae05 on the r41 build)
 gives SIGNOFF PASS with 31 checks passed, the lock, rebuilt, record, goals
 and faults checks included.
 `make test` passes: the unit benches, among them the P3P tests of the
 programs (the depth-spread property test and the four exact samples among
 them), the solver bench's run of the P3P case samples and the top-level
 bench of the seven P3P cases, the proofs, and the top-level bench through
-the sign-off command (bench, coverage and mutants), on commit c527c72.
-Continuous integration (`.ci/run` with an empty HOME) passed on a clean
-clone of c2027eb in 4 minutes.
+the sign-off command (bench, coverage and mutants), on commit c527c72,
+whose RTL and tests are those of release 3.4.
 
-Run r39 (`runs/r39_release34.rst`) is the release build with the causes
-and changes of the P3P repair, its figures against release 3.3 and the
-layout's misses, and run r40 (`runs/r40_release34.rst`) its release run. Runs
-r37 and r38 are the release build and release run of
-release 3.3, and runs r35 and r36 those of release 3.2.
+Run r41 (`runs/r41_release34.rst`) is the release build with the layout
+changes and its figures against r39 and release 3.3, and run r42 its
+release run. Run r39 (`runs/r39_release34.rst`) holds the causes and
+changes of the P3P repair and the first layout, and run r40 its release
+run. Runs r37 and r38 are the release build and release run of release
+3.3, and runs r35 and r36 those of release 3.2.
 
 Open in release 3.4:
 
-- The own overflow check fails: global routing hands 23 tracks over
-  capacity on 16 gcell edges to detailed routing, at the west band's
-  boundary with the solver (see above). Detailed routing, DRC and LVS are
-  clean.
-- The skew at SS is 46.5 ps against the 40 ps aim of release 3.1 (see
-  above), within the specification's 80 ps.
+- The hold cells and buffers take 3.10% of the cell area, 0.10 points
+  over the aim of release 3.1 (see above).
 - Near a double root of P3P the refined root can stop between the two
   roots. In the exact-record unit test 2 of 500 samples, whose pose moves
   by more than 10,000 times a relative change of the records, are 3 and
@@ -207,7 +199,7 @@ Open in release 3.4:
   root, with a condition figure of 4,659 by the unit test's measure.
 - NUM_HYP = 64 misses its cycle limit (166,726 cycles by the model against
   154,000), which matters only for a larger batch.
-- The rtl check rests 604 of 37,569 compare points on random cycles, among
+- The rtl check rests 609 of 37,564 compare points on random cycles, among
   them the scoring pipeline's stage registers.
 - The kit has no device LVS deck and no antenna rules, and power and drop
   rest on abstract, typical-only SRAM views.
