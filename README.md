@@ -174,7 +174,9 @@ programs (the depth-spread property test and the four exact samples among
 them), the solver bench's run of the P3P case samples and the top-level
 bench of the seven P3P cases, the proofs, and the top-level bench through
 the sign-off command (bench, coverage and mutants), on commit c527c72,
-whose RTL and tests are those of release 3.4.
+whose RTL and tests are those of release 3.4. Continuous integration
+(`.ci/run` with an empty HOME) passed on a clean clone of 07c7085 in
+4 minutes.
 
 Run r41 (`runs/r41_release34.rst`) is the release build with the layout
 changes and its figures against r39 and release 3.3, and run r42 its
